@@ -1,0 +1,139 @@
+=============
+Design review
+=============
+
+The plan was reviewed once before any design work, by working concrete cases through it. Each
+finding below was shown with a failing case, and the plan was changed to fix it before the
+specification was written. Rows A to D are faults found in the plan after that review. Each of them
+held and was fixed in the same way. A run marked planned is not built yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A synchronous reset never reaches flops behind a closed clock gate.
+     - presetn held five pclk periods with no APB traffic leaves CONTROL's gate closed and enable at
+       1. A core reset during a gap in ``tower_valid`` leaves the beat counter at 300, and the next
+       212 beats complete a stale event.
+     - high
+     - ``clock_gate`` ORs its domain's synchronized reset into the enable. Each reset is held at
+       least 40 ns.
+     - test=resets (resets with ``tower_valid`` low and no APB traffic), four-state reset
+       simulation (planned)
+   * - 2
+     - Per-event settings are used after the next event has started.
+     - Event N's last beat at slot cycle 665, K raised from 32 to 64, next start at 666. Region 31
+       of event N gets the new K (with mean 400 and RMS 128, threshold 164 instead of 132), and the
+       threshold bank and tag follow the newer event.
+     - high
+     - K and tag are captured per buffer at each accepted start, and the buffer index travels with
+       beats, regions and rows.
+     - test=review (K change between beat 665 and the start at 666, checked bit-exact)
+   * - 3
+     - A reset of one domain alone leaves the APB view of the core undefined.
+     - core_reset_n low for 2 us while STATUS still reads core_ready 1 and old counts. After presetn
+       alone the first read returns a count of 0 while the core runs on.
+     - high
+     - The core reset is synchronized into pclk and clears a mirror-valid bit. While it is clear,
+       core_ready reads 0 and the mirror registers answer PSLVERR.
+     - test=resets (each reset alone in mid-traffic, with an access in the first cycle after it)
+   * - 4
+     - A write-1-to-clear can erase an error that occurs after the clear was written.
+     - Clear written at W, a stray beat at W + 40 clk_core cycles, the clear reaches the core at
+       W + 75 cycles and erases the new error.
+     - medium
+     - The flags are sticky in pclk, where a set wins over a clear. The core reports errors and
+       never clears them on request.
+     - test=apb (an error in each phase of a clear's round)
+   * - 5
+     - A LAST_RESULT read over three words can tear.
+     - Reads of 0x020, 0x024 and 0x028 across a mirror update return word 0 of result N and the tag
+       of result N+1.
+     - medium
+     - The LAST_RESULT0 read copies bits [87:32] into a holding register for the other two words.
+     - test=apb (a result read starting one pclk cycle before a mirror update)
+   * - 6
+     - Back-to-back passes at L = 8 collide in the group sums.
+     - Last beats at cycles 665 and 1,177. The group-sum chain reads lane accumulators that already
+       hold the next event's first products.
+     - medium
+     - Lane totals move into group-sum registers on a pass's last accumulate, and a pass's first
+       accumulate is a load.
+     - test=review at L = 8 (two events with last beats 512 cycles apart)
+   * - 7
+     - The kit's SRAM model ORs each write into the old word.
+     - Event 0 writes 0x0F0 and event 2 writes 0x00F to one word. Pass 2 reads 0x0FF.
+     - medium
+     - Our own behavioural model, in which a write replaces the word, is used in every simulation.
+     - test=sustained (every buffer word rewritten with data that clears bits)
+   * - 8
+     - The planned size doubled the estimate on top of the size check's own factor.
+     - A ``cells`` limit of 166,000 let 249,000 synthesized cells pass, far more than sign-off fits
+       on this machine.
+     - medium
+     - ``cells`` is 110,667, so the bar is 166,000 (twice the estimate). L = 8 is taken if the
+       first synthesis exceeds about 110,000 cells.
+     - first synthesis cell count, recorded in ``runs/`` (planned)
+   * - 9
+     - Static IR drop was not judged under the stated conditions.
+     - No SRAM power was set, so the macros counted only their Liberty power, and a feed along every
+       M7 strap drops less than 1% whatever the grid.
+     - medium
+     - 3 mW per SRAM on top of its Liberty power (``macro_mw``), fed where the chip's M8 straps
+       cross the block's M7 straps, at the pitch in the integration notes.
+     - sign-off IR run (planned)
+   * - 10
+     - A register chain cannot give four lane groups one threshold in the same cycle.
+     - A flat region at ET 100 (threshold 100) followed by one at ET 40. With unskewed data, group
+       ``m`` judges its towers in the first ``m`` rows of the new region against the old threshold,
+       24 towers at each boundary.
+     - high
+     - Group ``m`` runs ``m`` cycles behind group 0 for address, read, threshold and sums. The
+       planned latency is 298 of 304 cycles.
+     - test=review (flat regions, checked bit-exact), latency figure of test=sustained
+   * - 11
+     - The throughput goal measured the wrong figure.
+     - Ten events in bursts at 666-cycle spacing give 680 cycles per event from first start to last
+       result, and results are 512 to 820 cycles apart. Neither figure shows a dropped event.
+     - medium
+     - The goal is results per 666-cycle slot, at least 1.0, from a run whose beat gaps range from
+       none to the most a slot allows.
+     - test=sustained (``FIGURE results_per_slot``)
+   * - A
+     - The threshold's noise term was 32 times too small, because K was divided by 32 twice.
+     - Mean 400, RMS 128 and K = 128 must give a cut of 228. The old formula
+       ``floor((1024*mean + K*RMS) / 4096)`` gave 104.
+     - high
+     - ``floor((32*mean + K*RMS) / 128)`` with K taken raw, and a 15-bit threshold.
+     - test=review
+   * - B
+     - An APB write just after presetn was acknowledged while the registers were still in reset,
+       and was lost.
+     - A CONTROL write in the first cycle after presetn rises completes while the synchronized reset
+       is still active, and enable stays 0.
+     - high
+     - ``apb_ready`` is held low while the pclk domain's synchronized reset is active.
+     - test=resets (an access in the first cycle after each reset)
+   * - C
+     - Errors arriving during a status round were cleared by that round's acknowledge without being
+       reported.
+     - A stray beat after the status word was loaded and before its acknowledge sets a pending bit,
+       which the acknowledge then clears.
+     - medium
+     - Pending errors move into the status word when a round starts, and the acknowledge clears
+       nothing.
+     - test=apb (an error in each phase of a status round)
+   * - D
+     - It was undefined whether beats that follow an ignored start set STRAY_BEAT.
+     - A start while disabled, followed by its other 511 beats.
+     - medium
+     - Every start, accepted or not, opens a frame. Beats of an ignored or dropped event set no
+       flag, and beats before the first start after reset are dropped silently.
+     - test=malformed

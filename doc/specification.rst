@@ -1,0 +1,473 @@
+==================================
+Noise-cut MET unit: specification
+==================================
+
+The noise-cut MET unit computes the missing transverse energy (MET) of calorimeter events for the
+Level-1 global calorimeter trigger ASIC. That ASIC carries six of these units and three ASICs
+serve all 18 bunch crossings. Each unit therefore receives one whole event in every slot of 18
+crossings. For each event the unit estimates the noise of 32 calorimeter regions, keeps the towers
+that stand above their region's threshold, and projects them onto x and y. The result goes to the trigger's
+decision logic on the far side of the die.
+
+The unit is one flat level, ``noise_cut_met``, in ASAP7. It runs on ``clk_core`` at 1.483 GHz,
+which is 37 times the 40.08 MHz bunch clock, so a slot is 666 cycles. Configuration and status go
+through an APB3 slave on ``pclk``. Eight 256x64 SRAMs hold two event buffers, which lets one event
+be written while the previous one is read back. The parameter ``LANES`` (L, 16 or 8) sets how many
+towers are projected per cycle. The ports, tower and result formats, registers and every case in
+which requests meet are specified in the document Noise-cut MET unit: interface.
+
+
+Function and arithmetic
+=======================
+
+An event is 512 beats of eight 16-bit towers and covers 64 η rings by 64 φ indices. Tower ``t`` of
+beat ``b`` lies in ring ``b/8`` at φ index ``8*(b%8) + t`` (integer division). The rings
+arrive in order, eight beats to a ring. A tower carries a 12-bit ET in steps of 0.5 GeV and a mask
+bit.
+
+Four towers of rings ``2r, 2r+1`` and φ ``2j, 2j+1`` form a block. Region ``r`` is rings ``2r``
+and ``2r+1`` (beats ``16r`` to ``16r+15``) and contains 32 blocks. Every tower counts in the
+statistics, masked or not. The mask acts only in the projection, where a tower survives when its
+mask bit is 0 and its ET is at least the threshold of its region.
+
+All arithmetic is exact and bit-true to the reference model. Widths and ranges are:
+
+=========  ==========================================================  ===================  =========
+quantity   definition                                                  range                bits
+=========  ==========================================================  ===================  =========
+block sum  sum of the four towers of a block                           0 to 16,380          14
+S1         sum of the 32 block sums of a region                        0 to 524,160         19
+S2         sum of the squares of those block sums                      0 to 8,585,740,800   34
+mean       ``floor(S1/32)``                                            0 to 16,380          14
+variance   ``max(0, floor(S2/32) - mean^2)``                           0 to 67,076,100      26
+RMS        ``floor(sqrt(variance))``                                   0 to 8,190           13
+K          K_FACTOR register, unsigned 3.5 format (k = K/32)           0 to 255             8
+threshold  ``floor((32*mean + K*RMS) / 128)``                          0 to 20,411          15
+C, S       ``floor(16384*cos(2*pi*(phi+0.5)/64) + 0.5)``, and the      -16,364 to 16,364    16 signed
+           same with sin
+products   ``ET*C[phi]`` and ``ET*S[phi]`` of a survivor               magnitude up to      27 signed
+                                                                       67,010,580
+Ex, Ey     exact sums of the products over the survivors of the event  below 2^38           40 signed
+ex, ey     ``sat20(floor((8192 - Ex) / 16384))``, and the same for Ey  -524,288 to 524,287  20 signed
+MET        ``floor(sqrt(ex^2 + ey^2))``                                0 to 741,455         20
+scalar     ``min(sum of survivors' ET, 1048575)``                      0 to 1,048,575       20
+tag        accepted starts since core reset, this one included,        0 to 255             8
+           modulo 256
+=========  ==========================================================  ===================  =========
+
+``sat20`` clamps to the signed 20-bit range. The sums are negated because the missing energy
+points away from the visible energy, and adding 8192 before the division by 16384 rounds half up to
+units of 0.5 GeV. Since the block sums are integers, ``floor(S2/32)`` is never below ``mean^2``, so
+the clamp in the variance never acts and the RTL may leave it out. A threshold above 4095 removes
+every tower of its region.
+
+The threshold is in tower units. A block holds four towers, and dividing by 128 turns the block
+mean and K times the block RMS (K in 32nds) into a per-tower cut. For example, a region with
+mean 400 and RMS 64 at K = 64 (k = 2.0) gets the threshold ``floor((12800 + 4096) / 128) = 132``.
+
+The result is one 88-bit word with ex, ey, MET, the scalar sum and the tag. The tag lets the
+receiver see dropped events as gaps, because a dropped event still uses a tag.
+
+
+Two-pass event flow
+===================
+
+We handle each event in two passes over one of two event buffers.
+
+Pass 1 runs while the beats arrive. Each beat is written into the write buffer and feeds the region
+statistics, which keep the pair sums of a region's first ring (32 values of 13 bits), form the
+block sums from the second ring, and accumulate S1 and S2. At the end of a region the threshold
+unit turns S1 and S2 into the region's threshold and writes it into the threshold file bank of
+that buffer.
+
+Pass 2 starts after the last beat. It reads the buffer back row by row, and each projection lane
+compares its tower with the region's threshold, multiplies survivors by their cos and sin
+coefficients and accumulates Ex, Ey and the scalar sum. The lane sums are then added up and the
+result unit rounds, saturates and takes the root.
+
+A buffer is four macros. Row ``a`` (0 to 255) holds beats ``2a`` and ``2a+1``, which are the 16
+towers of ring ``a/4`` at φ ``16*(a%4) + i`` for tower ``i``. Macro ``m`` of a buffer holds towers
+``4m`` to ``4m+3`` of each row as one 64-bit word. Even beats therefore write macros 0 and 1 and
+odd beats macros 2 and 3, at address ``a = b/2``. Region ``r`` occupies rows ``8r`` to ``8r+7``.
+
+At L = 16 pass 2 reads one row per cycle from all four macros, and lane ``i`` takes tower ``i``.
+Lane ``i`` then only meets the φ values ``i, 16+i, 32+i`` and ``48+i``, and its cos and sin tables
+have four entries each. At L = 8 each row is read in two halves (macros 0 and 1, then macros 2 and
+3), lane ``i`` takes towers ``i`` and ``8+i``, and its tables have eight entries. Pass 2 takes
+4096/L cycles.
+
+While one buffer is read, the next event is written into the other. Everything that belongs to an
+event travels with its buffer and never refers to "the current event":
+
+- Each buffer has a context slot with the K and tag of its event, captured at the event's
+  accepted start.
+- The buffer index travels with every beat, with each region's S1 and S2 and with its threshold,
+  so the threshold unit uses that buffer's K and writes that buffer's bank of 32 thresholds.
+- Pass 2 carries the buffer index with every row, and the result takes the tag of the buffer it
+  read.
+- On a pass's last accumulate each lane moves its totals into its group-sum registers, and the
+  next pass starts with a load instead of an add, so two passes can follow without a gap.
+
+With one event per slot, event N's last beat comes at most 665 cycles after its start and its pass
+issues the last read 2 + 4096/L cycles later (cycle 1,179 at L = 8). That is well before event N+2
+needs the same buffer at cycle 1,332.
+
+
+Event sequencing
+================
+
+A start (``tower_valid`` and ``tower_start`` both high) is accepted when the core's copy of the
+enable bit is 1 and ``core_ready`` is 1. Every accepted start increments EVENT_COUNT and the tag
+counter. The write buffer is the buffer that the last completed event did not use, or buffer 0
+after a core reset. The buffers alternate only when an event completes, and the buffer of a
+dropped event is written again by the next accepted start.
+
+An accepted event completes with its 512th beat. Its pass 2 starts three cycles after that beat,
+once the beat's write has reached the macros, or in the cycle after the previous pass has issued
+its last read, whichever is later. This is a queue of one pending buffer. Note that the queue never
+adds delay, because two completed events are always at least 512 cycles apart and a pass issues
+its reads in 4096/L cycles. At L = 8 with back-to-back events the two conditions meet exactly.
+
+A buffer is busy from its event's completion until its pass has issued the last read. An accepted
+start whose write buffer is still busy loses its event (OVERRUN). It keeps its count and tag, but
+it writes nothing into the busy buffer or its context slot. The running pass keeps its own tag.
+This can only happen at L = 8 when events follow with no gaps. The start of event N+2 then comes
+513 cycles after the last beat of event N, whose pass issues reads until cycle 514.
+
+Framing is tracked for every start, accepted or not. A start opens a frame of 512 beats, and beats
+without a start belong to the open frame. The error flags follow from the frames:
+
+- SHORT_EVENT is set when a start arrives inside the frame of an accepted event that has not
+  been dropped. The partial event is dropped without a result.
+- STRAY_BEAT is set by a beat without a start while no frame is open, once the first start since
+  core reset has been seen. Earlier beats are dropped silently because the framing is unknown.
+- OVERRUN is set as described above.
+
+Starts while disabled or not ready, and the beats in their frames, change nothing and set no flag.
+The exact outcome of each case is tabulated in the interface document (section Tower stream). The
+core keeps a pending bit for each error. When a status round starts, the pending bits move into
+the status word and clear in the same cycle, and the pclk side ORs them into sticky flags.
+
+
+Pass-2 pipeline and latency
+===========================
+
+The lanes form groups of four. At L = 16, group ``m`` takes the word of macro pair ``m`` and sits
+south of it. The pipeline of group 0 is given below, with the cycle in which each register loads
+for row ``a``, counted from the clock edge that captures the event's last beat.
+
+======  ========================================================  ==============================
+stage   work                                                      register loads in cycle
+======  ========================================================  ==============================
+P0      read address and chip enables registered in the channel   3 + a
+P1      SRAM read, A/B multiplexer, channel read register         5 + a (macro clocked at 4 + a)
+P2      lane input register and group threshold register          6 + a
+P3      compare with the threshold, survivor flag register        7 + a
+P4      operand registers, clocked only for survivors             8 + a
+P5, P6  multiply in two stages                                    9 + a, 10 + a
+P7      accumulate, clocked by the delayed survivor flag          11 + a
+======  ========================================================  ==============================
+
+Group ``m`` runs ``m`` cycles behind group 0, because its read address, read data, threshold and
+group sum travel east with one register per group. A register chain cannot hand one threshold to
+four groups in the same cycle. Skewing the data together with the threshold makes every tower meet
+the threshold of its own region.
+
+The latency is counted in clock edges, from the edge that samples an event's last beat at the
+ports to the edge that raises ``result_valid``. It must not exceed 4096/L + 48 cycles (the
+specification's ``latency_over_bound_cycles`` limit). The planned count is:
+
+===============================================================  ======  =====
+step                                                             L = 16  L = 8
+===============================================================  ======  =====
+last read address of pass 2 (3 + 4096/L - 1)                     258     514
+group 0 accumulates the last row (+8)                            266     522
+last group accumulates (+L/4 - 1)                                269     523
+group-sum chain, one cycle per group (+L/4)                      273     525
+rounding 1, squares 3, 40-bit root 20, output register 1 (+25)   298     550
+bound 4096/L + 48                                                304     560
+margin                                                           6       10
+===============================================================  ======  =====
+
+In general the count is ``4096/L + 34 + L/2``, which leaves ``14 - L/2`` cycles. Any stage added to
+the pass-2 path or the result unit must be taken from this margin. The L = 8 column assumes two
+groups with the same structure, and it is an estimate until the L = 8 lane plan is drawn.
+
+The thresholds are not on this path. A region's S1 and S2 are ready at most four cycles after its
+16th beat, and the threshold unit needs at most 24 more. Region 31's threshold is therefore written
+by cycle 28, and at L = 16 group 0 loads it for row 248 in cycle 254. The threshold unit takes one
+region every 16 cycles, which matches the 16 beats of a region, and finds the 13-bit RMS with an
+iterative root, one bit per cycle.
+
+
+Clocks and resets
+=================
+
+========  ======  =======================================================================
+clock     period  domain
+========  ======  =======================================================================
+clk_core  674 ps  tower input, buffers, lanes, result, core halves of the crossings
+pclk      10 ns   APB registers and the pclk halves of the crossings, asynchronous to
+                  clk_core
+========  ======  =======================================================================
+
+The clock uncertainties and port budgets are the specification's ``timing`` limits. Each reset pin
+(``core_reset_n`` for clk_core, ``presetn`` for pclk) is asynchronous at the pin and passes a
+two-flop ``reset_synchronizer`` in its own clock. Its output is a synchronous active-high reset,
+and no flop in the block has an asynchronous pin. A synchronous reset needs a clock edge, so every
+``clock_gate`` ORs its domain's reset into its enable and opens while the domain is in reset.
+``core_reset_n`` also passes a second synchronizer clocked by pclk, through which the pclk side sees
+a core reset.
+
+Each reset pin must be held low for at least 40 ns, four pclk periods. We count the pclk edges
+that must occur while the pin is low so that the whole domain is reset before the pin is
+released:
+
+1. The pin falls at an arbitrary time, and the first edge may sample it inside its setup window
+   and miss it. (1 period)
+2. The two synchronizer flops load in turn, and the synchronized reset becomes active. (2 periods)
+3. The clock gates latch the open enable in the following low phase, and the next edge resets every
+   flop behind them. (1 period)
+
+In clk_core the same four edges take 2.7 ns, well within 40 ns, and an extra register stage in the
+core's reset fan-out would still fit. The pclk count sets the minimum for both pins, because
+presetn only has a pclk synchronizer and a core reset must also be caught by the pclk copy that
+clears the mirror. After the pin rises, the domain stays in reset for two or three more edges of
+its clock.
+
+A reset of one domain alone is recovered without the other side's help:
+
+- A core reset discards every open and queued event, the pending errors, the counts and the tag
+  counter, sets ``result_data`` to 0 and clears ``core_ready``. The pclk registers (CONTROL,
+  K_FACTOR and the sticky flags) keep their values. The core becomes ready again with the first
+  configuration word it receives, and the mirror becomes valid with the first status word
+  captured after the reset.
+- A pclk reset returns CONTROL and K_FACTOR to 0, clears the sticky flags and marks the mirror
+  invalid until the next status word is captured. The core keeps its last configuration and
+  finishes the events it has, until the next configuration round brings enable 0.
+
+
+Clock crossings
+===============
+
+Two words cross between the domains. The configuration word (enable and K, 9 bits) goes from pclk
+to the core. The status word goes back and contains ``core_ready``, busy, the three error bits,
+EVENT_COUNT, RESULT_COUNT and the last result, 157 bits in all. The last result is the
+``result_data`` output register itself.
+
+Each direction runs a free-running four-phase handshake. The sender loads the whole word into a
+holding register and raises req, the receiver captures the word when it sees req high and answers
+with ack, and each of req and ack passes a ``bit_synchronizer``. A round takes about six pclk
+periods, mostly in the four synchronizer passes. Each half resets to idle with its own domain's
+reset only, and the pclk receiver of the status word is also held idle while a core reset is seen.
+Both sides recover from either reset because an idle half either answers the other's pending req or
+lets it start a new round.
+
+A holding register has no reset and changes only when its sender starts a round. When a reset
+drops req, the receiver can still see req high for two of its cycles and capture the word, so a
+holding register that cleared on reset could hand over a mix of old and reset bits (a K that was
+never written, for example).
+
+The paths from a holding register, req or ack flop into the other domain are bounded by one
+clk_core period (674 ps) with no hold check. The bound makes sure that every bit of the word has
+settled before the receiver can see req, two synchronizer stages later. A hold check would mean
+nothing because the word does not change while it is sampled.
+
+
+Modes and scan
+==============
+
+=====  ============================  ====================================================================
+mode   clocks                        state
+=====  ============================  ====================================================================
+func   clk_core 674 ps, pclk 10 ns   ``scan_en`` is 0
+shift  every clock 10 ns             ``scan_en`` is 1, all clock gates open, every SRAM chip enable low
+=====  ============================  ====================================================================
+
+The design is full scan. Every flop is a scan flop with synchronous reset. Chains 0 to 6 hold the
+clk_core flops and chain 7 holds the pclk flops. No chain crosses a clock, and no lock-up latches
+are needed. Each synchronizer flop belongs to the chain of the clock that drives it. The
+RTL carries ``scan_in`` and ``scan_out`` as ports only (``scan_out`` driven 0), and the chains are
+stitched by location after a first global placement. In shift mode the clock gates take
+``scan_en`` as their test enable, and the ``sram_256x64`` wrapper holds the chip enable low, so
+shifting never reads or writes a macro.
+
+
+Power plan
+==========
+
+The targets are standard-cell power, relative to full load, which is one event per 666-cycle slot
+with every tower surviving. Idle (clocks running, no events) must be at most 15% of full load, and
+partial load (same event rate, about 10% of towers surviving) at most 50%.
+
+Pass 1, the statistics, the threshold unit, the channel reads and the compares do the same work at
+partial and full load. Only the operand registers, the multipliers and the accumulators scale with
+the number of survivors. If they take a fraction ``f`` of full-load power, partial load costs about
+``(1 - f) + 0.1*f``, and the 50% target needs ``f`` of at least 0.56. So the survivor-dependent
+part must dominate, and it must really stop for non-survivors:
+
+- The survivor flag (P3) enables a ``clock_gate`` on the lane's operand registers. A non-survivor
+  leaves the operands unchanged, so the multipliers see no toggles.
+- Delayed copies of the flag gate the multiplier stage registers and the accumulators.
+- Because the compare result is registered, each gate enable has a whole cycle to reach its gate.
+
+At idle, only the clock tree, the gates and the flops that are not behind a gate still switch. For
+the 15% target the clock must stop below every gate, and at least 92% of flops sit behind gates.
+This includes the input registers (gated by ``tower_valid``), the channel and lane input registers
+(gated while a pass runs), the statistics and threshold registers, the crossing holding registers
+and the APB registers. Large groups such as lane operands and accumulators get explicit
+``clock_gate`` instances. Smaller ones rely on gates that synthesis infers from register enables.
+
+Full load is what the sustained testbench run sends. With K = 0 the threshold is the region's mean
+tower ET rounded down, so every tower survives only if none lies below that. The run therefore
+gives all towers of a region the same ET, and changes the values from event to event.
+
+
+Size and lane count
+===================
+
+At L = 16 the plan is about 83,000 standard cells, which is an estimate until the first synthesis.
+The sign-off command fits about 110,000 synthesized cells in one level on this machine. The
+specification's ``cells`` limit is 110,667, and the size check allows 1.5 times that (166,000,
+twice the estimate), because synthesis settings alone move the count by a large amount.
+
+L can only be 16 or 8. Each cycle of pass 2 reads whole macro words, and the four words of a row
+must divide evenly between cycles, which allows 16, 8 and 4 lanes. Pass 2 takes 4096/L cycles and
+must fit in a 666-cycle slot, which rules out L = 4. At L = 8 the block still keeps up with one
+event per slot and loses about a third of its cells. The rule is that L stays 16 unless the first
+synthesis at L = 16 gives more than about 110,000 cells, in which case L = 8 is taken and the lane
+and channel plan is redrawn.
+
+
+Floorplan
+=========
+
+The outline is a rectangle about 1.5 times as wide as tall, set from 62% utilization. Until the
+first synthesis we use this estimate:
+
+=======================================================  ==================
+item                                                     area
+=======================================================  ==================
+83,000 cells at about 0.135 um² each, with scan flops    11,200 um²
+eight macros of 16.72 x 42.0 um                          5,618 um²
+cells and macros at 62% utilization                      27,100 um²
+south-east keep-out, 30 x 30 um                          900 um²
+outline at 1.5:1                                         about 205 x 137 um
+=======================================================  ==================
+
+The outline is fixed at RTL freeze from 62% utilization of the synthesized design, and it then
+joins the limits. The macro row (about 170 um, see below) must fit along the north edge with room
+for the APB logic. If the outline comes out much narrower than 180 um, the floorplan is redrawn.
+
+::
+
+                        north: APB, pclk, presetn, scan
+    +---------------------------------------------------------------+
+    | A0 |c0| B0 | A1 |c1| B1 | A2 |c2| B2 | A3 |c3| B3 |  APB and  |
+    |    |  |    |    |  |    |    |  |    |    |  |    | crossings |
+    +---------------------------------------------------+-----------+
+    |  group 0   |  group 1   |  group 2   |  group 3   |           |
+    | lanes 0-3  | lanes 4-7  | lanes 8-11 |lanes 12-15 |  result   |
+    | threshold and group sums move east ->             |   unit    |
+    +---------------------------------------------------+           |
+    | tower input, statistics, threshold unit,          |           |
+    | threshold file, sequencer                         +-----------+
+    |                                                   | keep-out  |
+    +---------------------------------------------------------------+
+    west edge: clk_core, core_reset_n, towers    east edge: result
+
+The eight macros stand in one row along the north edge in four face-to-face pairs. In pair ``m``,
+macro A (buffer 0) is mirrored so that its pins face east, and macro B (buffer 1) keeps its pins on
+the west. The channel of about 8 um between them holds the pair's address, enable, write and read
+registers and the A/B read multiplexer. All macro pins are on one edge, with the read outputs in its
+lower 18 um, nearest the lanes. A pair is 41.4 um wide, and the row is 8 x 16.72 + 4 x 8 = 166 um
+plus spacing, about 170 um.
+
+Lane group ``m`` sits directly south of pair ``m``, where each 64-bit read path runs only a few
+microns. The threshold enters the lane band from the west and moves east one register per group,
+and the group sums move the same way towards the result unit. The tower input and the statistics
+sit at the west edge where the towers arrive. The result unit sits on the east edge north of the
+keep-out, and the small APB and crossing logic sits at the north-east corner.
+
+The 30 x 30 um keep-out at the south-east corner is reserved for the chip's process and thermal
+monitor. It is a hard placement blockage and a routing blockage on M1 to M4, and no rails run
+through it.
+
+Pins are placed by side:
+
+=====  ===========================================================  ===========================================
+side   ports                                                        placement
+=====  ===========================================================  ===========================================
+west   ``clk_core``, ``core_reset_n``, ``tower_*`` (132 pins)       below the macro row, next to the input
+                                                                    registers
+east   ``result_*`` (89 pins)                                       north of the keep-out, next to the result
+                                                                    register
+north  ``pclk``, ``presetn``, ``apb_*``, ``scan_*`` (100 pins)      east of the macro row, above the APB logic
+south  none
+=====  ===========================================================  ===========================================
+
+
+Power grid
+==========
+
+Standard-cell rows get rails on M1 and M2. Vertical straps on M5 and horizontal straps on M6 carry
+the supply across the core, and the M5 straps cross the macros' M4 supply bars and connect to them.
+Vertical straps on M7 are the block's supply pins. M8 and M9 carry nothing of the block, because
+they belong to the chip's grid (the specification's ``top_layer`` and ``top_supply_layer``
+limits). Signals may use M1 to M7. The keep-out gets no rails and no M1 to M4 routing.
+
+Static IR drop is judged with the supply fed at the points where the chip's M8 straps would cross
+the block's M7 straps, at the M8 pitch given in the integration notes. Each SRAM counts 3 mW on top
+of its own Liberty power (the ``macro_mw`` limit), all eight active. The drop must stay within the
+``ir_drop_pct`` limit on each rail (3%, which is 19 mV at 0.63 V). The eight macros add 24 mW
+along the north edge, about 38 mA at 0.63 V.
+
+
+Clock tree and timing budgets
+=============================
+
+The ``clk_core`` pin is on the west edge beside the tower inputs, and its tree spreads east along
+the lane band. The SRAM clock pins are sinks of the same register tree, balanced with the flops,
+because the channel read registers must capture macro data within the same cycle. Each clock gate
+sits next to the register group it feeds. The pclk tree is small and stays in the north-east
+corner. Port budgets count from the mean clock arrival at the port registers.
+
+Timing must close at the SS corner (0.63 V, 100 °C) with 5% OCV, and hold also at FF. At most 35%
+of cells may be SLVT. The multipliers are therefore split into two stages instead of being sped up
+by threshold voltage.
+
+The tightest path is the SRAM read. The macro has a typical timing view only, with 218 ps from clock
+to read data, and we derate it by 10% to 240 ps. This leaves 674 - 20 - 240 = 414 ps, after the
+20 ps setup uncertainty, for the A/B multiplexer, the wire and the setup of the channel read
+register, including any skew between the macro clock pin and that register. This figure is an
+estimate because it rests on a typical-only model.
+
+Other stages are sized for 674 ps at the slow corner, which is roughly 12 to 15 levels of simple
+gates. A 14 x 14 multiply or a 40-bit add gets a stage of its own, and the 12 x 16 lane multipliers
+take two.
+
+
+Verification
+============
+
+The reference model in ``model/`` implements the arithmetic above bit-exactly. It writes the test
+inputs and expected results into ``tests/cases``, where each case has its beats and one expected
+result word per event, with K in place of the tag. The cases cover full load, partial load, random
+data and K, flat regions whose thresholds change at every region boundary, a K change between two
+events, and malformed streams.
+
+The self-checking testbench is written from the interface document. It compares every result with
+the model bit by bit and checks ``apb_rdata`` and ``apb_slverr`` in every pclk cycle. Its runs
+include ``+test=review`` for the design review's cases, ``+test=resets`` (each reset alone and
+both together at the minimum length, in mid-traffic and with an access in the first cycle after
+it), ``+test=apb``, ``+test=malformed`` and ``+test=sustained``. The sustained run sends one event
+in each slot with beat gaps from none to the most a slot allows, and reports results per slot, the
+worst latency and the lane count. These feed the ``bench_min_results_per_slot``,
+``latency_over_bound_cycles`` and ``bench_lanes`` limits. The sustained, partial and idle runs also
+give the activity for the power ratios.
+
+Sign-off is ``make signoff`` from a clean checkout. Besides the sign-off command it runs our own
+scripts for a scan shift simulation through every chain, a short four-state simulation in which no
+control output is unknown after reset, and the targets that the command does not measure, the
+power ratios among them. Measured figures are recorded in ``runs/``. This document states none, and
+every figure in it is a plan or an estimate.
