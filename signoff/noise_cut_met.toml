@@ -1,0 +1,26 @@
+# Sign-off configuration of the one flat level
+include = "signoff/noise_cut_met.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/noise_cut_met/synth.v"
+def = "build/noise_cut_met/final.def"
+gds = "build/noise_cut_met/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
