@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# Shows check_flow_result.py failing on damaged copies of a flow report
+set -uo pipefail
+report=${1:-build/noise_cut_met/report_func.rpt}
+work=build/check/flow_result
+mkdir -p "$work"
+status=0
+
+expect() {
+    local name=$1 message=$2
+    if python3 scripts/check_flow_result.py "$work/$name.rpt" --pending "$work/empty" > "$work/$name.log"; then
+        echo "FAIL $name: the check passed on a damaged report"
+        status=1
+    elif ! grep -q "$message" "$work/$name.log"; then
+        echo "FAIL $name: no line with '$message'"
+        status=1
+    else
+        echo "ok   $name"
+    fi
+}
+
+: > "$work/empty"
+sed 's/^setup WNS .*/setup WNS    -12.0 ps  TNS -40.0 ps  failing endpoints 4/' "$report" > "$work/negative_setup.rpt"
+expect negative_setup "setup WNS -12.0 ps"
+sed 's/^hold  WNS .*/hold  WNS     -3.0 ps  TNS -9.0 ps/' "$report" > "$work/negative_hold.rpt"
+expect negative_hold "hold WNS -3.0 ps"
+grep -v '^hold' "$report" > "$work/missing_hold.rpt"
+expect missing_hold "no hold WNS line"
+{ cat "$report"; echo "router violations 7"; } > "$work/router.rpt"
+expect router "7 router violations"
+
+if ! python3 scripts/check_flow_result.py "$report" --pending "$work/empty" > "$work/original.log"; then
+    echo "FAIL original: the check failed on the undamaged report"
+    status=1
+else
+    echo "ok   original"
+fi
+exit $status
