@@ -92,7 +92,7 @@ $(BUILD)/final.def: $(BUILD)/route.stamp
 
 # GDS, merged from the final DEF and the kit's cell layouts
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
-	klayout -zz -r flow/gds.py -rd def=$(BUILD)/final.def -rd gds=$@ > $(BUILD)/gds.log 2>&1
+	klayout -zz -r flow/gds.py -rd def_file=$(BUILD)/final.def -rd gds_file=$@ > $(BUILD)/gds.log 2>&1
 
 # Layout pictures
 $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
@@ -133,3 +133,8 @@ ci-early: place
 ci-floorplan: place
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
 	tests/floorplan_faults.sh $(BUILD)
+
+# IR feed points, where the chip's M8 straps (30 um apart for each rail) would cross the M7 straps
+.PHONY: feed-points
+feed-points: $(BUILD)/pdn.def
+	python3 scripts/feed_points.py $< --pitch 30 --output signoff/feed_points.toml

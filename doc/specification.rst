@@ -326,10 +326,14 @@ gives all towers of a region the same ET, and changes the values from event to e
 Size and lane count
 ===================
 
-At L = 16 the plan is about 83,000 standard cells, which is an estimate until the first synthesis.
-The sign-off command fits about 110,000 synthesized cells in one level on this machine. The
-specification's ``cells`` limit is 110,667, and the size check allows 1.5 times that (166,000,
-twice the estimate), because synthesis settings alone move the count by a large amount.
+The plan estimated about 83,000 standard cells at L = 16. The first synthesis at L = 16 gave
+56,141 cells and 11,587 registers, with 8,338 um2 of cell area (run record First synthesis and
+placement). L is already at the top of its range, so we keep L = 16 and take 56,000 cells as the
+planned size. The difference comes mostly from the lanes, whose two-stage multipliers and 35-bit
+accumulators need fewer cells than the estimate of 0.13 um2 a cell assumed. The design is neither
+padded nor cut to reach the old figure. The specification's ``cells`` limit (110,667) stays as it
+is. The size check allows 1.5 times that, and the sign-off command fits about 110,000
+synthesized cells in one level on this machine, so the block is well inside both.
 
 L can only be 16 or 8. Each cycle of pass 2 reads whole macro words, and the four words of a row
 must divide evenly between cycles, which allows 16, 8 and 4 lanes. Pass 2 takes 4096/L cycles and
@@ -342,17 +346,18 @@ and channel plan is redrawn.
 Floorplan
 =========
 
-The outline is a rectangle about 1.5 times as wide as tall, set from 62% utilization. Until the
-first synthesis we use this estimate:
+The outline is a rectangle about 1.5 times as wide as tall, set from 62% utilization. The plan's
+estimate (83,000 cells, about 205 x 137 um) was replaced by the first synthesis:
 
 =======================================================  ==================
 item                                                     area
 =======================================================  ==================
-83,000 cells at about 0.135 um² each, with scan flops    11,200 um²
+56,141 synthesized cells                                 8,338 um²
 eight macros of 16.72 x 42.0 um                          5,618 um²
-cells and macros at 62% utilization                      27,100 um²
+cells and macros at 62% utilization                      22,509 um²
 south-east keep-out, 30 x 30 um                          900 um²
-outline at 1.5:1                                         about 205 x 137 um
+core at about 1.47:1                                     185.3 x 126.4 um
+die, with a 1.08 um margin                               187.4 x 128.5 um
 =======================================================  ==================
 
 The outline is fixed at RTL freeze from 62% utilization of the synthesized design, and it then

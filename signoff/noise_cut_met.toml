@@ -1,5 +1,5 @@
 # Sign-off configuration of the one flat level
-include = "signoff/noise_cut_met.limits.toml"
+include = ["signoff/noise_cut_met.limits.toml", "signoff/feed_points.toml"]
 design = "design.json"
 
 [files]
@@ -31,3 +31,9 @@ name = "scan_*"
 modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
+
+# Power from the sustained run's steady state, which the bench marks with two figures
+[power]
+workload = "test=sustained"
+from_ns = "load_from_ns"
+to_ns = "load_to_ns"
