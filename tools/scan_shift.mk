@@ -2,11 +2,11 @@
 
 SIM_RUN ?= poppy sim
 
-NETLIST ?= build/noise_cut_met/place.v
+SCAN_NETLIST ?= build/noise_cut_met/final.v
 SCAN_DIR := build/scan
 SCAN_THREADS ?= 4
 SCAN_PCLK_DELAY ?= 2.5
-SCAN_NAME = $(basename $(notdir $(NETLIST)))
+SCAN_NAME = $(basename $(notdir $(SCAN_NETLIST)))
 
 SCAN_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
 SCAN_TB := tb/models/fakeram_256x64.sv tb/scan_shift_tb.sv
@@ -27,35 +27,35 @@ SCAN_ENABLE_MESSAGE := chip enable is 1
 
 .PHONY: scan-shift scan-shift-fault
 
-scan-shift: $(NETLIST) scripts/scan_chains.py $(SCAN_TB)
+scan-shift: $(SCAN_NETLIST) scripts/scan_chains.py $(SCAN_TB)
 	@test -n "$(SCAN_CELLS)" || { echo "scan-shift: no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
 	@mkdir -p $(SCAN_DIR)
-	@python3 scripts/scan_chains.py $(NETLIST) --plusargs $(SCAN_DIR)/$(SCAN_NAME).chains.f \
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/$(SCAN_NAME).chains.f \
 	    > $(SCAN_DIR)/$(SCAN_NAME).chains.rpt || { cat $(SCAN_DIR)/$(SCAN_NAME).chains.rpt; exit 1; }
 	@cat $(SCAN_DIR)/$(SCAN_NAME).chains.rpt
-	@$(SCAN_MAP_CELLS) $(NETLIST) > $(SCAN_DIR)/$(SCAN_NAME).sim.v
+	@$(SCAN_MAP_CELLS) $(SCAN_NETLIST) > $(SCAN_DIR)/$(SCAN_NAME).sim.v
 	@log=$(SCAN_DIR)/$(SCAN_NAME).log; start=$$(date +%s); \
 	if $(SIM_RUN) $(SCAN_FLAGS) -f $(SCAN_DIR)/$(SCAN_NAME).chains.f \
 	    $(SCAN_DIR)/$(SCAN_NAME).sim.v $(SCAN_TB) > $$log 2>&1 && grep -q "SCAN SHIFT PASS" $$log; then \
 	  grep "^chain\|^macros" $$log; \
-	  echo "scan-shift $(NETLIST): pass in $$(( $$(date +%s) - start )) s ($$log)"; \
+	  echo "scan-shift $(SCAN_NETLIST): pass in $$(( $$(date +%s) - start )) s ($$log)"; \
 	else \
 	  grep "ERROR\|^chain\|^macros" $$log | head -40 || true; \
-	  echo "scan-shift $(NETLIST): FAIL ($$log)"; exit 1; \
+	  echo "scan-shift $(SCAN_NETLIST): FAIL ($$log)"; exit 1; \
 	fi
 
 # Each damaged run passes only if the bench stops it with its own message, so that a
 # compile error cannot count as a detected fault. The expected chains come from the
 # intact netlist.
-scan-shift-fault: $(NETLIST) scripts/scan_chains.py $(SCAN_TB)
+scan-shift-fault: $(SCAN_NETLIST) scripts/scan_chains.py $(SCAN_TB)
 	@test -n "$(SCAN_CELLS)" || { echo "scan-shift-fault: no cell models under $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
 	@mkdir -p $(SCAN_DIR)/fault
-	@python3 scripts/scan_chains.py $(NETLIST) --plusargs $(SCAN_DIR)/fault/$(SCAN_NAME).chains.f \
+	@python3 scripts/scan_chains.py $(SCAN_NETLIST) --plusargs $(SCAN_DIR)/fault/$(SCAN_NAME).chains.f \
 	    --bypass $(SCAN_BYPASS) --damaged $(SCAN_DIR)/fault/$(SCAN_NAME).bypass.v \
 	    > $(SCAN_DIR)/fault/$(SCAN_NAME).chains.rpt || { cat $(SCAN_DIR)/fault/$(SCAN_NAME).chains.rpt; exit 1; }
 	@$(SCAN_MAP_CELLS) $(SCAN_DIR)/fault/$(SCAN_NAME).bypass.v > $(SCAN_DIR)/fault/$(SCAN_NAME).bypass.sim.v
-	@$(SCAN_MAP_CELLS) $(NETLIST) | sed -E "$(SCAN_ENABLE_EDIT)" > $(SCAN_DIR)/fault/$(SCAN_NAME).enable.sim.v
-	@if $(SCAN_MAP_CELLS) $(NETLIST) | cmp -s - $(SCAN_DIR)/fault/$(SCAN_NAME).enable.sim.v; then \
+	@$(SCAN_MAP_CELLS) $(SCAN_NETLIST) | sed -E "$(SCAN_ENABLE_EDIT)" > $(SCAN_DIR)/fault/$(SCAN_NAME).enable.sim.v
+	@if $(SCAN_MAP_CELLS) $(SCAN_NETLIST) | cmp -s - $(SCAN_DIR)/fault/$(SCAN_NAME).enable.sim.v; then \
 	  echo "scan-shift-fault: the chip enable edit changed nothing"; exit 1; \
 	fi
 	@failed=0; \
