@@ -24,7 +24,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := $(DESIGN) $(LANES) $(VT_FLAVORS) $(DONT_USE_CELLS)
 
-.PHONY: synth floorplan place report picture cts route gds final clean FORCE
+.PHONY: synth floorplan place report picture cts route gds final views clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan.odb
@@ -35,6 +35,10 @@ cts: $(BUILD)/cts.odb
 route: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
 final: route gds $(BUILD)/final.png
+
+# Hand-off views, kept out of final
+VIEWS := $(BUILD)/views
+views: $(addprefix $(VIEWS)/$(DESIGN),_ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef)
 
 # Content stamps
 # Each stage depends on a stamp that holds the hashes of its inputs and settings. The stamp
@@ -54,6 +58,7 @@ $(BUILD)/report.stamp: $(BUILD)/place.odb flow/report.tcl constraints/func.sdc c
 $(BUILD)/cts.stamp: $(BUILD)/place.odb flow/cts.tcl $(FUNC_SDC)
 $(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl $(FUNC_SDC)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/gds.py
+$(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl constraints/views.sdc $(FUNC_SDC)
 
 # Synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -102,19 +107,32 @@ $(BUILD)/place.def: $(BUILD)/place.odb
 $(BUILD)/cts.def: $(BUILD)/cts.odb
 $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
 
+# Hand-off views
+# One session a corner, since the timing model takes its delays from every corner loaded.
+# The slow session also writes the abstract, the netlist and the functional SDC.
+.NOTPARALLEL: views
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.stamp
+	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_SDC=constraints/views.sdc $(call PNR_STAGE,views) > /dev/null
+	mv $(BUILD)/views.log $(VIEWS)/views_$*.log
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.spef: $(VIEWS)/$(DESIGN)_ss.lib
+$(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib
+
 clean:
 	rm -rf $(BUILD)
 
 include tools/xcheck.mk
 
 # Continuous integration
-# The functional checks of the sign-off command, the flow at full size with its own checks,
-# the early sign-off run on the placed layout and the reset X check.
+# The functional checks of the sign-off command, the flow at full size through detailed routing
+# with its own checks, the early sign-off run on the placed layout, equivalence of the routed
+# netlist with the RTL, and the reset X check.
 SIGNOFF_CONFIG := signoff/noise_cut_met.toml
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan xcheck xcheck-fault
+ci: ci-model ci-function ci-flow ci-early ci-floorplan equiv scan-shift xcheck xcheck-fault
 
 ci-model:
 	python3 -m pytest -q model
@@ -123,18 +141,22 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
 
-ci-flow: place
-	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt
-	tests/flow_result_faults.sh $(BUILD)/report_func.rpt
+ci-flow: final
+	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt $(BUILD)/route.rpt
+	tests/flow_result_faults.sh $(BUILD)/route.rpt
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
 
-ci-floorplan: place
+ci-floorplan: final
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
+	python3 scripts/check_floorplan.py $(BUILD)/final.def
 	tests/floorplan_faults.sh $(BUILD)
 
 # IR feed points, where the chip's M8 straps (30 um apart for each rail) would cross the M7 straps
 .PHONY: feed-points
 feed-points: $(BUILD)/pdn.def
 	python3 scripts/feed_points.py $< --pitch 30 --output signoff/feed_points.toml
+
+include tools/scan_shift.mk
+include tools/equiv.mk

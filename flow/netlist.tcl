@@ -3,4 +3,4 @@ source flow/libraries.tcl
 read_db $results/place.odb
 
 # Tap cells have no logic and no timing model, so they stay out of the netlist.
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $results/place.v
+write_verilog -remove_cells {TAPCELL*} $results/place.v

@@ -5,8 +5,9 @@ import re
 import sys
 from pathlib import Path
 
-SLACK = re.compile(r"^(setup|hold)\s+WNS\s+(-?\d+(?:\.\d+)?)\s+ps")
-VIOLATIONS = re.compile(r"^router violations\s+(\d+)\s*$")
+SLACK = re.compile(r"(setup|hold)\s+WNS\s+(-?\d+(?:\.\d+)?)\s+ps")
+CORNER = re.compile(r"^(slow|fast)\s")
+VIOLATIONS = re.compile(r"^router (?:DRC )?violations\s+(\d+)\s*$")
 
 
 def pending_keys(path):
@@ -32,19 +33,23 @@ def main():
     keys = pending_keys(args.pending) if Path(args.pending).exists() else []
     failures = []
     for report in args.reports:
+        # A later section of a report (extracted after estimated parasitics) replaces an earlier one
         found = {}
         for line in Path(report).read_text().splitlines():
-            match = SLACK.match(line)
-            if match:
-                found[match.group(1)] = float(match.group(2))
+            corner = CORNER.match(line)
+            for kind, value in SLACK.findall(line):
+                found[(corner.group(1) if corner else "", kind)] = float(value)
             match = VIOLATIONS.match(line)
             if match:
                 found["routing"] = int(match.group(1))
         for kind in ("setup", "hold"):
-            if kind not in found:
+            slacks = {key: value for key, value in found.items() if key != "routing" and key[1] == kind}
+            if not slacks:
                 failures.append(f"{report}: no {kind} WNS line")
-            elif found[kind] < 0 and not listed(keys, "slack"):
-                failures.append(f"{report}: {kind} WNS {found[kind]} ps, and no pending row lists slack")
+            for (corner, _), value in sorted(slacks.items()):
+                where = f" at {corner}" if corner else ""
+                if value < 0 and not listed(keys, "slack"):
+                    failures.append(f"{report}: {kind} WNS {value} ps{where}, and no pending row lists slack")
         if found.get("routing", 0) > 0 and not listed(keys, "routing"):
             failures.append(f"{report}: {found['routing']} router violations, and no pending row lists routing")
 

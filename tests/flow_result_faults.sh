@@ -20,11 +20,11 @@ expect() {
 }
 
 : > "$work/empty"
-sed 's/^setup WNS .*/setup WNS    -12.0 ps  TNS -40.0 ps  failing endpoints 4/' "$report" > "$work/negative_setup.rpt"
+sed -E 's/(setup +WNS +)[0-9.]+/\1-12.0/g' "$report" > "$work/negative_setup.rpt"
 expect negative_setup "setup WNS -12.0 ps"
-sed 's/^hold  WNS .*/hold  WNS     -3.0 ps  TNS -9.0 ps/' "$report" > "$work/negative_hold.rpt"
+sed -E 's/(hold +WNS +)[0-9.]+/\1-3.0/g' "$report" > "$work/negative_hold.rpt"
 expect negative_hold "hold WNS -3.0 ps"
-grep -v '^hold' "$report" > "$work/missing_hold.rpt"
+sed -E 's/hold +WNS.*//' "$report" > "$work/missing_hold.rpt"
 expect missing_hold "no hold WNS line"
 { cat "$report"; echo "router violations 7"; } > "$work/router.rpt"
 expect router "7 router violations"

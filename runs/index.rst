@@ -1,0 +1,23 @@
+===========
+Run records
+===========
+
+Every run that decided something has a record beside this table. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV in the functional mode unless a column says otherwise. Hold is the
+worse of SS and FF. Placement figures use ideal clocks and placement parasitics, later ones
+propagated clocks.
+
+=====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
+run    stage reached                  setup WNS    TNS      hold WNS   overflow  router DRC   cell area   RTL         record
+=====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
+1      placement                      +32.6 ps     0        +35.2 ps   0         n/a          9,388 um²   first       `First synthesis and placement`_
+5      routed, failed at fill         n/a          n/a      n/a        0         0            n/a         first       `Clock tree and routing`_
+5      routed and filled, GDS         +15.7 ps     0        +4.2 ps    0         0            10,107 um²  first       `Clock tree and routing`_
+6      routed and filled, GDS         +13.4 ps     0        +6.9 ps    0         0            10,005 um²  current     `Clock tree and routing`_
+=====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
+
+Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
+clock tree.
+
+.. _First synthesis and placement: first_synthesis_and_placement.rst
+.. _Clock tree and routing: clock_tree_and_routing.rst
