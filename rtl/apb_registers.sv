@@ -1,8 +1,8 @@
 // APB3 register file and the two clock crossings. CONTROL and K_FACTOR live
 // on pclk and reach the core through config_crossing. The event and result
-// counters live on clk_core and, with the other status, come back through
-// status_crossing into a mirror, which reads as valid only after a status word
-// has been captured with both domains out of reset.
+// counters live on clk_core and, with the rest of the status, come back through
+// status_crossing into a mirror. The mirror reads as valid once it holds a
+// status round that began after both domains had left reset.
 module apb_registers #(
   parameter int LANES = 16
 ) (

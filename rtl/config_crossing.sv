@@ -1,8 +1,9 @@
 // Configuration handshake from pclk to clk_core. The pclk half loads
 // {enable, K} into its holding register whenever the previous round has fully
-// closed and raises request, so the word goes across every round unasked. The
-// core half captures it on the first cycle its synchronized request is high and
-// answers with acknowledge. Each half returns to idle on its own reset alone.
+// closed and raises request, so a fresh word crosses every round without being
+// asked for. The core half captures it on the first cycle its synchronized
+// request is high and answers with acknowledge. Either half returns to idle on
+// a reset of its domain, with no help from the other.
 module config_crossing (
   input  logic       pclk,
   input  logic       apb_reset,
