@@ -108,7 +108,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
 
 # Hand-off views
-# One session a corner, since the timing model takes its delays from every corner loaded.
+# One session a corner, so that each timing model sees its own corner's libraries alone.
 # The slow session also writes the abstract, the netlist and the functional SDC.
 .NOTPARALLEL: views
 

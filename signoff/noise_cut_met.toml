@@ -37,3 +37,41 @@ output_pct = [0, 50]
 workload = "test=sustained"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
+
+# The widest writable field ends at bit 10 (STATUS flags), so the upper write-data bits are unread
+[[allow]]
+what = "unread_input"
+names = ["apb_wdata[11]", "apb_wdata[12]", "apb_wdata[13]", "apb_wdata[14]", "apb_wdata[15]", "apb_wdata[16]", "apb_wdata[17]", "apb_wdata[18]", "apb_wdata[19]", "apb_wdata[20]", "apb_wdata[21]", "apb_wdata[22]", "apb_wdata[23]", "apb_wdata[24]", "apb_wdata[25]", "apb_wdata[26]", "apb_wdata[27]", "apb_wdata[28]", "apb_wdata[29]", "apb_wdata[30]", "apb_wdata[31]"]
+reason = "APB write data is 32 bits wide and no register field lies above bit 10"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.u_config_crossing.acknowledge", "u_registers.u_config_crossing.request", "u_registers.u_status_crossing.acknowledge", "u_registers.u_status_crossing.request"]
+reason = "four-phase handshake requests and acknowledges, each into a two-flop bit_synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_reset_n"]
+to = ["u_core_reset.stage1", "u_registers.u_core_reset_sync.stage1"]
+reason = "asynchronous reset pin into a reset_synchronizer in each domain that sees a core reset"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.stage1"]
+reason = "asynchronous reset pin into the pclk reset_synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_status_crossing.hold_word"]
+to = ["u_registers.u_status_crossing.mirror_word"]
+reason = "status word held stable while its request is high; captured when the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.u_config_crossing.hold_k_factor", "u_registers.u_config_crossing.hold_enable"]
+to = ["u_registers.u_config_crossing.core_k_factor", "u_registers.u_config_crossing.core_enable"]
+reason = "configuration word held stable while its request is high; captured when the synchronized request is seen"
