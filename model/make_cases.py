@@ -114,26 +114,39 @@ def low_occupancy_event(rng, target):
 
 
 # Sustained: full load at K = 0
+SMALL_LIMIT = 256
+SUSTAINED_KINDS = ("small", "large", "large", "small", "small", "large", "large", "small", "small", "large")
+
+
+def sustained_value(rng, old, kind):
+    """Region ET for a rewrite of a buffer: the complement of the old low byte with one bit flipped."""
+    low = (~old & 0xFF) ^ (1 << rng.randrange(8))
+    if kind == "small":
+        return low
+    return rng.randrange(1, 16) << 8 | low
+
+
 def case_sustained():
     rng = random.Random(1101)
     values = []
-    for event in range(10):
+    for event, kind in enumerate(SUSTAINED_KINDS):
+        low, high = (1, SMALL_LIMIT) if kind == "small" else (SMALL_LIMIT, ET_MAX)
         while True:
             if event < 2:
-                row = [rng.randrange(1, ET_MAX) for _ in range(model.REGIONS)]
+                row = rng.sample(range(low, high), model.REGIONS)
             else:
-                # Complement the value two events back and flip one bit, so every buffer word loses set bits.
-                row = [(~old & ET_MAX) ^ (1 << rng.randrange(model.ET_BITS)) for old in values[event - 2]]
-            if len(set(row)) == model.REGIONS and all(0 < value < ET_MAX for value in row):
+                row = [sustained_value(rng, old, kind) for old in values[event - 2]]
+            if len(set(row)) == model.REGIONS and all(low <= value < high for value in row):
                 break
         values.append(row)
 
     events = []
-    for row in values:
+    for kind, row in zip(SUSTAINED_KINDS, values):
         et = [[row[ring // 2]] * model.PHIS for ring in range(model.RINGS)]
-        event = make_event(et, 0, notes=["region ET " + " ".join(str(value) for value in row)])
+        event = make_event(et, 0, notes=[f"{kind} values, region ET " + " ".join(str(value) for value in row)])
         assert event.result.survivor_count == model.TOWERS
         assert list(event.result.thresholds) == row
+        assert (event.result.scalar_sum > model.SCALAR_MAX) == (kind == "large")
         events.append(event)
 
     # Each 64-bit half of a beat is one buffer word, and the event two later reuses its buffer.
@@ -144,10 +157,16 @@ def case_sustained():
                 new_word = (new_beat >> half) & ((1 << 64) - 1)
                 assert old_word & ~new_word, "a buffer word is rewritten without clearing a bit"
 
+    scalars = [event.result.scalar for kind, event in zip(SUSTAINED_KINDS, events) if kind == "small"]
+    assert len(set(scalars)) == len(scalars)
+
     summary = [
         "Full load at K = 0. Every tower of a region carries the region's ET, so every tower survives.",
-        "Events i and i+2 use the same buffer. Their region values are near complements, so every",
-        "buffer word is rewritten with data that clears bits. The scalar sum saturates in every event.",
+        "Half the events keep every region below ET 256, so the scalar sum stays under its limit and",
+        "differs from event to event. The other half use values from 256 up and saturate it.",
+        "Events i and i+2 use the same buffer and always differ in kind. The low byte of each region",
+        "value is near the complement of the one before, so every buffer word is rewritten with data",
+        "that clears bits.",
     ]
     return summary, events
 
@@ -480,6 +499,232 @@ def root_one_below():
     raise AssertionError("no sum of two squares one below a square")
 
 
+# Rounding boundaries
+BOUNDARY_LANES = 16
+SIGNAL_LOW = 256
+HALF_BITS = 21
+PRODUCT_BITS = 27
+ROUND_MASK = UNIT - 1
+
+
+def product_features(value, phi):
+    """Bits that the lane's ET, half products and products take for one tower, set and clear."""
+    fields = [(value, model.ET_BITS)]
+    for coefficient in (C[phi], S[phi]):
+        fields += [((value & 63) * coefficient, HALF_BITS), ((value >> 6) * coefficient, HALF_BITS),
+                   (value * coefficient, PRODUCT_BITS)]
+    mask = 0
+    offset = 0
+    for field_value, width in fields:
+        ones = field_value & ((1 << width) - 1)
+        mask |= ones << offset | (ones ^ ((1 << width) - 1)) << (offset + width)
+        offset += 2 * width
+    return mask
+
+
+def covering_values(rng, phi):
+    """ET values for one lane at one phi that show every product bit both set and clear, if any value can."""
+    candidates = rng.sample(range(SIGNAL_LOW, ET_MAX + 1), 512)
+    features = {value: product_features(value, phi) for value in candidates}
+    reachable = 0
+    for mask in features.values():
+        reachable |= mask
+
+    chosen = []
+    covered = 0
+    while covered != reachable:
+        value = max(candidates, key=lambda item: (features[item] & ~covered).bit_count())
+        chosen.append(value)
+        covered |= features[value]
+    return chosen
+
+
+def tuning_solution(rng, fixed, targets, phis):
+    """ET values x, y, z at three phis that bring Ex and Ey to the given residues modulo 16384."""
+    phi_x, phi_y, phi_z = phis
+    determinant = C[phi_x] * S[phi_y] - C[phi_y] * S[phi_x]
+    inverse = pow(determinant, -1, UNIT)
+    choices = list(range(SIGNAL_LOW, ET_MAX + 1))
+    rng.shuffle(choices)
+    for z in choices:
+        rest_x = (targets[0] - fixed[0] - z * C[phi_z]) & ROUND_MASK
+        rest_y = (targets[1] - fixed[1] - z * S[phi_z]) & ROUND_MASK
+        x = inverse * (S[phi_y] * rest_x - C[phi_y] * rest_y) & ROUND_MASK
+        y = inverse * (C[phi_x] * rest_y - S[phi_x] * rest_x) & ROUND_MASK
+        if SIGNAL_LOW <= x <= ET_MAX and SIGNAL_LOW <= y <= ET_MAX:
+            return x, y, z
+    raise AssertionError("no tuning towers reach the rounding boundary")
+
+
+def place_signals(rng, towers):
+    """Rings for (phi, ET) towers. Towers of similar ET share a region, so none is cut by a bigger neighbour."""
+    order = sorted(towers, key=lambda tower: tower[1] * rng.uniform(0.95, 1.05))
+    regions = list(range(model.REGIONS))
+    rng.shuffle(regions)
+    places = []
+    for index, region in enumerate(regions):
+        chunk = order[index * len(order) // model.REGIONS:(index + 1) * len(order) // model.REGIONS]
+        used = set()
+        for phi, value in chunk:
+            free = [ring for ring in (2 * region, 2 * region + 1) if (ring, phi) not in used]
+            if not free:
+                return None
+            ring = rng.choice(free)
+            used.add((ring, phi))
+            places.append((ring, phi, value))
+    return places
+
+
+def valid_k_values(et, mask, signals):
+    """Every K for which exactly the signal towers survive."""
+    regions = [model.region_statistics(et, region) for region in range(model.REGIONS)]
+    lowest_signal = [ET_MAX + 1] * model.REGIONS
+    highest_other = [-1] * model.REGIONS
+    for ring in range(model.RINGS):
+        for phi in range(model.PHIS):
+            region = ring // 2
+            if (ring, phi) in signals:
+                lowest_signal[region] = min(lowest_signal[region], et[ring][phi])
+            elif not mask[ring][phi]:
+                highest_other[region] = max(highest_other[region], et[ring][phi])
+    return [k for k in range(1, model.K_MAX + 1)
+            if all(highest_other[region] < stats.threshold(k) <= lowest_signal[region]
+                   for region, stats in enumerate(regions))]
+
+
+def boundary_signals(rng, phis, spare_lanes):
+    """Signal towers shared by both events of a pair, and the three phis of the tuning towers."""
+    # Tuning towers x and y need an odd determinant to be solvable modulo 16384. Lanes whose C and
+    # S are both even can never give one, so the third tower goes to such a lane.
+    solvable = [(first, second) for first in spare_lanes for second in spare_lanes
+                if (C[phis[first]] * S[phis[second]] - C[phis[second]] * S[phis[first]]) % 2]
+    first, second = rng.choice(solvable)
+    even = [lane for lane in spare_lanes if C[phis[lane]] % 2 == 0 and S[phis[lane]] % 2 == 0]
+    third = rng.choice(even)
+    tuning = [phis[first], phis[second], phis[third]]
+
+    # Each lane ends with an odd number of survivors, tuning tower included.
+    towers = []
+    for phi in phis:
+        values = covering_values(rng, phi)
+        if (len(values) + (phi in tuning)) % 2 == 0:
+            values.append(rng.randrange(SIGNAL_LOW, ET_MAX + 1))
+        towers += [(phi, value) for value in values]
+    return towers, tuning
+
+
+def boundary_event(rng, phis, shared, tuning, offset):
+    target = (model.ROUND_HALF - offset) & ROUND_MASK
+    fixed = (sum(value * C[phi] for phi, value in shared), sum(value * S[phi] for phi, value in shared))
+    towers = shared + list(zip(tuning, tuning_solution(rng, fixed, (target, target), tuning)))
+
+    while True:
+        places = place_signals(rng, towers)
+        if places is None:
+            continue
+        et = noise_grid(rng, (8, 40), (2, 6))
+        mask = random_mask(rng, 15)
+        signals = set()
+        for ring, phi, value in places:
+            et[ring][phi] = value
+            mask[ring][phi] = 0
+            signals.add((ring, phi))
+
+        # Two hot masked towers, one of them inside a signal column
+        for column in (rng.choice(phis), rng.randrange(model.PHIS)):
+            ring = rng.randrange(model.RINGS)
+            if (ring, column) not in signals:
+                et[ring][column] = rng.randrange(600, 2500)
+                mask[ring][column] = 1
+
+        choices = valid_k_values(et, mask, signals)
+        if choices:
+            break
+
+    k = rng.choice(choices)
+    direction = "rise" if offset == 0 else "fall"
+    event = make_event(et, k, mask, notes=[
+        f"survivors at phi {phis[0]} to {phis[-1]} only, {len(choices)} values of K keep exactly them",
+        f"tuning towers at phi {' '.join(str(phi) for phi in tuning)}",
+        f"(8192 - Ex) and (8192 - Ey) are {offset} modulo 16384, so any {direction} of Ex or Ey changes ex or ey",
+    ])
+    assert event.result.survivor_count == len(towers)
+    assert (model.ROUND_HALF - event.result.ex_sum) % UNIT == offset
+    assert (model.ROUND_HALF - event.result.ey_sum) % UNIT == offset
+    return event, towers
+
+
+def half_product_error(value, coefficient, high, bit, fault):
+    """Change of a product when one bit of a 21-bit half product is stuck or inverted."""
+    part = value >> 6 if high else value & 63
+    exact = part * coefficient
+    field = exact & ((1 << HALF_BITS) - 1)
+    if fault == "stuck at 0":
+        field &= ~(1 << bit)
+    elif fault == "stuck at 1":
+        field |= 1 << bit
+    else:
+        field ^= 1 << bit
+    if field >> (HALF_BITS - 1):
+        field -= 1 << HALF_BITS
+    return (field - exact) << (6 if high else 0)
+
+
+def missed_lane_faults(drawn, lanes):
+    """Half-product faults of a lane that change some survivor of the (event, towers) list and yet no result."""
+    missed = []
+    for lane in range(lanes):
+        for axis, table in ((0, C), (1, S)):
+            for high in (False, True):
+                for bit in range(HALF_BITS):
+                    for fault in ("stuck at 0", "stuck at 1", "inverted"):
+                        seen = caught = False
+                        for event, towers in drawn:
+                            error = sum(half_product_error(value, table[phi], high, bit, fault)
+                                        for phi, value in towers if phi % lanes == lane)
+                            if error:
+                                seen = True
+                                sums = [event.result.ex_sum, event.result.ey_sum]
+                                sums[axis] += error
+                                faulty = model.result_fields(*sums, event.result.scalar_sum)
+                                caught |= faulty != event.result.fields()
+                        if seen and not caught:
+                            missed.append((lane, axis, high, bit, fault))
+    return missed
+
+
+def case_boundary():
+    rng = random.Random(8808)
+    drawn = []
+    spare_lanes = list(range(BOUNDARY_LANES))
+    for group in range(4):
+        phis = [16 * group + lane for lane in range(BOUNDARY_LANES)]
+        shared, tuning = boundary_signals(rng, phis, spare_lanes)
+        spare_lanes = [lane for lane in spare_lanes if phis[lane] not in tuning]
+        drawn += [boundary_event(rng, phis, shared, tuning, offset) for offset in (0, ROUND_MASK)]
+    events = [event for event, _ in drawn]
+
+    # Stuck and inverted bits of every half product, lane by lane
+    for lanes in (16, 8):
+        missed = missed_lane_faults(drawn, lanes)
+        assert not missed, f"{len(missed)} half-product faults at {lanes} lanes leave every result unchanged"
+
+    summary = [
+        "Ex and Ey sit exactly on rounding boundaries. In events 0, 2, 4 and 6 (8192 - Ex) is a",
+        "multiple of 16384, so Ex one higher already lowers ex. In events 1, 3, 5 and 7 it is one",
+        "below a multiple, so Ex one lower raises ex. Ey sits on the same kind of boundary as Ex.",
+        "Survivors of events 2g and 2g+1 lie at phi 16g to 16g+15 only, so lane i meets phi 16g+i",
+        "alone and every phi is met in one pair. Both events of a pair share their survivors but for",
+        "three tuning towers that set the boundaries, so a product error shows in one of them",
+        "whichever way it moves a sum. The ET values of each lane show every bit of ET, of the half",
+        "products (ET[5:0] and ET[11:6] times C or S) and of the whole products both set and clear.",
+        "Each lane has an odd number of survivors at 16 lanes, so an inverted bit cannot cancel out.",
+        "The generator checks every stuck and inverted half-product bit at 16 and 8 lanes.",
+        "Noise, about 1.5% masked towers and up to two hot masked towers stay below the thresholds.",
+    ]
+    return summary, events
+
+
 CASES_BY_NAME = {
     "sustained": case_sustained,
     "partial": case_partial,
@@ -488,6 +733,7 @@ CASES_BY_NAME = {
     "kchange": case_kchange,
     "malformed": case_malformed,
     "extremes": case_extremes,
+    "boundary": case_boundary,
 }
 
 

@@ -10,7 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import make_cases  # noqa: E402
 import noise_cut_met_model as model  # noqa: E402
 
-CASE_NAMES = ("sustained", "partial", "random", "flat", "kchange", "malformed", "extremes")
+CASE_NAMES = ("sustained", "partial", "random", "flat", "kchange", "malformed", "extremes", "boundary")
 
 
 def flat_grid(value):
@@ -215,16 +215,29 @@ def test_case_files_agree_with_model(name):
         assert model.evaluate(event, k).word(k) == word, f"{name} event {index}"
 
 
-def test_case_properties():
-    def load(name):
-        beats = read_hex(make_cases.CASES / f"{name}.beats.hex", 32)
-        words = read_hex(make_cases.CASES / f"{name}.events.hex", 22)
-        return [model.evaluate(beats[i * model.BEATS:(i + 1) * model.BEATS], word >> 80)
-                for i, word in enumerate(words)]
+def load_case(name):
+    beats = read_hex(make_cases.CASES / f"{name}.beats.hex", 32)
+    words = read_hex(make_cases.CASES / f"{name}.events.hex", 22)
+    events = []
+    for index, word in enumerate(words):
+        event = beats[index * model.BEATS:(index + 1) * model.BEATS]
+        events.append((model.evaluate(event, word >> 80), *model.unpack_event(event)))
+    return events
 
+
+def load(name):
+    return [result for result, _, _ in load_case(name)]
+
+
+def test_case_properties():
     sustained = load("sustained")
     assert len(sustained) == 10
     assert all(result.k == 0 and result.survivor_count == 4096 for result in sustained)
+    saturated = [result.scalar_sum > model.SCALAR_MAX for result in sustained]
+    assert saturated.count(True) == 5
+    assert all(a != b for a, b in zip(saturated, saturated[2:]))
+    scalars = [result.scalar for result in sustained if result.scalar < model.SCALAR_MAX]
+    assert len(set(scalars)) == 5
 
     partial = load("partial")
     assert len(partial) == 10
@@ -241,3 +254,92 @@ def test_case_properties():
     assert [result.k for result in kchange] == [32, 64]
 
     assert len(load("malformed")) == 4
+
+
+# Rounding boundaries
+def survivor_towers(result, et):
+    return [(phi, et[ring][phi]) for ring in range(model.RINGS) for phi in range(model.PHIS)
+            if result.survivors[ring][phi]]
+
+
+def test_boundary_events_sit_on_rounding_boundaries():
+    events = load("boundary")
+    offsets = [(8192 - result.ex_sum) % 16384 for result in events]
+    assert offsets == [(8192 - result.ey_sum) % 16384 for result in events]
+    assert offsets.count(0) >= 4 and offsets.count(16383) >= 4
+    assert set(offsets) == {0, 16383}
+    for result, offset in zip(events, offsets):
+        step = 1 if offset == 0 else -1
+        moved = model.result_fields(result.ex_sum + step, result.ey_sum + step, result.scalar_sum)
+        assert moved[0] == result.ex - step and moved[1] == result.ey - step
+
+
+def test_boundary_lanes_and_phis():
+    seen = set()
+    for result, et, mask in load_case("boundary"):
+        towers = survivor_towers(result, et)
+        assert 0 < len(towers) < model.TOWERS // 10
+        assert len({phi // 16 for phi, _ in towers}) == 1
+        for lane in range(16):
+            values = [value for phi, value in towers if phi % 16 == lane]
+            assert len(values) % 2 == 1
+            assert len({value & 63 for value in values}) >= 3
+        seen |= {phi for phi, _ in towers}
+        assert 0 < result.k and sum(map(sum, mask)) > 0
+    assert seen == set(range(model.PHIS))
+
+
+def half_product_fault(value, coefficient, high, bit, fault):
+    """Product error when one bit of the 21-bit product of ET[5:0] or ET[11:6] with C or S is faulty."""
+    part = value >> 6 if high else value & 63
+    exact = part * coefficient
+    faulty = {"0": exact & ~(1 << bit), "1": exact | 1 << bit, "inverted": exact ^ 1 << bit}[fault]
+    faulty &= (1 << 21) - 1
+    if faulty >= 1 << 20:
+        faulty -= 1 << 21
+    return (faulty - exact) * (64 if high else 1)
+
+
+def test_half_product_fault_by_hand():
+    # ET 3 at phi 13: 3 * 3981 = 11943 has bits 0 and 1 set, so a bit 1 stuck at 0 takes 2 off.
+    assert half_product_fault(3, 3981, False, 1, "0") == -2
+    assert half_product_fault(3, 3981, False, 1, "1") == 0
+
+    # -3981 has its sign bit set, and clearing it adds 2^20.
+    assert half_product_fault(64, -3981, True, 20, "0") == 64 * (1 << 20)
+    assert half_product_fault(64, -3981, True, 20, "1") == 0
+
+    # ET 64 puts 1 into ET[11:6], and 3981 ends in binary 1101.
+    assert half_product_fault(64, 3981, True, 1, "inverted") == 64 * 2
+    assert half_product_fault(64, 3981, True, 2, "inverted") == -64 * 4
+
+
+@pytest.mark.parametrize("lanes", (16, 8))
+def test_boundary_catches_every_lane_product_fault(lanes):
+    events = [(result, survivor_towers(result, et)) for result, et, _ in load_case("boundary")]
+    missed = []
+    for lane in range(lanes):
+        for axis, table in ((0, model.COS_TABLE), (1, model.SIN_TABLE)):
+            for high in (False, True):
+                for bit in range(21):
+                    for fault in ("0", "1", "inverted"):
+                        seen = caught = False
+                        for result, towers in events:
+                            error = sum(half_product_fault(value, table[phi], high, bit, fault)
+                                        for phi, value in towers if phi % lanes == lane)
+                            sums = [result.ex_sum, result.ey_sum]
+                            sums[axis] += error
+                            seen |= error != 0
+                            caught |= model.result_fields(*sums, result.scalar_sum) != result.fields()
+                        if seen and not caught:
+                            missed.append((lane, axis, high, bit, fault))
+    assert not missed
+
+    # Lane 13 with bit 1 of its ET[5:0] cosine product stuck at 0 takes 2 off a few products only
+    if lanes == 16:
+        results = []
+        for result, towers in events:
+            error = sum(half_product_fault(value, model.COS_TABLE[phi], False, 1, "0")
+                        for phi, value in towers if phi % 16 == 13)
+            results.append(model.result_fields(result.ex_sum + error, result.ey_sum, result.scalar_sum))
+        assert any(fields != result.fields() for fields, (result, _) in zip(results, events))

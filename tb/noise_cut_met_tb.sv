@@ -1255,8 +1255,9 @@ module noise_cut_met_tb;
   endtask
 
   // Design-review cases: a K change with the last beat at slot cycle 665 and
-  // the next start at 666, adjacent flat regions, and extreme values. Each
-  // second event follows with no gaps, so two last beats are 512 cycles apart.
+  // the next start at 666, adjacent flat regions, extreme values, and sums on
+  // rounding boundaries with a new K in every event. Each second event of the
+  // first two cases follows with no gaps, so two last beats are 512 cycles apart.
   task automatic run_review();
     int first;
     int count;
@@ -1264,10 +1265,13 @@ module noise_cut_met_tb;
     int extremes_count;
     int flat_first;
     int flat_count;
+    int boundary_first;
+    int boundary_count;
     int patterns [4] = '{RANDOM, SPREAD, PACKED, FRONT};
     load_case("kchange", first, count);
     load_case("flat", flat_first, flat_count);
     load_case("extremes", extremes_first, extremes_count);
+    load_case("boundary", boundary_first, boundary_count);
     noisy_inputs = 1'b1;
     power_up();
     configure(1'b1, event_k(first));
@@ -1280,8 +1284,15 @@ module noise_cut_met_tb;
     for (int i = 0; i < extremes_count; i++) begin
       add_plan(extremes_first + i, EVENT_BEATS, 1'b1, SLOT_CYCLES, patterns[i % 4]);
     end
+    for (int i = 0; i < boundary_count; i++) begin
+      add_plan(boundary_first + i, EVENT_BEATS, 1'b1, SLOT_CYCLES, (i % 2 == 0) ? BACK : EVEN);
+    end
     play();
     check_settled("review");
+    if (results_received != count + flat_count + extremes_count + boundary_count) begin
+      fail($sformatf("%0d results for %0d review events", results_received,
+                     count + flat_count + extremes_count + boundary_count));
+    end
   endtask
 
   // Malformed framing: short events, stray beats, starts while disabled, beats
