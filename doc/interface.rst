@@ -139,8 +139,8 @@ offset  name          access      reset           contents
 0x018   RESULT_COUNT  RO, mirror  0 (core reset)  results sent since core reset, 32 bits, wrapping
 0x020   LAST_RESULT0  RO, mirror  0 (core reset)  bits [31:0] of the last result. The read also
                                                   copies bits [87:32] into a holding register.
-0x024   LAST_RESULT1  RO, mirror  not specified   holding register bits [63:32]
-0x028   LAST_RESULT2  RO, mirror  not specified   holding register bits [87:64] in [23:0]
+0x024   LAST_RESULT1  RO, mirror  0 (presetn)     holding register bits [63:32]
+0x028   LAST_RESULT2  RO, mirror  0 (presetn)     holding register bits [87:64] in [23:0]
 ======  ============  ==========  ==============  ================================================
 
 STATUS has these fields:
@@ -158,7 +158,9 @@ bit  field            access      meaning
 
 The mirror registers show the last status word received from the core. A mirror-valid bit in the
 pclk domain is cleared by presetn and for as long as the pclk side sees a core reset, and it is set
-by the first status word captured after both have ended. While it is 0, core_ready and busy read 0
+by the first status round that started after both had ended. A word whose request was already
+waiting while the pclk side was held idle is captured (its error bits reach the flags), but it
+does not set the bit, because it may be older than the reset. While it is 0, core_ready and busy read 0
 and reads of the five mirror registers (EVENT_COUNT, RESULT_COUNT and LAST_RESULT0 to 2) fail. The
 sticky flags do not depend on the mirror. Writing 1 to a flag clears it, and a presetn clears all
 three.
@@ -166,8 +168,8 @@ three.
 To read a whole result, read LAST_RESULT0 first and then LAST_RESULT1 and LAST_RESULT2. The holding
 register is loaded at the edge that completes the LAST_RESULT0 read, from the same mirror value
 that the read returns, so the three words always belong to one result. The holding register
-changes on no other event, and its content is not specified after a pclk reset or after a
-LAST_RESULT0 read that failed.
+changes on no other event: presetn clears it, and a LAST_RESULT0 read that fails leaves it as it
+was.
 
 An access answers with PSLVERR in these cases, and in no other:
 

@@ -310,7 +310,11 @@ module apb_registers #(
   );
 
   always_ff @(posedge snapshot_clock) begin
-    result_snapshot <= mirror_result_data[87:32];
+    if (apb_reset) begin
+      result_snapshot <= '0;
+    end else begin
+      result_snapshot <= mirror_result_data[87:32];
+    end
   end
 
 endmodule
