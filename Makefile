@@ -144,6 +144,8 @@ ci-function:
 ci-flow: final
 	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt $(BUILD)/route.rpt
 	tests/flow_result_faults.sh $(BUILD)/route.rpt
+	python3 scripts/check_vt_share.py $(BUILD)/final.def
+	tests/vt_share_faults.sh $(BUILD)/final.def
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
@@ -152,6 +154,21 @@ ci-floorplan: final
 	python3 scripts/check_floorplan.py $(BUILD)/place.def
 	python3 scripts/check_floorplan.py $(BUILD)/final.def
 	tests/floorplan_faults.sh $(BUILD)
+
+# Sign-off
+# The whole sign-off run on the final layout, then the project's own checks of the targets that
+# the command does not measure. Every check runs, and the target fails if any of them failed.
+OWN_CHECKS := scan-shift xcheck power-ratios
+
+.PHONY: signoff
+signoff: final views
+	@failed=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || failed=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	python3 scripts/check_flow_result.py $(BUILD)/route.rpt || failed=1; \
+	python3 scripts/check_vt_share.py $(BUILD)/final.def || failed=1; \
+	python3 scripts/check_floorplan.py $(BUILD)/final.def || failed=1; \
+	exit $$failed
 
 # IR feed points, where the chip's M8 straps (30 um apart for each rail) would cross the M7 straps
 .PHONY: feed-points
