@@ -25,14 +25,20 @@ parasitics                                 ``views/noise_cut_met_ss.spef``, ``vi
 constraints                                ``views/noise_cut_met.sdc``
 =========================================  ====================================================
 
-Each timing view is written in a session with only its own corner loaded, from constraints
-without driving cells, so that the fast view carries fast clock-to-output times and the port
-driver is not counted twice.
+Each timing view is written in a session with only its own corner loaded, so that the fast view
+carries fast clock-to-output times (``clk_core`` to ``result_valid``: 456 ps slow and 246 ps fast,
+late). The views are written from constraints without driving cells, as a precaution against the
+port driver being counted into the arcs. The block's clock insertion is inside the views, so
+input hold requirements at the ports are large (``tower_data`` about 218 ps slow and 136 ps fast
+after the clock edge at the port), and the chip's clock tree must allow for them.
+
+The hand-off SDC gives the port budgets against register pins inside the block. A chip that only
+has the Liberty view reads them as plain figures.
 
 Outline and pins
 ================
 
-The die is 187.4 x 128.5 um (run record First synthesis and placement). Pins are on M4 to M7
+The die is 187.4 x 128.5 um (run record First synthesis and placement). Pins are on M4 and M5
 along three edges: the towers, ``clk_core`` and ``core_reset_n`` on the west edge, the result on
 the east edge, and APB, ``pclk``, ``presetn`` and scan on the north edge. The south edge has no
 pins.
