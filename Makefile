@@ -177,3 +177,4 @@ feed-points: $(BUILD)/pdn.def
 
 include tools/scan_shift.mk
 include tools/equiv.mk
+include tools/power.mk
