@@ -141,7 +141,7 @@ ci-model:
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/ci_function
 
-ci-flow: final
+ci-flow: final report
 	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt $(BUILD)/route.rpt
 	tests/flow_result_faults.sh $(BUILD)/route.rpt
 	python3 scripts/check_vt_share.py $(BUILD)/final.def
