@@ -5,7 +5,7 @@ Design review
 The plan was reviewed once before any design work, by working concrete cases through it. Each
 finding below was shown with a failing case, and the plan was changed to fix it before the
 specification was written. Rows A to D are faults found in the plan after that review. Each of them
-held and was fixed in the same way. A run marked planned is not built yet.
+held and was fixed in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +26,7 @@ held and was fixed in the same way. A run marked planned is not built yet.
      - ``clock_gate`` ORs its domain's synchronized reset into the enable. Each reset is held at
        least 40 ns.
      - test=resets (resets with ``tower_valid`` low and no APB traffic), four-state reset
-       simulation (planned)
+       simulation (``make xcheck``)
    * - 2
      - Per-event settings are used after the next event has started.
      - Event N's last beat at slot cycle 665, K raised from 32 to 64, next start at 666. Region 31
@@ -80,7 +80,7 @@ held and was fixed in the same way. A run marked planned is not built yet.
      - medium
      - ``cells`` is 110,667, so the bar is 166,000 (twice the estimate). L = 8 is taken if the
        first synthesis exceeds about 110,000 cells.
-     - first synthesis cell count, recorded in ``runs/`` (planned)
+     - first synthesis cell count (56,141), run record First synthesis and placement
    * - 9
      - Static IR drop was not judged under the stated conditions.
      - No SRAM power was set, so the macros counted only their Liberty power, and a feed along every
@@ -88,7 +88,7 @@ held and was fixed in the same way. A run marked planned is not built yet.
      - medium
      - 3 mW per SRAM on top of its Liberty power (``macro_mw``), fed where the chip's M8 straps
        cross the block's M7 straps, at the pitch in the integration notes.
-     - sign-off IR run (planned)
+     - sign-off ir check with those feed points, run record First whole sign-off
    * - 10
      - A register chain cannot give four lane groups one threshold in the same cycle.
      - A flat region at ET 100 (threshold 100) followed by one at ET 40. With unskewed data, group
@@ -96,7 +96,7 @@ held and was fixed in the same way. A run marked planned is not built yet.
        24 towers at each boundary.
      - high
      - Group ``m`` runs ``m`` cycles behind group 0 for address, read, threshold and sums. The
-       planned latency is 298 of 304 cycles.
+       measured latency is 296 of 304 cycles.
      - test=review (flat regions, checked bit-exact), latency figure of test=sustained
    * - 11
      - The throughput goal measured the wrong figure.
