@@ -13,11 +13,15 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 1      placement                      +32.6 ps     0        +35.2 ps   0         n/a          9,388 um²   first       `First synthesis and placement`_
 5      routed, failed at fill         n/a          n/a      n/a        0         0            n/a         first       `Clock tree and routing`_
 5      routed and filled, GDS         +15.7 ps     0        +4.2 ps    0         0            10,107 um²  first       `Clock tree and routing`_
-6      routed and filled, GDS         +13.4 ps     0        +6.9 ps    0         0            10,005 um²  current     `Clock tree and routing`_
+6      routed and filled, GDS         +13.4 ps     0        +6.9 ps    0         0            10,005 um²  second      `Clock tree and routing`_
+7      whole sign-off, SIGNOFF PASS   +25.2 ps     0        +8.5 ps    0         0            10,055 um²  third       `First whole sign-off`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
-clock tree.
+clock tree. Run 7's figures are the sign-off command's, the earlier ones the flow's
+own. The RTL column counts RTL versions: run 6 followed edits of the APB registers, run 7 the
+reset of the LAST_RESULT holding register.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
+.. _First whole sign-off: first_whole_signoff.rst
