@@ -2,7 +2,8 @@
 // the region statistics and thresholds are formed. Pass 2 reads the other, completed
 // buffer one row (or half a row with eight lanes) a cycle into the projection lanes,
 // whose group sums move east to the result unit. Configuration and status cross to
-// the APB clock in apb_registers.
+// the APB clock in apb_registers. The datapath past the tower input registers runs on
+// a gated clock that stops while no event is under way.
 module noise_cut_met #(
   parameter int LANES = 16
 ) (
@@ -102,6 +103,48 @@ module noise_cut_met #(
     .core_overrun        (overrun)
   );
 
+  // Datapath clock
+  // The gate opens for the edge after a beat reaches the tower input registers and stays
+  // open while busy is set and for DRAIN_CYCLES edges after both have ended. The drain lets
+  // the statistics of a dropped event run out and every one-cycle pulse to apb_registers
+  // and to result_valid fall again, because a pulse flop whose clock stops stays high.
+  // The enable is a flop, so its path to the gate has a whole cycle.
+  localparam int DRAIN_CYCLES = 64;
+  localparam int DRAIN_WIDTH  = $clog2(DRAIN_CYCLES + 1);
+
+  logic                   datapath_clock;
+  logic                   datapath_activity;
+  logic                   datapath_enable;
+  logic [DRAIN_WIDTH-1:0] drain_count;
+
+  assign datapath_activity = tower_valid | core_busy;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      drain_count <= '0;
+    end else if (datapath_activity) begin
+      drain_count <= DRAIN_WIDTH'(DRAIN_CYCLES);
+    end else if (drain_count != '0) begin
+      drain_count <= drain_count - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      datapath_enable <= 1'b0;
+    end else begin
+      datapath_enable <= datapath_activity | (drain_count != '0);
+    end
+  end
+
+  clock_gate u_datapath_gate (
+    .clk         (clk_core),
+    .enable      (datapath_enable),
+    .test_enable (scan_en),
+    .reset       (core_reset),
+    .gated_clk   (datapath_clock)
+  );
+
   // Tower input and framing
   logic         write_buffer;
   logic         write_buffer_busy;
@@ -121,6 +164,7 @@ module noise_cut_met #(
 
   tower_input u_input (
     .clk               (clk_core),
+    .datapath_clk      (datapath_clock),
     .reset             (core_reset),
     .scan_en           (scan_en),
     .tower_valid       (tower_valid),
@@ -161,7 +205,7 @@ module noise_cut_met #(
   event_sequencer #(
     .LANES (LANES)
   ) u_sequencer (
-    .clk               (clk_core),
+    .clk               (datapath_clock),
     .reset             (core_reset),
     .start_accepted    (start_accepted),
     .event_complete    (event_complete),
@@ -189,7 +233,7 @@ module noise_cut_met #(
   );
 
   event_context u_context (
-    .clk              (clk_core),
+    .clk              (datapath_clock),
     .capture_valid    (start_written),
     .capture_buffer   (write_buffer),
     .capture_k_factor (core_k_factor),
@@ -214,7 +258,7 @@ module noise_cut_met #(
   logic [14:0] threshold_read_value;
 
   region_statistics u_statistics (
-    .clk           (clk_core),
+    .clk           (datapath_clock),
     .reset         (core_reset),
     .scan_en       (scan_en),
     .beat_valid    (beat_valid),
@@ -229,7 +273,7 @@ module noise_cut_met #(
   );
 
   threshold_unit u_threshold (
-    .clk              (clk_core),
+    .clk              (datapath_clock),
     .reset            (core_reset),
     .scan_en          (scan_en),
     .region_valid     (region_valid),
@@ -244,8 +288,13 @@ module noise_cut_met #(
     .threshold_value  (threshold_value)
   );
 
+  // The threshold file has a write gate of its own in front of its entry gates, so it takes
+  // clk_core to keep every clock path at two gates. Writes come only from the threshold
+  // unit, so the file's gate is closed whenever the datapath clock is.
   threshold_file u_threshold_file (
     .clk          (clk_core),
+    .reset        (core_reset),
+    .scan_en      (scan_en),
     .write_valid  (threshold_valid),
     .write_buffer (threshold_buffer),
     .write_region (threshold_region),
@@ -288,7 +337,7 @@ module noise_cut_met #(
     end
 
     buffer_channel u_channel (
-      .clk          (clk_core),
+      .clk          (datapath_clock),
       .reset        (core_reset),
       .scan_en      (scan_en),
       .write_valid  (channel_write[channel]),
@@ -336,7 +385,7 @@ module noise_cut_met #(
       .LANES       (LANES),
       .GROUP_INDEX (group)
     ) u_group (
-      .clk               (clk_core),
+      .clk               (datapath_clock),
       .reset             (core_reset),
       .command_valid     (command_valid[group]),
       .command_buffer    (command_buffer[group]),
@@ -377,7 +426,7 @@ module noise_cut_met #(
         .LANES      (LANES),
         .LANE_INDEX (4 * group + slot)
       ) u_lane (
-        .clk          (clk_core),
+        .clk          (datapath_clock),
         .reset        (core_reset),
         .scan_en      (scan_en),
         .tower        (lane_tower[13 * slot +: 13]),
@@ -396,7 +445,7 @@ module noise_cut_met #(
 
   // Result
   result_unit u_result (
-    .clk          (clk_core),
+    .clk          (datapath_clock),
     .reset        (core_reset),
     .scan_en      (scan_en),
     .total_valid  (sum_valid[GROUPS]),

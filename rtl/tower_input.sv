@@ -2,9 +2,12 @@
 // accepted or not, and the beats without a start that follow belong to that frame.
 // The start decision and the error conditions are formed in the cycle after the input
 // registers. Beats of an event that is being written go to the statistics and to the
-// channels, even beats to channels 0 and 1 and odd beats to channels 2 and 3.
+// channels, even beats to channels 0 and 1 and odd beats to channels 2 and 3. The input
+// registers run on clk, and the framing on datapath_clk, whose gate passes the edge after
+// every beat in the input registers.
 module tower_input (
   input  logic         clk,
+  input  logic         datapath_clk,
   input  logic         reset,
   input  logic         scan_en,
 
@@ -90,7 +93,7 @@ module tower_input (
   assign event_complete = frame_end & frame_written;
   assign event_open     = frame_open & frame_accepted;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (reset) begin
       seen_start     <= 1'b0;
       frame_open     <= 1'b0;
@@ -108,7 +111,7 @@ module tower_input (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge datapath_clk) begin
     if (reset) begin
       beat_count <= 9'd0;
     end else if (start) begin
