@@ -313,6 +313,16 @@ part must dominate, and it must really stop for non-survivors:
 
 At idle, only the clock tree, the gates and the flops that are not behind a gate still switch. For
 the 15% target the clock must stop below every gate, and at least 92% of flops sit behind gates.
+The first routed layout showed that this is not enough: its idle power was 19.1% of full load,
+and about 3.3 mW of the 4.0 mW was the clock tree ahead of the 568 gates (run record First whole
+sign-off). So a master gate now makes ``datapath_clock`` from ``clk_core`` for every unit past the
+tower port registers, and the unit gates sit below it. Its enable is one flop, set by a beat at the
+ports or by busy, and held for 64 cycles after both have ended. The hold-over lets the statistics
+of a dropped event run out and every one-cycle pulse fall again, because a pulse register whose
+clock stops would stay high. Only the tower port registers, the reset synchronizers, the core side
+of the APB crossings and the gate's own enable stay on ``clk_core``. The threshold file has one
+write gate in front of its 64 entry gates, on ``clk_core`` so that no clock path passes more than
+two gates.
 This includes the input registers (gated by ``tower_valid``), the channel and lane input registers
 (gated while a pass runs), the statistics and threshold registers, the crossing holding registers
 and the APB registers. Large groups such as lane operands and accumulators get explicit
@@ -432,7 +442,8 @@ Clock tree and timing budgets
 =============================
 
 The ``clk_core`` pin is on the west edge beside the tower inputs, and its tree spreads east along
-the lane band. The SRAM clock pins are sinks of the same register tree, balanced with the flops,
+the lane band, most of it below the datapath gate. The SRAM clock pins are sinks of the same
+register tree, balanced with the flops,
 because the channel read registers must capture macro data within the same cycle. Each clock gate
 sits next to the register group it feeds. The pclk tree is small and stays in the north-east
 corner. Port budgets count from the mean clock arrival at the port registers.

@@ -30,8 +30,9 @@ set_thread_count $::env(THREADS)
 # branches are balanced against the free ones, and the skew bound keeps the port registers
 # near the mean arrival, which sign-off holds to 5% of the period. LVT buffers keep the
 # insertion delay short, and with it the part of each clock path that the derates act on.
-# The SRAM clock pins stay on clk_core: this tree builder gives each SRAM a leaf of its own
-# on the register tree, and the check below holds them to the registers' arrival.
+# The SRAM clock pins stay on the register tree below the datapath gate: this tree builder
+# gives each SRAM a leaf of its own there, and the check below holds them to the registers'
+# arrival.
 set tree_buffers [lmap size {2 3 4 6f 8 12f 16f 24} { string cat BUFx $size _ASAP7_75t_L }]
 clock_tree_synthesis -buf_list $tree_buffers -max_skew 25 -max_sink_slew 70
 repair_clock_nets
