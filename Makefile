@@ -158,7 +158,7 @@ ci-floorplan: final
 # Sign-off
 # The whole sign-off run on the final layout, then the project's own checks of the targets that
 # the command does not measure. Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift xcheck power-ratios
+OWN_CHECKS := scan-shift xcheck power-ratios clock-report
 
 .PHONY: signoff
 signoff: final views
@@ -178,3 +178,43 @@ feed-points: $(BUILD)/pdn.def
 include tools/scan_shift.mk
 include tools/equiv.mk
 include tools/power.mk
+
+# Clock arrivals
+# Skew, insertion delay and port register offsets of both clocks on the routed layout, in
+# one session for each corner and mode. Every session runs, and the target fails if any failed.
+CLOCK_CORNERS := SS TT FF
+CLOCK_MODES := func shift
+
+.PHONY: clock-report clock-report-fault
+clock-report: $(BUILD)/clock_report.rpt
+
+$(BUILD)/final.spef: $(BUILD)/final.def
+$(BUILD)/clock_report.stamp: $(BUILD)/final.odb $(BUILD)/final.spef flow/clock_report.tcl \
+    constraints/func.sdc constraints/shift.sdc
+
+$(BUILD)/clock_report.rpt: override THREADS := 4
+$(BUILD)/clock_report.rpt: $(BUILD)/clock_report.stamp
+	rm -f $@
+	@failed=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	    for mode in $(CLOCK_MODES); do \
+	        CLOCK_CORNER=$$corner CLOCK_MODE=$$mode CLOCK_REPORT=$@ $(call PNR_STAGE,clock_report) > /dev/null || failed=1; \
+	        mv $(BUILD)/clock_report.log $(BUILD)/clock_report_$${corner}_$${mode}.log; \
+	    done; \
+	done; \
+	exit $$failed
+
+# The report must refuse a clock that the SDC does not define and a corner without Liberty.
+clock-report-fault: override THREADS := 4
+clock-report-fault: $(BUILD)/final.odb $(BUILD)/final.spef flow/clock_report.tcl
+	@for fault in "TT clk_core clk_absent:func mode has no clock clk_absent" "XX clk_core pclk:no XX Liberty"; do \
+	    set -- $${fault%%:*}; \
+	    rm -f $(BUILD)/clock_report_fault.rpt; \
+	    if CLOCK_CORNER=$$1 CLOCK_MODE=func CLOCK_NAMES="$${*:2}" CLOCK_REPORT=$(BUILD)/clock_report_fault.rpt \
+	        $(call PNR_STAGE,clock_report) > /dev/null 2> $(BUILD)/clock_report_fault.err; then \
+	        echo "clock report passed on a fault: $$fault"; exit 1; \
+	    fi; \
+	    grep -qF "clock report: $${fault#*:}" $(BUILD)/clock_report_fault.err || { echo "clock report failed without its own message: $$fault"; exit 1; }; \
+	    echo "refused as expected: $${fault#*:}"; \
+	done; \
+	rm -f $(BUILD)/clock_report.log $(BUILD)/clock_report_fault.rpt $(BUILD)/clock_report_fault.err
