@@ -4,17 +4,17 @@ noise_cut_met,bench_latency_cycles,296
 noise_cut_met,bench_load_from_ns,1056.8
 noise_cut_met,bench_load_to_ns,5096.1
 noise_cut_met,bench_results_per_slot,1
-noise_cut_met,cell_area_um2,10055.4
-noise_cut_met,core_area_um2,23438.5
-noise_cut_met,die_area_um2,24116.8
+noise_cut_met,cell_area_um2,9924.65
+noise_cut_met,core_area_um2,23390.8
+noise_cut_met,die_area_um2,24068.2
 noise_cut_met,excepted_endpoints,692
 noise_cut_met,exceptions,18
-noise_cut_met,hold_slack_ns,0.008494
+noise_cut_met,hold_slack_ns,0.007439
 noise_cut_met,latency_over_bound_cycles,-8
 noise_cut_met,max_delays_ns,0.674
 noise_cut_met,period_ns,0.674
-noise_cut_met,power_mw,78.9487
-noise_cut_met,setup_slack_ns,0.025162
-noise_cut_met,synth_cells,56375
-noise_cut_met,timed_endpoints,48814
-noise_cut_met,wire_length_um,290860
+noise_cut_met,power_mw,76.9986
+noise_cut_met,setup_slack_ns,0.011107
+noise_cut_met,synth_cells,56106
+noise_cut_met,timed_endpoints,48852
+noise_cut_met,wire_length_um,283471

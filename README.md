@@ -1,0 +1,87 @@
+# Noise-cut MET unit
+
+`noise_cut_met` computes the missing transverse energy of one calorimeter event every 666 cycles
+for the Level-1 global calorimeter trigger. It takes 512 beats of eight towers, estimates the noise
+of 32 regions from the event itself, keeps the towers above each region's threshold and projects
+them onto x and y with 16 lanes. The result word carries Ex, Ey, MET, the scalar sum of the
+survivors and an event tag. The block is one flat level in ASAP7 with eight 256x64 SRAMs, running
+at 1.483 GHz (674 ps) on `clk_core`, with an APB3 slave on `pclk` at 100 MHz.
+
+![Routed layout](runs/layout.png)
+
+The specification is `doc/specification.rst`, the ports and registers are in
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, and the design review table
+in `doc/design_review.rst`. Run records are in `runs/`.
+
+## Targets and results
+
+| target | limit | measured | run |
+|---|---|---|---|
+| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps | run 8, sign-off slack check |
+| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 8, sign-off slack check |
+| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 8, `check_vt_share.py` |
+| static IR drop, each rail | at most 3% | 2.25% | run 8, sign-off ir check, M8 feed pitch 30 um |
+| idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 8, `make power-ratios` |
+| partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 8, `make power-ratios` |
+| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | run 8, `make power-ratios` |
+| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | bench, test=sustained |
+| results per 666-cycle slot | at least 1.0 | 1.0 | bench, test=sustained |
+| lane count L | 8 to 16 | 16 | bench, PARAMS |
+| synthesized cells | at most 166,000 | 56,106 | run 8, sign-off size check |
+| macro area | at least 5,600 um² | 5,618 um² | run 8, sign-off placement check |
+| outline | about 1.5:1 from 62% utilization | a die of 187.3 x 128.5 um (1.46:1) | run 8, `check_floorplan.py` |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | run 8, sign-off mutant check |
+| line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 8, sign-off coverage check |
+
+## Status
+
+The whole sign-off command gives SIGNOFF PASS on run 8 in both modes and at every corner: 28
+checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to judge. The project's
+own checks were each run on the same layout and pass: the scan shift through all eight chains,
+the four-state reset simulation, the power ratios, the clock report at each corner and mode, the
+SLVT share, the floorplan and scan targets, and the slack and router counts of the flow. So the
+block is signed off at these targets, and no item is pending (there is no `signoff/pending`).
+`make signoff`, which does all of this in one command from a clean checkout, has not been run as
+one command. Its parts were run one by one on run 8.
+
+The RTL is frozen at run 8. Its last change, a master clock gate for the datapath, was asked for
+by the idle-power measurement of run 7 (run record Datapath clock gate). The outline that 62%
+utilization gives for the frozen RTL is a die of 187.3 x 128.5 um (1.46:1). A later RTL change
+needs a reason from a report, a review or a failing test.
+
+Figures that pass through the SRAM rest on its typical-only timing view with a 10% derate, and
+its power on its Liberty and the 3 mW that the specification adds, so they are estimates. The kit
+has no LVS deck and no sign-off DRC deck of its own: the sign-off command traces the GDS's metal to
+the cells' pins and runs the flow's KLayout deck on a sample of windows.
+
+## Building and testing
+
+The test command, which CI runs from a clean checkout, is:
+
+    make ci
+
+It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and
+mutant checks, the flow at full size through detailed routing with its own checks, the sign-off
+command's early run on the placed layout, equivalence of the routed netlist with the RTL, the scan
+shift simulation through every chain and the reset X check. On this machine it took 8.5 minutes
+from a clean checkout. Other targets:
+
+| target | result |
+|---|---|
+| `make place` | synthesis, floorplan, power grid, scan, placement and reports in `build/noise_cut_met/` |
+| `make final` | clock tree, routing, fill, extraction, `final.def`, `final.v`, `final.gds`, picture |
+| `make views` | slow and fast Liberty, LEF, SPEF, netlist and SDC for integration |
+| `make signoff` | the whole sign-off run and the project's own checks on the final layout |
+| `make power-ratios` | idle and partial-load power against full load, from the bench's runs on the netlist |
+
+A stage reruns only when the content of its inputs changes. `build/` may be a link to a cache
+folder, so that results survive a fresh checkout.
+
+## Tools
+
+The project needs the sign-off command `signoff`, which judges every result, and the tools named
+in `tools/README.rst`, which run synthesis, placement and routing, simulation and equivalence.
+OpenROAD draws the pictures, KLayout merges the GDS, Verilator runs the bench under the sign-off
+command, and Python 3 with pytest runs the reference model. The ASAP7 platform of the installed
+OpenROAD flow scripts supplies the cells, the SRAM views and the technology files, and is used
+where it lies.
