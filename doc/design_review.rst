@@ -78,8 +78,9 @@ held and was fixed in the same way.
      - A ``cells`` limit of 166,000 let 249,000 synthesized cells pass, far more than sign-off fits
        on this machine.
      - medium
-     - ``cells`` is 110,667, so the bar is 166,000 (twice the estimate). L = 8 is taken if the
-       first synthesis exceeds about 110,000 cells.
+     - ``cells`` is now the planned size of 74,855, set from the first synthesis (56,141 cells),
+       so the bar is 112,282, twice that count. L = 8 is taken if synthesis exceeds about 110,000
+       cells.
      - first synthesis cell count (56,141), run record First synthesis and placement
    * - 9
      - Static IR drop was not judged under the stated conditions.

@@ -341,9 +341,10 @@ The plan estimated about 83,000 standard cells at L = 16. The first synthesis at
 placement). L is already at the top of its range, so we keep L = 16 and take 56,000 cells as the
 planned size. The difference comes mostly from the lanes, whose two-stage multipliers and 35-bit
 accumulators need fewer cells than the estimate of 0.13 um2 a cell assumed. The design is neither
-padded nor cut to reach the old figure. The specification's ``cells`` limit (110,667) stays as it
-is. The size check allows 1.5 times that, and the sign-off command fits about 110,000
-synthesized cells in one level on this machine, so the block is well inside both.
+padded nor cut to reach the old figure. The specification's ``cells`` limit was set from the
+first synthesis at RTL freeze to 74,855, and the size check allows 1.5 times that, 112,282 cells
+(twice the first synthesis). The sign-off command fits about 110,000 synthesized cells in one
+level on this machine, so the block is well inside both.
 
 L can only be 16 or 8. Each cycle of pass 2 reads whole macro words, and the four words of a row
 must divide evenly between cycles, which allows 16, 8 and 4 lanes. Pass 2 takes 4096/L cycles and

@@ -2,9 +2,10 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size. The size check allows 1.5 times this, 166,000 synthesized cells, which is twice the
-# estimate of 83,000, because synthesis settings alone move the count by half.
-cells = 110667
+# Planned size: 56,141 cells at the first synthesis with 16 lanes, which replaced the early estimate
+# of 83,000. The size check allows 1.5 times this, 112,282 synthesized cells, which is twice the
+# planned size, because synthesis settings alone move the count by half.
+cells = 74855
 
 [limits]
 ir_drop_pct = 3.0
@@ -92,3 +93,9 @@ max = 16
 figure = "latency_over_bound_cycles"
 value = "bench_max_latency_cycles - 4096 / bench_lanes - 48"
 max = 0
+
+# Outline fixed at RTL freeze: 62% utilization of the frozen netlist with scan and the eight SRAMs,
+# plus the south-east keep-out, gives a die of 187.272 x 128.520 um (1.46:1), 24,068 um2
+[[goal]]
+figure = "die_area_um2"
+max = 24070
