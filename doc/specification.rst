@@ -316,17 +316,40 @@ the 15% target the clock must stop below every gate, and at least 92% of flops s
 The first routed layout showed that this is not enough: its idle power was 19.1% of full load,
 and about 3.3 mW of the 4.0 mW was the clock tree ahead of the 568 gates (run record First whole
 sign-off). So a master gate now makes ``datapath_clock`` from ``clk_core`` for every unit past the
-tower port registers, and the unit gates sit below it. Its enable is one flop, set by a beat at the
-ports or by busy, and held for 64 cycles after both have ended. The hold-over lets the statistics
-of a dropped event run out and every one-cycle pulse fall again, because a pulse register whose
-clock stops would stay high. Only the tower port registers, the reset synchronizers, the core side
-of the APB crossings and the gate's own enable stay on ``clk_core``. The threshold file has one
-write gate in front of its 64 entry gates, on ``clk_core`` so that no clock path passes more than
-two gates.
-This includes the input registers (gated by ``tower_valid``), the channel and lane input registers
-(gated while a pass runs), the statistics and threshold registers, the crossing holding registers
-and the APB registers. Large groups such as lane operands and accumulators get explicit
-``clock_gate`` instances. Smaller ones rely on gates that synthesis infers from register enables.
+tower port registers, and the unit gates sit below it.
+
+The gate's enable register samples the ``tower_valid`` pin (not the port register) and busy, and a
+counter holds it for 64 cycles after both have ended. A beat that the port registers sample at edge
+E0 sets the enable at E0 too. The gate latches it in the following low phase, so E1 is the first
+``datapath_clock`` edge, and it moves the beat on to the framing stage exactly as it did before the
+gate. The first beat after a long idle period is therefore neither lost nor delayed. Like every
+other ``clock_gate``, the master gate ORs the synchronized core reset into its enable, so a core
+reset that comes while the gate is closed still reaches every register behind it within the four
+edges counted under Clocks and resets.
+
+The hold-over lets the longest tail behind the gate run out. These tails are the statistics of a
+dropped event (28 cycles), the pass-2 tail from the last read to ``result_valid`` (40 cycles at
+L = 16) and the one-cycle pulses, which must fall again because a pulse register whose clock stops
+would stay high. Everything that waits for a crossing round stays on the free ``clk_core``, because
+a status round can take up to 104 cycles. That is the tower port registers, the gate's own enable
+and counter, the reset synchronizers, the threshold file's write gate, and the whole core side of
+both APB crossings. The core side holds ``core_enable``, ``core_k_factor`` and ``core_ready``, the
+event and result counters, the pending error bits and the status holding register. Only the one-cycle
+count and error pulses come from behind the gate, and they are registered on ``clk_core`` as they
+arrive. A configuration round, a status round and a write-1-to-clear therefore complete while the
+datapath clock is stopped. The threshold file's write gate sits in front of its 64 entry gates on
+``clk_core``, so that no clock path passes more than two gates.
+
+An accepted event that never completes keeps busy set, and with it the datapath clock, until the
+next start ends it as SHORT_EVENT or a core reset discards it. Until then the block draws about the
+idle power it had before the master gate (19.1% of full load, run 7). The idle run starts from a
+core reset, so it does not see this.
+
+Flops behind gates include the input registers (gated by ``tower_valid``), the channel and lane
+input registers (gated while a pass runs), the statistics and threshold registers, the crossing
+holding registers and the APB registers. Large groups such as lane operands and accumulators get
+explicit ``clock_gate`` instances. Smaller ones rely on gates that synthesis infers from register
+enables.
 
 Full load is what the sustained testbench run sends. With K = 0 the threshold is the region's mean
 tower ET rounded down, so every tower survives only if none lies below that. The run therefore
