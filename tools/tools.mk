@@ -7,6 +7,9 @@ SYNTH_RUN = gatesyn --run-record $(BUILD)/synth.run.json tools/synth.tcl
 PNR_FLAGS = -exit -no_init -no_splash -threads $(THREADS)
 PNR_STAGE = laypnr $(PNR_FLAGS) -log $(BUILD)/$(1).log flow/$(1).tcl
 
+# Layout checks: an OpenROAD Tcl script that reads the database named by LAYOUT
+CHECK_RUN = laypnr -exit -no_init -no_splash -threads 1
+
 # Simulation of the testbench and of netlists with the kit's cell models
 SIM_RUN = poppy sim
 SIM_FLAGS = --top noise_cut_met_tb
