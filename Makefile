@@ -151,9 +151,9 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
 
 ci-floorplan: final
-	python3 scripts/check_floorplan.py $(BUILD)/place.def
-	python3 scripts/check_floorplan.py $(BUILD)/final.def
-	tests/floorplan_faults.sh $(BUILD)
+	LAYOUT=$(BUILD)/place.odb NETLIST=$(BUILD)/synth.v $(CHECK_RUN) scripts/check_floorplan.tcl
+	LAYOUT=$(BUILD)/final.odb NETLIST=$(BUILD)/synth.v $(CHECK_RUN) scripts/check_floorplan.tcl
+	CHECK_RUN='$(CHECK_RUN)' tests/floorplan_faults.sh $(BUILD)
 
 # Sign-off
 # The whole sign-off run on the final layout, then the project's own checks of the targets that
@@ -167,7 +167,7 @@ signoff: final views
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	python3 scripts/check_flow_result.py $(BUILD)/route.rpt || failed=1; \
 	python3 scripts/check_vt_share.py $(BUILD)/final.def || failed=1; \
-	python3 scripts/check_floorplan.py $(BUILD)/final.def || failed=1; \
+	LAYOUT=$(BUILD)/final.odb NETLIST=$(BUILD)/synth.v $(CHECK_RUN) scripts/check_floorplan.tcl || failed=1; \
 	exit $$failed
 
 # IR feed points, where the chip's M8 straps (30 um apart for each rail) would cross the M7 straps

@@ -29,7 +29,7 @@ in `doc/design_review.rst`. Run records are in `runs/`.
 | lane count L | 8 to 16 | 16 | bench, PARAMS |
 | synthesized cells | at most 112,282 | 56,106 | run 8, sign-off size check |
 | macro area | at least 5,600 um² | 5,618 um² | run 8, sign-off placement check |
-| outline | about 1.5:1 from 62% utilization | a die of 187.3 x 128.5 um (1.46:1) | run 8, `check_floorplan.py` |
+| outline | about 1.5:1 from 62% utilization | a die of 187.3 x 128.5 um (1.46:1) | run 8, `check_floorplan.tcl` |
 | die area | at most 24,070 um² (outline frozen at RTL freeze) | 24,068 um² | run 8, sign-off goal die_area_um2 |
 | mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | run 8, sign-off mutant check |
 | line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 8, sign-off coverage check |
