@@ -144,8 +144,8 @@ ci-function:
 ci-flow: final report
 	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt $(BUILD)/route.rpt
 	tests/flow_result_faults.sh $(BUILD)/route.rpt
-	python3 scripts/check_vt_share.py $(BUILD)/final.def
-	tests/vt_share_faults.sh $(BUILD)/final.def
+	LAYOUT=$(BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl
+	CHECK_RUN='$(CHECK_RUN)' tests/vt_share_faults.sh $(BUILD)/final.odb
 
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
@@ -166,7 +166,7 @@ signoff: final views
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	python3 scripts/check_flow_result.py $(BUILD)/route.rpt || failed=1; \
-	python3 scripts/check_vt_share.py $(BUILD)/final.def || failed=1; \
+	LAYOUT=$(BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl || failed=1; \
 	LAYOUT=$(BUILD)/final.odb NETLIST=$(BUILD)/synth.v $(CHECK_RUN) scripts/check_floorplan.tcl || failed=1; \
 	exit $$failed
 

@@ -19,7 +19,7 @@ in `doc/design_review.rst`. Run records are in `runs/`.
 |---|---|---|---|
 | setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps | run 8, sign-off slack check |
 | hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 8, sign-off slack check |
-| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 8, `check_vt_share.py` |
+| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 8, `check_vt_share.tcl` |
 | static IR drop, each rail | at most 3% | 2.25% | run 8, sign-off ir check, M8 feed pitch 30 um |
 | idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 8, `make power-ratios` |
 | partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 8, `make power-ratios` |
