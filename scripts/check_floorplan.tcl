@@ -358,45 +358,24 @@ proc fanout {net} {
 
 # The clock port behind a clock pin, through buffers, inverters and clock gates,
 # as {port reason gated}
-set clock_memo [dict create]
 proc clock_root {net} {
-    global clock_memo
-    if {$net eq "NULL"} { return {{} "an open clock pin" 0} }
-    set path {}
-    while {![dict exists $clock_memo $net]} {
+    set gated 0
+    for {set step 0} {$step < 100} {incr step} {
+        if {$net eq "NULL"} { return {{} "an open clock input" 0} }
         set found [drivers $net]
-        if {[llength $found] != 1} {
-            dict set clock_memo $net [list {} "net [$net getName] with [llength $found] drivers" 0]
-            break
-        }
+        if {[llength $found] != 1} { return [list {} "net [$net getName] with [llength $found] drivers" 0] }
         lassign [lindex $found 0] kind owner
-        if {$kind eq "port"} {
-            dict set clock_memo $net [list $owner {} 0]
-            break
-        }
-        set gate [string match ICG* [master_of $owner]]
-        if {$gate} {
-            set upstream [pin_net $owner CLK]
+        if {$kind eq "port"} { return [list $owner {} $gated] }
+        if {[string match ICG* [master_of $owner]]} {
+            set gated 1
+            set net [pin_net $owner CLK]
         } elseif {[is_buffer $owner]} {
-            set upstream [input_net $owner]
+            set net [input_net $owner]
         } else {
-            dict set clock_memo $net [list {} "[$owner getName] ([master_of $owner])" 0]
-            break
+            return [list {} "[$owner getName] ([master_of $owner])" 0]
         }
-        if {$upstream eq "NULL" || [llength $path] > 200} {
-            dict set clock_memo $net [list {} "[$owner getName] with an open or looped input" 0]
-            break
-        }
-        lappend path [list $net $gate]
-        set net $upstream
     }
-    lassign [dict get $clock_memo $net] root reason gated
-    foreach step [lreverse $path] {
-        lassign $step visited gate
-        set gated [expr {$gated || $gate}]
-        dict set clock_memo $visited [list $root $reason $gated]
-    }
-    return [list $root $reason $gated]
+    return [list {} "a loop at [$net getName]" 0]
 }
 
 proc is_register {inst} {
