@@ -1794,6 +1794,223 @@ module noise_cut_met_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Datapath clock gate. Each step starts while the gate is closed, long after
+  // the last beat, and holds the block to the interface's crossing delays.
+
+  localparam real CONFIG_BOUND_NS   = 75.0;
+  localparam real ERROR_BOUND_NS    = 100.0;
+  localparam real READY_BOUND_NS    = 150.0;
+  localparam real RECHECK_NS        = 200.0;
+  localparam int  ROUND_PCLK        = 7;
+  localparam int  CLOSED_CYCLES     = 200;
+  localparam logic [7:0] FIRST_TAG  = 8'd1;
+
+  real ready_missed_ns = 0.0;
+  real worst_flag_missed_ns = 0.0;
+
+  // Poll STATUS until one bit reads 1. A read that completes later than
+  // bound_ns after from_ns must already show it. missed_ns is the time of the
+  // last read that did not.
+  task automatic poll_status(input int index, input realtime from_ns, input real bound_ns, input string what,
+                             output real missed_ns);
+    logic [31:0] status;
+    bit          error;
+    status = '0;
+    missed_ns = 0.0;
+    while (status[index] !== 1'b1) begin
+      read_register(ADDR_STATUS, status, error);
+      if (error) begin
+        fail("STATUS read answered PSLVERR");
+      end
+      if (status[index] !== 1'b1 && $realtime - from_ns > bound_ns) begin
+        fail($sformatf("%s: STATUS %08h %0.1f ns after the cause, bound %0.1f ns",
+                       what, status, $realtime - from_ns, bound_ns));
+        break;
+      end
+      if (status[index] !== 1'b1) begin
+        missed_ns = $realtime - from_ns;
+      end
+    end
+  endtask
+
+  function automatic void expect_last_tag(input logic [7:0] tag, input string where);
+    if (result_history.size() == 0) begin
+      fail($sformatf("%s: no result", where));
+    end else if (result_history[$][87:80] !== tag) begin
+      fail($sformatf("%s: tag %0d, expected %0d", where, result_history[$][87:80], tag));
+    end
+  endfunction
+
+  // One whole event, its result checked against the model with its tag
+  task automatic gate_event(input int index, input int slot, input int pattern, input string where);
+    int results;
+    results = results_received;
+    add_plan(index, EVENT_BEATS, 1'b1, slot, pattern);
+    play();
+    check_settled(where);
+    if (results_received != results + 1) begin
+      fail($sformatf("%s: %0d results for one event", where, results_received - results));
+    end
+    expect_last_tag(accepted_count[7:0], where);
+  endtask
+
+  // First beat after idle: back to back, then with a gap behind the start,
+  // and a stray beat that must still be flagged
+  task automatic gate_first_beat(input int index);
+    wait_core(CLOSED_CYCLES);
+    gate_event(index, EVENT_BEATS, PACKED, "first event after idle, beats back to back");
+    expect_last_tag(FIRST_TAG, "first event after idle");
+    wait_core(CLOSED_CYCLES);
+    gate_event(index, EVENT_BEATS + 100, FRONT, "event after idle, gap behind the start");
+
+    wait_core(CLOSED_CYCLES);
+    add_plan(index, 1, 1'b0, 1, PACKED, 7);
+    play();
+    if (!expected_flags[FLAG_STRAY]) begin
+      fail("bench: the stray beat after idle was not stray in the model");
+    end
+    check_settled("stray beat after idle");
+    clear_flags(FLAG_MASK);
+    check_settled("stray beat after idle, cleared");
+  endtask
+
+  // K_FACTOR, then CONTROL.enable 0 to 1, written while the gate is closed.
+  // These steps wait the interface's bound alone, so the bench's own longer
+  // margin after a write is taken back.
+  task automatic gate_configuration(input int index);
+    wait_core(CLOSED_CYCLES);
+    write_k(event_k(index));
+    k_target = event_k(index);
+    #(CONFIG_BOUND_NS);
+    k_written_cycle = core_cycle - K_LEAD_CYCLES;
+    gate_event(index, EVENT_BEATS, PACKED, "event after a K write while idle");
+
+    write_control(1'b0);
+    wait_core(SETTLE_CYCLES);
+    add_plan(index, EVENT_BEATS, 1'b1, EVENT_BEATS, PACKED);
+    play();
+    check_settled("event while disabled");
+
+    wait_core(CLOSED_CYCLES);
+    write_control(1'b1);
+    #(CONFIG_BOUND_NS);
+    enable_settles_at = core_cycle;
+    gate_event(index, EVENT_BEATS, PACKED, "event after enabling while idle");
+  endtask
+
+  // Core reset at the minimum length while the gate is closed. The pclk
+  // holding register of LAST_RESULT1 and 2 keeps its word until the next
+  // LAST_RESULT0 read, and the core side must become ready with no beat.
+  task automatic gate_core_reset(input int index);
+    logic [87:0] held;
+    realtime     release_ns;
+    held = held_result;
+    wait_core(CLOSED_CYCLES);
+    // With no access, reset_pulse returns in the time step in which the pin rises
+    reset_pulse(1'b1, 1'b0, ACCESS_NONE);
+    release_ns = $realtime;
+    poll_status(0, release_ns, READY_BOUND_NS, "core_ready after a core reset while idle", ready_missed_ns);
+    model_ready = 1'b1;
+
+    read_expect(ADDR_LAST_RESULT1, held[63:32], 1'b0, "holding register after a core reset");
+    read_expect(ADDR_LAST_RESULT2, {8'h0, held[87:64]}, 1'b0, "holding register after a core reset");
+    read_expect(ADDR_EVENT_COUNT, 32'h0, 1'b0, "after a core reset while idle");
+    read_expect(ADDR_RESULT_COUNT, 32'h0, 1'b0, "after a core reset while idle");
+    read_expect(ADDR_LAST_RESULT0, 32'h0, 1'b0, "after a core reset while idle");
+    read_expect(ADDR_LAST_RESULT1, 32'h0, 1'b0, "after a core reset while idle");
+    read_expect(ADDR_LAST_RESULT2, 32'h0, 1'b0, "after a core reset while idle");
+
+    wait_core(CLOSED_CYCLES);
+    add_plan(index, 1, 1'b0, 1, PACKED, 7);
+    play();
+    if (expected_flags != '0) begin
+      fail("bench: the beat before the first start was flagged in the model");
+    end
+    check_settled("beat before the first start after a core reset");
+
+    wait_core(CLOSED_CYCLES);
+    gate_event(index, EVENT_BEATS, PACKED, "first event after a core reset while idle");
+    expect_last_tag(FIRST_TAG, "first event after a core reset while idle");
+  endtask
+
+  // An error followed by idle. The flag is cleared as soon as it shows and
+  // must stay clear, because one error is reported once.
+  task automatic gate_error_cleared(input int flag, input realtime cause_ns, input string what);
+    real missed_ns;
+    poll_status(flag, cause_ns, ERROR_BOUND_NS, what, missed_ns);
+    if (missed_ns > worst_flag_missed_ns) begin
+      worst_flag_missed_ns = missed_ns;
+    end
+    clear_flags(32'h1 << flag);
+    #(RECHECK_NS);
+    read_expect(ADDR_STATUS, 32'h1 | expected_flags, 1'b0, $sformatf("%s, %0.0f ns after the clear", what, RECHECK_NS));
+    wait_core(SETTLE_CYCLES);
+    read_expect(ADDR_STATUS, 32'h1 | expected_flags, 1'b0, $sformatf("%s, long after the clear", what));
+  endtask
+
+  // The beat moves by one pclk period per step over one status round, so that
+  // in some steps a round starts only after the gate has closed.
+  task automatic gate_stray_sweep(input int index);
+    logic [31:0] data;
+    bit          error;
+    realtime     cause_ns;
+    for (int offset = 0; offset <= ROUND_PCLK; offset++) begin
+      read_register(ADDR_ID, data, error);
+      wait_pclk(offset);
+      cause_ns = $realtime;
+      add_plan(index, 1, 1'b0, 1, PACKED, 7);
+      play();
+      gate_error_cleared(FLAG_STRAY, cause_ns, $sformatf("stray beat at offset %0d", offset));
+    end
+  endtask
+
+  // SHORT_EVENT from a start while disabled: the ignored frame leaves busy
+  // low, so the gate closes with the error still on its way
+  task automatic gate_short_sweep(input int index);
+    logic [31:0] data;
+    bit          error;
+    realtime     cause_ns;
+    for (int offset = 0; offset <= ROUND_PCLK; offset++) begin
+      add_plan(index, 300, 1'b1, 300, PACKED);
+      play();
+      write_control(1'b0);
+      wait_core(K_LEAD_CYCLES);
+      read_register(ADDR_ID, data, error);
+      wait_pclk(offset);
+      cause_ns = $realtime;
+      add_plan(index, 3, 1'b1, 3, PACKED);
+      play();
+      if (!expected_flags[FLAG_SHORT]) begin
+        fail("bench: the ignored start did not end an accepted event in the model");
+      end
+      gate_error_cleared(FLAG_SHORT, cause_ns, $sformatf("ignored start at offset %0d", offset));
+      configure(1'b1, k_written);
+    end
+  endtask
+
+  task automatic run_gate();
+    int first;
+    int count;
+    load_case("kchange", first, count);
+    noisy_inputs = 1'b1;
+    power_up();
+    configure(1'b1, event_k(first));
+
+    gate_first_beat(first);
+    gate_configuration(first + 1);
+    gate_core_reset(first + 1);
+    gate_stray_sweep(first + 1);
+    gate_short_sweep(first + 1);
+
+    gate_event(first + 1, EVENT_BEATS, PACKED, "event after the sweeps");
+    $display("gate: core_ready still read 0 at %0.1f ns after core_reset_n rose, bound %0.1f ns",
+             ready_missed_ns, READY_BOUND_NS);
+    $display("gate: a flag still read 0 at most %0.1f ns after its error, bound %0.1f ns",
+             worst_flag_missed_ns, ERROR_BOUND_NS);
+    $display("gate: run ends at %0.1f ns", $realtime);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   initial begin
@@ -1828,6 +2045,7 @@ module noise_cut_met_tb;
       "malformed": run_malformed();
       "resets": run_resets();
       "apb": run_apb();
+      "gate": run_gate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
