@@ -138,3 +138,80 @@ held and was fixed in the same way.
      - Every start, accepted or not, opens a frame. Beats of an ignored or dropped event set no
        flag, and beats before the first start after reset are dropped silently.
      - test=malformed
+
+Rows E1 to E6 come from the review of the datapath clock gate, a change made to the design after
+the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The edge at which the gate opens for the first beat after idle was not stated.
+     - If the enable were set from the registered valid, the first ``datapath_clock`` edge would
+       come two edges after the one that samples the start. At the edge between, the port registers
+       take beat 1 over the start, so all 512 beats are dropped or flagged as stray, and a single
+       stray beat after idle is never seen.
+     - high
+     - None needed, the RTL already samples the ``tower_valid`` pin. The specification was silent
+       and now states that the first ``datapath_clock`` edge is the one after the edge that samples
+       the beat (section Power plan).
+     - test=gate (events after 200 idle cycles with back-to-back beats and with a gap behind the
+       start, checked bit-exact with their tags, and a stray beat after idle)
+   * - E2
+     - A core reset while the gate is closed was not stated to reach the registers behind it, or
+       to make the core ready without a beat.
+     - A 40 ns core reset 100 cycles after the last result. Without the reset term in the gate's
+       enable, the tag, ``result_data`` and the first-start state keep their old values. With
+       ``core_ready`` behind the gate, STATUS never shows it while idle.
+     - medium
+     - None needed, the RTL already behaved as required. The specification was silent and now
+       states that the master gate ORs in the core reset and that ``core_ready`` is on the free
+       ``clk_core`` (section Power plan).
+     - test=gate (core_ready within 150 ns with no beat sent, counts and LAST_RESULT0 at 0, no
+       flag for a beat before the first start, and tag 1 for the next event)
+   * - E3
+     - The core's copies of enable and K were not stated to be on the free ``clk_core``.
+     - K_FACTOR written from 32 to 64 while idle, and the next start 75 ns later captures 32. An
+       enable written from 0 to 1 while idle leaves the core's copy at 0, so the next event is
+       ignored.
+     - medium
+     - None needed, the RTL already behaved as required. The specification was silent and now
+       places the whole core side of both crossings on ``clk_core`` (section Power plan).
+     - test=gate (an event 75 ns after each write, checked at the new K, and accepted after the
+       enable)
+   * - E4
+     - A pending error bit could outlast the 64-cycle hold-over, because a status round takes up
+       to 104 cycles.
+     - A stray beat followed by idle, where the next round starts after the gate has closed. The
+       pending bit is never cleared, so the flag is set again after every write-1-to-clear. A
+       SHORT_EVENT from a start while disabled behaves the same way.
+     - medium
+     - None needed, the RTL already keeps the pending bits on ``clk_core``. The specification was
+       silent and now states it (section Power plan).
+     - test=gate (each error moved over one round in steps of one pclk period, its flag cleared
+       and read again 200 ns and 600 cycles later)
+   * - E5
+     - The list of ``clk_core`` loads left out the threshold file, and the paragraph on gated
+       registers had lost its place.
+     - The list named four loads, and the next sentence put the threshold file's write gate on
+       ``clk_core`` as a fifth. The paragraph that followed then read as if the threshold file
+       contained the input registers.
+     - low
+     - The specification was rewritten (section Power plan). No test, because nothing in the RTL
+       changed.
+     - none
+   * - E6
+     - An accepted event that never completes keeps the datapath clock running.
+     - A start accepted and 300 beats sent, then nothing. Busy stays 1 and the gate stays open
+       until the next start or a core reset, so an idle power run that followed such a run would
+       measure the power from before the gate.
+     - low
+     - Stated in the specification (section Power plan). The idle run starts from a core reset.
+     - test=idle
