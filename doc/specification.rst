@@ -500,7 +500,9 @@ The self-checking testbench is written from the interface document. It compares 
 the model bit by bit and checks ``apb_rdata`` and ``apb_slverr`` in every pclk cycle. Its runs
 include ``+test=review`` for the design review's cases, ``+test=resets`` (each reset alone and
 both together at the minimum length, in mid-traffic and with an access in the first cycle after
-it), ``+test=apb``, ``+test=malformed`` and ``+test=sustained``. The sustained run sends one event
+it), ``+test=gate`` for the cases of the datapath clock gate's review (the first beat after idle,
+a core reset, a configuration change and a pending error while the gate is closed), ``+test=apb``,
+``+test=malformed`` and ``+test=sustained``. The sustained run sends one event
 in each slot with beat gaps from none to the most a slot allows, and reports results per slot, the
 worst latency and the lane count. These feed the ``bench_min_results_per_slot``,
 ``latency_over_bound_cycles`` and ``bench_lanes`` limits. The sustained, partial and idle runs also
