@@ -105,6 +105,21 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 $(BUILD)/cts.def: $(BUILD)/cts.odb
+
+# Pictures for the run records
+# The viewer writes full colour, so each picture is cut to 16 colours to stay small.
+.PHONY: record-pictures
+record-pictures: runs/placement_units.png runs/congestion.png
+
+runs/placement_units.png: $(BUILD)/place.def flow/unit_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $(BUILD))/placement_units.png \
+	    openroad -exit -no_init -no_splash flow/unit_picture.tcl > $(BUILD)/picture_units.log
+	magick $(BUILD)/placement_units.png -colors 16 PNG8:$@
+
+runs/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $(BUILD))/congestion.png \
+	    openroad -exit -no_init -no_splash -threads 4 flow/congestion_picture.tcl > $(BUILD)/picture_congestion.log
+	magick $(BUILD)/congestion.png -colors 16 PNG8:$@
 $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
 
 # Hand-off views
