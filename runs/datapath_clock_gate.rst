@@ -94,3 +94,122 @@ this layout and pass: scan shift (8 chains), four-state reset simulation, power 
 report (worst port register 17.4 ps from the mean at SS, limit 33.7 ps), SLVT share (0%), the
 floorplan and scan targets, the flow's slack and router counts, and equivalence of the routed
 netlist with the RTL. ``make signoff`` as one command from a clean checkout was not run.
+
+Worst paths
+===========
+
+Both paths are from the sign-off command's timing reports of run 8 in the functional mode.
+
+The worst setup path at SS (+11.1 ps) is the one-cycle add of the four lane totals of group 0.
+Shortened from the report, with the clock tree ahead of each flop cut down to its gates::
+
+    Startpoint: g_group[0].g_lane[3].u_lane.total_scalar[7]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: g_group[0].u_group.partial_scalar[20]$_DFFE_PP_
+              (rising edge-triggered flip-flop clocked by clk_core)
+         1    1.2337    0.0238    0.0398    0.3164 ^ g_group[0].g_lane[3].u_lane.u_total_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                        0.0209    0.0017    0.3934 ^ g_group[0].g_lane[3].u_lane.total_scalar[7]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    2.1337    0.0483    0.0968    0.4902 v g_group[0].g_lane[3].u_lane.total_scalar[7]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+         1    0.7400    0.0533    0.0344    0.5246 ^ _063090_/CON (FAx1_ASAP7_75t_L)
+         2    1.5231    0.0781    0.0917    0.6577 v _073596_/SN (FAx1_ASAP7_75t_R)
+         3    2.4833    0.0284    0.0193    0.9102 v _102862_/Y (AOI21x1_ASAP7_75t_L)
+                        0.0146    0.0000    0.9647 ^ g_group[0].u_group.partial_scalar[20]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+         1    0.5357    0.0130    0.0217    0.9784 ^ clockgate$_199/GCLK (ICGx1_ASAP7_75t_R)
+                        0.0213    0.0002    1.0027 ^ g_group[0].u_group.partial_scalar[20]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+                                 -0.0200    0.9827   clock uncertainty
+                                  0.0271    1.0098   clock reconvergence pessimism
+                                 -0.0340    0.9758   library setup time
+                                            0.0111   slack (MET)
+
+The data path takes 571 ps, of which 97 ps are the flop's clock-to-output and the rest 13 gates of
+full adders and a carry chain. What limits the path is clock skew. The launch flop sits behind two
+gates (the master gate and the lane's own ``u_total_gate``) and a three-level tree, and its clock
+arrives 393.4 ps after the edge. The capture flop hangs on an inferred gate with one buffer below
+it, and its clock arrives at 328.7 ps. The capture clock is 64.7 ps early, and the pessimism credit
+for the common part of the tree gives back 27.1 ps. With both clocks balanced the path would have
+about 50 ps of slack.
+
+The worst hold path at FF (+7.4 ps) is a scan link between two lanes of group 3::
+
+    Startpoint: g_group[3].g_lane[1].u_lane.sum_scalar[15]$_DFF_P_
+                (rising edge-triggered flip-flop clocked by clk_core)
+    Endpoint: g_group[3].g_lane[3].u_lane.cosine_product_p7[26]$_DFF_P_
+              (rising edge-triggered flip-flop clocked by clk_core)
+         1    1.2008    0.0101    0.0188    0.1488 ^ g_group[3].g_lane[1].u_lane.u_sum_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                        0.0122    0.0013    0.1897 ^ g_group[3].g_lane[1].u_lane.sum_scalar[15]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+         2    1.2128    0.0159    0.0360    0.2257 v g_group[3].g_lane[1].u_lane.sum_scalar[15]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+                        0.0159    0.0001    0.2257 v g_group[3].g_lane[3].u_lane.cosine_product_p7[26]$_DFF_P_/SI (SDFHx1_ASAP7_75t_R)
+         1    0.7879    0.0078    0.0233    0.1736 ^ g_group[3].g_lane[3].u_lane.u_product_gate.u_cell/GCLK (ICGx1_ASAP7_75t_R)
+                        0.0136    0.0013    0.2246 ^ g_group[3].g_lane[3].u_lane.cosine_product_p7[26]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+                                  0.0080    0.2326   clock uncertainty
+                                 -0.0202    0.2123   clock reconvergence pessimism
+                                  0.0060    0.2183   library hold time
+                                            0.2183   data required time
+                                            0.2257   data arrival time
+                                            0.0074   slack (MET)
+
+The path has no logic at all: the output of one flop drives the scan input of the next in the
+chain, so it arrives after the 36 ps clock-to-output alone. The two flops hang on the gates of
+different lanes, and the capture clock arrives 34.9 ps after the launch clock. Hold repair at
+global route aims only 5 ps past zero, so the shortest scan links end up a few ps above it. The
+seven worst hold paths at FF are all such links (+7.4 to +10.8 ps). The worst through a D pin at FF
+is ``apb_wdata[2]`` into K_FACTOR (+11.4 ps), and no hold path into an SRAM pin is among the ten
+worst.
+
+Layout pictures
+===============
+
+``make record-pictures`` draws both pictures from run 8's layout.
+
+.. image:: placement_units.png
+
+The placement picture is drawn from the placed DEF. Registers and clock gates are coloured by
+their instance names. Synthesis renamed most other gates, so each of those takes the unit of most
+of the cells it shares a signal net with (nets of more than 32 pins left out). Cells that belong
+to no listed unit, such as the tower input, the sequencer and the reset synchronizers, are left
+black.
+
+========================  ================================================
+colour                    unit
+========================  ================================================
+green                     lane group 0 and macro pair 0 (``g_channel[0]``)
+yellow                    lane group 1 and macro pair 1
+cyan                      lane group 2 and macro pair 2
+magenta                   lane group 3 and macro pair 3
+red                       region statistics
+dark green                threshold unit and threshold file
+dark purple               result unit
+blue                      APB registers and the crossings
+========================  ================================================
+
+The macros are drawn in a darker shade of their group's colour. The towers enter on the west edge
+between 71 and 83 um, and the tower input stands below and between pairs 0 and 1. The threshold
+file sits along the west edge, the statistics just south of pairs 0 and 1, and the threshold unit
+east of them. Each lane group lies south of its own macro pair, groups 0 to 2 down to the south
+edge and group 3 north of the keep-out. The result unit lies between group 3 and pair 3, close to
+the result pins on the east edge (89.7 to 113.3 um), and the APB registers fill the north-east
+corner beside the last macro.
+
+.. image:: congestion.png
+
+The route stage's global route lives in a database that the viewer cannot read, so the congestion
+map comes from the open router's own global route of the same clock-tree layout, with the route
+stage's layers (M2 to M7 for signals) and its 25% layer adjustment. The macros and the keep-out
+show as full, because their M1 to M4 are blocked. That global route left no overflow::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    ---------------------------------------------------------------------------------------
+    M2              400573        157353           39.28%             0 /  0 /  0
+    M3              601075        197988           32.94%             0 /  0 /  0
+    M4              462525         76957           16.64%             0 /  0 /  0
+    M5              522168         39642            7.59%             0 /  0 /  0
+    M6              390457         29034            7.44%             0 /  0 /  0
+    M7              395772          1058            0.27%             0 /  0 /  0
+    Total          2772570        502032           18.11%             0 /  0 /  0
+
+The busiest band lies just south of pairs 0 and 1, where the tower input, the statistics and the
+read paths of two channels meet, and along the channels between the macros of each pair. The
+open router puts far more on M2 and far less on M7 than the route stage, whose own global route
+used 16% of M2, 11% of M7 and 18% overall, with no overflow and its fullest spot at 89% over
+pair 3. The map therefore shows where the demand gathers, not the route stage's use of each
+layer.
