@@ -125,9 +125,9 @@ The data path takes 571 ps, of which 97 ps are the flop's clock-to-output and th
 full adders and a carry chain. What limits the path is clock skew. The launch flop sits behind two
 gates (the master gate and the lane's own ``u_total_gate``) and a three-level tree, and its clock
 arrives 393.4 ps after the edge. The capture flop hangs on an inferred gate with one buffer below
-it, and its clock arrives at 328.7 ps. The capture clock is 64.7 ps early, and the pessimism credit
-for the common part of the tree gives back 27.1 ps. With both clocks balanced the path would have
-about 50 ps of slack.
+it, and its clock arrives at 328.7 ps. The capture clock is 64.7 ps early, counted as the 5% OCV
+derate does (late launch against early capture), and the pessimism credit for the common part of
+the tree gives back 27.1 ps. With both clocks balanced the path would have about 50 ps of slack.
 
 The worst hold path at FF (+7.4 ps) is a scan link between two lanes of group 3::
 
