@@ -10,8 +10,8 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 
 # Units by instance name
-# Highlight group of each unit. A lane group shares its group with the channel and macro
-# pair above it. Tower input, sequencer and reset logic keep the plain cell colour.
+# A lane group shares its highlight group with the channel and macro pair above it. Cells of
+# the tower input, the sequencer and the reset synchronizers belong to no unit and stay black.
 set unit_patterns {
     {^g_group\\?\[0\\?\]|^g_channel\\?\[0\\?\]} 0
     {^g_group\\?\[1\\?\]|^g_channel\\?\[1\\?\]} 1

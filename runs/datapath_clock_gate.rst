@@ -183,12 +183,12 @@ blue                      APB registers and the crossings
 ========================  ================================================
 
 The macros are drawn in a darker shade of their group's colour. The towers enter on the west edge
-between 71 and 83 um, and the tower input stands below and between pairs 0 and 1. The threshold
-file sits along the west edge, the statistics just south of pairs 0 and 1, and the threshold unit
-east of them. Each lane group lies south of its own macro pair, groups 0 to 2 down to the south
-edge and group 3 north of the keep-out. The result unit lies between group 3 and pair 3, close to
-the result pins on the east edge (89.7 to 113.3 um), and the APB registers fill the north-east
-corner beside the last macro.
+between 71 and 83 um, and the tower input stands below pairs 0 and 1 and in their channels. The
+threshold file sits along the west edge, the statistics just south of pairs 0 and 1, and the
+threshold unit east of them. Each lane group lies south of its own macro pair, groups 0 to 2 down
+to the south edge and group 3 north of the keep-out. The result unit spreads from below pair 2 east
+between groups 2 and 3 to the result pins on the east edge (89.7 to 113.3 um), and the APB
+registers fill the north-east corner beside the last macro.
 
 .. image:: congestion.png
 
