@@ -123,8 +123,8 @@ VSS    1.67% (11.7 mV)    the same buffer                            1.33% (9.3 
 The drop of the chip's own grid comes on top of the block's, so the chip's M8 and M9 may lose at
 most 0.75% of the supply between its bumps and the feed points of each copy. The worst point lies
 at the north edge between the macros, about 29 um from the nearest VDD feed row, because the
-macro row draws most of the current. Run 8 draws 77.0 mW in all at the typical corner with one event in
-each slot, 57.1 mW of it in the SRAMs, which is about 110 mA at 0.7 V for each copy.
+macro row draws most of the current. Run 8 draws 77.0 mW in all at the typical corner with one
+event in each slot, 57.1 mW of it in the SRAMs, which is about 110 mA at 0.7 V for each copy.
 
 Clocks
 ======
@@ -154,31 +154,29 @@ Port timing
 
 Port budgets count from the mean clock arrival at the port registers, taken midway between early
 and late arrival. In run 8 that mean is 362 ps at SS and 206 ps at FF for ``clk_core``, and 224 ps
-at SS and 121 ps at FF for ``pclk`` (sign-off command, clocks check). Every port is timed with a
-``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
+at SS and 121 ps at FF for ``pclk`` (sign-off command, clocks check). Every port has a hold budget
+of 0 outside the block, and is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 5 fF load.
 
-=========================  ========  ===============  ================  ====================  =========
-ports                      clock     setup budget     hold budget       inputs hold until,    edge
-                                     outside          outside           SS / FF
-=========================  ========  ===============  ================  ====================  =========
-``tower_*``                clk_core  270 ps input     0                 362 / 206 ps          west
-``result_*``               clk_core  340 ps output    0                 (output)              east
-``apb_*``                  pclk      4.5 ns each way  0                 224 / 121 ps          north
-``scan_in[6:0]``,          clk_core  337 ps each way  0                 362 / 206 ps          north
-``scan_out[6:0]``
-``scan_in[7]``,            pclk      5.0 ns each way  0                 224 / 121 ps          north
-``scan_out[7]``
-=========================  ========  ===============  ================  ====================  =========
+=============================================  ========  ===============  ======================  =====
+ports                                          clock     setup budget     no change before,       edge
+                                                         outside          SS / FF
+=============================================  ========  ===============  ======================  =====
+``tower_*``                                    clk_core  270 ps input     362 / 206 ps            west
+``result_*``                                   clk_core  340 ps output    362 / 206 ps            east
+``apb_*``                                      pclk      4.5 ns each way  224 / 121 ps            north
+``scan_in[6:0]``, ``scan_out[6:0]``            clk_core  337 ps each way  362 / 206 ps            north
+``scan_in[7]``, ``scan_out[7]``                pclk      5.0 ns each way  224 / 121 ps            north
+=============================================  ========  ===============  ======================  =====
 
-A hold budget of 0 means that an input may change no earlier than the block's mean register
-arrival after the clock edge at the block's pin, and that an output changes no earlier than that
-arrival either. Because the block's tree is inside the copy, the chip must balance its own
+The last column counts from the clock edge at the block's pin. An input must not change before
+that time, which is the hold requirement that the chip must meet, and an output does not change
+before it either. Because the block's tree is inside the copy, the chip must balance its own
 registers on these ports against the block's insertion delay, not against the clock pin. The
 chip's tree builder should take each copy's ``clk_core`` and ``pclk`` pins as sinks that already
-carry the insertion delay above (the timing views carry it as the clock tree path of each clock
-pin). A chip register that feeds ``tower_data`` and is clocked when the edge reaches the block's
-pin would otherwise need 206 ps of minimum path delay at FF, which means hold buffers on every one
-of the 130 tower pins.
+carry the insertion delay (the timing views carry it as the clock tree path of each clock pin). A
+chip register that feeds ``tower_data`` and is clocked when the edge reaches the block's pin would
+otherwise need 206 ps of minimum path delay at FF, which means hold buffers on every one of the
+130 tower pins.
 
 With the trees balanced this way, the budgets leave the chip 270 ps from its launching register to
 a tower pin and 340 ps from a result pin to its capturing register, within its own uncertainty.
@@ -254,5 +252,5 @@ its Liberty figure plus the 3 mW that the specification adds for each macro. The
 - the total power (77.0 mW, of which 57.1 mW in the SRAMs) and the supply current of a copy,
 - the IR drop of both rails.
 
-The clock figures, the port budgets and hold requirements, the pin places and the scan chains do
-not depend on the SRAM's timing view.
+The pin places, the scan chains and the port budgets do not depend on that view. Of it, the clock
+figures use only the load of the SRAM's clock pin.
