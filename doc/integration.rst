@@ -190,7 +190,7 @@ Resets
 ``core_reset_n`` resets the ``clk_core`` domain and ``presetn`` the ``pclk`` domain. Each is
 asynchronous at the pin, active low, and passes a two-flop synchronizer in its own clock, and
 ``core_reset_n`` also passes one in ``pclk``. Every flop has a synchronous reset, so the clocks must
-run while a reset is low: both clocks for ``core_reset_n``, and ``pclk`` for ``presetn``.
+run while a reset is low, both clocks for ``core_reset_n`` and ``pclk`` for ``presetn``.
 
 =================  ===========================  ==========================================
 pin                clocks that must run         shortest low time

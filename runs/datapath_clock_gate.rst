@@ -148,7 +148,7 @@ The worst hold path at FF (+7.4 ps) is a scan link between two lanes of group 3:
                                             0.2257   data arrival time
                                             0.0074   slack (MET)
 
-The path has no logic at all: the output of one flop drives the scan input of the next in the
+The path has no logic at all. The output of one flop drives the scan input of the next in the
 chain, so it arrives after the 36 ps clock-to-output alone. The two flops hang on the gates of
 different lanes, and the capture clock arrives 34.9 ps after the launch clock. Hold repair at
 global route aims only 5 ps past zero, so the shortest scan links end up a few ps above it. The
