@@ -53,7 +53,7 @@ side   layer  ports                                                place along t
 =====  =====  ===================================================  =========================================
 west   M4     ``tower_valid``, ``tower_start``, ``tower_data``     70.86 to 83.34 um from the south-west
               (130 pins)                                           corner
-west   M4     ``clk_core``, ``core_reset_n``                       80.94 and 83.44 um, among the tower pins
+west   M4     ``clk_core``, ``core_reset_n``                       80.94 and 83.44 um, beside the tower pins
 east   M4     ``result_valid``, ``result_data`` (89 pins)          89.68 to 113.29 um from the south-east
                                                                    corner
 north  M5     ``apb_*``, ``pclk``, ``presetn`` (83 pins)           156.78 to 185.20 um from the north-west
@@ -77,11 +77,11 @@ M1 to M4. Above M4 the block's own supply grid crosses it, and a few of its sign
 ======  ====================================================================  =====================
 layer   shapes of run 8 inside the square                                     tracks left free
 ======  ====================================================================  =====================
-M5      12 vertical supply straps 0.12 um wide, in VDD and VSS pairs every    about 93%
+M5      12 vertical supply straps 0.12 um wide, in VDD and VSS pairs every    about 90%
         5.4 um, and parts of four signal wires
-M6      12 horizontal supply straps 0.288 um wide, in VDD and VSS pairs       about 87%
+M6      12 horizontal supply straps 0.288 um wide, in VDD and VSS pairs       about 85%
         every 5.4 um, and parts of the same four signal wires
-M7      four supply pins 0.544 um wide (VDD at x = 165.904 and 176.784 um,    about 91%
+M7      four supply pins 0.544 um wide (VDD at x = 165.904 and 176.784 um,    about 90%
         VSS at x = 165.264 and 176.144 um)
 M8, M9  nothing                                                               all
 ======  ====================================================================  =====================
