@@ -24,7 +24,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := $(DESIGN) $(LANES) $(VT_FLAVORS) $(DONT_USE_CELLS)
 
-.PHONY: synth floorplan place report picture cts route gds final views clean FORCE
+.PHONY: synth floorplan place report picture cts route eco gds final views clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan.odb
@@ -32,9 +32,10 @@ place: $(BUILD)/place.odb report
 report: $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt
 picture: $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/final.def
+route: $(BUILD)/route.def
+eco: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
-final: route gds $(BUILD)/final.png
+final: eco gds $(BUILD)/final.png
 
 # Hand-off views, kept out of final
 VIEWS := $(BUILD)/views
@@ -57,6 +58,8 @@ $(BUILD)/place.stamp: $(BUILD)/scan_stitch.odb flow/place.tcl $(FUNC_SDC)
 $(BUILD)/report.stamp: $(BUILD)/place.odb flow/report.tcl constraints/func.sdc constraints/shift.sdc
 $(BUILD)/cts.stamp: $(BUILD)/place.odb flow/cts.tcl $(FUNC_SDC)
 $(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl $(FUNC_SDC)
+$(BUILD)/eco.stamp: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route_drc.rpt flow/eco.tcl \
+    $(FUNC_SDC) constraints/shift.sdc $(ECO_CHANGES)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/gds.py
 $(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl constraints/views.sdc $(FUNC_SDC)
 
@@ -91,9 +94,14 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call PNR_STAGE,cts) > /dev/null
 
 # Routing and fill
-# The stage writes route.odb and route.def, and the final database, DEF and netlist beside them.
-$(BUILD)/final.def: $(BUILD)/route.stamp
+$(BUILD)/route.def: $(BUILD)/route.stamp
 	$(call PNR_STAGE,route) > /dev/null
+
+# Repair and changes on the routed layout
+# ECO_CHANGES may name a Tcl file of edits, which the stage sources before it repairs.
+# With no change and nothing to repair, the final files are the routed ones.
+$(BUILD)/final.def: $(BUILD)/eco.stamp
+	ECO_CHANGES=$(ECO_CHANGES) $(call PNR_STAGE,eco) > /dev/null
 
 # GDS, merged from the final DEF and the kit's cell layouts
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
@@ -105,7 +113,8 @@ $(BUILD)/%.png: $(BUILD)/%.def flow/picture.tcl
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 $(BUILD)/cts.def: $(BUILD)/cts.odb
-$(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
+$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route.rpt $(BUILD)/route_drc.rpt: $(BUILD)/route.def
+$(BUILD)/eco.odb $(BUILD)/eco.rpt $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
 
 # Hand-off views
 # One session a corner, so that each timing model sees its own corner's libraries alone.

@@ -1,4 +1,4 @@
-# Routing of noise_cut_met: global route and repair, detailed route, fill and the final files
+# Routing of noise_cut_met: global route and repair, detailed route and fill
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 
@@ -60,8 +60,8 @@ foreach corner {slow fast} {
 }
 close $report
 
-# Routed wires gave back only a few ps of setup over the global routes, and nothing is
-# repaired after detailed routing, so a run that misses by more than this stops here.
+# Routed wires gave back only a few ps of setup over the global routes. A run that misses by
+# more than this stops here, since the ECO stage after detailed routing is meant for small repairs.
 set setup_slack [sta::worst_slack -max -scene slow]
 set hold_slack [expr {min([sta::worst_slack -min -scene slow], [sta::worst_slack -min -scene fast])}]
 if {$setup_slack < -10.0 || $hold_slack < -5.0} {
@@ -85,14 +85,11 @@ check_placement
 # The databases are written before extraction, which drops the router's patches.
 write_db $results/route.odb
 write_def $results/route.def
-write_db $results/final.odb
-write_def $results/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $results/final.v
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef $results/final.spef
+write_spef $results/route.spef
+read_spef $results/route.spef
 
 # Router violations
 # A report that holds text but no violation in the known form counts as a failure too.
