@@ -151,8 +151,9 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-flow: final report
-	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt $(BUILD)/route.rpt
+	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt $(BUILD)/route.rpt $(BUILD)/eco.rpt
 	tests/flow_result_faults.sh $(BUILD)/route.rpt
+	tests/flow_result_faults.sh $(BUILD)/eco.rpt
 	python3 scripts/check_vt_share.py $(BUILD)/final.def
 	tests/vt_share_faults.sh $(BUILD)/final.def
 
@@ -174,7 +175,7 @@ signoff: final views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
-	python3 scripts/check_flow_result.py $(BUILD)/route.rpt || failed=1; \
+	python3 scripts/check_flow_result.py $(BUILD)/route.rpt $(BUILD)/eco.rpt || failed=1; \
 	python3 scripts/check_vt_share.py $(BUILD)/final.def || failed=1; \
 	python3 scripts/check_floorplan.py $(BUILD)/final.def || failed=1; \
 	exit $$failed

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Fails on negative slack or router violations in the flow's reports that signoff/pending doesn't list."""
+"""Fails on negative slack, limit or router violations in the flow's reports that signoff/pending doesn't list."""
 import argparse
 import re
 import sys
 from pathlib import Path
 
 SLACK = re.compile(r"(setup|hold)\s+WNS\s+(-?\d+(?:\.\d+)?)\s+ps")
-CORNER = re.compile(r"^(slow|fast)\s")
+SCENE = re.compile(r"^(?:(func|shift)\s+)?(slow|fast)\s")
 VIOLATIONS = re.compile(r"^router (?:DRC )?violations\s+(\d+)\s*$")
+LIMITS = re.compile(r"^max slew violations (\d+), max capacitance violations (\d+), max fanout violations (\d+)\s*$")
 
 
 def pending_keys(path):
@@ -26,7 +27,7 @@ def listed(keys, check):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("reports", nargs="+", help="report_MODE.rpt files of the flow's last stage")
+    parser.add_argument("reports", nargs="+", help="the flow's reports (report_MODE.rpt, route.rpt, eco.rpt)")
     parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
@@ -35,23 +36,40 @@ def main():
     for report in args.reports:
         # A later section of a report (extracted after estimated parasitics) replaces an earlier one
         found = {}
+        slacks = {}
+        sections = set()
         for line in Path(report).read_text().splitlines():
-            corner = CORNER.match(line)
+            scene = SCENE.match(line)
             for kind, value in SLACK.findall(line):
-                found[(corner.group(1) if corner else "", kind)] = float(value)
+                slacks[(" ".join(filter(None, scene.groups())) if scene else "", kind)] = float(value)
             match = VIOLATIONS.match(line)
             if match:
                 found["routing"] = int(match.group(1))
+            elif line.startswith("router "):
+                failures.append(f"{report}: unread line '{line}'")
+            match = LIMITS.match(line)
+            if match:
+                found.update(zip(("slew", "capacitance", "fanout"), map(int, match.groups())))
+            elif line.startswith("max slew violations"):
+                failures.append(f"{report}: unread line '{line}'")
+            if line.startswith(("before (", "after (")):
+                sections.add(line.split()[0])
+        # A report with figures from before a change must also hold those from after it
+        if "before" in sections and "after" not in sections:
+            failures.append(f"{report}: no after section")
         for kind in ("setup", "hold"):
-            slacks = {key: value for key, value in found.items() if key != "routing" and key[1] == kind}
-            if not slacks:
+            kind_slacks = {key: value for key, value in slacks.items() if key[1] == kind}
+            if not kind_slacks:
                 failures.append(f"{report}: no {kind} WNS line")
-            for (corner, _), value in sorted(slacks.items()):
-                where = f" at {corner}" if corner else ""
+            for (scene, _), value in sorted(kind_slacks.items()):
+                where = f" at {scene}" if scene else ""
                 if value < 0 and not listed(keys, "slack"):
                     failures.append(f"{report}: {kind} WNS {value} ps{where}, and no pending row lists slack")
         if found.get("routing", 0) > 0 and not listed(keys, "routing"):
             failures.append(f"{report}: {found['routing']} router violations, and no pending row lists routing")
+        for limit in ("slew", "capacitance", "fanout"):
+            if found.get(limit, 0) > 0 and not listed(keys, "electrical"):
+                failures.append(f"{report}: {found[limit]} max {limit} violations, and no pending row lists electrical")
 
     for failure in failures:
         print("FAIL", failure)

@@ -28,6 +28,18 @@ sed -E 's/hold +WNS.*//' "$report" > "$work/missing_hold.rpt"
 expect missing_hold "no hold WNS line"
 { cat "$report"; echo "router violations 7"; } > "$work/router.rpt"
 expect router "7 router violations"
+{ cat "$report"; echo "router violations none"; } > "$work/router_unread.rpt"
+expect router_unread "unread line 'router violations none'"
+{ cat "$report"; echo "max slew violations 0, max capacitance violations 3, max fanout violations 0"; } > "$work/limits.rpt"
+expect limits "3 max capacitance violations"
+
+# Reports of the ECO stage: the figures after the change count, in every mode
+if grep -q '^after (' "$report"; then
+    sed '/^after (/,$d' "$report" > "$work/no_after.rpt"
+    expect no_after "no after section"
+    sed -E '/^after \(/,$ s/^(shift fast .*hold +WNS +)[0-9.]+/\1-2.0/' "$report" > "$work/shift_hold.rpt"
+    expect shift_hold "hold WNS -2.0 ps at shift fast"
+fi
 
 if ! python3 scripts/check_flow_result.py "$report" --pending "$work/empty" > "$work/original.log"; then
     echo "FAIL original: the check failed on the undamaged report"
