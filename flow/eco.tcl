@@ -27,9 +27,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_thread_count $::env(THREADS)
 
 # Modes
-# Both modes are held in one session, each with a scene for each corner, so that every repair
-# sees the shift paths too. The scenes must all exist before read_spef, which gives parasitics
-# only to the scenes that are already defined: shift scenes defined later are timed without wire.
+# Both modes are held in one session, each with a scene for each corner, and the checks that
+# decide on a repair take the worst of all four scenes. The scenes must all exist before
+# read_spef, which gives parasitics only to the scenes already defined, so shift scenes defined
+# later would be timed without wires.
 set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty [dict get $corner_libraries slow]
