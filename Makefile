@@ -24,7 +24,7 @@ include tools/tools.mk
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := $(DESIGN) $(LANES) $(VT_FLAVORS) $(DONT_USE_CELLS)
 
-.PHONY: synth floorplan place report picture cts route gds final views clean FORCE
+.PHONY: synth floorplan place report picture cts route eco gds final views clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/scan.odb
@@ -32,9 +32,10 @@ place: $(BUILD)/place.odb report
 report: $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt
 picture: $(BUILD)/place.png
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/final.def
+route: $(BUILD)/route.def
+eco: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
-final: route gds $(BUILD)/final.png
+final: eco gds $(BUILD)/final.png
 
 # Hand-off views, kept out of final
 VIEWS := $(BUILD)/views
@@ -57,6 +58,8 @@ $(BUILD)/place.stamp: $(BUILD)/scan_stitch.odb flow/place.tcl $(FUNC_SDC)
 $(BUILD)/report.stamp: $(BUILD)/place.odb flow/report.tcl constraints/func.sdc constraints/shift.sdc
 $(BUILD)/cts.stamp: $(BUILD)/place.odb flow/cts.tcl $(FUNC_SDC)
 $(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl $(FUNC_SDC)
+$(BUILD)/eco.stamp: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route_drc.rpt flow/eco.tcl \
+    $(FUNC_SDC) constraints/shift.sdc $(ECO_CHANGES)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/gds.py
 $(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl constraints/views.sdc $(FUNC_SDC)
 
@@ -91,9 +94,14 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call PNR_STAGE,cts) > /dev/null
 
 # Routing and fill
-# The stage writes route.odb and route.def, and the final database, DEF and netlist beside them.
-$(BUILD)/final.def: $(BUILD)/route.stamp
+$(BUILD)/route.def: $(BUILD)/route.stamp
 	$(call PNR_STAGE,route) > /dev/null
+
+# Repair and changes on the routed layout
+# ECO_CHANGES may name a Tcl file of edits, which the stage sources before it repairs.
+# With no change and nothing to repair, the final files are the routed ones.
+$(BUILD)/final.def: $(BUILD)/eco.stamp
+	ECO_CHANGES=$(ECO_CHANGES) $(call PNR_STAGE,eco) > /dev/null
 
 # GDS, merged from the final DEF and the kit's cell layouts
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
@@ -120,7 +128,9 @@ runs/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $(BUILD))/congestion.png \
 	    openroad -exit -no_init -no_splash -threads 4 flow/congestion_picture.tcl > $(BUILD)/picture_congestion.log
 	magick $(BUILD)/congestion.png -colors 16 PNG8:$@
-$(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
+
+$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route.rpt $(BUILD)/route_drc.rpt: $(BUILD)/route.def
+$(BUILD)/eco.odb $(BUILD)/eco.rpt $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
 
 # Hand-off views
 # One session a corner, so that each timing model sees its own corner's libraries alone.
@@ -157,8 +167,9 @@ ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
 ci-flow: final report
-	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt $(BUILD)/route.rpt
+	python3 scripts/check_flow_result.py $(BUILD)/report_func.rpt $(BUILD)/report_shift.rpt $(BUILD)/route.rpt $(BUILD)/eco.rpt
 	tests/flow_result_faults.sh $(BUILD)/route.rpt
+	tests/flow_result_faults.sh $(BUILD)/eco.rpt
 	LAYOUT=$(BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl
 	CHECK_RUN='$(CHECK_RUN)' tests/vt_share_faults.sh $(BUILD)/final.odb
 
@@ -180,7 +191,7 @@ signoff: final views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
-	python3 scripts/check_flow_result.py $(BUILD)/route.rpt || failed=1; \
+	python3 scripts/check_flow_result.py $(BUILD)/route.rpt $(BUILD)/eco.rpt || failed=1; \
 	LAYOUT=$(BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl || failed=1; \
 	LAYOUT=$(BUILD)/final.odb NETLIST=$(BUILD)/synth.v $(CHECK_RUN) scripts/check_floorplan.tcl || failed=1; \
 	exit $$failed
