@@ -38,7 +38,7 @@ final: route gds $(BUILD)/final.png
 
 # Hand-off views, kept out of final
 VIEWS := $(BUILD)/views
-views: $(addprefix $(VIEWS)/$(DESIGN),_ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef)
+views: $(addprefix $(VIEWS)/$(DESIGN),_ss.lib _ff.lib .lef .v .sdc _shift.sdc _ss.spef _ff.spef)
 
 # Content stamps
 # Each stage depends on a stamp that holds the hashes of its inputs and settings. The stamp
@@ -58,7 +58,8 @@ $(BUILD)/report.stamp: $(BUILD)/place.odb flow/report.tcl constraints/func.sdc c
 $(BUILD)/cts.stamp: $(BUILD)/place.odb flow/cts.tcl $(FUNC_SDC)
 $(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl $(FUNC_SDC)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/gds.py
-$(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl constraints/views.sdc $(FUNC_SDC)
+$(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl constraints/views.sdc $(FUNC_SDC) \
+    constraints/shift.sdc
 
 # Synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -109,12 +110,17 @@ $(BUILD)/route.odb $(BUILD)/route.def $(BUILD)/final.odb $(BUILD)/final.v: $(BUI
 
 # Hand-off views
 # One session a corner, so that each timing model sees its own corner's libraries alone.
-# The slow session also writes the abstract, the netlist and the functional SDC.
+# The slow session also writes the abstract, the netlist and the functional SDC, and a last
+# session the shift SDC from the slow extraction.
 .NOTPARALLEL: views
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.stamp
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_SDC=constraints/views.sdc $(call PNR_STAGE,views) > /dev/null
+	VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(VIEWS) VIEWS_SDC=constraints/views.sdc $(call PNR_STAGE,views) > /dev/null
 	mv $(BUILD)/views.log $(VIEWS)/views_$*.log
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_ss.lib
+	VIEW_CORNER=ss VIEW_MODE=shift VIEWS_DIR=$(VIEWS) SHIFT_SDC=constraints/shift.sdc $(call PNR_STAGE,views) > /dev/null
+	mv $(BUILD)/views.log $(VIEWS)/views_shift.log
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.spef: $(VIEWS)/$(DESIGN)_ss.lib
 $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib

@@ -4,6 +4,7 @@ set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 set corner [string toupper $::env(VIEW_CORNER)]
 set suffix [string tolower $corner]
+set mode $::env(VIEW_MODE)
 file mkdir $views
 
 # Libraries of this corner only
@@ -21,34 +22,44 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $results/final.odb
 set_thread_count $::env(THREADS)
 
-# Parasitics
-# The kit's rules hold one RC model, so both corners get the same extraction.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $views/noise_cut_met_$suffix.spef
-read_spef $views/noise_cut_met_$suffix.spef
+if {$mode eq "shift"} {
+    # Shift constraints
+    # They are written as the timer holds them, like the functional ones, from the slow
+    # corner's extraction, which the slow session wrote.
+    read_spef $views/noise_cut_met_ss.spef
+    set ::clock_tree_built 1
+    read_sdc $::env(SHIFT_SDC)
+    write_sdc -no_timestamp $views/noise_cut_met_shift.sdc
+} else {
+    # Parasitics
+    # The kit's rules hold one RC model, so both corners get the same extraction.
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $views/noise_cut_met_$suffix.spef
+    read_spef $views/noise_cut_met_$suffix.spef
 
-# Constraints
-# The views' SDC has no port drivers. Port budgets count from the mean arrival of the built trees.
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+    # Constraints
+    # The views' SDC has no port drivers. Port budgets count from the mean arrival of the built trees.
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
 
-# Timing model
-write_timing_model -library_name noise_cut_met_$suffix -cell_name noise_cut_met $views/noise_cut_met_$suffix.lib
+    # Timing model
+    write_timing_model -library_name noise_cut_met_$suffix -cell_name noise_cut_met $views/noise_cut_met_$suffix.lib
 
-# The abstract, the netlist and the functional constraints are written with the slow view.
-if {$corner eq "SS"} {
-    # Abstract
-    # Shapes are merged layer by layer rather than blocking whole layers, so the abstract keeps
-    # the M7 supply straps, the free tracks on M5 to M7 and the keep-out's M1 to M4 blockage.
-    write_abstract_lef $views/noise_cut_met.lef
+    # The abstract, the netlist and the functional constraints are written with the slow view.
+    if {$corner eq "SS"} {
+        # Abstract
+        # Shapes are merged layer by layer rather than blocking whole layers, so the abstract keeps
+        # the M7 supply straps, the free tracks on M5 to M7 and the keep-out's M1 to M4 blockage.
+        write_abstract_lef $views/noise_cut_met.lef
 
-    # Netlist
-    # The routed netlist already leaves out fillers and taps.
-    file copy -force $results/final.v $views/noise_cut_met.v
+        # Netlist
+        # The routed netlist already leaves out fillers and taps.
+        file copy -force $results/final.v $views/noise_cut_met.v
 
-    # Functional constraints
-    # They are read again, drivers included, and written as the timer holds them, with the
-    # reference registers of the port budgets resolved.
-    read_sdc $::env(FUNC_SDC)
-    write_sdc -no_timestamp $views/noise_cut_met.sdc
+        # Functional constraints
+        # They are read again, drivers included, and written as the timer holds them, with the
+        # reference registers of the port budgets resolved.
+        read_sdc $::env(FUNC_SDC)
+        write_sdc -no_timestamp $views/noise_cut_met.sdc
+    }
 }
