@@ -125,6 +125,59 @@ $(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_ss.lib
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.spef: $(VIEWS)/$(DESIGN)_ss.lib
 $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib
 
+# Hand-off folder
+# Copies of the GDS and the views in one place, with a manifest of each file's corner, mode,
+# source and hash, and of the commit and run. Other targets may add files through HANDOFF_EXTRA,
+# and files under power/ join the manifest.
+HANDOFF := $(BUILD)/handoff
+RUN ?= unlabelled
+HANDOFF_EXTRA ?=
+
+# File, corner, mode and source of each entry
+HANDOFF_TABLE := \
+    $(DESIGN).gds,all,all,$(BUILD)/final.gds \
+    $(DESIGN).lef,all,all,$(VIEWS)/$(DESIGN).lef \
+    $(DESIGN)_ss.lib,SS,func,$(VIEWS)/$(DESIGN)_ss.lib \
+    $(DESIGN)_ff.lib,FF,func,$(VIEWS)/$(DESIGN)_ff.lib \
+    $(DESIGN).v,all,all,$(VIEWS)/$(DESIGN).v \
+    $(DESIGN)_ss.spef,SS,all,$(VIEWS)/$(DESIGN)_ss.spef \
+    $(DESIGN)_ff.spef,FF,all,$(VIEWS)/$(DESIGN)_ff.spef \
+    $(DESIGN)_func.sdc,all,func,$(VIEWS)/$(DESIGN).sdc \
+    $(DESIGN)_shift.sdc,all,shift,$(VIEWS)/$(DESIGN)_shift.sdc
+
+COMMA := ,
+handoff_field = $(word $(2),$(subst $(COMMA), ,$(1)))
+HANDOFF_FILES := $(foreach entry,$(HANDOFF_TABLE),$(HANDOFF)/$(call handoff_field,$(entry),1))
+$(foreach entry,$(HANDOFF_TABLE),$(eval $(HANDOFF)/$(call handoff_field,$(entry),1): $(call handoff_field,$(entry),4)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
+	@commit=$$(git rev-parse HEAD); \
+	tree=$$(if [ -z "$$(git status --porcelain --untracked-files=no)" ]; then echo clean; else echo modified; fi); \
+	{ echo 'design = "$(DESIGN)"'; \
+	  echo 'run = "$(RUN)"'; \
+	  echo "commit = \"$$commit\""; \
+	  echo "tree = \"$$tree\""; \
+	  echo "written = \"$$(date -u +%Y-%m-%dT%H:%M:%SZ)\""; \
+	  echo "database_sha256 = \"$$(sha256sum < $(BUILD)/final.odb | cut -d' ' -f1)\""; \
+	  for entry in $(HANDOFF_TABLE); do \
+	    IFS=, read -r name corner mode source <<< "$$entry"; \
+	    printf '\n[[file]]\nname = "%s"\ncorner = "%s"\nmode = "%s"\nsource = "%s"\nsha256 = "%s"\n' \
+	      "$$name" "$$corner" "$$mode" "$$source" "$$(sha256sum < $(HANDOFF)/$$name | cut -d' ' -f1)"; \
+	  done; \
+	  if [ -d $(HANDOFF)/power ]; then \
+	    find $(HANDOFF)/power -type f | sort | while read -r path; do \
+	      printf '\n[[file]]\nname = "%s"\ncorner = ""\nmode = ""\nsource = "power"\nsha256 = "%s"\n' \
+	        "$${path#$(HANDOFF)/}" "$$(sha256sum < $$path | cut -d' ' -f1)"; \
+	    done; \
+	  fi; \
+	} > $(HANDOFF)/manifest.toml
+	@echo "handoff: $(HANDOFF), run $(RUN), commit $$(git rev-parse --short HEAD)"
+
+$(HANDOFF_FILES):
+	@mkdir -p $(@D)
+	cp $< $@
+
 clean:
 	rm -rf $(BUILD)
 
