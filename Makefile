@@ -178,6 +178,49 @@ $(HANDOFF_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
 
+# View check
+# The RTL top's ports from the front end, port timing of the routed netlist and of each Liberty
+# view at SS and FF, then the agreement of the views with each other and with the RTL, and the
+# slack of each port group from the views against flat timing.
+CHECK_VIEWS_DIR := $(BUILD)/check_views
+CHECK_VIEWS_FROM ?= $(HANDOFF)
+
+# Largest difference of a port group's slack between a view and flat timing, as the integration
+# notes derive it (section Timing views and their check)
+VIEWS_TOLERANCE_PS := 55
+
+CHECK_VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VT_FLAVORS="$(VT_FLAVORS)" FUNC_SDC=$(FUNC_SDC) \
+    HANDOFF_DIR=$(CHECK_VIEWS_FROM) CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS)
+STA_RUN := sta -no_init -exit
+OPENROAD_RUN := openroad -exit -no_init -no_splash
+
+.PHONY: check-views check-views-fault
+$(CHECK_VIEWS_DIR)/rtl_top.v: $(RTL)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(CHECK_VIEWS_DIR)/rtl_top.log -p "read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; read_slang --top $(DESIGN) $(RTL); hierarchy -top $(DESIGN); \
+	    rename -top $(DESIGN)_rtl; blackbox $(DESIGN)_rtl; hierarchy -top $(DESIGN)_rtl -purge_lib; write_verilog -blackboxes $@"
+
+check-views: handoff $(CHECK_VIEWS_DIR)/rtl_top.v scripts/check_views.tcl scripts/check_views_timing.tcl
+	@for corner in ss ff; do \
+	  for side in flat model; do \
+	    rm -f $(CHECK_VIEWS_DIR)/$${side}_$$corner.tcl; \
+	    $(CHECK_VIEWS_ENV) CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_RTL_TOP=$(CHECK_VIEWS_DIR)/rtl_top.v \
+	      CHECK_FACTS=$(CHECK_VIEWS_DIR)/$${side}_$$corner.tcl CHECK_FLAT_FACTS=$(CHECK_VIEWS_DIR)/flat_$$corner.tcl \
+	      $(STA_RUN) scripts/check_views_timing.tcl > $(CHECK_VIEWS_DIR)/$${side}_$$corner.log 2>&1 \
+	      || { grep -v "^Warning" $(CHECK_VIEWS_DIR)/$${side}_$$corner.log | tail -n 5; exit 1; }; \
+	    grep "^check_views:" $(CHECK_VIEWS_DIR)/$${side}_$$corner.log; \
+	  done; \
+	done
+	@$(CHECK_VIEWS_ENV) CHECK_FACTS_DIR=$(CHECK_VIEWS_DIR) $(OPENROAD_RUN) scripts/check_views.tcl \
+	    > $(CHECK_VIEWS_DIR)/check.log 2>&1; status=$$?; \
+	grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license\|^$$" $(CHECK_VIEWS_DIR)/check.log; exit $$status
+
+# Damaged copies of the views, each of which the check must refuse with its own message
+check-views-fault: check-views tests/views_faults.sh
+	$(CHECK_VIEWS_ENV) STA_RUN="$(STA_RUN)" OPENROAD_RUN="$(OPENROAD_RUN)" \
+	    tests/views_faults.sh $(CHECK_VIEWS_FROM) $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_DIR)/fault
+
 clean:
 	rm -rf $(BUILD)
 

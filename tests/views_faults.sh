@@ -1,0 +1,76 @@
+#!/usr/bin/env bash
+# Damaged copies of the hand-off views, each of which the view check must refuse with its own message
+set -euo pipefail
+
+handoff=$1
+facts=$2
+work=$3
+
+rm -rf "$work"
+mkdir -p "$work"
+failed=0
+
+# A copy of the hand-off and its timing facts, with one file replaced by the damaged one
+prepare() {
+    local name=$1
+    mkdir -p "$work/$name/views" "$work/$name/facts"
+    for file in "$handoff"/*; do ln -s "$(realpath "$file")" "$work/$name/views/"; done
+    cp "$facts"/*.tcl "$work/$name/facts/"
+}
+
+# The check must fail, and with the expected message
+expect() {
+    local name=$1 message=$2
+    local log=$work/$name/check.log
+    if HANDOFF_DIR=$work/$name/views CHECK_FACTS_DIR=$work/$name/facts $OPENROAD_RUN scripts/check_views.tcl > "$log" 2>&1; then
+        echo "views fault $name: FAIL, the damaged copy passed ($log)"
+        failed=1
+    elif grep -qF "$message" "$log"; then
+        echo "views fault $name: pass, refused as expected:"
+        grep -m 1 -F "$message" "$log"
+    else
+        echo "views fault $name: FAIL, the check failed without the expected message ($log)"
+        failed=1
+    fi
+}
+
+# Replace a view with an edited copy, which must differ from it
+damage() {
+    local name=$1 file=$2
+    shift 2
+    rm "$work/$name/views/$file"
+    "$@" < "$handoff/$file" > "$work/$name/views/$file"
+    if cmp -s "$handoff/$file" "$work/$name/views/$file"; then
+        echo "views fault $name: FAIL, the edit changed nothing in $file"
+        exit 1
+    fi
+}
+
+# Liberty view without the apb_ready pin
+prepare liberty_port
+damage liberty_port noise_cut_met_ss.lib awk '/^    pin\("apb_ready"\) \{/ { skip = 1 } !skip { print } skip && /^    \}/ { skip = 0 }'
+expect liberty_port "noise_cut_met_ss.lib lacks port apb_ready"
+
+# Abstract with the VDD straps on M6
+prepare supply_layer
+damage supply_layer noise_cut_met.lef awk '/^  PIN VDD/ { supply = 1 } supply && /LAYER M7/ { sub(/M7/, "M6") } /^  END VDD/ { supply = 0 } { print }'
+expect supply_layer "supply pin VDD is on M6"
+
+# Abstract without the M3 obstructions over the keep-out
+prepare keepout
+damage keepout noise_cut_met.lef awk -v left="$(awk '/^  SIZE/ { print $2 - 30 }' "$handoff/noise_cut_met.lef")" '
+    /^  OBS/ { obstruction = 1 }
+    obstruction && /LAYER/ { layer = $2 }
+    obstruction && layer == "M3" && /RECT/ && $4 > left && $3 < 30 { next }
+    { print }'
+expect keepout "the keep-out is only"
+
+# Slow Liberty view written in the wrong time unit, so its port timing leaves the tolerance
+prepare time_unit
+damage time_unit noise_cut_met_ss.lib sed 's/time_unit : "1ps"/time_unit : "10ps"/'
+CHECK_SIDE=model CHECK_CORNER=ss HANDOFF_DIR=$work/time_unit/views CHECK_FACTS=$work/time_unit/facts/model_ss.tcl \
+    CHECK_FLAT_FACTS=$work/time_unit/facts/flat_ss.tcl $STA_RUN scripts/check_views_timing.tcl > "$work/time_unit/model_ss.log" 2>&1 \
+    || { echo "views fault time_unit: FAIL, the damaged view could not be timed ($work/time_unit/model_ss.log)"; exit 1; }
+expect time_unit "slack at SS differs by"
+
+exit $failed
