@@ -212,9 +212,10 @@ check-views: handoff $(CHECK_VIEWS_DIR)/rtl_top.v scripts/check_views.tcl script
 	    grep "^check_views:" $(CHECK_VIEWS_DIR)/$${side}_$$corner.log; \
 	  done; \
 	done
-	@$(CHECK_VIEWS_ENV) CHECK_FACTS_DIR=$(CHECK_VIEWS_DIR) $(OPENROAD_RUN) scripts/check_views.tcl \
-	    > $(CHECK_VIEWS_DIR)/check.log 2>&1; status=$$?; \
-	grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license\|^$$" $(CHECK_VIEWS_DIR)/check.log; exit $$status
+	@status=0; $(CHECK_VIEWS_ENV) CHECK_FACTS_DIR=$(CHECK_VIEWS_DIR) $(OPENROAD_RUN) scripts/check_views.tcl \
+	    > $(CHECK_VIEWS_DIR)/check.log 2>&1 || status=$$?; \
+	grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license\|^$$" $(CHECK_VIEWS_DIR)/check.log || true; \
+	exit $$status
 
 # Damaged copies of the views, each of which the check must refuse with its own message
 check-views-fault: check-views tests/views_faults.sh
