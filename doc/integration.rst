@@ -162,9 +162,9 @@ A model and flat timing differ for these reasons:
 
 The last three together came to at most 13 ps at SS, in a separate flat session with the derates
 set to 1.
-The tolerance is the sum, 41 + 13 = 54 ps, rounded to 55 ps. A view of the wrong corner or
-of an older layout usually lies well outside it, and a view with a wrong time unit did in the
-fault test.
+The tolerance is the sum, 41 + 13 = 54 ps, rounded to 55 ps. A view of the wrong corner would
+lie well outside it, since the tower setup slack differs by 164 ps between SS and FF, and a view
+with a wrong time unit did in the fault test.
 
 Results
 -------
