@@ -39,7 +39,7 @@ final: eco gds $(BUILD)/final.png
 
 # Hand-off views, kept out of final
 VIEWS := $(BUILD)/views
-views: $(addprefix $(VIEWS)/$(DESIGN),_ss.lib _ff.lib .lef .v .sdc _ss.spef _ff.spef)
+views: $(addprefix $(VIEWS)/$(DESIGN),_ss.lib _ff.lib .lef .v .sdc _shift.sdc _ss.spef _ff.spef)
 
 # Content stamps
 # Each stage depends on a stamp that holds the hashes of its inputs and settings. The stamp
@@ -61,7 +61,8 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl $(FUNC_SDC)
 $(BUILD)/eco.stamp: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route_drc.rpt flow/eco.tcl \
     $(FUNC_SDC) constraints/shift.sdc $(ECO_CHANGES)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/gds.py
-$(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl constraints/views.sdc $(FUNC_SDC)
+$(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl constraints/views.sdc $(FUNC_SDC) \
+    constraints/shift.sdc
 
 # Synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -134,15 +135,117 @@ $(BUILD)/eco.odb $(BUILD)/eco.rpt $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/
 
 # Hand-off views
 # One session a corner, so that each timing model sees its own corner's libraries alone.
-# The slow session also writes the abstract, the netlist and the functional SDC.
+# The slow session also writes the abstract, the netlist and the functional SDC, and a last
+# session the shift SDC from the slow extraction.
 .NOTPARALLEL: views
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.stamp
-	VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) VIEWS_SDC=constraints/views.sdc $(call PNR_STAGE,views) > /dev/null
+	VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(VIEWS) VIEWS_SDC=constraints/views.sdc $(call PNR_STAGE,views) > /dev/null
 	mv $(BUILD)/views.log $(VIEWS)/views_$*.log
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_ss.lib
+	VIEW_CORNER=ss VIEW_MODE=shift VIEWS_DIR=$(VIEWS) SHIFT_SDC=constraints/shift.sdc $(call PNR_STAGE,views) > /dev/null
+	mv $(BUILD)/views.log $(VIEWS)/views_shift.log
 
 $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.spef: $(VIEWS)/$(DESIGN)_ss.lib
 $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib
+
+# Hand-off folder
+# Copies of the GDS and the views in one place, with a manifest of each file's corner, mode,
+# source and hash, and of the commit and run. Other targets may add files through HANDOFF_EXTRA,
+# and files under power/ join the manifest.
+HANDOFF := $(BUILD)/handoff
+RUN ?= unlabelled
+HANDOFF_EXTRA ?=
+
+# File, corner, mode and source of each entry
+HANDOFF_TABLE := \
+    $(DESIGN).gds,all,all,$(BUILD)/final.gds \
+    $(DESIGN).lef,all,all,$(VIEWS)/$(DESIGN).lef \
+    $(DESIGN)_ss.lib,SS,func,$(VIEWS)/$(DESIGN)_ss.lib \
+    $(DESIGN)_ff.lib,FF,func,$(VIEWS)/$(DESIGN)_ff.lib \
+    $(DESIGN).v,all,all,$(VIEWS)/$(DESIGN).v \
+    $(DESIGN)_ss.spef,SS,all,$(VIEWS)/$(DESIGN)_ss.spef \
+    $(DESIGN)_ff.spef,FF,all,$(VIEWS)/$(DESIGN)_ff.spef \
+    $(DESIGN)_func.sdc,all,func,$(VIEWS)/$(DESIGN).sdc \
+    $(DESIGN)_shift.sdc,all,shift,$(VIEWS)/$(DESIGN)_shift.sdc
+
+COMMA := ,
+handoff_field = $(word $(2),$(subst $(COMMA), ,$(1)))
+HANDOFF_FILES := $(foreach entry,$(HANDOFF_TABLE),$(HANDOFF)/$(call handoff_field,$(entry),1))
+$(foreach entry,$(HANDOFF_TABLE),$(eval $(HANDOFF)/$(call handoff_field,$(entry),1): $(call handoff_field,$(entry),4)))
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
+	@commit=$$(git rev-parse HEAD); \
+	tree=$$(if [ -z "$$(git status --porcelain --untracked-files=no)" ]; then echo clean; else echo modified; fi); \
+	{ echo 'design = "$(DESIGN)"'; \
+	  echo 'run = "$(RUN)"'; \
+	  echo "commit = \"$$commit\""; \
+	  echo "tree = \"$$tree\""; \
+	  echo "written = \"$$(date -u +%Y-%m-%dT%H:%M:%SZ)\""; \
+	  echo "database_sha256 = \"$$(sha256sum < $(BUILD)/final.odb | cut -d' ' -f1)\""; \
+	  for entry in $(HANDOFF_TABLE); do \
+	    IFS=, read -r name corner mode source <<< "$$entry"; \
+	    printf '\n[[file]]\nname = "%s"\ncorner = "%s"\nmode = "%s"\nsource = "%s"\nsha256 = "%s"\n' \
+	      "$$name" "$$corner" "$$mode" "$$source" "$$(sha256sum < $(HANDOFF)/$$name | cut -d' ' -f1)"; \
+	  done; \
+	  if [ -d $(HANDOFF)/power ]; then \
+	    find $(HANDOFF)/power -type f | sort | while read -r path; do \
+	      printf '\n[[file]]\nname = "%s"\ncorner = ""\nmode = ""\nsource = "power"\nsha256 = "%s"\n' \
+	        "$${path#$(HANDOFF)/}" "$$(sha256sum < $$path | cut -d' ' -f1)"; \
+	    done; \
+	  fi; \
+	} > $(HANDOFF)/manifest.toml
+	@echo "handoff: $(HANDOFF), run $(RUN), commit $$(git rev-parse --short HEAD)"
+
+$(HANDOFF_FILES):
+	@mkdir -p $(@D)
+	cp $< $@
+
+# View check
+# The RTL top's ports from the front end, port timing of the routed netlist and of each Liberty
+# view at SS and FF, then the agreement of the views with each other and with the RTL, and the
+# slack of each port group from the views against flat timing.
+CHECK_VIEWS_DIR := $(BUILD)/check_views
+CHECK_VIEWS_FROM ?= $(HANDOFF)
+
+# Largest difference of a port group's slack between a view and flat timing, as the integration
+# notes derive it (section Timing views and their check)
+VIEWS_TOLERANCE_PS := 55
+
+CHECK_VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VT_FLAVORS="$(VT_FLAVORS)" FUNC_SDC=$(FUNC_SDC) \
+    HANDOFF_DIR=$(CHECK_VIEWS_FROM) CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS)
+STA_RUN := sta -no_init -exit
+OPENROAD_RUN := openroad -exit -no_init -no_splash
+
+.PHONY: check-views check-views-fault
+$(CHECK_VIEWS_DIR)/rtl_top.v: $(RTL)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(CHECK_VIEWS_DIR)/rtl_top.log -p "read_liberty -lib $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+	    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; read_slang --top $(DESIGN) $(RTL); hierarchy -top $(DESIGN); \
+	    rename -top $(DESIGN)_rtl; blackbox $(DESIGN)_rtl; hierarchy -top $(DESIGN)_rtl -purge_lib; write_verilog -blackboxes $@"
+
+check-views: handoff $(CHECK_VIEWS_DIR)/rtl_top.v scripts/check_views.tcl scripts/check_views_timing.tcl
+	@for corner in ss ff; do \
+	  for side in flat model; do \
+	    rm -f $(CHECK_VIEWS_DIR)/$${side}_$$corner.tcl; \
+	    $(CHECK_VIEWS_ENV) CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_RTL_TOP=$(CHECK_VIEWS_DIR)/rtl_top.v \
+	      CHECK_FACTS=$(CHECK_VIEWS_DIR)/$${side}_$$corner.tcl CHECK_FLAT_FACTS=$(CHECK_VIEWS_DIR)/flat_$$corner.tcl \
+	      $(STA_RUN) scripts/check_views_timing.tcl > $(CHECK_VIEWS_DIR)/$${side}_$$corner.log 2>&1 \
+	      || { grep -v "^Warning" $(CHECK_VIEWS_DIR)/$${side}_$$corner.log | tail -n 5; exit 1; }; \
+	    grep "^check_views:" $(CHECK_VIEWS_DIR)/$${side}_$$corner.log; \
+	  done; \
+	done
+	@status=0; $(CHECK_VIEWS_ENV) CHECK_FACTS_DIR=$(CHECK_VIEWS_DIR) $(OPENROAD_RUN) scripts/check_views.tcl \
+	    > $(CHECK_VIEWS_DIR)/check.log 2>&1 || status=$$?; \
+	grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license\|^$$" $(CHECK_VIEWS_DIR)/check.log || true; \
+	exit $$status
+
+# Damaged copies of the views, each of which the check must refuse with its own message
+check-views-fault: check-views tests/views_faults.sh
+	$(CHECK_VIEWS_ENV) STA_RUN="$(STA_RUN)" OPENROAD_RUN="$(OPENROAD_RUN)" \
+	    tests/views_faults.sh $(CHECK_VIEWS_FROM) $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_DIR)/fault
 
 clean:
 	rm -rf $(BUILD)
