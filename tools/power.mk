@@ -21,6 +21,7 @@ POWER_PERIOD_NS := 0.674
 POWER_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
 POWER_BENCH := tb/models/fakeram_256x64.sv tb/noise_cut_met_tb.sv
 POWER_CASES := $(sort $(wildcard tests/cases/*.hex))
+POWER_CASE_INFO := $(sort $(wildcard tests/cases/*.info.txt))
 POWER_SIM_NETLIST := $(POWER_DIR)/netlist.sim.v
 
 POWER_SIM_FLAGS = --timescale 1ns/1ps -nospecify --threads $(POWER_THREADS) \
@@ -66,10 +67,10 @@ endef
 POWER_SCRIPT_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VT_FLAVORS="$(VT_FLAVORS)" \
     FUNC_SDC=$(FUNC_SDC) POWER_LAYOUT=$(POWER_LAYOUT) POWER_SPEF=$(POWER_SPEF_FILE) POWER_SCOPE=$(POWER_SCOPE)
 
-.PHONY: power-ratios power-ratios-fault FORCE
+.PHONY: power-ratios power-ratios-fault power-handoff FORCE
 
 # Every step already takes POWER_THREADS, so steps never run side by side.
-.NOTPARALLEL: power-ratios power-ratios-fault
+.NOTPARALLEL: power-ratios power-ratios-fault power-handoff
 
 power-ratios: $(POWER_RUNS:%=$(POWER_DIR)/%.figures) scripts/power_ratios.tcl
 	@status=0; POWER_FIGURES="$(POWER_RUNS:%=$(POWER_DIR)/%.figures)" tclsh scripts/power_ratios.tcl \
@@ -124,10 +125,10 @@ $(POWER_RUNS:%=$(POWER_DIR)/%.vcd): $(POWER_DIR)/%.vcd: $(POWER_DIR)/%.sim.log $
 
 # Power of each run at the typical corner
 $(POWER_RUNS:%=$(POWER_DIR)/%.figures): $(POWER_DIR)/%.figures: $(POWER_DIR)/%.vcd $(POWER_DIR)/%.sim.log \
-    $(POWER_DIR)/layout.stamp scripts/power_ratios.tcl
+    $(POWER_DIR)/layout.stamp scripts/power_ratios.tcl $(POWER_CASE_INFO)
 	@start=$$(date +%s); \
 	$(POWER_SCRIPT_ENV) POWER_RUN=$* POWER_ACTIVITY=$(POWER_DIR)/$*.vcd POWER_BENCH_LOG=$(POWER_DIR)/$*.sim.log \
-	    POWER_REPORT=$(POWER_DIR)/$*.power.rpt POWER_OUT=$@ \
+	    POWER_CASE=$(filter %/$*.info.txt,$(POWER_CASE_INFO)) POWER_REPORT=$(POWER_DIR)/$*.power.rpt POWER_OUT=$@ \
 	    $(POWER_PNR) scripts/power_ratios.tcl > $(POWER_DIR)/$*.power.log 2>&1 \
 	    || { grep "power_ratios:" $(POWER_DIR)/$*.power.log || tail -n 5 $(POWER_DIR)/$*.power.log; exit 1; }; \
 	echo $$(( $$(date +%s) - start )) > $(POWER_DIR)/$*.power.seconds
@@ -135,36 +136,77 @@ $(POWER_RUNS:%=$(POWER_DIR)/%.figures): $(POWER_DIR)/%.figures: $(POWER_DIR)/%.v
 
 # Doctored inputs
 # Each must stop the script with its own message, so that a crash or a tool error cannot
-# count as a detected fault: the full-load dump given as the idle run's activity, and the
-# idle run's log without its window.
+# count as a detected fault: the full-load dump given as the idle run's activity, the idle
+# run's log without its window, the full-load case without one event's survivor count, a
+# load case given to the idle run, whose dump shows no event, and the idle run's figures
+# without their power split.
 POWER_FAULT_DIR := $(POWER_DIR)/fault
 POWER_FAULT_SPAN_MESSAGE := power_ratios: idle: the activity spans
 POWER_FAULT_WINDOW_MESSAGE := power_ratios: idle: no steady-state window in
+POWER_FAULT_CASE_MESSAGE := power_ratios: sustained: $(POWER_FAULT_DIR)/sustained.info.txt announces 10 events
+POWER_FAULT_EVENTS_MESSAGE := power_ratios: idle: the activity shows no event start in the window
+POWER_FAULT_FIGURES_MESSAGE := power_ratios: $(POWER_FAULT_DIR)/idle.figures holds no split_mw
 
-power-ratios-fault: $(POWER_DIR)/sustained.vcd $(POWER_DIR)/idle.vcd $(POWER_DIR)/idle.sim.log \
-    $(POWER_DIR)/layout.stamp scripts/power_ratios.tcl
+power-ratios-fault: $(POWER_DIR)/sustained.vcd $(POWER_DIR)/sustained.sim.log $(POWER_DIR)/idle.vcd \
+    $(POWER_DIR)/idle.sim.log $(POWER_DIR)/idle.figures $(POWER_DIR)/layout.stamp scripts/power_ratios.tcl \
+    tests/cases/sustained.info.txt
 	@mkdir -p $(POWER_FAULT_DIR)
 	@grep -v "^FIGURE load_" $(POWER_DIR)/idle.sim.log > $(POWER_FAULT_DIR)/idle_no_window.sim.log || true
-	@! cmp -s $(POWER_DIR)/idle.sim.log $(POWER_FAULT_DIR)/idle_no_window.sim.log \
-	    || { echo "power-ratios-fault: removing the window changed nothing"; exit 1; }
+	@awk '/^event 3$$/ { event = 1 } event && /^  survivors/ { event = 0; next } { print }' \
+	    tests/cases/sustained.info.txt > $(POWER_FAULT_DIR)/sustained.info.txt
+	@sed 's/^Case sustained,/Case idle,/' tests/cases/sustained.info.txt > $(POWER_FAULT_DIR)/idle.info.txt
+	@grep -v "^split_mw " $(POWER_DIR)/idle.figures > $(POWER_FAULT_DIR)/idle.figures || true
+	@for pair in $(POWER_DIR)/idle.sim.log:idle_no_window.sim.log tests/cases/sustained.info.txt:sustained.info.txt \
+	    tests/cases/sustained.info.txt:idle.info.txt $(POWER_DIR)/idle.figures:idle.figures; do \
+	  ! cmp -s $${pair%%:*} $(POWER_FAULT_DIR)/$${pair#*:} \
+	      || { echo "power-ratios-fault: doctoring $${pair%%:*} changed nothing"; exit 1; }; \
+	done
 	@failed=0; \
-	for fault in span window; do \
+	for fault in span window case events figures; do \
+	  run=idle; activity=$(POWER_DIR)/idle.vcd; log=$(POWER_DIR)/idle.sim.log; case_file=; \
 	  case $$fault in \
-	    span) activity=$(POWER_DIR)/sustained.vcd; log=$(POWER_DIR)/idle.sim.log; \
-	          message="$(POWER_FAULT_SPAN_MESSAGE)";; \
-	    window) activity=$(POWER_DIR)/idle.vcd; log=$(POWER_FAULT_DIR)/idle_no_window.sim.log; \
-	          message="$(POWER_FAULT_WINDOW_MESSAGE)";; \
+	    span) activity=$(POWER_DIR)/sustained.vcd; message="$(POWER_FAULT_SPAN_MESSAGE)";; \
+	    window) log=$(POWER_FAULT_DIR)/idle_no_window.sim.log; message="$(POWER_FAULT_WINDOW_MESSAGE)";; \
+	    case) run=sustained; activity=$(POWER_DIR)/sustained.vcd; log=$(POWER_DIR)/sustained.sim.log; \
+	          case_file=$(POWER_FAULT_DIR)/sustained.info.txt; message="$(POWER_FAULT_CASE_MESSAGE)";; \
+	    events) case_file=$(POWER_FAULT_DIR)/idle.info.txt; message="$(POWER_FAULT_EVENTS_MESSAGE)";; \
+	    figures) message="$(POWER_FAULT_FIGURES_MESSAGE)";; \
 	  esac; \
 	  out=$(POWER_FAULT_DIR)/$$fault.log; \
-	  if $(POWER_SCRIPT_ENV) POWER_RUN=idle POWER_ACTIVITY=$$activity POWER_BENCH_LOG=$$log \
-	      POWER_REPORT=$(POWER_FAULT_DIR)/$$fault.rpt POWER_OUT=$(POWER_FAULT_DIR)/$$fault.figures \
-	      $(POWER_PNR) scripts/power_ratios.tcl > $$out 2>&1; then \
+	  if [ $$fault = figures ]; then \
+	    POWER_FIGURES="$(POWER_FAULT_DIR)/idle.figures $(POWER_DIR)/sustained.figures $(POWER_DIR)/partial.figures" \
+	        tclsh scripts/power_ratios.tcl > $$out 2>&1 && status=0 || status=$$?; \
+	  else \
+	    $(POWER_SCRIPT_ENV) POWER_RUN=$$run POWER_ACTIVITY=$$activity POWER_BENCH_LOG=$$log POWER_CASE=$$case_file \
+	        POWER_REPORT=$(POWER_FAULT_DIR)/$$fault.rpt POWER_OUT=$(POWER_FAULT_DIR)/$$fault.figures \
+	        $(POWER_PNR) scripts/power_ratios.tcl > $$out 2>&1 && status=0 || status=$$?; \
+	  fi; \
+	  if [ $$status = 0 ]; then \
 	    echo "power-ratios-fault, $$fault: FAIL, the doctored input passed ($$out)"; failed=1; \
-	  elif grep -q "$$message" $$out; then \
+	  elif grep -qF "$$message" $$out; then \
 	    echo "power-ratios-fault, $$fault: pass, the doctored input was caught:"; \
-	    grep -m 1 "$$message" $$out; \
+	    grep -m 1 -F "$$message" $$out; \
 	  else \
 	    echo "power-ratios-fault, $$fault: FAIL, the script failed without the expected message ($$out)"; failed=1; \
 	  fi; \
 	done; \
 	exit $$failed
+
+# Hand-off
+# For each run, its windowed dump, its power report at the typical corner and its summary, and
+# the ratios. The ratios must pass first, so that no failed measurement is handed over.
+HANDOFF_DIR ?= build/noise_cut_met/handoff
+POWER_HANDOFF := $(HANDOFF_DIR)/power
+POWER_HANDOFF_FILES := $(foreach run,$(POWER_RUNS),$(addprefix $(POWER_HANDOFF)/$(run),.vcd.gz .power.rpt .summary.txt)) \
+    $(POWER_HANDOFF)/ratios.txt
+
+power-handoff: power-ratios $(POWER_RUNS:%=$(POWER_HANDOFF)/%.vcd.gz)
+	@for run in $(POWER_RUNS); do cp $(POWER_DIR)/$$run.power.rpt $(POWER_DIR)/$$run.summary.txt $(POWER_HANDOFF)/; done
+	@cp $(POWER_DIR)/ratios.txt $(POWER_HANDOFF)/
+	@for file in $(POWER_HANDOFF_FILES); do test -s $$file || { echo "power-handoff: $$file is missing or empty"; exit 1; }; done
+	@ls -l $(POWER_HANDOFF_FILES)
+
+$(POWER_RUNS:%=$(POWER_HANDOFF)/%.vcd.gz): $(POWER_HANDOFF)/%.vcd.gz: $(POWER_DIR)/%.vcd
+	@mkdir -p $(@D)
+	gzip -c $< > $@.part
+	@mv $@.part $@
