@@ -332,6 +332,9 @@ Full load is what the sustained testbench run sends. With K = 0 the threshold is
 tower ET rounded down, so every tower survives only if none lies below that. The run therefore
 gives all towers of a region the same ET, and changes the values from event to event.
 
+The measured figures of each run, with the activity that produced them, are given in the document
+Noise-cut MET unit: power measurement.
+
 
 Size and lane count
 ===================
