@@ -156,7 +156,7 @@ $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib
 # and files under power/ join the manifest.
 HANDOFF := $(BUILD)/handoff
 RUN ?= unlabelled
-HANDOFF_EXTRA ?=
+HANDOFF_EXTRA ?= power-handoff
 
 # File, corner, mode and source of each entry
 HANDOFF_TABLE := \
@@ -287,12 +287,15 @@ ci-floorplan: final
 # Sign-off
 # The whole sign-off run on the final layout, then the project's own checks of the targets that
 # the command does not measure. Every check runs, and the target fails if any of them failed.
-OWN_CHECKS := scan-shift xcheck power-ratios clock-report
+# The command runs a fixed four jobs at a time, which fits in memory, and writes its figures
+# to runs/signoff.csv.
+OWN_CHECKS := scan-shift xcheck power-ratios clock-report check-views
+SIGNOFF_JOBS := 4
 
 .PHONY: signoff
 signoff: final views
 	@failed=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) || failed=1; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) --record || failed=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	python3 scripts/check_flow_result.py $(BUILD)/route.rpt $(BUILD)/eco.rpt || failed=1; \
 	LAYOUT=$(BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl || failed=1; \
