@@ -29,7 +29,7 @@
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
   "bench": {
     "top": "noise_cut_met_tb",
-    "files": ["tb/noise_cut_met_tb.sv"],
+    "files": ["tb/noise_cut_met_probes.sv", "tb/noise_cut_met_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,

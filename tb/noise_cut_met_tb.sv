@@ -214,6 +214,16 @@ module noise_cut_met_tb;
   // Waits of the last APB transfer
   int          apb_last_waits = 0;
 
+  // Macro writes and clock-gate edges, against the probes in noise_cut_met_probes
+  localparam int DRAIN_LIMIT = 80;
+
+  int unsigned     expected_writes [4][2];
+  longint unsigned accumulate_allowed = 0;
+  longint unsigned accumulate_base = 0;
+  longint unsigned datapath_seen = 0;
+  int              quiet_cycles = 0;
+  bit              datapath_reported = 1'b0;
+
   // ---------------------------------------------------------------------------
   // Reporting
 
@@ -227,8 +237,20 @@ module noise_cut_met_tb;
   endfunction
 
   task automatic finish_run();
+    if (noise_cut_met_probes::macro_probes != 8 || noise_cut_met_probes::macro_unplaced != 0
+        || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_DATAPATH] != 1
+        || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_ACCUMULATE] != 1) begin
+      fail($sformatf("probes not in place: %0d macros (%0d unplaced), %0d datapath gates, %0d accumulate gates",
+                     noise_cut_met_probes::macro_probes, noise_cut_met_probes::macro_unplaced,
+                     noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_DATAPATH],
+                     noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_ACCUMULATE]));
+    end
     $display("%0d events sent whole, %0d accepted starts since core reset, %0d results checked, worst latency %0d",
              events_sent, accepted_count, results_received, max_latency);
+    $display("probes: %0d macro writes, %0d running-sum edges since the last core reset (at most %0d)",
+             noise_cut_met_probes::macro_writes.sum() with (item.sum()),
+             noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_ACCUMULATE] - accumulate_base,
+             accumulate_allowed);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -546,6 +568,33 @@ module noise_cut_met_tb;
         fail($sformatf("result_data changed to %022h without result_valid", result_data));
         held_result = result_data;
       end
+
+      // A core reset opens every gate and may cut writes short, so the counts restart after it
+      if (core_sync2 || core_reset_guard) begin
+        expected_writes = noise_cut_met_probes::macro_writes;
+        accumulate_base = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_ACCUMULATE];
+        accumulate_allowed = 0;
+      end
+
+      // Datapath clock, from the specification's section Power plan: the master gate's enable
+      // is set by a beat at the ports or by busy, and held for 64 cycles after both have ended.
+      // Busy covers an accepted event that is open and every result still on its way. The
+      // limit adds the enable flop and a few cycles for busy to fall after the result.
+      if (core_sync2 || core_reset_guard || tower_valid === 1'b1 || expected_word.size() > 0
+          || (frame_open && frame_kind != FRAME_IGNORED)) begin
+        quiet_cycles = 0;
+      end else begin
+        quiet_cycles++;
+      end
+      if (noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_DATAPATH] != datapath_seen
+          && quiet_cycles > DRAIN_LIMIT && !datapath_reported) begin
+        fail($sformatf("datapath clock running %0d cycles after the last beat and busy", quiet_cycles));
+        datapath_reported = 1'b1;
+      end
+      if (quiet_cycles == 0) begin
+        datapath_reported = 1'b0;
+      end
+      datapath_seen = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_DATAPATH];
     end
   end
 
@@ -571,6 +620,44 @@ module noise_cut_met_tb;
 
   function automatic void expect_flag(input int flag);
     expected_flags[flag] = 1'b1;
+  endfunction
+
+  // Write schedule from the specification's section Two-pass event flow: beat b of a written
+  // event goes to row b/2 of its buffer, in macros 0 and 1 when b is even and in macros 2 and 3
+  // when it is odd. Nothing else writes a macro: not an ignored or dropped event, nor a stray beat.
+  //
+  // The statistics form a region's block sums from the eight beats of its second ring, and the
+  // sums of the eighth beat complete S1 and S2. The running sums therefore need a new value
+  // only after the first seven, so their gate may pass at most seven edges per region
+  // (specification, section Power plan: the clock must stop below every gate).
+  function automatic void expect_beat_writes(input int beat);
+    for (int macro = 0; macro < 4; macro++) begin
+      if ((macro >= 2) == (beat % 2 == 1)) begin
+        expected_writes[macro][frame_buffer]++;
+      end
+    end
+    if (beat % 16 >= 8 && beat % 16 != 15) begin
+      accumulate_allowed++;
+    end
+  endfunction
+
+  function automatic void check_probes(input string where);
+    longint unsigned accumulate_edges;
+    for (int macro = 0; macro < 4; macro++) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (noise_cut_met_probes::macro_writes[macro][buffer] != expected_writes[macro][buffer]) begin
+          fail($sformatf("%s: macro %0d of buffer %0d written %0d times, expected %0d", where, macro, buffer,
+                         noise_cut_met_probes::macro_writes[macro][buffer], expected_writes[macro][buffer]));
+          expected_writes[macro][buffer] = noise_cut_met_probes::macro_writes[macro][buffer];
+        end
+      end
+    end
+    accumulate_edges = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_ACCUMULATE] - accumulate_base;
+    if (accumulate_edges > accumulate_allowed) begin
+      fail($sformatf("%s: statistics running sums clocked %0d times, at most %0d allowed", where,
+                     accumulate_edges, accumulate_allowed));
+      accumulate_base += accumulate_edges - accumulate_allowed;
+    end
   endfunction
 
   function automatic void complete_event(input longint cycle);
@@ -633,6 +720,9 @@ module noise_cut_met_tb;
 
     if (frame_kind == FRAME_WRITTEN && (index != frame_event || position != frame_first_beat + frame_beats)) begin
       fail("bench: a frame mixes beats of different events");
+    end
+    if (frame_kind == FRAME_WRITTEN) begin
+      expect_beat_writes(frame_beats);
     end
     frame_beats++;
     if (frame_beats == EVENT_BEATS) begin
@@ -862,6 +952,7 @@ module noise_cut_met_tb;
   task automatic do_check_settled(input string where);
     wait_results();
     wait_core(SETTLE_CYCLES);
+    check_probes(where);
     read_expect(ADDR_STATUS, 32'h1 | expected_flags, 1'b0, where);
     read_expect(ADDR_EVENT_COUNT, accepted_count, 1'b0, where);
     read_expect(ADDR_RESULT_COUNT, result_count, 1'b0, where);
