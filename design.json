@@ -43,7 +43,8 @@
       "+test=review",
       "+test=malformed",
       "+test=resets",
-      "+test=apb"
+      "+test=apb",
+      "+test=crossing"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1884,6 +1884,104 @@ module noise_cut_met_tb;
     check_settled("after a long presetn");
   endtask
 
+  // Delay from a CONTROL write that sets enable until the core accepts a start, swept over
+  // the phase of the configuration rounds. One-beat starts come in every cycle from before
+  // the write, so the accepted ones are the last of the window and EVENT_COUNT tells when the
+  // enable arrived. A round passes the acknowledge twice through a two-flop synchronizer on
+  // pclk, so it lasts at least four pclk periods. A write in the same pclk cycle as a round
+  // start misses that round, and some write of the sweep must wait that long.
+  localparam int  CROSSING_WINDOW  = 200;
+  localparam real ROUND_MIN_NS     = 40.0;
+  localparam real CONFIG_DELAY_NS  = 75.0;
+
+  task automatic run_crossing();
+    realtime     write_ns;
+    realtime     start_ns [CROSSING_WINDOW];
+    realtime     delay_ns;
+    realtime     longest_ns;
+    realtime     shortest_ns;
+    logic [31:0] count;
+    bit          error;
+    int          accepted;
+    bit          open_before;
+    int          first;
+    int          count_cases;
+    load_case("random", first, count_cases);
+    power_up();
+    configure(1'b1, 8'd0);
+    longest_ns = 0.0;
+    shortest_ns = 1.0e9;
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      configure(1'b0, 8'd0);
+      wait_pclk(attempt);
+      open_before = frame_open && frame_kind == FRAME_WRITTEN;
+      fork
+        begin
+          for (int cycle = 0; cycle < CROSSING_WINDOW; cycle++) begin
+            @(negedge clk_core);
+            tower_valid = 1'b1;
+            tower_start = 1'b1;
+            tower_data = random128();
+            start_ns[cycle] = $realtime + core_period_ns / 2.0;
+          end
+          @(negedge clk_core);
+          drive_idle();
+          first_start_seen = 1'b1;
+          frame_open = 1'b1;
+          frame_kind = FRAME_WRITTEN;
+          frame_beats = 1;
+        end
+        begin
+          wait_core(20);
+          write_control(1'b1);
+          write_ns = $realtime;
+        end
+      join
+      wait_core(SETTLE_CYCLES);
+      read_register(ADDR_EVENT_COUNT, count, error);
+      accepted = int'(count - accepted_count);
+      if (error || accepted <= 0 || accepted > CROSSING_WINDOW) begin
+        fail($sformatf("attempt %0d: %0d starts accepted of %0d (slverr %0d)", attempt, accepted,
+                       CROSSING_WINDOW, error));
+        finish_run();
+      end
+
+      // the accepted starts each wrote beat 0, and each dropped the one before it
+      accepted_count += accepted;
+      frame_buffer = next_buffer;
+      expected_writes[0][next_buffer] += accepted;
+      expected_writes[1][next_buffer] += accepted;
+      if (accepted > 1 || open_before) begin
+        expect_flag(FLAG_SHORT);
+      end
+
+      delay_ns = start_ns[CROSSING_WINDOW - accepted] - write_ns;
+      $display("attempt %0d: enable used by the start %0.3f ns after the write", attempt, delay_ns);
+      if (delay_ns > CONFIG_DELAY_NS) begin
+        fail($sformatf("enable reached the core %0.3f ns after the write, at most %0.1f allowed", delay_ns,
+                       CONFIG_DELAY_NS));
+      end
+      if (delay_ns > longest_ns) begin
+        longest_ns = delay_ns;
+      end
+      if (delay_ns < shortest_ns) begin
+        shortest_ns = delay_ns;
+      end
+    end
+    $display("FIGURE config_delay_min_ns %0.3f", shortest_ns);
+    $display("FIGURE config_delay_max_ns %0.3f", longest_ns);
+    if (longest_ns < ROUND_MIN_NS) begin
+      fail($sformatf("longest CONTROL delay %0.3f ns, shorter than one configuration round (%0.1f ns)",
+                     longest_ns, ROUND_MIN_NS));
+    end
+
+    // a start while disabled drops the last open event
+    configure(1'b0, k_target);
+    add_plan(first, 1, 1'b1, 20, PACKED);
+    play();
+    check_settled("crossing sweep");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
 
@@ -1919,6 +2017,7 @@ module noise_cut_met_tb;
       "malformed": run_malformed();
       "resets": run_resets();
       "apb": run_apb();
+      "crossing": run_crossing();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
