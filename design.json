@@ -44,7 +44,8 @@
       "+test=malformed",
       "+test=resets",
       "+test=apb",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1884,6 +1884,47 @@ module noise_cut_met_tb;
     check_settled("after a long presetn");
   endtask
 
+  // OVERRUN at its boundary. Events 1 and 2 follow with no gap and event 3 comes 0, 1 or 2
+  // cycles later, so its start is 513 + gap cycles after event 1's last beat. Event 1's pass
+  // issues its last read 2 + 4096/L cycles after that beat, and event 3 shares its buffer.
+  task automatic run_overrun();
+    int first;
+    int count;
+    int base;
+    int busy_until;
+    bit overrun;
+    load_case("random", first, count);
+    noisy_inputs = 1'b1;
+    power_up();
+    configure(1'b1, event_k(first));
+    busy_until = 2 + 4096 / lanes;
+    for (int gap = 0; gap < 3; gap++) begin
+      base = results_received;
+      overrun = 513 + gap <= busy_until;
+      for (int i = 0; i < 4; i++) begin
+        add_plan(first + (gap + i) % count, EVENT_BEATS, 1'b1, (i == 1) ? EVENT_BEATS + gap : EVENT_BEATS, PACKED);
+      end
+      add_plan(first, 0, 1'b0, SLOT_CYCLES, PACKED);
+      play();
+      check_settled($sformatf("four events, gap %0d", gap));
+      if (expected_flags[FLAG_OVERRUN] !== overrun) begin
+        fail($sformatf("bench: the model gives OVERRUN %0d at gap %0d, the arithmetic %0d", expected_flags[FLAG_OVERRUN],
+                       gap, overrun));
+      end
+      if (results_received - base != (overrun ? 3 : 4)) begin
+        fail($sformatf("gap %0d: %0d results of four events", gap, results_received - base));
+      end
+      for (int r = base; r < results_received; r++) begin
+        if (result_history[r][87:80] !== 8'(accepted_count - 4 + (r - base) + ((overrun && r - base == 2) ? 2 : 1))) begin
+          fail($sformatf("gap %0d: result %0d has tag %0d", gap, r - base, result_history[r][87:80]));
+        end
+      end
+      $display("lanes %0d, gap %0d: OVERRUN %0d, %0d results", lanes, gap, overrun, results_received - base);
+      clear_flags(FLAG_MASK);
+      check_settled($sformatf("flags cleared after gap %0d", gap));
+    end
+  endtask
+
   // Delay from a CONTROL write that sets enable until the core accepts a start, swept over
   // the phase of the configuration rounds. One-beat starts come in every cycle from before
   // the write, so the accepted ones are the last of the window and EVENT_COUNT tells when the
@@ -2018,6 +2059,7 @@ module noise_cut_met_tb;
       "resets": run_resets();
       "apb": run_apb();
       "crossing": run_crossing();
+      "overrun": run_overrun();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
