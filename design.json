@@ -45,7 +45,8 @@
       "+test=resets",
       "+test=apb",
       "+test=crossing",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=w1c"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1925,6 +1925,102 @@ module noise_cut_met_tb;
     end
   endtask
 
+  // W1C of STRAY_BEAT at the very pclk edge that sets the flag. The status rounds run freely,
+  // so every trial starts from both resets at the same phase of both clocks (5,000 clk_core
+  // periods, 3,370 ns, are 337 pclk periods) and replays the same stray beat. Two trials poll
+  // STATUS on alternate edges to find the setting edge, and three more clear the flag one edge
+  // before it, at it and one edge after it.
+  localparam real REPLAY_NS = 3370.0;
+  localparam real REPLAY_OFFSET_NS = 1.2;
+
+  realtime replay_ns = 0.0;
+
+  task automatic replay_stray_beat(input int first);
+    if ($realtime > replay_ns) begin
+      fail($sformatf("bench: replay due at %0.3f ns, now %0.3f ns", replay_ns, $realtime));
+      finish_run();
+    end
+    #(replay_ns - $realtime);
+    reset_pulse(1'b1, 1'b1, ACCESS_NONE);
+    wait_core_ready();
+    wait_core(K_LEAD_CYCLES + 50);
+    add_plan(first, EVENT_BEATS, 1'b1, EVENT_BEATS, PACKED);
+    add_plan(first, 1, 1'b0, 4, PACKED);
+    play();
+  endtask
+
+  // Edge time of the first STATUS read that shows STRAY_BEAT, from the replay's start
+  task automatic poll_stray(input int shift, output realtime seen_ns);
+    logic [31:0] data;
+    bit          error;
+    seen_ns = -1.0;
+    wait_pclk(shift);
+    for (int poll = 0; poll < 60 && seen_ns < 0.0; poll++) begin
+      read_register(ADDR_STATUS, data, error);
+      if (!error && data[FLAG_STRAY] === 1'b1) begin
+        seen_ns = $realtime - replay_ns;
+      end
+    end
+    if (seen_ns < 0.0) begin
+      fail("STRAY_BEAT never showed in a replay");
+      finish_run();
+    end
+  endtask
+
+  task automatic run_w1c();
+    int      first;
+    int      count;
+    realtime seen_even_ns;
+    realtime seen_odd_ns;
+    realtime set_ns;
+    realtime clear_ns;
+    int      offsets [3] = '{-10, 0, 10};
+    load_case("random", first, count);
+    if (core_period_ns != 0.674) begin
+      fail("the w1c run needs the 674 ps clk_core period to replay");
+      finish_run();
+    end
+    power_up();
+    replay_ns = REPLAY_NS * $ceil(($realtime + 100.0) / REPLAY_NS) + REPLAY_OFFSET_NS;
+
+    // a read at an edge shows the flag set at one of the two edges before it
+    replay_stray_beat(first);
+    poll_stray(0, seen_even_ns);
+    replay_ns += REPLAY_NS;
+    replay_stray_beat(first);
+    poll_stray(1, seen_odd_ns);
+    replay_ns += REPLAY_NS;
+    set_ns = (seen_even_ns > seen_odd_ns ? seen_even_ns : seen_odd_ns) - 20.0;
+    if (set_ns < (seen_even_ns < seen_odd_ns ? seen_even_ns : seen_odd_ns) - 10.0 - 0.001
+        || seen_even_ns == seen_odd_ns) begin
+      fail($sformatf("bench: polls at %0.3f and %0.3f ns give no single setting edge", seen_even_ns, seen_odd_ns));
+      finish_run();
+    end
+    $display("STRAY_BEAT set at the pclk edge %0.3f ns into each replay", set_ns);
+
+    foreach (offsets[i]) begin
+      replay_stray_beat(first);
+      clear_ns = replay_ns + set_ns + offsets[i];
+      if ($realtime > clear_ns - 19.0) begin
+        fail("bench: the replay reached the setting edge before the clear");
+        finish_run();
+      end
+      #(clear_ns - 19.0 - $realtime);
+      clear_flags(32'h1 << FLAG_STRAY);
+      if ($realtime < clear_ns - 0.01 || $realtime > clear_ns + 0.01) begin
+        fail($sformatf("bench: clear completed at %0.3f ns, not %0.3f ns", $realtime - replay_ns, clear_ns - replay_ns));
+      end
+
+      // the interface's table Requests that meet: a set at the same edge wins
+      if (offsets[i] <= 0) begin
+        expect_flag(FLAG_STRAY);
+      end
+      check_settled($sformatf("clear %0d ns from the setting edge", offsets[i]));
+      $display("clear %0d ns from the setting edge: STRAY_BEAT %0d", offsets[i], expected_flags[FLAG_STRAY]);
+      replay_ns += REPLAY_NS;
+    end
+  endtask
+
   // Delay from a CONTROL write that sets enable until the core accepts a start, swept over
   // the phase of the configuration rounds. One-beat starts come in every cycle from before
   // the write, so the accepted ones are the last of the window and EVENT_COUNT tells when the
@@ -2060,6 +2156,7 @@ module noise_cut_met_tb;
       "apb": run_apb();
       "crossing": run_crossing();
       "overrun": run_overrun();
+      "w1c": run_w1c();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
