@@ -132,7 +132,7 @@ SIGNOFF_CONFIG := signoff/noise_cut_met.toml
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan equiv scan-shift xcheck xcheck-fault
+ci: ci-model ci-function bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift xcheck xcheck-fault
 
 ci-model:
 	python3 -m pytest -q model
@@ -178,6 +178,7 @@ feed-points: $(BUILD)/pdn.def
 include tools/scan_shift.mk
 include tools/equiv.mk
 include tools/power.mk
+include tools/bench.mk
 
 # Clock arrivals
 # Skew, insertion delay and port register offsets of both clocks on the routed layout, in

@@ -1120,6 +1120,7 @@ module noise_cut_met_tb;
       data = 32'd16;
     end
     lanes = int'(data);
+    $display("lanes %0d from PARAMS", lanes);
     pass_cycles = 4096 / lanes;
     latency_bound = 4096 / lanes + 48;
     wait_core_ready();
