@@ -2106,8 +2106,8 @@ module noise_cut_met_tb;
         shortest_ns = delay_ns;
       end
     end
-    $display("FIGURE config_delay_min_ns %0.3f", shortest_ns);
-    $display("FIGURE config_delay_max_ns %0.3f", longest_ns);
+    $display("shortest CONTROL delay %0.3f ns", shortest_ns);
+    $display("longest CONTROL delay %0.3f ns", longest_ns);
     if (longest_ns < ROUND_MIN_NS) begin
       fail($sformatf("longest CONTROL delay %0.3f ns, shorter than one configuration round (%0.1f ns)",
                      longest_ns, ROUND_MIN_NS));
