@@ -51,7 +51,8 @@ held and was fixed in the same way.
      - medium
      - The flags are sticky in pclk, where a set wins over a clear. The core reports errors and
        never clears them on request.
-     - test=apb (an error in each phase of a clear's round)
+     - test=apb (an error in each phase of a clear's round), test=w1c (the error's flag set at
+       the clear's own pclk edge)
    * - 5
      - A LAST_RESULT read over three words can tear.
      - Reads of 0x020, 0x024 and 0x028 across a mirror update return word 0 of result N and the tag
@@ -66,7 +67,8 @@ held and was fixed in the same way.
      - medium
      - Lane totals move into group-sum registers on a pass's last accumulate, and a pass's first
        accumulate is a load.
-     - test=review at L = 8 (two events with last beats 512 cycles apart)
+     - test=review at L = 8 (two events with last beats 512 cycles apart), run by
+       ``make bench-lanes8``
    * - 7
      - The kit's SRAM model ORs each write into the old word.
      - Event 0 writes 0x0F0 and event 2 writes 0x00F to one word. Pass 2 reads 0x0FF.

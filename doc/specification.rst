@@ -131,8 +131,14 @@ its reads in 4096/L cycles. At L = 8 with back-to-back events the two conditions
 A buffer is busy from its event's completion until its pass has issued the last read. An accepted
 start whose write buffer is still busy loses its event (OVERRUN). It keeps its count and tag, but
 it writes nothing into the busy buffer or its context slot. The running pass keeps its own tag.
-This can only happen at L = 8 when events follow with no gaps. The start of event N+2 then comes
-513 cycles after the last beat of event N, whose pass issues reads until cycle 514.
+
+This can only happen at L = 8. Event N+2 is written into the buffer of event N, and its start comes
+at least 513 cycles after the last beat of event N, because the 512 beats of event N+1 lie in
+between. Event N's pass issues its last read 2 + 4096/L cycles after that beat, which is cycle 514
+at L = 8 and cycle 258 at L = 16. At L = 16 the buffer is therefore free 255 cycles before the
+earliest start that could use it. At L = 8 a start at cycle 513 or 514 finds it busy, so OVERRUN
+occurs when event N+1 follows event N with no gap and at most one idle cycle lies between its beats
+and the start of event N+2.
 
 Framing is tracked for every start, accepted or not. A start opens a frame of 512 beats, and beats
 without a start belong to the open frame. The error flags follow from the frames:
@@ -474,14 +480,32 @@ data and K, flat regions whose thresholds change at every region boundary, a K c
 events, and malformed streams.
 
 The self-checking testbench is written from the interface document. It compares every result with
-the model bit by bit and checks ``apb_rdata`` and ``apb_slverr`` in every pclk cycle. Its runs
-include ``+test=review`` for the design review's cases, ``+test=resets`` (each reset alone and
-both together at the minimum length, in mid-traffic and with an access in the first cycle after
+the model bit by bit and checks ``apb_rdata`` and ``apb_slverr`` in every pclk cycle. Probes bound
+to the SRAM macro and to the kit's clock-gate cell let it check two rules of this document as well.
+Every macro must be written exactly as the written beats require (section Two-pass event flow),
+and the datapath clock must stop once 64 cycles have passed after the last beat and busy (section
+Power plan). The statistics' running sums may take at most seven edges per region, because the
+sums of a region's last beat go straight into S1 and S2.
+
+Its runs include ``+test=review`` for the design review's cases, ``+test=resets`` (each reset alone
+and both together at the minimum length, in mid-traffic and with an access in the first cycle after
 it), ``+test=apb``, ``+test=malformed`` and ``+test=sustained``. The sustained run sends one event
 in each slot with beat gaps from none to the most a slot allows, and reports results per slot, the
 worst latency and the lane count. These feed the ``bench_min_results_per_slot``,
 ``latency_over_bound_cycles`` and ``bench_lanes`` limits. The sustained, partial and idle runs also
 give the activity for the power ratios.
+
+Three runs are directed at single rules. ``+test=overrun`` sends four events with 0, 1 and 2 idle
+cycles before the third start and checks the OVERRUN flag, the results and the tag gap that the
+arithmetic above predicts. ``+test=w1c`` clears STRAY_BEAT at the pclk edge that sets it, one edge
+before and one edge after. Because the status rounds run freely, each of its trials starts from
+both resets at the same phase of both clocks, so that the rounds repeat. ``+test=crossing`` measures
+the delay from a CONTROL write to the first accepted start at ten round phases. Each delay must
+stay within the interface document's 75 ns, and the longest must last at least one four-phase
+round (four pclk periods).
+
+The sign-off command runs the bench at L = 16 only. ``make bench-lanes8`` runs the sustained,
+random, review, malformed and overrun runs at L = 8, and ``make ci`` includes it.
 
 Sign-off is ``make signoff`` from a clean checkout. Besides the sign-off command it runs our own
 scripts for a scan shift simulation through every chain, a short four-state simulation in which no
