@@ -1992,8 +1992,8 @@ module noise_cut_met_tb;
     poll_stray(1, seen_odd_ns);
     replay_ns += REPLAY_NS;
     set_ns = (seen_even_ns > seen_odd_ns ? seen_even_ns : seen_odd_ns) - 20.0;
-    if (set_ns < (seen_even_ns < seen_odd_ns ? seen_even_ns : seen_odd_ns) - 10.0 - 0.001
-        || seen_even_ns == seen_odd_ns) begin
+    if (seen_even_ns - seen_odd_ns > 10.01 || seen_odd_ns - seen_even_ns > 10.01
+        || seen_even_ns - seen_odd_ns < 9.99 && seen_odd_ns - seen_even_ns < 9.99) begin
       fail($sformatf("bench: polls at %0.3f and %0.3f ns give no single setting edge", seen_even_ns, seen_odd_ns));
       finish_run();
     end
