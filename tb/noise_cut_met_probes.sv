@@ -8,11 +8,11 @@ package noise_cut_met_probes;
   localparam int GATE_DATAPATH   = 1;
   localparam int GATE_ACCUMULATE = 2;
 
-  int unsigned     macro_writes [4][2] = '{default: 0};
+  int unsigned     macro_writes [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
   int              macro_probes = 0;
   int              macro_unplaced = 0;
-  longint unsigned gate_edges [3] = '{default: 0};
-  int              gate_probes [3] = '{default: 0};
+  longint unsigned gate_edges [3] = '{0, 0, 0};
+  int              gate_probes [3] = '{0, 0, 0};
 
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin

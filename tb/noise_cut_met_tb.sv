@@ -217,7 +217,7 @@ module noise_cut_met_tb;
   // Macro writes and clock-gate edges, against the probes in noise_cut_met_probes
   localparam int DRAIN_LIMIT = 80;
 
-  int unsigned     expected_writes [4][2] = '{default: 0};
+  int unsigned     expected_writes [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
   longint unsigned accumulate_allowed = 0;
   longint unsigned accumulate_base = 0;
   longint unsigned datapath_seen = 0;
