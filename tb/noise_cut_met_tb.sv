@@ -216,6 +216,8 @@ module noise_cut_met_tb;
 
   // Macro writes and clock-gate edges, against the probes in noise_cut_met_probes
   localparam int DRAIN_LIMIT = 80;
+  localparam int HOLD_MIN    = 56;
+  localparam int RESET_LIMIT = 3;
 
   int unsigned     expected_writes [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
   longint unsigned accumulate_allowed = 0;
@@ -223,6 +225,8 @@ module noise_cut_met_tb;
   longint unsigned datapath_seen = 0;
   int              quiet_cycles = 0;
   bit              datapath_reported = 1'b0;
+  bit              datapath_edge = 1'b0;
+  bit              quiet_after_reset = 1'b1;
 
   // ---------------------------------------------------------------------------
   // Reporting
@@ -579,16 +583,26 @@ module noise_cut_met_tb;
       // Datapath clock, from the specification's section Power plan: the master gate's enable
       // is set by a beat at the ports or by busy, and held for 64 cycles after both have ended.
       // Busy covers an accepted event that is open and every result still on its way. The
-      // limit adds the enable flop and a few cycles for busy to fall after the result.
-      if (core_sync2 || core_reset_guard || tower_valid === 1'b1 || expected_word.size() > 0
-          || (frame_open && frame_kind != FRAME_IGNORED)) begin
+      // limits allow for the enable flop and a few cycles for busy to fall after the result.
+      // After a core reset with neither, the gate stays shut once the reset has ended. A beat
+      // that finds the gate shut opens it from the second edge on.
+      if (core_sync2) begin
         quiet_cycles = 0;
+        quiet_after_reset = 1'b1;
+      end else if (tower_valid === 1'b1 || expected_word.size() > 0 || (frame_open && frame_kind != FRAME_IGNORED)) begin
+        quiet_cycles = 0;
+        quiet_after_reset = 1'b0;
       end else begin
         quiet_cycles++;
       end
-      if (noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_DATAPATH] != datapath_seen
-          && quiet_cycles > DRAIN_LIMIT && !datapath_reported) begin
-        fail($sformatf("datapath clock running %0d cycles after the last beat and busy", quiet_cycles));
+      datapath_edge = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_DATAPATH] != datapath_seen;
+      if (datapath_edge && quiet_cycles > (quiet_after_reset ? RESET_LIMIT : DRAIN_LIMIT) && !datapath_reported) begin
+        fail($sformatf("datapath clock running %0d cycles after the last %s", quiet_cycles,
+                       quiet_after_reset ? "core reset" : "beat and busy"));
+        datapath_reported = 1'b1;
+      end
+      if (!datapath_edge && !quiet_after_reset && quiet_cycles >= 4 && quiet_cycles <= HOLD_MIN && !datapath_reported) begin
+        fail($sformatf("datapath clock stopped %0d cycles after the last beat and busy", quiet_cycles));
         datapath_reported = 1'b1;
       end
       if (quiet_cycles == 0) begin
