@@ -482,9 +482,9 @@ events, and malformed streams.
 The self-checking testbench is written from the interface document. It compares every result with
 the model bit by bit and checks ``apb_rdata`` and ``apb_slverr`` in every pclk cycle. Probes bound
 to the SRAM macro and to the kit's clock-gate cell let it check two rules of this document as well.
-Every macro must be written exactly as the written beats require (section Two-pass event flow),
-and the datapath clock must stop once 64 cycles have passed after the last beat and busy (section
-Power plan). The statistics' running sums may take at most seven edges per region, because the
+Every macro must be written exactly as the written beats require (section Two-pass event flow).
+The datapath clock must run for the 64 cycles after the last beat and busy and then stop, and it
+must stay stopped after a core reset that no beat follows (section Power plan). The statistics' running sums may take at most seven edges per region, because the
 sums of a region's last beat go straight into S1 and S2.
 
 Its runs include ``+test=review`` for the design review's cases, ``+test=resets`` (each reset alone
