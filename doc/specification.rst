@@ -501,8 +501,10 @@ arithmetic above predicts. ``+test=w1c`` clears STRAY_BEAT at the pclk edge that
 before and one edge after. Because the status rounds run freely, each of its trials starts from
 both resets at the same phase of both clocks, so that the rounds repeat. ``+test=crossing`` measures
 the delay from a CONTROL write to the first accepted start at ten round phases. Each delay must
-stay within the 75 ns of the interface document (section Crossing delays), and the longest must last
-at least one four-phase round (four pclk periods).
+stay within the 75 ns of the interface document (section Crossing delays). It must also be at least
+one pclk period and two clk_core periods, because the request rises at the pclk edge after the
+write at the earliest and then passes its synchronizer. The longest must last at least one
+four-phase round (four pclk periods).
 
 The sign-off command runs the bench at L = 16 only. ``make bench-lanes8`` runs the sustained,
 random, review, malformed and overrun runs at L = 8, and ``make ci`` includes it.

@@ -2041,7 +2041,10 @@ module noise_cut_met_tb;
   // the write, so the accepted ones are the last of the window and EVENT_COUNT tells when the
   // enable arrived. A round passes the acknowledge twice through a two-flop synchronizer on
   // pclk, so it lasts at least four pclk periods. A write in the same pclk cycle as a round
-  // start misses that round, and some write of the sweep must wait that long.
+  // start misses that round, and some write of the sweep must wait that long. The request
+  // passes two flops on clk_core before the core captures the word, and it rises at the pclk
+  // edge after the write at the earliest, so no delay can be shorter than one pclk period and
+  // two clk_core periods.
   localparam int  CROSSING_WINDOW  = 200;
   localparam real ROUND_MIN_NS     = 40.0;
   localparam real CONFIG_DELAY_NS  = 75.0;
@@ -2109,6 +2112,10 @@ module noise_cut_met_tb;
 
       delay_ns = start_ns[CROSSING_WINDOW - accepted] - write_ns;
       $display("attempt %0d: enable used by the start %0.3f ns after the write", attempt, delay_ns);
+      if (delay_ns < 2.0 * PCLK_HALF_NS + 2.0 * core_period_ns - 0.01) begin
+        fail($sformatf("enable reached the core %0.3f ns after the write, before its request could pass the synchronizer",
+                       delay_ns));
+      end
       if (delay_ns > CONFIG_DELAY_NS) begin
         fail($sformatf("enable reached the core %0.3f ns after the write, at most %0.1f allowed", delay_ns,
                        CONFIG_DELAY_NS));
