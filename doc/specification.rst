@@ -485,7 +485,8 @@ to the SRAM macro and to the kit's clock-gate cell let it check two rules of thi
 Every macro must be written exactly as the written beats require (section Two-pass event flow).
 The datapath clock must run for the 64 cycles after the last beat and busy and then stop, and it
 must stay stopped after a core reset that no beat follows (section Power plan). The statistics' running sums may take at most seven edges per region, because the
-sums of a region's last beat go straight into S1 and S2.
+sums of a region's last beat go straight into S1 and S2. The lane input registers may take at most
+4096/L edges per pass, and four more for the pipeline of their enable.
 
 Its runs include ``+test=review`` for the design review's cases, ``+test=resets`` (each reset alone
 and both together at the minimum length, in mid-traffic and with an access in the first cycle after

@@ -7,12 +7,13 @@ package noise_cut_met_probes;
   localparam int GATE_OTHER      = 0;
   localparam int GATE_DATAPATH   = 1;
   localparam int GATE_ACCUMULATE = 2;
+  localparam int GATE_LANE_INPUT = 3;
 
   int unsigned     macro_writes [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
   int              macro_probes = 0;
   int              macro_unplaced = 0;
-  longint unsigned gate_edges [3] = '{0, 0, 0};
-  int              gate_probes [3] = '{0, 0, 0};
+  longint unsigned gate_edges [4] = '{0, 0, 0, 0};
+  int              gate_probes [4] = '{0, 0, 0, 0};
 
   function automatic bit contains(input string text, input string part);
     for (int i = 0; i + part.len() <= text.len(); i++) begin
@@ -98,6 +99,9 @@ module clock_gate_probe (
     end else if (noise_cut_met_probes::contains(path, "u_statistics")
                  && noise_cut_met_probes::contains(path, "u_accumulate_gate")) begin
       role = noise_cut_met_probes::GATE_ACCUMULATE;
+    end else if (noise_cut_met_probes::contains(path, "g_lane[")
+                 && noise_cut_met_probes::contains(path, "u_input_gate")) begin
+      role = noise_cut_met_probes::GATE_LANE_INPUT;
     end
     noise_cut_met_probes::note_gate(role);
   end

@@ -222,6 +222,8 @@ module noise_cut_met_tb;
   int unsigned     expected_writes [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
   longint unsigned accumulate_allowed = 0;
   longint unsigned accumulate_base = 0;
+  longint unsigned lane_input_base = 0;
+  int              passes_expected = 0;
   longint unsigned datapath_seen = 0;
   int              quiet_cycles = 0;
   bit              datapath_reported = 1'b0;
@@ -243,18 +245,21 @@ module noise_cut_met_tb;
   task automatic finish_run();
     if (noise_cut_met_probes::macro_probes != 8 || noise_cut_met_probes::macro_unplaced != 0
         || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_DATAPATH] != 1
-        || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_ACCUMULATE] != 1) begin
-      fail($sformatf("probes not in place: %0d macros (%0d unplaced), %0d datapath gates, %0d accumulate gates",
+        || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_ACCUMULATE] != 1
+        || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_LANE_INPUT] != lanes) begin
+      fail($sformatf("probes not in place: %0d macros (%0d unplaced), %0d datapath gates, %0d accumulate gates, %0d lane input gates",
                      noise_cut_met_probes::macro_probes, noise_cut_met_probes::macro_unplaced,
                      noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_DATAPATH],
-                     noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_ACCUMULATE]));
+                     noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_ACCUMULATE],
+                     noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_LANE_INPUT]));
     end
     $display("%0d events sent whole, %0d accepted starts since core reset, %0d results checked, worst latency %0d",
              events_sent, accepted_count, results_received, max_latency);
-    $display("probes: %0d macro writes, %0d running-sum edges since the last core reset (at most %0d)",
+    $display("probes: %0d macro writes, %0d running-sum edges (at most %0d), %0d lane input edges in %0d passes since the last core reset",
              noise_cut_met_probes::macro_writes.sum() with (item.sum()),
              noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_ACCUMULATE] - accumulate_base,
-             accumulate_allowed);
+             accumulate_allowed, noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_LANE_INPUT] - lane_input_base,
+             passes_expected);
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -578,6 +583,8 @@ module noise_cut_met_tb;
         expected_writes = noise_cut_met_probes::macro_writes;
         accumulate_base = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_ACCUMULATE];
         accumulate_allowed = 0;
+        lane_input_base = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_LANE_INPUT];
+        passes_expected = 0;
       end
 
       // Datapath clock, from the specification's section Power plan: the master gate's enable
@@ -655,8 +662,12 @@ module noise_cut_met_tb;
     end
   endfunction
 
+  // The lane input registers are gated while no pass runs (specification, section Power plan).
+  // A pass loads each lane's input once for each of its 4096/L reads, and four more edges per
+  // pass cover the pipeline of the enable.
   function automatic void check_probes(input string where);
     longint unsigned accumulate_edges;
+    longint unsigned lane_input_edges;
     for (int macro = 0; macro < 4; macro++) begin
       for (int buffer = 0; buffer < 2; buffer++) begin
         if (noise_cut_met_probes::macro_writes[macro][buffer] != expected_writes[macro][buffer]) begin
@@ -672,6 +683,13 @@ module noise_cut_met_tb;
                      accumulate_edges, accumulate_allowed));
       accumulate_base += accumulate_edges - accumulate_allowed;
     end
+    lane_input_edges = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_LANE_INPUT] - lane_input_base;
+    if (lane_input_edges > longint'(passes_expected) * (4096 + 4 * lanes)) begin
+      fail($sformatf("%s: lane input registers clocked %0d times in %0d passes, at most %0d allowed", where,
+                     lane_input_edges, passes_expected, passes_expected * (4096 + 4 * lanes)));
+      lane_input_base += lane_input_edges;
+      passes_expected = 0;
+    end
   endfunction
 
   function automatic void complete_event(input longint cycle);
@@ -681,6 +699,7 @@ module noise_cut_met_tb;
       pass_start = last_pass_end + 1;
     end
     last_pass_end = pass_start + pass_cycles - 1;
+    passes_expected++;
     buffer_busy_until[frame_buffer] = last_pass_end;
     next_buffer = 1 - frame_buffer;
     expected_word.push_back({frame_tag, event_store[frame_event][79:0]});
