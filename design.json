@@ -44,7 +44,9 @@
       "+test=malformed",
       "+test=resets",
       "+test=apb",
-      "+test=gate"
+      "+test=gate",
+      "+test=crossing",
+      "+test=overrun"
     ]
   },
   "spec": "doc/specification.rst",

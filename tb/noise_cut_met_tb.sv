@@ -214,6 +214,24 @@ module noise_cut_met_tb;
   // Waits of the last APB transfer
   int          apb_last_waits = 0;
 
+  // Macro writes and clock-gate edges, against the probes in noise_cut_met_probes
+  // The probes are bound inside the design, which the sign-off bench must not do, so their
+  // checks are compiled only with BENCH_PROBES, in the project's own probe runs.
+  localparam int DRAIN_LIMIT = 80;
+  localparam int HOLD_MIN    = 56;
+  localparam int RESET_LIMIT = 3;
+
+  int unsigned     expected_writes [4][2] = '{'{0, 0}, '{0, 0}, '{0, 0}, '{0, 0}};
+  longint unsigned accumulate_allowed = 0;
+  longint unsigned accumulate_base = 0;
+  longint unsigned lane_input_base = 0;
+  int              passes_expected = 0;
+  longint unsigned datapath_seen = 0;
+  int              quiet_cycles = 0;
+  bit              datapath_reported = 1'b0;
+  bit              datapath_edge = 1'b0;
+  bit              quiet_after_reset = 1'b1;
+
   // ---------------------------------------------------------------------------
   // Reporting
 
@@ -227,8 +245,27 @@ module noise_cut_met_tb;
   endfunction
 
   task automatic finish_run();
+`ifdef BENCH_PROBES
+    if (noise_cut_met_probes::macro_probes != 8 || noise_cut_met_probes::macro_unplaced != 0
+        || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_DATAPATH] != 1
+        || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_ACCUMULATE] != 1
+        || noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_LANE_INPUT] != lanes) begin
+      fail($sformatf("probes not in place: %0d macros (%0d unplaced), %0d datapath gates, %0d accumulate gates, %0d lane input gates",
+                     noise_cut_met_probes::macro_probes, noise_cut_met_probes::macro_unplaced,
+                     noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_DATAPATH],
+                     noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_ACCUMULATE],
+                     noise_cut_met_probes::gate_probes[noise_cut_met_probes::GATE_LANE_INPUT]));
+    end
+`endif
     $display("%0d events sent whole, %0d accepted starts since core reset, %0d results checked, worst latency %0d",
              events_sent, accepted_count, results_received, max_latency);
+`ifdef BENCH_PROBES
+    $display("probes: %0d macro writes, %0d running-sum edges (at most %0d), %0d lane input edges in %0d passes since the last core reset",
+             noise_cut_met_probes::macro_writes.sum() with (item.sum()),
+             noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_ACCUMULATE] - accumulate_base,
+             accumulate_allowed, noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_LANE_INPUT] - lane_input_base,
+             passes_expected);
+`endif
     if (error_count == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -546,6 +583,47 @@ module noise_cut_met_tb;
         fail($sformatf("result_data changed to %022h without result_valid", result_data));
         held_result = result_data;
       end
+
+`ifdef BENCH_PROBES
+      // A core reset opens every gate and may cut writes short, so the counts restart after it
+      if (core_sync2 || core_reset_guard) begin
+        expected_writes = noise_cut_met_probes::macro_writes;
+        accumulate_base = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_ACCUMULATE];
+        accumulate_allowed = 0;
+        lane_input_base = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_LANE_INPUT];
+        passes_expected = 0;
+      end
+
+      // Datapath clock, from the specification's section Power plan: the master gate's enable
+      // is set by a beat at the ports or by busy, and held for 64 cycles after both have ended.
+      // Busy covers an accepted event that is open and every result still on its way. The
+      // limits allow for the enable flop and a few cycles for busy to fall after the result.
+      // After a core reset with neither, the gate stays shut once the reset has ended. A beat
+      // that finds the gate shut opens it from the second edge on.
+      if (core_sync2) begin
+        quiet_cycles = 0;
+        quiet_after_reset = 1'b1;
+      end else if (tower_valid === 1'b1 || expected_word.size() > 0 || (frame_open && frame_kind != FRAME_IGNORED)) begin
+        quiet_cycles = 0;
+        quiet_after_reset = 1'b0;
+      end else begin
+        quiet_cycles++;
+      end
+      datapath_edge = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_DATAPATH] != datapath_seen;
+      if (datapath_edge && quiet_cycles > (quiet_after_reset ? RESET_LIMIT : DRAIN_LIMIT) && !datapath_reported) begin
+        fail($sformatf("datapath clock running %0d cycles after the last %s", quiet_cycles,
+                       quiet_after_reset ? "core reset" : "beat and busy"));
+        datapath_reported = 1'b1;
+      end
+      if (!datapath_edge && !quiet_after_reset && quiet_cycles >= 4 && quiet_cycles <= HOLD_MIN && !datapath_reported) begin
+        fail($sformatf("datapath clock stopped %0d cycles after the last beat and busy", quiet_cycles));
+        datapath_reported = 1'b1;
+      end
+      if (quiet_cycles == 0) begin
+        datapath_reported = 1'b0;
+      end
+      datapath_seen = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_DATAPATH];
+`endif
     end
   end
 
@@ -573,6 +651,57 @@ module noise_cut_met_tb;
     expected_flags[flag] = 1'b1;
   endfunction
 
+  // Write schedule from the specification's section Two-pass event flow: beat b of a written
+  // event goes to row b/2 of its buffer, in macros 0 and 1 when b is even and in macros 2 and 3
+  // when it is odd. Nothing else writes a macro: not an ignored or dropped event, nor a stray beat.
+  //
+  // The statistics form a region's block sums from the eight beats of its second ring, and the
+  // sums of the eighth beat complete S1 and S2. The running sums therefore need a new value
+  // only after the first seven, so their gate may pass at most seven edges per region
+  // (specification, section Power plan: the clock must stop below every gate).
+  function automatic void expect_beat_writes(input int beat);
+    for (int macro = 0; macro < 4; macro++) begin
+      if ((macro >= 2) == (beat % 2 == 1)) begin
+        expected_writes[macro][frame_buffer]++;
+      end
+    end
+    if (beat % 16 >= 8 && beat % 16 != 15) begin
+      accumulate_allowed++;
+    end
+  endfunction
+
+  // The lane input registers are gated while no pass runs (specification, section Power plan).
+  // A pass loads each lane's input once for each of its 4096/L reads, and four more edges per
+  // pass cover the pipeline of the enable.
+  function automatic void check_probes(input string where);
+`ifdef BENCH_PROBES
+    longint unsigned accumulate_edges;
+    longint unsigned lane_input_edges;
+    for (int macro = 0; macro < 4; macro++) begin
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        if (noise_cut_met_probes::macro_writes[macro][buffer] != expected_writes[macro][buffer]) begin
+          fail($sformatf("%s: macro %0d of buffer %0d written %0d times, expected %0d", where, macro, buffer,
+                         noise_cut_met_probes::macro_writes[macro][buffer], expected_writes[macro][buffer]));
+          expected_writes[macro][buffer] = noise_cut_met_probes::macro_writes[macro][buffer];
+        end
+      end
+    end
+    accumulate_edges = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_ACCUMULATE] - accumulate_base;
+    if (accumulate_edges > accumulate_allowed) begin
+      fail($sformatf("%s: statistics running sums clocked %0d times, at most %0d allowed", where,
+                     accumulate_edges, accumulate_allowed));
+      accumulate_base += accumulate_edges - accumulate_allowed;
+    end
+    lane_input_edges = noise_cut_met_probes::gate_edges[noise_cut_met_probes::GATE_LANE_INPUT] - lane_input_base;
+    if (lane_input_edges > longint'(passes_expected) * (4096 + 4 * lanes)) begin
+      fail($sformatf("%s: lane input registers clocked %0d times in %0d passes, at most %0d allowed", where,
+                     lane_input_edges, passes_expected, passes_expected * (4096 + 4 * lanes)));
+      lane_input_base += lane_input_edges;
+      passes_expected = 0;
+    end
+`endif
+  endfunction
+
   function automatic void complete_event(input longint cycle);
     longint pass_start;
     pass_start = cycle + 3;
@@ -580,6 +709,7 @@ module noise_cut_met_tb;
       pass_start = last_pass_end + 1;
     end
     last_pass_end = pass_start + pass_cycles - 1;
+    passes_expected++;
     buffer_busy_until[frame_buffer] = last_pass_end;
     next_buffer = 1 - frame_buffer;
     expected_word.push_back({frame_tag, event_store[frame_event][79:0]});
@@ -633,6 +763,9 @@ module noise_cut_met_tb;
 
     if (frame_kind == FRAME_WRITTEN && (index != frame_event || position != frame_first_beat + frame_beats)) begin
       fail("bench: a frame mixes beats of different events");
+    end
+    if (frame_kind == FRAME_WRITTEN) begin
+      expect_beat_writes(frame_beats);
     end
     frame_beats++;
     if (frame_beats == EVENT_BEATS) begin
@@ -862,6 +995,7 @@ module noise_cut_met_tb;
   task automatic do_check_settled(input string where);
     wait_results();
     wait_core(SETTLE_CYCLES);
+    check_probes(where);
     read_expect(ADDR_STATUS, 32'h1 | expected_flags, 1'b0, where);
     read_expect(ADDR_EVENT_COUNT, accepted_count, 1'b0, where);
     read_expect(ADDR_RESULT_COUNT, result_count, 1'b0, where);
@@ -1029,6 +1163,7 @@ module noise_cut_met_tb;
       data = 32'd16;
     end
     lanes = int'(data);
+    $display("lanes %0d from PARAMS", lanes);
     pass_cycles = 4096 / lanes;
     latency_bound = 4096 / lanes + 48;
     wait_core_ready();
@@ -1793,6 +1928,248 @@ module noise_cut_met_tb;
     check_settled("after a long presetn");
   endtask
 
+  // OVERRUN at its boundary. Events 1 and 2 follow with no gap and event 3 comes 0, 1 or 2
+  // cycles later, so its start is 513 + gap cycles after event 1's last beat. Event 1's pass
+  // issues its last read 2 + 4096/L cycles after that beat, and event 3 shares its buffer.
+  task automatic run_overrun();
+    int first;
+    int count;
+    int base;
+    int busy_until;
+    bit overrun;
+    load_case("random", first, count);
+    noisy_inputs = 1'b1;
+    power_up();
+    configure(1'b1, event_k(first));
+    busy_until = 2 + 4096 / lanes;
+    for (int gap = 0; gap < 3; gap++) begin
+      base = results_received;
+      overrun = 513 + gap <= busy_until;
+      for (int i = 0; i < 4; i++) begin
+        add_plan(first + (gap + i) % count, EVENT_BEATS, 1'b1, (i == 1) ? EVENT_BEATS + gap : EVENT_BEATS, PACKED);
+      end
+      add_plan(first, 0, 1'b0, SLOT_CYCLES, PACKED);
+      play();
+      check_settled($sformatf("four events, gap %0d", gap));
+      if (expected_flags[FLAG_OVERRUN] !== overrun) begin
+        fail($sformatf("bench: the model gives OVERRUN %0d at gap %0d, the arithmetic %0d", expected_flags[FLAG_OVERRUN],
+                       gap, overrun));
+      end
+      if (results_received - base != (overrun ? 3 : 4)) begin
+        fail($sformatf("gap %0d: %0d results of four events", gap, results_received - base));
+      end
+      for (int r = base; r < results_received; r++) begin
+        if (result_history[r][87:80] !== 8'(accepted_count - 4 + (r - base) + ((overrun && r - base == 2) ? 2 : 1))) begin
+          fail($sformatf("gap %0d: result %0d has tag %0d", gap, r - base, result_history[r][87:80]));
+        end
+      end
+      $display("lanes %0d, gap %0d: OVERRUN %0d, %0d results", lanes, gap, overrun, results_received - base);
+      clear_flags(FLAG_MASK);
+      check_settled($sformatf("flags cleared after gap %0d", gap));
+    end
+  endtask
+
+  // W1C of STRAY_BEAT at the very pclk edge that sets the flag. The status rounds run freely,
+  // so every trial starts from both resets at the same phase of both clocks (5,000 clk_core
+  // periods, 3,370 ns, are 337 pclk periods) and replays the same stray beat. Two trials poll
+  // STATUS on alternate edges to find the setting edge, and three more clear the flag one edge
+  // before it, at it and one edge after it.
+  localparam real REPLAY_NS = 3370.0;
+  localparam real REPLAY_OFFSET_NS = 1.2;
+
+  realtime replay_ns = 0.0;
+
+  task automatic replay_stray_beat(input int first);
+    if ($realtime > replay_ns) begin
+      fail($sformatf("bench: replay due at %0.3f ns, now %0.3f ns", replay_ns, $realtime));
+      finish_run();
+    end
+    #(replay_ns - $realtime);
+    reset_pulse(1'b1, 1'b1, ACCESS_NONE);
+    wait_core_ready();
+    wait_core(K_LEAD_CYCLES + 50);
+    add_plan(first, EVENT_BEATS, 1'b1, EVENT_BEATS, PACKED);
+    add_plan(first, 1, 1'b0, 4, PACKED);
+    play();
+  endtask
+
+  // Edge time of the first STATUS read that shows STRAY_BEAT, from the replay's start
+  task automatic poll_stray(input int shift, output realtime seen_ns);
+    logic [31:0] data;
+    bit          error;
+    seen_ns = -1.0;
+    wait_pclk(shift);
+    for (int poll = 0; poll < 60 && seen_ns < 0.0; poll++) begin
+      read_register(ADDR_STATUS, data, error);
+      if (!error && data[FLAG_STRAY] === 1'b1) begin
+        seen_ns = $realtime - replay_ns;
+      end
+    end
+    if (seen_ns < 0.0) begin
+      fail("STRAY_BEAT never showed in a replay");
+      finish_run();
+    end
+  endtask
+
+  task automatic run_w1c();
+    int      first;
+    int      count;
+    realtime seen_even_ns;
+    realtime seen_odd_ns;
+    realtime set_ns;
+    realtime clear_ns;
+    int      offsets [3] = '{-10, 0, 10};
+    load_case("random", first, count);
+    if (core_period_ns != 0.674) begin
+      fail("the w1c run needs the 674 ps clk_core period to replay");
+      finish_run();
+    end
+    power_up();
+    replay_ns = REPLAY_NS * $ceil(($realtime + 100.0) / REPLAY_NS) + REPLAY_OFFSET_NS;
+
+    // a read at an edge shows the flag set at one of the two edges before it
+    replay_stray_beat(first);
+    poll_stray(0, seen_even_ns);
+    replay_ns += REPLAY_NS;
+    replay_stray_beat(first);
+    poll_stray(1, seen_odd_ns);
+    replay_ns += REPLAY_NS;
+    set_ns = (seen_even_ns > seen_odd_ns ? seen_even_ns : seen_odd_ns) - 20.0;
+    if (seen_even_ns - seen_odd_ns > 10.01 || seen_odd_ns - seen_even_ns > 10.01
+        || seen_even_ns - seen_odd_ns < 9.99 && seen_odd_ns - seen_even_ns < 9.99) begin
+      fail($sformatf("bench: polls at %0.3f and %0.3f ns give no single setting edge", seen_even_ns, seen_odd_ns));
+      finish_run();
+    end
+    $display("STRAY_BEAT set at the pclk edge %0.3f ns into each replay", set_ns);
+
+    foreach (offsets[i]) begin
+      replay_stray_beat(first);
+      clear_ns = replay_ns + set_ns + offsets[i];
+      if ($realtime > clear_ns - 19.0) begin
+        fail("bench: the replay reached the setting edge before the clear");
+        finish_run();
+      end
+      #(clear_ns - 19.0 - $realtime);
+      clear_flags(32'h1 << FLAG_STRAY);
+      if ($realtime < clear_ns - 0.01 || $realtime > clear_ns + 0.01) begin
+        fail($sformatf("bench: clear completed at %0.3f ns, not %0.3f ns", $realtime - replay_ns, clear_ns - replay_ns));
+      end
+
+      // the interface's table Requests that meet: a set at the same edge wins
+      if (offsets[i] <= 0) begin
+        expect_flag(FLAG_STRAY);
+      end
+      check_settled($sformatf("clear %0d ns from the setting edge", offsets[i]));
+      $display("clear %0d ns from the setting edge: STRAY_BEAT %0d", offsets[i], expected_flags[FLAG_STRAY]);
+      replay_ns += REPLAY_NS;
+    end
+  endtask
+
+  // Delay from a CONTROL write that sets enable until the core accepts a start, swept over
+  // the phase of the configuration rounds. One-beat starts come in every cycle from before
+  // the write, so the accepted ones are the last of the window and EVENT_COUNT tells when the
+  // enable arrived. A round passes the acknowledge twice through a two-flop synchronizer on
+  // pclk, so it lasts at least four pclk periods. A write in the same pclk cycle as a round
+  // start misses that round, and some write of the sweep must wait that long. The request
+  // passes two flops on clk_core before the core captures the word, and it rises at the pclk
+  // edge after the write at the earliest, so no delay can be shorter than one pclk period and
+  // two clk_core periods.
+  localparam int  CROSSING_WINDOW  = 200;
+  localparam real ROUND_MIN_NS     = 40.0;
+  localparam real CONFIG_DELAY_NS  = 75.0;
+
+  task automatic run_crossing();
+    realtime     write_ns;
+    realtime     start_ns [CROSSING_WINDOW];
+    realtime     delay_ns;
+    realtime     longest_ns;
+    realtime     shortest_ns;
+    logic [31:0] count;
+    bit          error;
+    int          accepted;
+    bit          open_before;
+    int          first;
+    int          count_cases;
+    load_case("random", first, count_cases);
+    power_up();
+    configure(1'b1, 8'd0);
+    longest_ns = 0.0;
+    shortest_ns = 1.0e9;
+    for (int attempt = 0; attempt < 10; attempt++) begin
+      configure(1'b0, 8'd0);
+      wait_pclk(attempt);
+      open_before = frame_open && frame_kind == FRAME_WRITTEN;
+      fork
+        begin
+          for (int cycle = 0; cycle < CROSSING_WINDOW; cycle++) begin
+            @(negedge clk_core);
+            tower_valid = 1'b1;
+            tower_start = 1'b1;
+            tower_data = random128();
+            start_ns[cycle] = $realtime + core_period_ns / 2.0;
+          end
+          @(negedge clk_core);
+          drive_idle();
+          first_start_seen = 1'b1;
+          frame_open = 1'b1;
+          frame_kind = FRAME_WRITTEN;
+          frame_beats = 1;
+        end
+        begin
+          wait_core(20);
+          write_control(1'b1);
+          write_ns = $realtime;
+        end
+      join
+      wait_core(SETTLE_CYCLES);
+      read_register(ADDR_EVENT_COUNT, count, error);
+      accepted = int'(count - accepted_count);
+      if (error || accepted <= 0 || accepted > CROSSING_WINDOW) begin
+        fail($sformatf("attempt %0d: %0d starts accepted of %0d (slverr %0d)", attempt, accepted,
+                       CROSSING_WINDOW, error));
+        finish_run();
+      end
+
+      // the accepted starts each wrote beat 0, and each dropped the one before it
+      accepted_count += accepted;
+      frame_buffer = next_buffer;
+      expected_writes[0][next_buffer] += accepted;
+      expected_writes[1][next_buffer] += accepted;
+      if (accepted > 1 || open_before) begin
+        expect_flag(FLAG_SHORT);
+      end
+
+      delay_ns = start_ns[CROSSING_WINDOW - accepted] - write_ns;
+      $display("attempt %0d: enable used by the start %0.3f ns after the write", attempt, delay_ns);
+      if (delay_ns < 2.0 * PCLK_HALF_NS + 2.0 * core_period_ns - 0.01) begin
+        fail($sformatf("enable reached the core %0.3f ns after the write, before its request could pass the synchronizer",
+                       delay_ns));
+      end
+      if (delay_ns > CONFIG_DELAY_NS) begin
+        fail($sformatf("enable reached the core %0.3f ns after the write, at most %0.1f allowed", delay_ns,
+                       CONFIG_DELAY_NS));
+      end
+      if (delay_ns > longest_ns) begin
+        longest_ns = delay_ns;
+      end
+      if (delay_ns < shortest_ns) begin
+        shortest_ns = delay_ns;
+      end
+    end
+    $display("shortest CONTROL delay %0.3f ns", shortest_ns);
+    $display("longest CONTROL delay %0.3f ns", longest_ns);
+    if (longest_ns < ROUND_MIN_NS) begin
+      fail($sformatf("longest CONTROL delay %0.3f ns, shorter than one configuration round (%0.1f ns)",
+                     longest_ns, ROUND_MIN_NS));
+    end
+
+    // a start while disabled drops the last open event
+    configure(1'b0, k_target);
+    add_plan(first, 1, 1'b1, 20, PACKED);
+    play();
+    check_settled("crossing sweep");
+  endtask
+
   // ---------------------------------------------------------------------------
   // Datapath clock gate. Each step starts while the gate is closed, long after
   // the last beat, and holds the block to the interface's crossing delays.
@@ -2027,7 +2404,7 @@ module noise_cut_met_tb;
     $timeformat(-9, 3, " ns", 0);
     $display("test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, core_period_ns);
 
-    watchdog_us = (test_name == "resets" || test_name == "apb") ? 150.0 : 60.0;
+    watchdog_us = (test_name == "resets" || test_name == "apb" || test_name == "crossing") ? 150.0 : 60.0;
     fork
       begin
         #(watchdog_us * 1000.0);
@@ -2046,6 +2423,12 @@ module noise_cut_met_tb;
       "resets": run_resets();
       "apb": run_apb();
       "gate": run_gate();
+      "overrun": run_overrun();
+      // One run for both crossing-phase tests, since the bench takes at most twelve runs
+      "crossing": begin
+        run_crossing();
+        run_w1c();
+      end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
