@@ -19,7 +19,7 @@ POWER_RUNS := sustained partial idle
 POWER_PERIOD_NS := 0.674
 
 POWER_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/*.v))
-POWER_BENCH := tb/models/fakeram_256x64.sv tb/noise_cut_met_probes.sv tb/noise_cut_met_tb.sv
+POWER_BENCH := tb/models/fakeram_256x64.sv tb/noise_cut_met_tb.sv
 POWER_CASES := $(sort $(wildcard tests/cases/*.hex))
 POWER_CASE_INFO := $(sort $(wildcard tests/cases/*.info.txt))
 POWER_SIM_NETLIST := $(POWER_DIR)/netlist.sim.v
