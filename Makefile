@@ -260,7 +260,7 @@ SIGNOFF_CONFIG := signoff/noise_cut_met.toml
 
 .PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
 
-ci: ci-model ci-function bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift xcheck xcheck-fault
+ci: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift xcheck xcheck-fault
 
 ci-model:
 	python3 -m pytest -q model
@@ -289,7 +289,7 @@ ci-floorplan: final
 # the command does not measure. Every check runs, and the target fails if any of them failed.
 # The command runs a fixed four jobs at a time, which fits in memory, and writes its figures
 # to runs/signoff.csv.
-OWN_CHECKS := scan-shift xcheck power-ratios clock-report check-views
+OWN_CHECKS := bench-probes bench-lanes8 scan-shift xcheck power-ratios clock-report check-views
 SIGNOFF_JOBS := 4
 
 .PHONY: signoff

@@ -508,6 +508,10 @@ events, and malformed streams.
 The self-checking testbench is written from the interface document. It compares every result with
 the model bit by bit and checks ``apb_rdata`` and ``apb_slverr`` in every pclk cycle. Probes bound
 to the SRAM macro and to the kit's clock-gate cell let it check two rules of this document as well.
+The sign-off command's bench may not reach inside the design, so the probes and their checks are
+compiled only into our own runs (``make bench-probes`` at L = 16 and ``make bench-lanes8``), and
+``make bench-probes-fault`` shows that they refuse an accumulate gate held open, a drain counter
+that never empties and a write enable stuck at 1, which no port shows.
 Every macro must be written exactly as the written beats require (section Two-pass event flow).
 The datapath clock must run for the 64 cycles after the last beat and busy and then stop, and it
 must stay stopped after a core reset that no beat follows (section Power plan). The statistics' running sums may take at most seven edges per region,
