@@ -62,18 +62,23 @@ The test command, which CI runs from a clean checkout, is:
     make ci
 
 It runs the reference model's tests, the sign-off command's lock, design, bench, coverage and
-mutant checks, the flow at full size through detailed routing with its own checks, the sign-off
-command's early run on the placed layout, equivalence of the routed netlist with the RTL, the scan
-shift simulation through every chain and the reset X check. On this machine it took 8.5 minutes
-from a clean checkout. Other targets:
+mutant checks, the bench with its probes at L = 16 and L = 8 and the probes' fault runs, the flow
+at full size through detailed routing and the post-route ECO stage with its own checks, the
+sign-off command's early run on the placed layout, equivalence of the routed netlist with the RTL,
+the scan shift simulation through every chain and the reset X check. Other targets:
 
 | target | result |
 |---|---|
 | `make place` | synthesis, floorplan, power grid, scan, placement and reports in `build/noise_cut_met/` |
-| `make final` | clock tree, routing, fill, extraction, `final.def`, `final.v`, `final.gds`, picture |
-| `make views` | slow and fast Liberty, LEF, SPEF, netlist and SDC for integration |
-| `make signoff` | the whole sign-off run and the project's own checks on the final layout |
+| `make final` | clock tree, routing, fill, the ECO stage, `final.def`, `final.v`, `final.spef`, `final.gds`, picture |
+| `make eco ECO_CHANGES=file.tcl` | the ECO stage with a list of changes, repaired and routed incrementally |
+| `make views` | slow and fast Liberty, LEF, SPEF, netlist and SDC of both modes |
+| `make handoff` | every view, the power activity and reports, and a manifest in `build/noise_cut_met/handoff/` |
+| `make check-views` | the views read as the chip reads them, and their port timing against flat timing |
+| `make signoff` | the whole sign-off run (recorded in `runs/signoff.csv`) and every own check on the final layout |
 | `make power-ratios` | idle and partial-load power against full load, from the bench's runs on the netlist |
+| `make bench-probes`, `make bench-lanes8` | the bench with its probes at L = 16 and L = 8 |
+| `make record-pictures` | the placement picture by unit and the congestion map in `runs/` |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a link to a cache
 folder, so that results survive a fresh checkout.
@@ -82,7 +87,8 @@ folder, so that results survive a fresh checkout.
 
 The project needs the sign-off command `signoff`, which judges every result, and the tools named
 in `tools/README.rst`, which run synthesis, placement and routing, simulation and equivalence.
-OpenROAD draws the pictures, KLayout merges the GDS, Verilator runs the bench under the sign-off
+OpenROAD draws the pictures (ImageMagick's `magick` cuts them to 16 colours), KLayout merges the
+GDS, Yosys reads the RTL's ports for the view check, Verilator runs the bench under the sign-off
 command, and Python 3 with pytest runs the reference model. The ASAP7 platform of the installed
 OpenROAD flow scripts supplies the cells, the SRAM views and the technology files, and is used
 where it lies.
