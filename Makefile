@@ -118,7 +118,10 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 # Pictures for the run records
 # The viewer writes full colour, so each picture is cut to 16 colours to stay small.
 .PHONY: record-pictures
-record-pictures: runs/placement_units.png runs/congestion.png
+record-pictures: runs/layout.png runs/placement_units.png runs/congestion.png
+
+runs/layout.png: $(BUILD)/final.png
+	magick $< -resize 800x -colors 16 PNG8:$@
 
 runs/placement_units.png: $(BUILD)/place.def flow/unit_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $(BUILD))/placement_units.png \
