@@ -11,7 +11,8 @@ interface document, and the function in the specification.
 
 Every layout figure below comes from run 8, the layout on which the RTL was frozen (run record
 Datapath clock gate). Figures that rest on the SRAM's typical-only view are estimates, and the
-last section lists them.
+last section lists them. Run 9, the run of release 1.0, rebuilt this layout byte for byte
+from a clean checkout, and its sign-off run, clock report and view check gave the same figures.
 
 Views
 =====
@@ -340,7 +341,7 @@ with a wrong time unit did in the fault test.
 Results
 -------
 
-The figures below are from the current routed layout. Slack is the worst of each port group in ps,
+The figures below are from the view check of run 9. Slack is the worst of each port group in ps,
 setup and hold, in the functional mode.
 
 ======  ======  ======  =====  =====  ==========

@@ -34,7 +34,8 @@ Every figure below comes from ``make power-ratios`` on the run 8 layout (``final
 ``final.spef``). The starts and the beat share are counted from the dumps at ``tower_start`` and
 ``tower_valid``. K, survivor and masked shares are those of the events whose starts the window
 holds, taken from the case descriptions that the reference model writes into ``tests/cases``.
-The idle run's K is the value that the testbench writes.
+The idle run's K is the value that the testbench writes. Run 9 rebuilt that layout byte for byte from a clean checkout, and its
+``make power-ratios`` gave the same figures.
 
 
 Workload

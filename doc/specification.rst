@@ -404,7 +404,9 @@ die, with a 1.08 um margin                               187.4 x 128.5 um
 =======================================================  ==================
 
 The outline is fixed at RTL freeze from 62% utilization of the synthesized design, and it then
-joins the limits. The macro row (about 170 um, see below) must fit along the north edge with room
+joins the limits. The frozen RTL (run 8, 56,106 synthesized cells) gives a core of 185.112 x
+126.360 um and a die of 187.272 x 128.520 um (24,068 um²), and the specification's goal holds the
+die area to at most 24,070 um². The macro row (about 170 um, see below) must fit along the north edge with room
 for the APB logic. If the outline comes out much narrower than 180 um, the floorplan is redrawn.
 
 ::

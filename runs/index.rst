@@ -16,15 +16,18 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 6      routed and filled, GDS         +13.4 ps     0        +6.9 ps    0         0            10,005 um²  second      `Clock tree and routing`_
 7      whole sign-off, SIGNOFF PASS   +25.2 ps     0        +8.5 ps    0         0            10,055 um²  third       `First whole sign-off`_
 8      whole sign-off, SIGNOFF PASS   +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Datapath clock gate`_
+9      make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Sign-off from a clean checkout`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
-clock tree. The figures of runs 7 and 8 are the sign-off command's, the earlier ones the
+clock tree. The figures of runs 7 to 9 are the sign-off command's, the earlier ones the
 flow's own. The RTL column counts RTL versions: run 6 followed edits of the APB registers, run 7 the
 reset of the LAST_RESULT holding register, and run 8 the datapath clock gate, with which the RTL
-is frozen.
+is frozen. Run 9 is ``make signoff`` as one command from a clean checkout, and rebuilt run 8's
+layout byte for byte. It is the run of release 1.0.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
 .. _First whole sign-off: first_whole_signoff.rst
 .. _Datapath clock gate: datapath_clock_gate.rst
+.. _Sign-off from a clean checkout: clean_checkout_signoff.rst
