@@ -139,30 +139,41 @@ $(POWER_RUNS:%=$(POWER_DIR)/%.figures): $(POWER_DIR)/%.figures: $(POWER_DIR)/%.v
 # count as a detected fault: the full-load dump given as the idle run's activity, the idle
 # run's log without its window, the full-load case without one event's survivor count, a
 # load case given to the idle run, whose dump shows no event, and the idle run's figures
-# without their power split.
+# without their power split. Three more doctor the idle figures alone: a layout other than the
+# full-load run's, a power split that no longer adds up to the cell power, and an annotation
+# share below the limit.
 POWER_FAULT_DIR := $(POWER_DIR)/fault
 POWER_FAULT_SPAN_MESSAGE := power_ratios: idle: the activity spans
 POWER_FAULT_WINDOW_MESSAGE := power_ratios: idle: no steady-state window in
 POWER_FAULT_CASE_MESSAGE := power_ratios: sustained: $(POWER_FAULT_DIR)/sustained.info.txt announces 10 events
 POWER_FAULT_EVENTS_MESSAGE := power_ratios: idle: the activity shows no event start in the window
 POWER_FAULT_FIGURES_MESSAGE := power_ratios: $(POWER_FAULT_DIR)/idle.figures holds no split_mw
+POWER_FAULT_LAYOUT_MESSAGE := power_ratios: the idle run has layout build/other.odb
+POWER_FAULT_SPLIT_MESSAGE := power_ratios: the idle run splits into
+POWER_FAULT_ANNOTATION_MESSAGE := power ratios: FAIL, missed annotation_idle_pct
 
 power-ratios-fault: $(POWER_DIR)/sustained.vcd $(POWER_DIR)/sustained.sim.log $(POWER_DIR)/idle.vcd \
-    $(POWER_DIR)/idle.sim.log $(POWER_DIR)/idle.figures $(POWER_DIR)/layout.stamp scripts/power_ratios.tcl \
-    tests/cases/sustained.info.txt
-	@mkdir -p $(POWER_FAULT_DIR)
+    $(POWER_DIR)/idle.sim.log $(POWER_DIR)/idle.figures $(POWER_DIR)/sustained.figures $(POWER_DIR)/partial.figures \
+    $(POWER_DIR)/layout.stamp scripts/power_ratios.tcl tests/cases/sustained.info.txt
+	@mkdir -p $(POWER_FAULT_DIR)/layout $(POWER_FAULT_DIR)/split $(POWER_FAULT_DIR)/annotation
 	@grep -v "^FIGURE load_" $(POWER_DIR)/idle.sim.log > $(POWER_FAULT_DIR)/idle_no_window.sim.log || true
 	@awk '/^event 3$$/ { event = 1 } event && /^  survivors/ { event = 0; next } { print }' \
 	    tests/cases/sustained.info.txt > $(POWER_FAULT_DIR)/sustained.info.txt
 	@sed 's/^Case sustained,/Case idle,/' tests/cases/sustained.info.txt > $(POWER_FAULT_DIR)/idle.info.txt
 	@grep -v "^split_mw " $(POWER_DIR)/idle.figures > $(POWER_FAULT_DIR)/idle.figures || true
+	@sed 's|^layout .*|layout build/other.odb|' $(POWER_DIR)/idle.figures > $(POWER_FAULT_DIR)/layout/idle.figures
+	@sed 's|^split_mw {clock [0-9.e-]*|split_mw {clock 1.0|' $(POWER_DIR)/idle.figures > $(POWER_FAULT_DIR)/split/idle.figures
+	@awk '$$1 == "annotated_pins" { $$2 = int($$2 / 2) } { print }' $(POWER_DIR)/idle.figures \
+	    > $(POWER_FAULT_DIR)/annotation/idle.figures
 	@for pair in $(POWER_DIR)/idle.sim.log:idle_no_window.sim.log tests/cases/sustained.info.txt:sustained.info.txt \
-	    tests/cases/sustained.info.txt:idle.info.txt $(POWER_DIR)/idle.figures:idle.figures; do \
+	    tests/cases/sustained.info.txt:idle.info.txt $(POWER_DIR)/idle.figures:idle.figures \
+	    $(POWER_DIR)/idle.figures:layout/idle.figures $(POWER_DIR)/idle.figures:split/idle.figures \
+	    $(POWER_DIR)/idle.figures:annotation/idle.figures; do \
 	  ! cmp -s $${pair%%:*} $(POWER_FAULT_DIR)/$${pair#*:} \
 	      || { echo "power-ratios-fault: doctoring $${pair%%:*} changed nothing"; exit 1; }; \
 	done
 	@failed=0; \
-	for fault in span window case events figures; do \
+	for fault in span window case events figures layout split annotation; do \
 	  run=idle; activity=$(POWER_DIR)/idle.vcd; log=$(POWER_DIR)/idle.sim.log; case_file=; \
 	  case $$fault in \
 	    span) activity=$(POWER_DIR)/sustained.vcd; message="$(POWER_FAULT_SPAN_MESSAGE)";; \
@@ -170,11 +181,14 @@ power-ratios-fault: $(POWER_DIR)/sustained.vcd $(POWER_DIR)/sustained.sim.log $(
 	    case) run=sustained; activity=$(POWER_DIR)/sustained.vcd; log=$(POWER_DIR)/sustained.sim.log; \
 	          case_file=$(POWER_FAULT_DIR)/sustained.info.txt; message="$(POWER_FAULT_CASE_MESSAGE)";; \
 	    events) case_file=$(POWER_FAULT_DIR)/idle.info.txt; message="$(POWER_FAULT_EVENTS_MESSAGE)";; \
-	    figures) message="$(POWER_FAULT_FIGURES_MESSAGE)";; \
+	    figures) message="$(POWER_FAULT_FIGURES_MESSAGE)"; figures=$(POWER_FAULT_DIR)/idle.figures;; \
+	    layout) message="$(POWER_FAULT_LAYOUT_MESSAGE)"; figures=$(POWER_FAULT_DIR)/layout/idle.figures;; \
+	    split) message="$(POWER_FAULT_SPLIT_MESSAGE)"; figures=$(POWER_FAULT_DIR)/split/idle.figures;; \
+	    annotation) message="$(POWER_FAULT_ANNOTATION_MESSAGE)"; figures=$(POWER_FAULT_DIR)/annotation/idle.figures;; \
 	  esac; \
 	  out=$(POWER_FAULT_DIR)/$$fault.log; \
-	  if [ $$fault = figures ]; then \
-	    POWER_FIGURES="$(POWER_FAULT_DIR)/idle.figures $(POWER_DIR)/sustained.figures $(POWER_DIR)/partial.figures" \
+	  if [ $$fault = figures -o $$fault = layout -o $$fault = split -o $$fault = annotation ]; then \
+	    POWER_FIGURES="$$figures $(POWER_DIR)/sustained.figures $(POWER_DIR)/partial.figures" \
 	        tclsh scripts/power_ratios.tcl > $$out 2>&1 && status=0 || status=$$?; \
 	  else \
 	    $(POWER_SCRIPT_ENV) POWER_RUN=$$run POWER_ACTIVITY=$$activity POWER_BENCH_LOG=$$log POWER_CASE=$$case_file \
