@@ -25,10 +25,11 @@ did not pass or gives no window, a load run whose dump shows no event start, a c
 that does not give K, survivors and masked towers for each of its events, and a figures file that
 lacks one of its figures. It also requires at least 95% of the pins to take their activity from
 the dump, and that all three runs use the same layout and parasitics. ``make power-ratios-fault``
-feeds it five doctored inputs and fails unless each is refused with its own message: the
+feeds it eight doctored inputs and fails unless each is refused with its own message: the
 full-load dump as the idle run's activity, the idle log without its window, the full-load case
 without one event's survivor count, a load case given to the idle run, and the idle figures
-without their power split.
+without their power split, with another layout, with a split that does not add up to the cell
+power, and with half the pins annotated.
 
 Every figure below comes from ``make power-ratios`` on the run 8 layout (``final.odb`` and
 ``final.spef``). The starts and the beat share are counted from the dumps at ``tower_start`` and
