@@ -10,40 +10,49 @@ at 1.483 GHz (674 ps) on `clk_core`, with an APB3 slave on `pclk` at 100 MHz.
 ![Routed layout](runs/layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
-`doc/interface.rst`, the integration notes in `doc/integration.rst`, and the design review table
-in `doc/design_review.rst`. Run records are in `runs/`.
+`doc/interface.rst`, the integration notes in `doc/integration.rst`, the power measurement in
+`doc/power.rst`, the design review table in `doc/design_review.rst`, and the release notes in
+`doc/release_notes.rst`. Run records are in `runs/`.
 
 ## Targets and results
 
+Release 1.0. The figures come from run 9, one `make signoff` from a clean checkout of commit
+c1d7816, which rebuilt the layout of run 8 byte for byte (run record Sign-off from a clean
+checkout, and the release notes).
+
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps | run 8, sign-off slack check |
-| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 8, sign-off slack check |
-| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 8, `check_vt_share.tcl` |
-| static IR drop, each rail | at most 3% | 2.25% | run 8, sign-off ir check, M8 feed pitch 30 um |
-| idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 8, `make power-ratios` |
-| partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 8, `make power-ratios` |
-| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | run 8, `make power-ratios` |
-| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | bench, test=sustained |
-| results per 666-cycle slot | at least 1.0 | 1.0 | bench, test=sustained |
-| lane count L | 8 to 16 | 16 | bench, PARAMS |
-| synthesized cells | at most 112,282 | 56,106 | run 8, sign-off size check |
-| macro area | at least 5,600 um² | 5,618 um² | run 8, sign-off placement check |
-| outline | about 1.5:1 from 62% utilization | a die of 187.3 x 128.5 um (1.46:1) | run 8, `check_floorplan.tcl` |
-| die area | at most 24,070 um² (outline frozen at RTL freeze) | 24,068 um² | run 8, sign-off goal die_area_um2 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 19 of 20 | run 8, sign-off mutant check |
-| line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 8, sign-off coverage check |
+| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | run 9, sign-off slack check |
+| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 9, sign-off slack check |
+| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 9, `check_vt_share.tcl` |
+| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | run 9, sign-off ir check, M8 feed pitch 30 um |
+| idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 9, `make power-ratios` |
+| partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 9, `make power-ratios` |
+| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | run 9, `make power-ratios` |
+| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | run 9, bench test=sustained |
+| results per 666-cycle slot | at least 1.0 | 1.0 | run 9, bench test=sustained |
+| lane count L | 8 to 16 | 16 | run 9, bench PARAMS |
+| synthesized cells | at most 112,282 | 56,106 | run 9, sign-off size check |
+| macro area | at least 5,600 um² | 5,618 um² | run 9, sign-off placement check |
+| outline | about 1.5:1 from 62% utilization | a die of 187.3 x 128.5 um (1.46:1) | run 9, `check_floorplan.tcl` |
+| die area | at most 24,070 um² (outline frozen at RTL freeze) | 24,068 um² | run 9, sign-off goal die_area_um2 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | run 9, sign-off mutant check |
+| line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 9, sign-off coverage check |
 
 ## Status
 
-The whole sign-off command gives SIGNOFF PASS on run 8 in both modes and at every corner: 28
-checks passed, and frozen, antenna, rebuilt, levels and faults had nothing to judge. The project's
-own checks were each run on the same layout and pass: the scan shift through all eight chains,
-the four-state reset simulation, the power ratios, the clock report at each corner and mode, the
-SLVT share, the floorplan and scan targets, and the slack and router counts of the flow. So the
-block is signed off at these targets, and no item is pending (there is no `signoff/pending`).
-`make signoff`, which does all of this in one command from a clean checkout, has not been run as
-one command. Its parts were run one by one on run 8.
+Release 1.0 is signed off. Run 9 gives SIGNOFF PASS in both modes and at every corner (28 checks
+passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and every
+own check passes on the same layout: the bench with its probes at 16 and 8 lanes, the scan shift
+through all eight chains, the four-state reset check, the power ratios, the clock report at each
+corner and mode, the view check, the SLVT share, the floorplan and scan targets, and the slack
+and router counts of the flow. The release run of the sign-off command (`--release`, at commit 5cda01a on run 9's build)
+gives SIGNOFF PASS with 29 checks, its record check finding every figure as recorded. No item is pending (there is no `signoff/pending`).
+
+Still open: three mutants survive in the sign-off command's mutant check, because only a clock
+edge or a macro write shows them and its bench may not probe inside the design. Our own probe
+runs catch all three (`make bench-probes-fault`). The Liberty views carry no OCV derate, the view
+check does not time the shift mode, and the bench runs at L = 8 on RTL only.
 
 The RTL is frozen at run 8. Its last change, a master clock gate for the datapath, was asked for
 by the idle-power measurement of run 7 (run record Datapath clock gate). The outline that 62%
@@ -85,8 +94,8 @@ folder, so that results survive a fresh checkout.
 
 ## Tools
 
-The project needs the sign-off command `signoff`, which judges every result, and the tools named
-in `tools/README.rst`, which run synthesis, placement and routing, simulation and equivalence.
+The project needs the sign-off command `signoff` (runs 7 to 9 used version 1.6d), which judges
+every result, and the tools named in `tools/README.rst`, which run synthesis, placement and routing, simulation and equivalence.
 OpenROAD draws the pictures (ImageMagick's `magick` cuts them to 16 colours), KLayout merges the
 GDS, Yosys reads the RTL's ports for the view check, Verilator runs the bench under the sign-off
 command, and Python 3 with pytest runs the reference model. The ASAP7 platform of the installed
