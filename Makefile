@@ -14,6 +14,11 @@ export RESULTS_DIR := $(BUILD)
 export FUNC_SDC := constraints/func.sdc
 export THREADS LANES VT_FLAVORS
 
+# Outline committed for this configuration at its release. Where there is none, the floorplan
+# derives an outline from the synthesized area.
+SPACE := $() $()
+export FLOORPLAN_OUTLINE := flow/outlines/$(DESIGN)_lanes$(LANES)_$(subst $(SPACE),_,$(strip $(VT_FLAVORS))).tcl
+
 # Cells that neither synthesis nor repair may use: the smallest drives (as the platform
 # bars them), flops without a scan twin, latches, and every clock gate but the RVT ICGx1.
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx* \
@@ -50,7 +55,8 @@ $(BUILD)/%.stamp: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(BUILD)/synth.stamp: $(RTL) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-$(BUILD)/floorplan.stamp: $(BUILD)/synth.v flow/floorplan.tcl flow/libraries.tcl $(FUNC_SDC)
+$(BUILD)/floorplan.stamp: $(BUILD)/synth.v flow/floorplan.tcl flow/libraries.tcl $(FUNC_SDC) \
+    $(wildcard $(FLOORPLAN_OUTLINE))
 $(BUILD)/pdn.stamp: $(BUILD)/floorplan.odb flow/pdn.tcl
 $(BUILD)/scan.stamp: $(BUILD)/pdn.odb flow/scan_insert.tcl
 $(BUILD)/scan_stitch.stamp: $(BUILD)/scan.odb flow/scan_stitch.tcl $(FUNC_SDC)
