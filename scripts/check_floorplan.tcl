@@ -4,6 +4,11 @@ set layout $::env(LAYOUT)
 set netlist $::env(NETLIST)
 set settings [expr {[info exists ::env(FLOW_SETTINGS)] ? $::env(FLOW_SETTINGS) : [glob flow/*.tcl]}]
 
+# A configuration with a committed outline is held to its figures, any other to the outline rule.
+set outline_file $::env(FLOORPLAN_OUTLINE)
+set committed [file exists $outline_file]
+if {$committed} { source $outline_file }
+
 set failures 0
 set details 0
 
@@ -44,23 +49,26 @@ proc box {object} { rect [$object getBBox] }
 
 # Synthesized area
 # The outline rule starts from the netlist as synthesized, before taps, scan flops and
-# repair buffers, so that netlist is linked on its own first and then cleared.
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-read_lef $platform/lef/fakeram_256x64.lef
-suppress_message ORD 2011
-read_verilog $netlist
-link_design noise_cut_met
+# repair buffers, so that netlist is linked on its own first and then cleared. A committed
+# outline does not depend on it.
+if {!$committed} {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach flavor {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    }
+    read_lef $platform/lef/fakeram_256x64.lef
+    suppress_message ORD 2011
+    read_verilog $netlist
+    link_design noise_cut_met
 
-set synth_area 0.0
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set synth_area [expr {$synth_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    set synth_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set synth_area [expr {$synth_area + [$master getWidth] * [$master getHeight] / 1e6}]
+    }
+    set synth_cells [llength [[ord::get_db_block] getInsts]]
+    ord::clear
 }
-set synth_cells [llength [[ord::get_db_block] getInsts]]
-ord::clear
 
 read_db $layout
 set block [ord::get_db_block]
@@ -73,30 +81,71 @@ set core [rect [$block getCoreArea]]
 puts "check_floorplan: $layout, [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
 
 # Outline
+proc dbu {value} { expr {round($value * 1000)} }
+proc box_text {box} { join [lmap value $box {um $value}] " " }
 lassign $core core_x1 core_y1 core_x2 core_y2
-set core_width [expr {($core_x2 - $core_x1) / 1000.0}]
-set core_height [expr {($core_y2 - $core_y1) / 1000.0}]
-set aspect [expr {$core_width / $core_height}]
-target outline-aspect [expr {$aspect >= 1.3 && $aspect <= 1.7}] \
-    [format "core %.3f x %.3f um, aspect %.3f (1.3 to 1.7)" $core_width $core_height $aspect]
 
-set core_area [expr {$core_width * $core_height}]
-set rule_area [expr {$synth_area / 0.62 + 30.0 * 30.0}]
-set off [expr {100.0 * ($core_area / $rule_area - 1)}]
-target outline-area [expr {abs($off) <= 1.0}] \
-    [format "core %.1f um2, %+.2f %% off the %.1f um2 of %d synthesized cells and macros (%.1f um2) at 62 %% plus the keep-out (1 %%)" \
-        $core_area $off $rule_area $synth_cells $synth_area]
+if {$committed} {
+    puts "check_floorplan: outline committed in $outline_file"
+    foreach {name figure} [list die $die core $core] {
+        set wanted [lmap value [dict get $outline $name] {dbu $value}]
+        if {$figure ne $wanted} { detail "$name [box_text $figure] um, not the committed [box_text $wanted]" }
+        target outline-$name [expr {$figure eq $wanted}] "$name [box_text $figure] um (committed [box_text $wanted])"
+    }
+
+    # Rows
+    # The keep-out and the macros cut rows into pieces, so a row is counted by its height. The
+    # widest piece spans the core.
+    set row_ys {}
+    set widest 0
+    set strays 0
+    foreach row [$block getRows] {
+        lassign [box $row] x1 y1 x2 y2
+        lappend row_ys $y1
+        set widest [expr {max($widest, [$row getSiteCount])}]
+        if {![contains $core [list $x1 $y1 $x2 $y2]]} {
+            detail "row [$row getName] at [um $x1] [um $y1] leaves the core"
+            incr strays
+        }
+    }
+    set row_ys [lsort -integer -unique $row_ys]
+    set rows [dict get $outline rows]
+    set sites [dict get $outline sites]
+    target outline-rows [expr {[llength $row_ys] == $rows && $widest == $sites && !$strays}] \
+        "[llength $row_ys] rows of at most $widest sites in [llength [$block getRows]] pieces (committed $rows of $sites)"
+} else {
+    puts "check_floorplan: outline derived, $outline_file does not exist"
+    set core_width [expr {($core_x2 - $core_x1) / 1000.0}]
+    set core_height [expr {($core_y2 - $core_y1) / 1000.0}]
+    set aspect [expr {$core_width / $core_height}]
+    target outline-aspect [expr {$aspect >= 1.3 && $aspect <= 1.7}] \
+        [format "core %.3f x %.3f um, aspect %.3f (1.3 to 1.7)" $core_width $core_height $aspect]
+
+    set core_area [expr {$core_width * $core_height}]
+    set rule_area [expr {$synth_area / 0.62 + 30.0 * 30.0}]
+    set off [expr {100.0 * ($core_area / $rule_area - 1)}]
+    target outline-area [expr {abs($off) <= 1.0}] \
+        [format "core %.1f um2, %+.2f %% off the %.1f um2 of %d synthesized cells and macros (%.1f um2) at 62 %% plus the keep-out (1 %%)" \
+            $core_area $off $rule_area $synth_cells $synth_area]
+}
 
 # Keep-out
-set keepout [list [expr {[lindex $die 2] - 30000}] [lindex $die 1] [lindex $die 2] [expr {[lindex $die 1] + 30000}]]
+# A committed keep-out must be blocked exactly, a derived one sits at the die's south-east corner.
+if {$committed} {
+    set keepout [lmap value [dict get $outline keepout] {dbu $value}]
+} else {
+    set keepout [list [expr {[lindex $die 2] - 30000}] [lindex $die 1] [lindex $die 2] [expr {[lindex $die 1] + 30000}]]
+}
 set keepout_layers {M1 M2 M3 M4}
-set keepout_text [join [lmap value $keepout {um $value}] " "]
+set keepout_text [box_text $keepout]
 
 set covered 0
 foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft] && [contains [box $blockage] $keepout]} { set covered 1 }
+    if {[$blockage isSoft]} continue
+    if {$committed ? [box $blockage] eq $keepout : [contains [box $blockage] $keepout]} { set covered 1 }
 }
-target keepout-blockage $covered "hard placement blockage over $keepout_text um"
+set blockage_text [expr {$committed ? "exactly the committed $keepout_text" : $keepout_text}]
+target keepout-blockage $covered "hard placement blockage over $blockage_text um"
 
 set obstructed {}
 foreach obstruction [$block getObstructions] {
@@ -228,6 +277,43 @@ set stray [lmap name [dict keys $side_of] { expr {$name in $planned ? [continue]
 foreach name $stray { detail "pin $name has no side in the plan (on the [dict get $side_of $name] edge)" }
 target pins-unplanned [expr {![llength $stray]}] "[llength $stray] pins outside the plan"
 
+# Each pin's middle stands inside its committed region, on that region's edge.
+if {$committed} {
+    set region_pins [dict create west {clk_core core_reset_n tower_*} east {result_*} \
+        north {pclk presetn apb_* scan_en {scan_in\[7\]} {scan_out\[7\]}}]
+    for {set chain 0} {$chain < 7} {incr chain} {
+        dict set region_pins chain$chain [list "scan_in\\\[$chain\\\]" "scan_out\\\[$chain\\\]"]
+    }
+    set region_of [dict create]
+    set outside 0
+    dict for {region patterns} $region_pins {
+        lassign [dict get $outline pins $region] edge from to
+        set side [dict get {left west right east top north bottom south} $edge]
+        foreach name [lsort -dictionary [dict keys $side_of]] {
+            set matched 0
+            foreach pattern $patterns {
+                if {[string match $pattern $name]} { set matched 1 }
+            }
+            if {!$matched} continue
+            dict set region_of $name $region
+            if {[dict get $side_of $name] ne $side} {
+                detail "pin $name is on the [dict get $side_of $name] edge, not in $region ($edge $from to $to um)"
+                incr outside
+                continue
+            }
+            lassign [box [$block findBTerm $name]] x1 y1 x2 y2
+            set middle [expr {$edge in {left right} ? ($y1 + $y2) / 2.0 : ($x1 + $x2) / 2.0}]
+            if {$middle < [dbu $from] || $middle > [dbu $to]} {
+                detail "pin $name at [um $middle] um on the $side edge is outside $region ($edge $from to $to um)"
+                incr outside
+            }
+        }
+    }
+    set unassigned [expr {[dict size $side_of] - [dict size $region_of]}]
+    target pins-regions [expr {!$outside && !$unassigned}] \
+        "[expr {[dict size $region_of] - $outside}] of [dict size $side_of] pins inside their committed regions, $unassigned in none"
+}
+
 # Macros
 # Four face-to-face pairs in one row under the core's top edge. Macro A of a pair is mirrored
 # (MY) with its pins facing east into the channel, macro B stands as drawn (R0) with its pins
@@ -261,6 +347,32 @@ set expected_macros [concat {*}[lmap pair {0 1 2 3} { list ${pair}a ${pair}b }]]
 set missing [lmap key $expected_macros { expr {[dict exists $macros $key] ? [continue] : $key} }]
 foreach key $missing { detail "no macro for pair [string index $key 0] buffer [string index $key 1]" }
 target macro-count [expr {[dict size $macros] == 8 && ![llength $missing] && !$misnamed}] "[dict size $macros] of 8 named macros"
+
+if {$committed} {
+    set places [dict get $outline macros]
+    set misplaced 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "fakeram_256x64" && ![dict exists $places [$inst getName]]} {
+            detail "macro [$inst getName] has no committed place"
+            incr misplaced
+        }
+    }
+    dict for {name place} $places {
+        lassign $place orient x y
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            detail "no macro $name in the layout"
+            incr misplaced
+            continue
+        }
+        lassign [box $inst] x1 y1
+        if {[list [$inst getOrient] $x1 $y1] ne [list $orient [dbu $x] [dbu $y]]} {
+            detail "macro $name is [$inst getOrient] at [um $x1] [um $y1], not $orient at $x $y as committed"
+            incr misplaced
+        }
+    }
+    target macro-places [expr {!$misplaced}] "[expr {[dict size $places] - $misplaced}] of [dict size $places] macros at their committed place and orientation"
+}
 
 set misturned 0
 dict for {key macro} $macros {

@@ -42,6 +42,35 @@ switch $::env(FAULT) {
         $macro setLocation [expr {[[$macro getBBox] xMin] + 3000}] [[$macro getBBox] yMin]
         expect "channel 11.000 um (6 to 10)"
     }
+    die_widened {
+        set wider [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 540}] [$die yMax]]
+        $block setDieArea $wider
+        expect [format "die %.3f %.3f %.3f %.3f um, not the committed" [expr {[$wider xMin] / 1000.0}] \
+            [expr {[$wider yMin] / 1000.0}] [expr {[$wider xMax] / 1000.0}] [expr {[$wider yMax] / 1000.0}]]
+    }
+    macro_nudged {
+        # One micron east keeps the channel within its bounds, so only the committed place shows it.
+        set macro [$block findInst {g_channel\[3\].u_channel.u_macro_b.u_macro}]
+        set x [[$macro getBBox] xMin]
+        set y [[$macro getBBox] yMin]
+        $macro setPlacementStatus PLACED
+        $macro setLocation [expr {$x + 1000}] $y
+        expect [format "macro g_channel\[3\].u_channel.u_macro_b.u_macro is R0 at %.3f %.3f, not R0 at" \
+            [expr {($x + 1000) / 1000.0}] [expr {$y / 1000.0}]]
+    }
+    pin_off_region {
+        # The pin moves 30 um east along the north edge, into the next chain's region.
+        set bterm [$block findBTerm {scan_in[3]}]
+        set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set layer [$pin_box getTechLayer]
+        set box [list [expr {[$pin_box xMin] + 30000}] [$pin_box yMin] [expr {[$pin_box xMax] + 30000}] [$pin_box yMax]]
+        foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer {*}$box
+        $bpin setPlacementStatus PLACED
+        expect [format "pin scan_in\[3\] at %.3f um on the north edge is outside chain3" \
+            [expr {([lindex $box 0] + [lindex $box 2]) / 2000.0}]]
+    }
     tower_pin_east {
         # The pin keeps its height and its box, mirrored onto the east edge.
         set bterm [$block findBTerm {tower_data[5]}]

@@ -9,7 +9,8 @@ netlist=$results/synth.v
 work=build/check/floorplan_faults
 : "${CHECK_RUN:?names the command that runs a layout script}"
 : "${PLATFORM_DIR:?}"
-export PLATFORM_DIR
+: "${FLOORPLAN_OUTLINE:?names the outline file of the configuration}"
+export PLATFORM_DIR FLOORPLAN_OUTLINE
 
 for input in "$layout" "$netlist"; do
     if [[ ! -s $input ]]; then
@@ -36,6 +37,11 @@ declare -A target=(
     [blockage_missing]=keepout-blockage
     [routing_layer_m8]=layers-database
 )
+if [[ -f $FLOORPLAN_OUTLINE ]]; then
+    target[die_widened]=outline-die
+    target[macro_nudged]=macro-places
+    target[pin_off_region]=pins-regions
+fi
 declare -A expected
 for name in "${!target[@]}"; do
     FAULT=$name LAYOUT=$layout DAMAGED=$work/$name.odb $CHECK_RUN tests/floorplan_damage.tcl > "$work/$name.damage.log" 2>&1
@@ -60,10 +66,13 @@ cmp -s flow/place.tcl "$work/place.tcl" && { echo "ERROR: the damage for setting
 target[settings_m8]=layers-settings
 expected[settings_m8]="place.tcl line 13 sets the top signal layer to M8, not M7"
 
-sed 's/^\( *\)DFFHQNx1_ASAP7_75t_R /\1DFFHQNx3_ASAP7_75t_R /' "$netlist" > "$work/synth_grown.v"
-cmp -s "$netlist" "$work/synth_grown.v" && { echo "ERROR: the damage for netlist_grown changed nothing" >&2; exit 1; }
-target[netlist_grown]=outline-area
-expected[netlist_grown]="synthesized cells and macros"
+# A committed outline does not follow the netlist, so a grown netlist tests the outline rule only.
+if [[ ! -f $FLOORPLAN_OUTLINE ]]; then
+    sed 's/^\( *\)DFFHQNx1_ASAP7_75t_R /\1DFFHQNx3_ASAP7_75t_R /' "$netlist" > "$work/synth_grown.v"
+    cmp -s "$netlist" "$work/synth_grown.v" && { echo "ERROR: the damage for netlist_grown changed nothing" >&2; exit 1; }
+    target[netlist_grown]=outline-area
+    expected[netlist_grown]="synthesized cells and macros"
+fi
 
 head -c 10000000 "$layout" > "$work/truncated.odb"
 target[truncated]=""
