@@ -44,7 +44,10 @@ final: eco gds $(BUILD)/final.png
 
 # Hand-off views, kept out of final
 VIEWS := $(BUILD)/views
-views: $(addprefix $(VIEWS)/$(DESIGN),_ss.lib _ff.lib .lef .v .sdc _shift.sdc _ss.spef _ff.spef)
+VIEW_MODES := func shift
+VIEW_CORNERS := ss ff
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+views: $(VIEW_LIBS) $(addprefix $(VIEWS)/$(DESIGN),.lef .v .sdc _shift.sdc _ss.spef _ff.spef)
 
 # Content stamps
 # Each stage depends on a stamp that holds the hashes of its inputs and settings. The stamp
@@ -67,8 +70,8 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb flow/route.tcl $(FUNC_SDC)
 $(BUILD)/eco.stamp: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route_drc.rpt flow/eco.tcl \
     $(FUNC_SDC) constraints/shift.sdc $(ECO_CHANGES)
 $(BUILD)/gds.stamp: $(BUILD)/final.def flow/gds.py
-$(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v flow/views.tcl constraints/views.sdc $(FUNC_SDC) \
-    constraints/shift.sdc
+$(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def flow/views.tcl flow/view_flat.tcl \
+    flow/view_margins.tcl constraints/views.sdc constraints/views_shift.sdc $(FUNC_SDC) constraints/shift.sdc
 
 # Synthesis
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -143,21 +146,37 @@ $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route.rpt $(BUILD)/route_drc.rpt
 $(BUILD)/eco.odb $(BUILD)/eco.rpt $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
 
 # Hand-off views
-# One session a corner, so that each timing model sees its own corner's libraries alone.
-# The slow session also writes the abstract, the netlist and the functional SDC, and a last
-# session the shift SDC from the slow extraction.
+# One session a corner and mode, so that each timing model sees its own corner's libraries
+# alone. The functional session extracts the corner, and the slow one also writes the abstract,
+# the netlist and the functional SDC. Flat timing of the layout then gives each port bit's
+# slack, and the margins bring each model down to it. A last session writes the shift SDC.
 .NOTPARALLEL: views
+MARGIN_RUN := sta -no_init -exit -threads 4
+FLAT_RUN := openroad -exit -no_init -no_splash -threads $(THREADS)
 
-$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/views.stamp
-	VIEW_CORNER=$* VIEW_MODE=func VIEWS_DIR=$(VIEWS) VIEWS_SDC=constraints/views.sdc $(call PNR_STAGE,views) > /dev/null
-	mv $(BUILD)/views.log $(VIEWS)/views_$*.log
+define view_rules
+$(VIEWS)/$(DESIGN)_$(1)_$(2)_unmargined.lib: $(BUILD)/views.stamp $(if $(filter shift,$(1)),$(VIEWS)/$(DESIGN)_func_$(2)_unmargined.lib)
+	VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEWS_DIR=$(VIEWS) VIEWS_SDC=constraints/views$(if $(filter shift,$(1)),_shift).sdc \
+	    $$(call PNR_STAGE,views) > /dev/null
+	mv $(BUILD)/views.log $(VIEWS)/views_$(1)_$(2).log
 
-$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_ss.lib
-	VIEW_CORNER=ss VIEW_MODE=shift VIEWS_DIR=$(VIEWS) SHIFT_SDC=constraints/shift.sdc $(call PNR_STAGE,views) > /dev/null
-	mv $(BUILD)/views.log $(VIEWS)/views_shift.log
+$(VIEWS)/flat_$(1)_$(2).tcl: $(VIEWS)/$(DESIGN)_$(1)_$(2)_unmargined.lib
+	VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEWS_DIR=$(VIEWS) VIEWS_SDC=constraints/views$(if $(filter shift,$(1)),_shift).sdc \
+	    $(FLAT_RUN) flow/view_flat.tcl > $(VIEWS)/flat_$(1)_$(2).log 2>&1
 
-$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.spef: $(VIEWS)/$(DESIGN)_ss.lib
-$(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ff.lib
+$(VIEWS)/$(DESIGN)_$(1)_$(2).lib: $(VIEWS)/flat_$(1)_$(2).tcl
+	VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEWS_DIR=$(VIEWS) $(MARGIN_RUN) flow/view_margins.tcl > $(VIEWS)/margins_$(1)_$(2).log 2>&1
+
+$(VIEWS)/$(DESIGN)_$(1)_$(2)_margins.rpt: $(VIEWS)/$(DESIGN)_$(1)_$(2).lib
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rules,$(mode),$(corner)))))
+
+$(VIEWS)/$(DESIGN)_shift.sdc: $(VIEWS)/$(DESIGN)_func_ss_unmargined.lib
+	VIEW_CORNER=ss VIEW_MODE=shift_sdc VIEWS_DIR=$(VIEWS) SHIFT_SDC=constraints/shift.sdc $(call PNR_STAGE,views) > /dev/null
+	mv $(BUILD)/views.log $(VIEWS)/views_shift_sdc.log
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).sdc $(VIEWS)/$(DESIGN)_ss.spef: $(VIEWS)/$(DESIGN)_func_ss_unmargined.lib
+$(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_func_ff_unmargined.lib
 
 # Hand-off folder
 # Copies of the GDS and the views in one place, with a manifest of each file's corner, mode,
@@ -171,8 +190,14 @@ HANDOFF_EXTRA ?= power-handoff
 HANDOFF_TABLE := \
     $(DESIGN).gds,all,all,$(BUILD)/final.gds \
     $(DESIGN).lef,all,all,$(VIEWS)/$(DESIGN).lef \
-    $(DESIGN)_ss.lib,SS,func,$(VIEWS)/$(DESIGN)_ss.lib \
-    $(DESIGN)_ff.lib,FF,func,$(VIEWS)/$(DESIGN)_ff.lib \
+    $(DESIGN)_func_ss.lib,SS,func,$(VIEWS)/$(DESIGN)_func_ss.lib \
+    $(DESIGN)_func_ff.lib,FF,func,$(VIEWS)/$(DESIGN)_func_ff.lib \
+    $(DESIGN)_shift_ss.lib,SS,shift,$(VIEWS)/$(DESIGN)_shift_ss.lib \
+    $(DESIGN)_shift_ff.lib,FF,shift,$(VIEWS)/$(DESIGN)_shift_ff.lib \
+    $(DESIGN)_func_ss_margins.rpt,SS,func,$(VIEWS)/$(DESIGN)_func_ss_margins.rpt \
+    $(DESIGN)_func_ff_margins.rpt,FF,func,$(VIEWS)/$(DESIGN)_func_ff_margins.rpt \
+    $(DESIGN)_shift_ss_margins.rpt,SS,shift,$(VIEWS)/$(DESIGN)_shift_ss_margins.rpt \
+    $(DESIGN)_shift_ff_margins.rpt,FF,shift,$(VIEWS)/$(DESIGN)_shift_ff_margins.rpt \
     $(DESIGN).v,all,all,$(VIEWS)/$(DESIGN).v \
     $(DESIGN)_ss.spef,SS,all,$(VIEWS)/$(DESIGN)_ss.spef \
     $(DESIGN)_ff.spef,FF,all,$(VIEWS)/$(DESIGN)_ff.spef \
@@ -214,17 +239,19 @@ $(HANDOFF_FILES):
 
 # View check
 # The RTL top's ports from the front end, port timing of the routed netlist and of each Liberty
-# view at SS and FF, then the agreement of the views with each other and with the RTL, and the
-# slack of each port group from the views against flat timing.
+# view in each mode at SS and FF, then the agreement of the views with each other and with the
+# RTL, and the slack of each port bit from the views against flat timing.
 CHECK_VIEWS_DIR := $(BUILD)/check_views
 CHECK_VIEWS_FROM ?= $(HANDOFF)
 
-# Largest difference of a port group's slack between a view and flat timing, as the integration
-# notes derive it (section Timing views and their check)
-VIEWS_TOLERANCE_PS := 55
+# Noise of the comparison, and the largest amount by which a view may read a port group worse
+# than flat timing, as the integration notes derive them (section Timing views and their check)
+VIEWS_NOISE_PS := 2
+VIEWS_PESSIMISM_PS := tower 3 result 8 apb 19 scan 8 scan_en 3
 
 CHECK_VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) VT_FLAVORS="$(VT_FLAVORS)" FUNC_SDC=$(FUNC_SDC) \
-    HANDOFF_DIR=$(CHECK_VIEWS_FROM) CHECK_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS)
+    SHIFT_VIEWS_SDC=constraints/views_shift.sdc HANDOFF_DIR=$(CHECK_VIEWS_FROM) \
+    CHECK_NOISE_PS=$(VIEWS_NOISE_PS) CHECK_PESSIMISM_PS="$(VIEWS_PESSIMISM_PS)"
 STA_RUN := sta -no_init -exit
 OPENROAD_RUN := openroad -exit -no_init -no_splash
 
@@ -235,17 +262,32 @@ $(CHECK_VIEWS_DIR)/rtl_top.v: $(RTL)
 	    $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib; read_slang --top $(DESIGN) $(RTL); hierarchy -top $(DESIGN); \
 	    rename -top $(DESIGN)_rtl; blackbox $(DESIGN)_rtl; hierarchy -top $(DESIGN)_rtl -purge_lib; write_verilog -blackboxes $@"
 
+# Flat timing of both corners of a mode side by side, then the views
+check_views_timing = $(CHECK_VIEWS_ENV) CHECK_SIDE=$(1) CHECK_MODE=$(2) CHECK_CORNER=$(3) \
+    CHECK_RTL_TOP=$(CHECK_VIEWS_DIR)/rtl_top.v CHECK_FACTS=$(CHECK_VIEWS_DIR)/$(1)_$(2)_$(3).tcl \
+    CHECK_FLAT_FACTS=$(CHECK_VIEWS_DIR)/flat_$(2)_$(3).tcl \
+    $(STA_RUN) scripts/check_views_timing.tcl > $(CHECK_VIEWS_DIR)/$(1)_$(2)_$(3).log 2>&1
+
 check-views: handoff $(CHECK_VIEWS_DIR)/rtl_top.v scripts/check_views.tcl scripts/check_views_timing.tcl
-	@for corner in ss ff; do \
-	  for side in flat model; do \
-	    rm -f $(CHECK_VIEWS_DIR)/$${side}_$$corner.tcl; \
-	    $(CHECK_VIEWS_ENV) CHECK_SIDE=$$side CHECK_CORNER=$$corner CHECK_RTL_TOP=$(CHECK_VIEWS_DIR)/rtl_top.v \
-	      CHECK_FACTS=$(CHECK_VIEWS_DIR)/$${side}_$$corner.tcl CHECK_FLAT_FACTS=$(CHECK_VIEWS_DIR)/flat_$$corner.tcl \
-	      $(STA_RUN) scripts/check_views_timing.tcl > $(CHECK_VIEWS_DIR)/$${side}_$$corner.log 2>&1 \
-	      || { grep -v "^Warning" $(CHECK_VIEWS_DIR)/$${side}_$$corner.log | tail -n 5; exit 1; }; \
-	    grep "^check_views:" $(CHECK_VIEWS_DIR)/$${side}_$$corner.log; \
+	@rm -f $(CHECK_VIEWS_DIR)/flat_*.tcl $(CHECK_VIEWS_DIR)/model_*.tcl
+	@for mode in func shift; do \
+	  for corner in ss ff; do \
+	    { $(call check_views_timing,flat,$${mode},$${corner}) || echo "check_views: flat $$mode $$corner failed"; } & \
 	  done; \
+	  wait; \
 	done
+	@failed=0; for mode in func shift; do \
+	  for corner in ss ff; do \
+	    if [ ! -s $(CHECK_VIEWS_DIR)/flat_$${mode}_$$corner.tcl ]; then \
+	      grep -v "^Warning" $(CHECK_VIEWS_DIR)/flat_$${mode}_$$corner.log | tail -n 5; failed=1; continue; \
+	    fi; \
+	    grep "^check_views:" $(CHECK_VIEWS_DIR)/flat_$${mode}_$$corner.log; \
+	    $(call check_views_timing,model,$${mode},$${corner}) \
+	      || { grep -v "^Warning" $(CHECK_VIEWS_DIR)/model_$${mode}_$$corner.log | tail -n 5; failed=1; continue; }; \
+	    grep "^check_views:" $(CHECK_VIEWS_DIR)/model_$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	exit $$failed
 	@status=0; $(CHECK_VIEWS_ENV) CHECK_FACTS_DIR=$(CHECK_VIEWS_DIR) $(OPENROAD_RUN) scripts/check_views.tcl \
 	    > $(CHECK_VIEWS_DIR)/check.log 2>&1 || status=$$?; \
 	grep -v "^\[\|^OpenROAD\|^Features\|^This program\|^license\|^$$" $(CHECK_VIEWS_DIR)/check.log || true; \
@@ -254,7 +296,7 @@ check-views: handoff $(CHECK_VIEWS_DIR)/rtl_top.v scripts/check_views.tcl script
 # Damaged copies of the views, each of which the check must refuse with its own message
 check-views-fault: check-views tests/views_faults.sh
 	$(CHECK_VIEWS_ENV) STA_RUN="$(STA_RUN)" OPENROAD_RUN="$(OPENROAD_RUN)" \
-	    tests/views_faults.sh $(CHECK_VIEWS_FROM) $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_DIR)/fault
+	    tests/views_faults.sh $(CHECK_VIEWS_FROM) $(CHECK_VIEWS_DIR) $(CHECK_VIEWS_DIR)/fault $(VIEWS)
 
 clean:
 	rm -rf $(BUILD)

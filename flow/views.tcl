@@ -1,4 +1,4 @@
-# Timing views of noise_cut_met at one corner, and the block's other hand-off files
+# Timing views of noise_cut_met at one corner in one mode, and the block's other hand-off files
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
@@ -22,19 +22,22 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 read_db $results/final.odb
 set_thread_count $::env(THREADS)
 
-if {$mode eq "shift"} {
-    # Shift constraints
-    # They are written as the timer holds them, like the functional ones, from the slow
-    # corner's extraction, which the slow session wrote.
+if {$mode eq "shift_sdc"} {
+    # Shift constraints of the hand-off
+    # They are written as the timer holds them, from the slow corner's extraction, which the
+    # functional session wrote.
     read_spef $views/noise_cut_met_ss.spef
     set ::clock_tree_built 1
     read_sdc $::env(SHIFT_SDC)
     write_sdc -no_timestamp $views/noise_cut_met_shift.sdc
 } else {
     # Parasitics
-    # The kit's rules hold one RC model, so both corners get the same extraction.
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $views/noise_cut_met_$suffix.spef
+    # The kit's rules hold one RC model, so both corners get the same extraction. The functional
+    # session extracts, and the shift session reads the same file.
+    if {$mode eq "func"} {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $views/noise_cut_met_$suffix.spef
+    }
     read_spef $views/noise_cut_met_$suffix.spef
 
     # Constraints
@@ -42,11 +45,12 @@ if {$mode eq "shift"} {
     set ::clock_tree_built 1
     read_sdc $::env(VIEWS_SDC)
 
-    # Timing model
-    write_timing_model -library_name noise_cut_met_$suffix -cell_name noise_cut_met $views/noise_cut_met_$suffix.lib
+    # Timing model before its margins
+    write_timing_model -library_name noise_cut_met_${mode}_$suffix -cell_name noise_cut_met \
+        $views/noise_cut_met_${mode}_${suffix}_unmargined.lib
 
     # The abstract, the netlist and the functional constraints are written with the slow view.
-    if {$corner eq "SS"} {
+    if {$mode eq "func" && $corner eq "SS"} {
         # Abstract
         # Shapes are merged layer by layer rather than blocking whole layers, so the abstract keeps
         # the M7 supply straps, the free tracks on M5 to M7 and the keep-out's M1 to M4 blockage.
