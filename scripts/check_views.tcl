@@ -2,7 +2,8 @@
 set platform $::env(PLATFORM_DIR)
 set handoff $::env(HANDOFF_DIR)
 set facts_dir $::env(CHECK_FACTS_DIR)
-set tolerance $::env(CHECK_TOLERANCE_PS)
+set noise $::env(CHECK_NOISE_PS)
+set pessimism $::env(CHECK_PESSIMISM_PS)
 set failures 0
 
 proc fail {message} {
@@ -48,7 +49,7 @@ proc compare_ports {view ports reference} {
 }
 
 # RTL top and netlist, as the flat session read them
-set flat_ss [facts flat_ss]
+set flat_ss [facts flat_func_ss]
 set rtl {}
 dict for {name direction} [dict get $flat_ss rtl_ports] { add_port rtl $name $direction }
 set netlist {}
@@ -132,14 +133,16 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 }
 
 # Liberty views
-# Every clock that times a port in flat timing must have a check (inputs) or a clock-to-output
-# arc (outputs) from its clock port in each view, and each clock port its tree arcs.
-set port_clocks [dict get $flat_ss port_clocks]
-foreach corner {ss ff} {
-    read_liberty $handoff/noise_cut_met_$corner.lib
-    set cell [[sta::find_liberty noise_cut_met_$corner] find_liberty_cell noise_cut_met]
+# Every clock that times a port in flat timing of the view's mode must have a check (inputs) or
+# a clock-to-output arc (outputs) from its clock port in each view, and each clock port its
+# tree arcs.
+foreach {mode corner} {func ss func ff shift ss shift ff} {
+    set port_clocks [dict get [facts flat_${mode}_ss] port_clocks]
+    set library noise_cut_met_${mode}_$corner
+    read_liberty $handoff/$library.lib
+    set cell [[sta::find_liberty $library] find_liberty_cell noise_cut_met]
     if {$cell eq "NULL"} {
-        fail "no cell noise_cut_met in noise_cut_met_$corner.lib"
+        fail "no cell noise_cut_met in $library.lib"
         continue
     }
     set liberty {}
@@ -154,8 +157,8 @@ foreach corner {ss ff} {
         }
     }
     $ports finish
-    if {[lsort $supplies] ne {VDD VSS}} { fail "noise_cut_met_$corner.lib has supply pins [lsort $supplies], not VDD and VSS" }
-    compare_ports noise_cut_met_$corner.lib $liberty $rtl
+    if {[lsort $supplies] ne {VDD VSS}} { fail "$library.lib has supply pins [lsort $supplies], not VDD and VSS" }
+    compare_ports $library.lib $liberty $rtl
 
     set arcs {}
     foreach arc_set [$cell timing_arc_sets] {
@@ -175,7 +178,7 @@ foreach corner {ss ff} {
         }
         foreach clock $clocks {
             if {![dict exists $arcs $port] || $clock ni [dict get $arcs $port]} {
-                fail "noise_cut_met_$corner.lib has no check or clock-to-output arc of $port against $clock"
+                fail "$library.lib has no check or clock-to-output arc of $port against $clock"
             }
         }
     }
@@ -185,28 +188,80 @@ foreach corner {ss ff} {
             if {[$arc_set to] ne "NULL" && [[$arc_set to] bus_name] eq $clock} { lappend tree [$arc_set role] }
         }
         foreach role {"min clock tree path" "max clock tree path"} {
-            if {$role ni $tree} { fail "noise_cut_met_$corner.lib gives $clock no $role" }
+            if {$role ni $tree} { fail "$library.lib gives $clock no $role" }
         }
     }
-    puts "check_views: noise_cut_met_$corner.lib: [expr {[dict size $port_clocks] - [llength $untimed]}] port bits with\
+    puts "check_views: $library.lib: [expr {[dict size $port_clocks] - [llength $untimed]}] port bits with\
         their clocks' arcs, [llength $untimed] untimed in flat timing too ([join $untimed { }])"
 }
 
 # Port timing from the views against flat timing
-puts [format "%-8s %-6s %-6s %10s %10s %10s" group check corner flat model difference]
-foreach corner {ss ff} {
-    set flat [dict get [facts flat_$corner] slack]
-    set model [dict get [facts model_$corner] slack]
-    dict for {group checks} $flat {
-        dict for {check flat_slack} $checks {
-            set model_slack [dict get $model $group $check]
-            set difference [expr {$model_slack - $flat_slack}]
-            puts [format "%-8s %-6s %-6s %10.1f %10.1f %+10.1f" $group $check [string toupper $corner] $flat_slack $model_slack $difference]
-            if {abs($difference) > $tolerance} {
-                fail [format "%s %s slack at %s differs by %+.1f ps between the view and flat timing, more than %s ps" \
-                    $group $check [string toupper $corner] $difference $tolerance]
+# Each port bit, check and kind of path in each mode and corner. A view may read a bit worse than
+# flat timing, by at most the pessimism stated for its group, but never better by more than the
+# noise of the two timings.
+proc port_group {name} {
+    foreach {group pattern} {tower tower_* result result_* apb apb_* scan_en scan_en scan scan_*} {
+        if {[string match $pattern $name]} { return $group }
+    }
+    return other
+}
+
+set groups {}
+set optimistic 0
+foreach {mode corner} {func ss func ff shift ss shift ff} {
+    set flat [dict get [facts flat_${mode}_$corner] slack]
+    set model [dict get [facts model_${mode}_$corner] slack]
+    set where "$mode [string toupper $corner]"
+    dict for {name checks} $flat {
+        dict for {check kinds} $checks {
+            dict for {kind flat_slack} $kinds {
+                if {![dict exists $model $name $check $kind]} {
+                    fail "$name has no $check path ($kind) in the $where view, as flat timing has"
+                    continue
+                }
+                set model_slack [dict get $model $name $check $kind]
+                set difference [expr {$model_slack - $flat_slack}]
+                if {$difference > $noise && [incr optimistic] <= 10} {
+                    fail [format "%s %s (%s) in %s: the view reads %+.1f ps better than flat timing, more than the %s ps of noise" \
+                        $name $check $kind $where $difference $noise]
+                }
+                set key [list [port_group $name] $check $mode $corner]
+                if {![dict exists $groups $key]} {
+                    dict set groups $key [list $flat_slack $model_slack $difference $difference 0]
+                }
+                lassign [dict get $groups $key] worst_flat worst_model optimism pessimism_seen bits
+                dict set groups $key [list [expr {min($worst_flat, $flat_slack)}] [expr {min($worst_model, $model_slack)}] \
+                    [expr {max($optimism, $difference)}] [expr {min($pessimism_seen, $difference)}] [incr bits]]
             }
         }
+    }
+    dict for {name checks} $model {
+        dict for {check kinds} $checks {
+            dict for {kind model_slack} $kinds {
+                if {![dict exists $flat $name $check $kind]} {
+                    fail "the $where view times a $check path ($kind) of $name that flat timing does not"
+                }
+            }
+        }
+    }
+}
+
+if {$optimistic > 10} {
+    fail "[expr {$optimistic - 10}] more port checks read better in a view than in flat timing"
+}
+
+puts [format "%-8s %-6s %-6s %-6s %5s %10s %10s %10s %10s" group check mode corner bits flat view optimism pessimism]
+foreach key [lsort -index 0 [dict keys $groups]] {
+    lassign $key group check mode corner
+    lassign [dict get $groups $key] worst_flat worst_model optimism pessimism_seen bits
+    set worst_pessimism [expr {max(0.0, -$pessimism_seen)}]
+    puts [format "%-8s %-6s %-6s %-6s %5d %10.1f %10.1f %+10.1f %10.1f" $group $check $mode [string toupper $corner] \
+        $bits $worst_flat $worst_model $optimism $worst_pessimism]
+    if {![dict exists $pessimism $group]} {
+        fail "no pessimism is stated for the $group ports"
+    } elseif {$worst_pessimism > [dict get $pessimism $group]} {
+        fail [format "the %s view reads a %s bit of the %s ports %.1f ps worse than flat timing, more than the stated %s ps" \
+            "$mode [string toupper $corner]" $check $group $worst_pessimism [dict get $pessimism $group]]
     }
 }
 

@@ -5,6 +5,7 @@ set -euo pipefail
 handoff=$1
 facts=$2
 work=$3
+views=$4
 
 rm -rf "$work"
 mkdir -p "$work"
@@ -48,8 +49,8 @@ damage() {
 
 # Liberty view without the apb_ready pin
 prepare liberty_port
-damage liberty_port noise_cut_met_ss.lib awk '/^    pin\("apb_ready"\) \{/ { skip = 1 } !skip { print } skip && /^    \}/ { skip = 0 }'
-expect liberty_port "noise_cut_met_ss.lib lacks port apb_ready"
+damage liberty_port noise_cut_met_func_ss.lib awk '/^    pin\("apb_ready"\) \{/ { skip = 1 } !skip { print } skip && /^    \}/ { skip = 0 }'
+expect liberty_port "noise_cut_met_func_ss.lib lacks port apb_ready"
 
 # Abstract with the VDD straps on M6
 prepare supply_layer
@@ -65,12 +66,36 @@ damage keepout noise_cut_met.lef awk -v left="$(awk '/^  SIZE/ { print $2 - 30 }
     { print }'
 expect keepout "the keep-out is only"
 
-# Slow Liberty view written in the wrong time unit, so its port timing leaves the tolerance
-prepare time_unit
-damage time_unit noise_cut_met_ss.lib sed 's/time_unit : "1ps"/time_unit : "10ps"/'
-CHECK_SIDE=model CHECK_CORNER=ss HANDOFF_DIR=$work/time_unit/views CHECK_FACTS=$work/time_unit/facts/model_ss.tcl \
-    CHECK_FLAT_FACTS=$work/time_unit/facts/flat_ss.tcl $STA_RUN scripts/check_views_timing.tcl > "$work/time_unit/model_ss.log" 2>&1 \
-    || { echo "views fault time_unit: FAIL, the damaged view could not be timed ($work/time_unit/model_ss.log)"; exit 1; }
-expect time_unit "slack at SS differs by"
+# Port timing of a damaged view in its wrapper, in place of the check's own
+retime() {
+    local name=$1 mode=$2 corner=$3
+    CHECK_SIDE=model CHECK_MODE=$mode CHECK_CORNER=$corner HANDOFF_DIR=$work/$name/views \
+        CHECK_FACTS=$work/$name/facts/model_${mode}_$corner.tcl CHECK_FLAT_FACTS=$work/$name/facts/flat_${mode}_$corner.tcl \
+        $STA_RUN scripts/check_views_timing.tcl > "$work/$name/model_${mode}_$corner.log" 2>&1 \
+        || { echo "views fault $name: FAIL, the damaged view could not be timed ($work/$name/model_${mode}_$corner.log)"; exit 1; }
+}
+
+# The views as release 1.0 wrote them, without margins, in every mode and corner
+prepare unmargined
+for mode in func shift; do
+    for corner in ss ff; do
+        damage unmargined noise_cut_met_${mode}_$corner.lib cat "$views/noise_cut_met_${mode}_${corner}_unmargined.lib"
+        retime unmargined $mode $corner
+    done
+done
+expect unmargined "better than flat timing, more than the"
+
+# The slow functional view with the setup margin of tower_valid dropped
+prepare setup_margin
+damage setup_margin noise_cut_met_func_ss.lib \
+    tclsh tests/view_damage.tcl /dev/stdin tower_valid setup_rising restore "$views/noise_cut_met_func_ss_unmargined.lib"
+retime setup_margin func ss
+expect setup_margin "tower_valid setup (register) in func SS: the view reads"
+
+# The fast shift view with 40 ps more setup on tower_data[5], more pessimism than the stated
+prepare pessimism
+damage pessimism noise_cut_met_shift_ff.lib tclsh tests/view_damage.tcl /dev/stdin "tower_data[5]" setup_rising shift 40
+retime pessimism shift ff
+expect pessimism "reads a setup bit of the tower ports"
 
 exit $failed
