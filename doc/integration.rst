@@ -13,6 +13,8 @@ Every layout figure below comes from run 8, the layout on which the RTL was froz
 Datapath clock gate). Figures that rest on the SRAM's typical-only view are estimates, and the
 last section lists them. Run 9, the run of release 1.0, rebuilt this layout byte for byte
 from a clean checkout, and its sign-off run, clock report and view check gave the same figures.
+Release 1.1 changes only the hand-off views and the way the outline is kept (run record Release
+1.1 views), and its run 10 rebuilt the same layout again.
 
 Views
 =====
@@ -24,17 +26,26 @@ view                                       file under ``build/noise_cut_met/``
 =========================================  ====================================================
 layout                                     ``final.gds`` (SRAMs as black boxes, by name)
 abstract                                   ``views/noise_cut_met.lef``
-timing, slow and fast                      ``views/noise_cut_met_ss.lib``, ``views/noise_cut_met_ff.lib``
+timing, functional mode, slow and fast     ``views/noise_cut_met_func_ss.lib``, ``views/noise_cut_met_func_ff.lib``
+timing, shift mode, slow and fast          ``views/noise_cut_met_shift_ss.lib``, ``views/noise_cut_met_shift_ff.lib``
+margins of each timing view                ``views/noise_cut_met_MODE_CORNER_margins.rpt``
 netlist                                    ``final.v``
 parasitics                                 ``views/noise_cut_met_ss.spef``, ``views/noise_cut_met_ff.spef``
-constraints                                ``views/noise_cut_met.sdc``
+constraints                                ``views/noise_cut_met.sdc``, ``views/noise_cut_met_shift.sdc``
 =========================================  ====================================================
 
 Each timing view is written in a session with only its own corner loaded, so that the fast view
 carries fast clock-to-output times. The views are written from constraints without driving cells,
 as a precaution against the port driver being counted into the arcs. The block's clock insertion
 is inside the views, so input hold requirements at the ports are large, and the chip's clock tree
-must allow for them (section Port timing).
+must allow for them (section Port timing). Each view then takes margins, port bit by port bit,
+so that it never reads a port better than flat timing of the routed layout (section Timing views
+and their check).
+
+The chip times the block with the functional views in its mission mode, with ``scan_en`` held
+low, and with the shift views while it shifts the scan chains. The shift views are the only ones
+with arcs on ``scan_en``, and their clocks run at the shift period of 10 ns. For capture cycles
+the functional views apply.
 
 The hand-off SDC gives the port budgets against register pins inside the block. A chip that only
 has the Liberty view reads them as plain figures.
@@ -43,7 +54,9 @@ Outline and pins
 ================
 
 The die of run 8 is 187.272 x 128.520 um (24,068 um²), and the core 185.112 x 126.360 um, 1.08 um
-inside each edge. The eight macros stand in a row along the north edge, from 1.08 to 173.32 um and
+inside each edge. From release 1.1 on, this outline, the macro places and the pin regions stand
+as committed figures in ``flow/outlines/noise_cut_met_lanes16_R_L.tcl``, which the floorplan
+reads and the floorplan check holds the layout to. The eight macros stand in a row along the north edge, from 1.08 to 173.32 um and
 from 85.44 um up to the core's top edge. The block uses M1 to M7, and the chip may route across it
 on M8 and M9.
 
@@ -237,7 +250,9 @@ The shift mode's constraints (``constraints/shift.sdc``) run both clocks at 10 n
 asynchronous to each other, with ``scan_en`` at 1. Every input and output, ``scan_en`` included,
 has 2.0 ns outside the block against the mean arrival of its clock and a hold budget of 0, as in
 the functional mode. In the functional mode ``scan_en`` is held at 0, so a change of ``scan_en``
-is timed only at the shift period, and capture at 674 ps is not covered by these constraints.
+is timed only at the shift period, and capture at 674 ps is not covered by these constraints. The
+shift views give ``scan_en`` arcs against both clocks at the shift period (section Timing views
+and their check).
 Run 8 meets shift timing with +450 ps of setup slack at SS and +7.4 ps of hold slack at FF, the
 latter on the scan links between flops.
 
@@ -262,50 +277,116 @@ Timing views and their check
 ``make handoff`` collects the views of the final layout in ``build/noise_cut_met/handoff/``, and
 ``make check-views`` reads them there as the chip will. Nothing of the folder is committed.
 
-============================  ======  =====  ==================================================
-file                          corner  mode   contents
-============================  ======  =====  ==================================================
-``noise_cut_met.gds``         all     all    layout, SRAMs as black boxes
-``noise_cut_met.lef``         all     all    abstract with pins, M7 supply straps, obstructions
-``noise_cut_met_ss.lib``      SS      func   timing model
-``noise_cut_met_ff.lib``      FF      func   timing model
-``noise_cut_met.v``           all     all    routed netlist
-``noise_cut_met_ss.spef``     SS      all    parasitics
-``noise_cut_met_ff.spef``     FF      all    parasitics (the kit has one RC model)
-``noise_cut_met_func.sdc``    all     func   constraints with the port budgets resolved
-``noise_cut_met_shift.sdc``   all     shift  constraints with the port budgets resolved
-``manifest.toml``                            each file's corner, mode, source and SHA-256
-============================  ======  =====  ==================================================
+===================================  ======  =====  ==================================================
+file                                 corner  mode   contents
+===================================  ======  =====  ==================================================
+``noise_cut_met.gds``                all     all    layout, SRAMs as black boxes
+``noise_cut_met.lef``                all     all    abstract with pins, M7 supply straps, obstructions
+``noise_cut_met_func_ss.lib``        SS      func   timing model with its margins
+``noise_cut_met_func_ff.lib``        FF      func   timing model with its margins
+``noise_cut_met_shift_ss.lib``       SS      shift  timing model with its margins
+``noise_cut_met_shift_ff.lib``       FF      shift  timing model with its margins
+``noise_cut_met_*_margins.rpt``      each    each   flat and model slack and the margin of each port bit
+``noise_cut_met.v``                  all     all    routed netlist
+``noise_cut_met_ss.spef``            SS      all    parasitics
+``noise_cut_met_ff.spef``            FF      all    parasitics (the kit has one RC model)
+``noise_cut_met_func.sdc``           all     func   constraints with the port budgets resolved
+``noise_cut_met_shift.sdc``          all     shift  constraints with the port budgets resolved
+``manifest.toml``                                   each file's corner, mode, source and SHA-256
+===================================  ======  =====  ==================================================
 
 The manifest also gives the commit, whether the tree held uncommitted changes, the hash of the
 routed database and the run label (``make handoff RUN=...``). Files that other targets put under
 ``power/`` join the manifest with no corner or mode of their own. Both SDC files name reference
 registers that were chosen with the slow corner loaded.
 
+Modes of the views
+------------------
+
+The functional views are written from the functional constraints, with ``scan_en`` held low. The
+shift views are written from the shift constraints with ``scan_en`` left free, because held at 1
+it would have no arc at all. ``scan_en`` then keeps the shift budget of 2.0 ns against the mean
+arrival of ``clk_core``, and gets the same budget against ``pclk``, since it also reaches the
+``pclk`` flops and clock gates. Each budget times only its own clock's domain. With ``scan_en``
+free, the shift views also time the functional paths at the shift period, which only adds arcs
+with large slack.
+
+Margins
+-------
+
+A timing model cannot know where the chip's registers on its ports stand. The block's budgets
+count from a reference register at the mean clock arrival, and flat timing, as the sign-off
+command does it, takes that register's late arrival for an input's setup check and its early
+arrival for the hold check, with the specification's 5% OCV on its clock path. The wrapper in
+which a view is timed puts the outside register at the mean itself. At SS the reference register
+of ``clk_core`` arrives at 331.8 ps early and 390.4 ps late, 29.3 ps on either side of the mean of
+361.1 ps, and that is most of what release 1.0's views read the tower inputs better than flat
+timing (31.5 ps). The models themselves carry the derates: a model written with every derate at
+1 had tower constraint tables about 22 ps lower.
+
+The margins are taken port bit by port bit, in each mode at each corner:
+
+1. Flat timing of the routed layout (OpenROAD on the final DEF with the views' SPEF, the mode's
+   constraints with their port drivers, clocks propagated) gives each port bit's worst setup and
+   hold slack. Paths from an input to registers and macros count as one kind, paths from
+   registers to an output as another, and paths from an input to an output as a third, which is
+   kept under the output.
+2. The model without margins is placed in a wrapper with the same ports (OpenSTA), with the
+   clocks, drivers and loads of the mode, and the budgets counted from the mean arrivals of step
+   1. It gives the same slacks.
+3. Where the model reads a bit better than flat timing, every arc of that bit and kind takes the
+   difference, rounded up to 0.1 ps. An input's setup or hold constraint tables grow by it, an
+   output's latest clock-to-output or path delay grows by it, and its earliest, which the model
+   writes in the arcs with an ``sdf_cond``, shrinks by it. Where the model already reads a bit
+   worse, the bit takes no margin.
+
+The reset pins have no budget outside the block and take no margin. Each view's margins report
+in the hand-off lists, for every bit, the flat slack, the model's slack and the margin, so that
+any margin can be redone from it. The margins of run 10, in ps:
+
+=======  ==========  ======================  ======================  =======================
+group    check       func SS                 func FF                 shift SS and FF
+=======  ==========  ======================  ======================  =======================
+tower    setup       31.0 to 31.8            16.4 to 16.6            as func
+tower    hold        31.0 to 32.2            16.3 to 17.3            as func
+result   both        none                    none                    none
+APB      setup       1.1 to 23.7, through    2.2 to 10.4, through    as func
+                     paths 16.3 to 22.5      paths 7.8 to 11.1
+APB      hold        0 to 24.0, through      0 to 10.1, through      as func
+                     paths 0 to 12.6         paths 0 to 6.4
+scan     setup       0 (outputs) to 31.5     0 (outputs) to 16.6     as func
+scan     hold        0 (outputs) to 31.3     0 (outputs) to 16.4     as func
+scan_en  setup       none (held low)         none (held low)         31.5 at SS, 16.5 at FF
+scan_en  hold        none (held low)         none (held low)         24.0 at SS, 10.1 at FF
+=======  ==========  ======================  ======================  =======================
+
+The outputs (``result``, ``scan_out``, and the APB read data from registers) take none, because
+the models already read them up to 5.7 ps worse than flat timing.
+
 What the check reads
 --------------------
 
-The check loads the abstract with the kit's technology LEF, both Liberty views, the routed netlist
-and the RTL top as the front end elaborates it. It then requires:
+The check loads the abstract with the kit's technology LEF, the four Liberty views, the routed
+netlist and the RTL top as the front end elaborates it. It then requires:
 
 - the same ports with the same directions and widths in the RTL, the netlist, the abstract and
-  both Liberty views,
-- the supply pins ``VDD`` and ``VSS`` on M7 alone in the abstract, and as the supply pins of both
-  views,
+  the four Liberty views,
+- the supply pins ``VDD`` and ``VSS`` on M7 alone in the abstract, and as the supply pins of every
+  view,
 - the keep-out blocked whole on M1 to M4 in the abstract, and not whole on M5 to M7,
 - in each view, a setup or recovery check (inputs) or a clock-to-output arc (outputs) against
-  every clock that times the port bit in flat timing, and tree arcs for both clocks.
+  every clock that times the port bit in flat timing of the view's mode, and tree arcs for both
+  clocks.
 
-Bits that flat timing leaves untimed need no arc. These are ``scan_en``, held low in the functional
-mode, and ``apb_wdata[31:11]``, which no register reads.
+Bits that flat timing leaves untimed need no arc. These are ``apb_wdata[31:11]``, which no
+register reads, and in the functional mode ``scan_en``, held low.
 
-The port timing is then taken twice at each corner. Flat timing reads the routed netlist with its
-SPEF and ``constraints/func.sdc``, with the trees propagated. The view timing places
-``noise_cut_met`` from the Liberty view in a wrapper with the same ports, and gives it the clocks,
-drivers and loads of the functional constraints. The wrapper has no clock tree, so its outside
-registers are placed at the block's mean clock arrival from flat timing at the same corner, and
-each budget is shifted by that arrival. These arrivals are also what the chip must balance its own
-port registers against:
+The port timing is then taken again, independently of the margins, in each mode at each corner.
+Flat timing reads the routed netlist with its SPEF in OpenSTA, with ``constraints/func.sdc`` in
+the functional mode and the shift views' constraints with their drivers in the shift mode, and
+the trees propagated. The view timing places ``noise_cut_met`` from each Liberty view in a wrapper
+as in step 2 above. The mean arrivals, which are also what the chip must balance its own port
+registers against, are:
 
 ======  ===============  ============
 corner  ``clk_core``     ``pclk``
@@ -314,65 +395,90 @@ SS      361.1 ps         223.6 ps
 FF      204.7 ps         120.6 ps
 ======  ===============  ============
 
-Tolerance
----------
+The check compares every port bit, check and kind of path, and fails where a view reads a bit
+better than flat timing by more than the noise, where a view lacks a path that flat timing has or
+times one that it lacks, and where a view reads a bit of a group worse than the group's stated
+pessimism.
 
-A model and flat timing differ for these reasons:
+Noise and pessimism
+-------------------
 
-- OCV derates. Flat timing applies the specification's 5% to every cell and net, early and late.
-  The views carry no derate. Their arcs match flat timing with every derate set to 1, so the
-  views read the ports better than flat timing does. The error is about 5% of the reference
-  register's and the capturing register's insertion plus the path between them, less what
-  clock reconvergence returns on the shared trunk. For the shortest paths at SS that is
-  0.05 x (2 x 361 + 100) = 41 ps. Setting the derates to 1 in flat timing moved the port group
-  slacks by 9 to 42 ps at SS.
-- The reference register. Flat timing counts each budget from one register's late or early
-  arrival, the wrapper from the mean arrival.
-- The clock port driver. The views were written without drivers, and the wrapper adds the
-  ``BUFx2`` driver in front of the model, so the views interpolate its slew from their tables.
-- Interpolation. Each arc is an 8 x 8 table, against the flat delay of each cell.
+The margins are taken at the drivers, loads and slews that the check uses, so table
+interpolation adds nothing there. What is left is the reference register. OpenROAD, which sets the
+margins, and OpenSTA, which checks them, each pick the register nearest the mean, and at SS the
+two picks differ by 0.4 ps of late arrival (0.0 at FF). The noise figure is 2 ps, which leaves
+room for a pick 1.6 ps further off.
 
-The last three together came to at most 13 ps at SS, in a separate flat session with the derates
-set to 1.
-The tolerance is the sum, 41 + 13 = 54 ps, rounded to 55 ps. A view of the wrong corner would
-lie well outside it, since the tower setup slack differs by 164 ps between SS and FF, and a view
-with a wrong time unit did in the fault test.
+A view reads a bit worse than flat timing only where the model already did (no margin is taken
+away), by up to 0.1 ps of rounding elsewhere. The stated pessimism of each group is its worst such
+bit in run 10 at either corner and in either mode, plus the noise, rounded up:
+
+=======  ===========================================  ===============
+group    worst bit, run 10                            stated, ps
+=======  ===========================================  ===============
+tower    0.1 (rounding)                               3
+result   5.7 (hold at SS)                             8
+APB      16.6 (``apb_rdata`` hold at SS, 145 ps       19
+         of slack or more)
+scan     6.0 (``scan_out`` hold at SS)                8
+scan_en  0.1 (rounding)                               3
+=======  ===========================================  ===============
+
+The worst slack of a group, which decides its timing at the top, reads at most 5.7 ps worse in a
+view than in flat timing (result hold at SS), and 0.1 ps or less for the inputs.
 
 Results
 -------
 
-The figures below are from the view check of run 9. Slack is the worst of each port group in ps,
-setup and hold, in the functional mode.
+The figures below are from the view check of run 10. Slack is the worst of each group in ps, and
+optimism and pessimism are the largest amounts by which any bit of the group reads better or
+worse in the view than in flat timing. The shift mode reads the same as the functional one at
+every hold check and wherever the group has no shift budget of its own.
 
-======  ======  ======  =====  =====  ==========
-group   check   corner  flat   view   difference
-======  ======  ======  =====  =====  ==========
-tower   setup   SS      32.1   63.6   +31.5
-tower   hold    SS      55.8   87.2   +31.4
-result  setup   SS      121.1  119.6  -1.5
-result  hold    SS      126.6  120.9  -5.7
-APB     setup   SS      459.8  478.1  +18.3
-APB     hold    SS      29.2   52.8   +23.7
-scan    setup   SS      58.6   90.2   +31.5
-scan    hold    SS      52.0   75.7   +23.7
-tower   setup   FF      195.7  212.0  +16.4
-tower   hold    FF      22.6   38.8   +16.2
-result  setup   FF      218.1  217.7  -0.4
-result  hold    FF      58.7   56.7   -2.0
-APB     setup   FF      730.8  739.7  +8.9
-APB     hold    FF      11.6   21.5   +9.9
-scan    setup   FF      192.8  209.2  +16.4
-scan    hold    FF      14.9   24.8   +9.9
-======  ======  ======  =====  =====  ==========
+=======  ======  =====  ======  =======  =======  =========  ==========
+group    check   mode   corner  flat     view     optimism   pessimism
+=======  ======  =====  ======  =======  =======  =========  ==========
+tower    setup   func   SS      32.1     32.4     +0.4       0.0
+tower    hold    func   SS      55.8     56.1     +0.4       0.0
+tower    setup   func   FF      195.7    195.5    0.0        0.1
+tower    hold    func   FF      22.6     22.5     0.0        0.1
+tower    setup   shift  SS      7628.1   7628.4   +0.4       0.0
+tower    setup   shift  FF      7791.7   7791.5   0.0        0.1
+result   setup   func   SS      121.1    119.6    -1.5       2.8
+result   hold    func   SS      126.6    120.9    -4.1       5.7
+result   setup   func   FF      218.1    217.7    -0.4       1.5
+result   hold    func   FF      58.7     56.7     -1.1       2.0
+result   setup   shift  SS      7787.1   7785.6   -1.5       2.8
+result   setup   shift  FF      7884.1   7883.7   -0.4       1.5
+APB      setup   func   SS      459.8    459.7    0.0        0.1
+APB      hold    func   SS      29.2     29.1     0.0        16.6
+APB      setup   func   FF      730.8    730.7    0.0        0.1
+APB      hold    func   FF      11.6     11.5     0.0        6.5
+APB      setup   shift  SS      5459.8   5459.7   0.0        0.1
+APB      setup   shift  FF      5730.8   5730.7   0.0        0.1
+scan     setup   func   SS      58.6     59.0     +0.4       3.9
+scan     hold    func   SS      52.0     51.9     +0.4       6.0
+scan     setup   func   FF      192.8    192.7    0.0        1.8
+scan     hold    func   FF      14.9     14.8     0.0        2.5
+scan     setup   shift  SS      7721.6   7722.0   +0.4       3.9
+scan     setup   shift  FF      7855.8   7855.7   0.0        1.8
+scan_en  setup   shift  SS      7402.2   7402.5   +0.3       0.0
+scan_en  hold    shift  SS      28.7     28.6     -0.1       0.1
+scan_en  setup   shift  FF      7670.6   7670.5   0.0        0.0
+scan_en  hold    shift  FF      14.3     14.2     0.0        0.0
+=======  ======  =====  ======  =======  =======  =========  ==========
 
-Note that the views read the inputs up to 32 ps better than flat timing at SS, and 16 ps at FF,
-because they carry no derate. The chip should not spend that margin. A port that closes at the
-top with less slack than the difference above should be judged by flat timing across the
-boundary.
+No bit reads better in a view than in flat timing by more than 0.4 ps. Release 1.0's views, the
+functional ones without margins, read the tower inputs 31.5 ps better at SS and 16.4 ps at FF.
 
 ``make check-views-fault`` damages copies of the views and requires the check to refuse each with
-its own message: the SS view without the ``apb_ready`` pin, the abstract with ``VDD`` on M6, the
-abstract without its M3 obstructions over the keep-out, and the SS view in units of 10 ps.
+its own message: the slow functional view without the ``apb_ready`` pin, the abstract with
+``VDD`` on M6, the abstract without its M3 obstructions over the keep-out, the four views without
+margins, written as release 1.0 wrote its views (1,704 port checks read better than flat timing by
+more than the noise), the slow functional view with the setup margin of ``tower_valid`` taken out (+31.5 ps),
+and the fast shift view with 40 ps more setup on ``tower_data[5]`` (40.1 ps worse than flat
+timing, against the 3 ps stated for the tower ports).
 
-The check covers the functional mode only. The shift SDC is collected but not timed against the
-views, and the GDS and the SPEF files are collected but not read.
+The GDS and the SPEF files are collected but not read by the check, and the check does not read
+the SDC files either. It also does not time the reset pins, which have no budget outside the
+block.

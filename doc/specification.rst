@@ -409,6 +409,13 @@ joins the limits. The frozen RTL (run 8, 56,106 synthesized cells) gives a core 
 die area to at most 24,070 um². The macro row (about 170 um, see below) must fit along the north edge with room
 for the APB logic. If the outline comes out much narrower than 180 um, the floorplan is redrawn.
 
+From release 1.1 on, the released outline of this configuration (L = 16, RVT and LVT) stands as
+committed figures in ``flow/outlines/``: die and core, rows, the place and orientation of each
+macro, the pin regions and the keep-out. The floorplan reads them, so a change in synthesis
+cannot move the die, and the floorplan check holds the layout to them. Only a configuration
+without such a file derives its outline from 62% utilization at 1.5:1. At L = 8 that rule gives
+a core of 165.9 um, too narrow for the macro row, so that configuration has no floorplan yet.
+
 ::
 
                         north: APB, pclk, presetn, scan

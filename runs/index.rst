@@ -17,17 +17,20 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 7      whole sign-off, SIGNOFF PASS   +25.2 ps     0        +8.5 ps    0         0            10,055 um²  third       `First whole sign-off`_
 8      whole sign-off, SIGNOFF PASS   +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Datapath clock gate`_
 9      make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Sign-off from a clean checkout`_
+10     make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.1 views`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
-clock tree. The figures of runs 7 to 9 are the sign-off command's, the earlier ones the
+clock tree. The figures of runs 7 to 10 are the sign-off command's, the earlier ones the
 flow's own. The RTL column counts RTL versions: run 6 followed edits of the APB registers, run 7 the
 reset of the LAST_RESULT holding register, and run 8 the datapath clock gate, with which the RTL
 is frozen. Run 9 is ``make signoff`` as one command from a clean checkout, and rebuilt run 8's
-layout byte for byte. It is the run of release 1.0.
+layout byte for byte. It is the run of release 1.0. Run 10 is the run of release 1.1, with the committed outline and the
+new views, and rebuilt the same layout byte for byte again.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
 .. _First whole sign-off: first_whole_signoff.rst
 .. _Datapath clock gate: datapath_clock_gate.rst
 .. _Sign-off from a clean checkout: clean_checkout_signoff.rst
+.. _Release 1.1 views: release_1_1_views.rst

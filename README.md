@@ -16,47 +16,55 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Release 1.0. The figures come from run 9, one `make signoff` from a clean checkout of commit
-c1d7816, which rebuilt the layout of run 8 byte for byte (run record Sign-off from a clean
-checkout, and the release notes).
+Release 1.1. It changes only the hand-off views, their check and the way the outline is kept, so
+the block's figures are those of release 1.0. They come from run 10, one `make signoff` from a
+clean checkout of commit 16eeacb, which rebuilt the layout of runs 8 and 9 byte for byte (run
+record Release 1.1 views, and the release notes).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | run 9, sign-off slack check |
-| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 9, sign-off slack check |
-| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 9, `check_vt_share.tcl` |
-| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | run 9, sign-off ir check, M8 feed pitch 30 um |
-| idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 9, `make power-ratios` |
-| partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 9, `make power-ratios` |
-| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | run 9, `make power-ratios` |
-| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | run 9, bench test=sustained |
-| results per 666-cycle slot | at least 1.0 | 1.0 | run 9, bench test=sustained |
-| lane count L | 8 to 16 | 16 | run 9, bench PARAMS |
-| synthesized cells | at most 112,282 | 56,106 | run 9, sign-off size check |
-| macro area | at least 5,600 um² | 5,618 um² | run 9, sign-off placement check |
-| outline | about 1.5:1 from 62% utilization | a die of 187.3 x 128.5 um (1.46:1) | run 9, `check_floorplan.tcl` |
-| die area | at most 24,070 um² (outline frozen at RTL freeze) | 24,068 um² | run 9, sign-off goal die_area_um2 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | run 9, sign-off mutant check |
-| line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 9, sign-off coverage check |
+| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | run 10, sign-off slack check |
+| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 10, sign-off slack check |
+| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 10, `check_vt_share.tcl` |
+| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | run 10, sign-off ir check, M8 feed pitch 30 um |
+| idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 10, `make power-ratios` |
+| partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 10, `make power-ratios` |
+| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | run 10, `make power-ratios` |
+| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | run 10, bench test=sustained |
+| results per 666-cycle slot | at least 1.0 | 1.0 | run 10, bench test=sustained |
+| lane count L | 8 to 16 | 16 | run 10, bench PARAMS |
+| synthesized cells | at most 112,282 | 56,106 | run 10, sign-off size check |
+| macro area | at least 5,600 um² | 5,618 um² | run 10, sign-off placement check |
+| outline | about 1.5:1 from 62% utilization, committed at release | a die of 187.3 x 128.5 um (1.46:1), as committed | run 10, `check_floorplan.tcl` |
+| die area | at most 24,070 um² (outline frozen at RTL freeze) | 24,068 um² | run 10, sign-off goal die_area_um2 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | run 10, sign-off mutant check |
+| line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 10, sign-off coverage check |
 
 ## Status
 
-Release 1.0 is signed off. Run 9 gives SIGNOFF PASS in both modes and at every corner (28 checks
-passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge), and every
-own check passes on the same layout: the bench with its probes at 16 and 8 lanes, the scan shift
-through all eight chains, the four-state reset check, the power ratios, the clock report at each
-corner and mode, the view check, the SLVT share, the floorplan and scan targets, and the slack
-and router counts of the flow. The release run of the sign-off command (`--release`, at commit 5cda01a on run 9's build)
-gives SIGNOFF PASS with 29 checks, its record check finding every figure as recorded. No item is pending (there is no `signoff/pending`).
+Release 1.1 is signed off. Run 10 gives SIGNOFF PASS in both modes and at every corner
+(28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge),
+and every own check passes on the same layout: the bench with its probes at 16 and
+8 lanes, the scan shift through all eight chains, the four-state reset check, the power ratios,
+the clock report at each corner and mode, the view check, the SLVT share, the floorplan and scan
+targets against the committed outline, and the slack and router counts of the flow. The
+release run of the sign-off command is recorded in the release notes. No item is pending (there is no `signoff/pending`).
+
+Closed in release 1.1: the hand-off has a Liberty view for each mode (functional and scan shift)
+at SS and FF, and each view takes margins, port bit by port bit, from flat timing of the routed
+layout, so that no view reads a port better than the layout (by more than 0.4 ps in run 10). The
+view check is one-sided and was seen to fail on the views of release 1.0. The outline of this
+configuration stands as committed figures (`flow/outlines/`), and the floorplan check holds the
+layout to them.
 
 Still open: three mutants survive in the sign-off command's mutant check, because only a clock
 edge or a macro write shows them and its bench may not probe inside the design. Our own probe
-runs catch all three (`make bench-probes-fault`). The Liberty views carry no OCV derate, the view
-check does not time the shift mode, and the bench runs at L = 8 on RTL only.
+runs catch all three (`make bench-probes-fault`). The bench runs at L = 8 on RTL only, and at
+L = 8 the outline rule gives a core too narrow for the macro row. The view check does not time
+the reset pins.
 
 The RTL is frozen at run 8. Its last change, a master clock gate for the datapath, was asked for
-by the idle-power measurement of run 7 (run record Datapath clock gate). The outline that 62%
-utilization gives for the frozen RTL is a die of 187.3 x 128.5 um (1.46:1). A later RTL change
+by the idle-power measurement of run 7 (run record Datapath clock gate). A later RTL change
 needs a reason from a report, a review or a failing test.
 
 Figures that pass through the SRAM rest on its typical-only timing view with a 10% derate, and
@@ -81,9 +89,9 @@ the scan shift simulation through every chain and the reset X check. Other targe
 | `make place` | synthesis, floorplan, power grid, scan, placement and reports in `build/noise_cut_met/` |
 | `make final` | clock tree, routing, fill, the ECO stage, `final.def`, `final.v`, `final.spef`, `final.gds`, picture |
 | `make eco ECO_CHANGES=file.tcl` | the ECO stage with a list of changes, repaired and routed incrementally |
-| `make views` | slow and fast Liberty, LEF, SPEF, netlist and SDC of both modes |
+| `make views` | Liberty views of both modes at SS and FF with their margins, LEF, SPEF, netlist and SDC |
 | `make handoff` | every view, the power activity and reports, and a manifest in `build/noise_cut_met/handoff/` |
-| `make check-views` | the views read as the chip reads them, and their port timing against flat timing |
+| `make check-views` | the views read as the chip reads them, and each port bit's timing against flat timing |
 | `make signoff` | the whole sign-off run (recorded in `runs/signoff.csv`) and every own check on the final layout |
 | `make power-ratios` | idle and partial-load power against full load, from the bench's runs on the netlist |
 | `make bench-probes`, `make bench-lanes8` | the bench with its probes at L = 16 and L = 8 |
@@ -94,10 +102,10 @@ folder, so that results survive a fresh checkout.
 
 ## Tools
 
-The project needs the sign-off command `signoff` (runs 7 to 9 used version 1.6d), which judges
+The project needs the sign-off command `signoff` (runs 7 to 10 used version 1.6d), which judges
 every result, and the tools named in `tools/README.rst`, which run synthesis, placement and routing, simulation and equivalence.
 OpenROAD draws the pictures (ImageMagick's `magick` cuts them to 16 colours), KLayout merges the
-GDS, Yosys reads the RTL's ports for the view check, Verilator runs the bench under the sign-off
+GDS, OpenROAD and OpenSTA time the ports for the views' margins and their check, Yosys reads the RTL's ports for the view check, Verilator runs the bench under the sign-off
 command, and Python 3 with pytest runs the reference model. The ASAP7 platform of the installed
 OpenROAD flow scripts supplies the cells, the SRAM views and the technology files, and is used
 where it lies.
