@@ -142,7 +142,8 @@ close $report
 # The view with its margins
 # A setup or hold check of an input gets the margin on its constraint, the latest
 # clock-to-output and path delay to an output gets it added, and the earliest, which the
-# model writes in the arcs with an sdf_cond, gets it taken off.
+# model writes in the arcs with an sdf_cond, gets it taken off. Transition tables and every
+# other group keep their values.
 proc shifted {line amount} {
     if {![regexp {^([^"]*")([^"]*)(".*)$} $line -> head numbers tail]} { return $line }
     set numbers [join [lmap value [split $numbers ,] { format %.2f [expr {$value + $amount}] }] ,]
@@ -163,15 +164,18 @@ while {[gets $input line] >= 0} {
     } elseif {[regexp {^\s*timing_type : (\w+);} $line -> timing_type]} {
     } elseif {[regexp {^\s*sdf_cond :} $line]} {
         set early 1
-    } elseif {[regexp {^\s*(rise_constraint|fall_constraint|cell_rise|cell_fall)\(} $line -> table]} {
+    } elseif {[regexp {^\s*(\w+)\(} $line -> table] && $table ne "values"} {
         set table_shift 0.0
-        set class [switch -glob -- $timing_type {
-            setup_* { list setup register }
-            hold_* { list hold register }
-            rising_edge - falling_edge { list [expr {$early ? "hold" : "setup"}] register }
-            combinational { list [expr {$early ? "hold" : "setup"}] through }
-            default { list }
-        }]
+        set class {}
+        if {$table in {rise_constraint fall_constraint cell_rise cell_fall}} {
+            set class [switch -glob -- $timing_type {
+                setup_* { list setup register }
+                hold_* { list hold register }
+                rising_edge - falling_edge { list [expr {$early ? "hold" : "setup"}] register }
+                combinational { list [expr {$early ? "hold" : "setup"}] through }
+                default { list }
+            }]
+        }
         if {[llength $class] && [dict exists $margins $pin {*}$class]} {
             set margin [dict get $margins $pin {*}$class]
             set table_shift [expr {$table in {cell_rise cell_fall} && $early ? -$margin : $margin}]
