@@ -140,6 +140,20 @@ foreach {mode corner} {func ss func ff shift ss shift ff} {
     set port_clocks [dict get [facts flat_${mode}_ss] port_clocks]
     set library noise_cut_met_${mode}_$corner
     read_liberty $handoff/$library.lib
+
+    # Output transitions
+    # The margins change delays and constraints only, so no transition table may go below 0.
+    set file [open $handoff/$library.lib]
+    set table ""
+    set negative 0
+    while {[gets $file line] >= 0} {
+        if {[regexp {^\s*(\w+)\(} $line -> group] && $group ne "values"} { set table $group }
+        if {[string match *_transition $table] && [regexp {^\s*(values\()?"([^"]*)"} $line -> - numbers]} {
+            foreach value [split $numbers ,] { if {$value < 0} { incr negative } }
+        }
+    }
+    close $file
+    if {$negative} { fail "$library.lib has $negative negative transition values" }
     set cell [[sta::find_liberty $library] find_liberty_cell noise_cut_met]
     if {$cell eq "NULL"} {
         fail "no cell noise_cut_met in $library.lib"

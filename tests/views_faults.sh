@@ -75,6 +75,12 @@ retime() {
         || { echo "views fault $name: FAIL, the damaged view could not be timed ($work/$name/model_${mode}_$corner.log)"; exit 1; }
 }
 
+# Fast functional view with a negative output transition
+prepare transition
+damage transition noise_cut_met_func_ff.lib awk '!done && /^ *rise_transition\(/ { table = 1 }
+    table && /values\("/ { sub(/values\("/, "values(\"-"); table = 0; done = 1 } { print }'
+expect transition "noise_cut_met_func_ff.lib has 1 negative transition values"
+
 # The views as release 1.0 wrote them, without margins, in every mode and corner
 prepare unmargined
 for mode in func shift; do
