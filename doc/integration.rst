@@ -14,7 +14,7 @@ Datapath clock gate). Figures that rest on the SRAM's typical-only view are esti
 last section lists them. Run 9, the run of release 1.0, rebuilt this layout byte for byte
 from a clean checkout, and its sign-off run, clock report and view check gave the same figures.
 Release 1.1 changes only the hand-off views and the way the outline is kept (run record Release
-1.1 views), and its run 10 rebuilt the same layout again.
+1.1 views), and its run 11 rebuilt the same layout again.
 
 Views
 =====
@@ -342,7 +342,7 @@ The margins are taken port bit by port bit, in each mode at each corner:
 
 The reset pins have no budget outside the block and take no margin. Each view's margins report
 in the hand-off lists, for every bit, the flat slack, the model's slack and the margin, so that
-any margin can be redone from it. The margins of run 10, in ps:
+any margin can be redone from it. The margins of run 11, in ps:
 
 =======  ==========  ======================  ======================  =======================
 group    check       func SS                 func FF                 shift SS and FF
@@ -411,10 +411,10 @@ room for a pick 1.6 ps further off.
 
 A view reads a bit worse than flat timing only where the model already did (no margin is taken
 away), by up to 0.1 ps of rounding elsewhere. The stated pessimism of each group is its worst such
-bit in run 10 at either corner and in either mode, plus the noise, rounded up:
+bit in run 11 at either corner and in either mode, plus the noise, rounded up:
 
 =======  ===========================================  ===============
-group    worst bit, run 10                            stated, ps
+group    worst bit, run 11                            stated, ps
 =======  ===========================================  ===============
 tower    0.1 (rounding)                               3
 result   5.7 (hold at SS)                             8
@@ -430,7 +430,7 @@ view than in flat timing (result hold at SS), and 0.1 ps or less for the inputs.
 Results
 -------
 
-The figures below are from the view check of run 10. Slack is the worst of each group in ps, and
+The figures below are from the view check of run 11. Slack is the worst of each group in ps, and
 optimism and pessimism are the largest amounts by which any bit of the group reads better or
 worse in the view than in flat timing. The shift mode reads the same as the functional one at
 every hold check and wherever the group has no shift budget of its own.

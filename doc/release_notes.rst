@@ -6,7 +6,7 @@ Release 1.1
 ===========
 
 Release 1.1 changes the hand-off of ``noise_cut_met`` and nothing of the block itself. The RTL,
-the constraints' budgets and the layout are those of release 1.0, and run 10 rebuilt the layout
+the constraints' budgets and the layout are those of release 1.0, and run 11 rebuilt the layout
 byte for byte from a clean checkout.
 
 What changed
@@ -40,7 +40,7 @@ What changed
 View against flat timing
 ------------------------
 
-From the view check of run 10, in ps. Slack is the worst of each port group, and optimism and
+From the view check of run 11, in ps. Slack is the worst of each port group, and optimism and
 pessimism are the largest amounts by which any bit of the group reads better or worse in the
 view than in flat timing. Hold checks read the same in both modes.
 
@@ -88,16 +88,18 @@ Runs and verdicts
 Every run below was made from a fresh clone of the landed main with an empty build folder, at
 pinned thread counts.
 
-=====================================================  ==========  ===========================================
-run                                                    commit      verdict
-=====================================================  ==========  ===========================================
-``make signoff`` (run 10), the whole sign-off command  16eeacb     SIGNOFF PASS, 28 checks passed, and every
-and every own check                                                own check passed (78.0 minutes)
-=====================================================  ==========  ===========================================
+=====================================================  ===========  ===========================================
+run                                                    commit       verdict
+=====================================================  ===========  ===========================================
+``make signoff`` (run 11), the whole sign-off command  fb1e9d7      SIGNOFF PASS, 28 checks passed, and every
+and every own check                                                 own check passed (83.8 minutes)
+=====================================================  ===========  ===========================================
 
-Run 10 rebuilt the layout of runs 8 and 9 byte for byte (``final.def``), with the outline read
+Run 11 rebuilt the layout of runs 8 to 10 byte for byte (``final.def``), with the outline read
 from the committed figures, and the sign-off command wrote the same figures to
 ``runs/signoff.csv``. The block's targets and figures are therefore those of release 1.0 below.
+Run 10, at commit 16eeacb, had also passed, but its views carried negative output transitions
+and were not released (run record Release 1.1 views).
 
 Still open
 ----------

@@ -18,15 +18,17 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 8      whole sign-off, SIGNOFF PASS   +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Datapath clock gate`_
 9      make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Sign-off from a clean checkout`_
 10     make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.1 views`_
+11     make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.1 views`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
-clock tree. The figures of runs 7 to 10 are the sign-off command's, the earlier ones the
+clock tree. The figures of runs 7 to 11 are the sign-off command's, the earlier ones the
 flow's own. The RTL column counts RTL versions: run 6 followed edits of the APB registers, run 7 the
 reset of the LAST_RESULT holding register, and run 8 the datapath clock gate, with which the RTL
 is frozen. Run 9 is ``make signoff`` as one command from a clean checkout, and rebuilt run 8's
-layout byte for byte. It is the run of release 1.0. Run 10 is the run of release 1.1, with the committed outline and the
-new views, and rebuilt the same layout byte for byte again.
+layout byte for byte. It is the run of release 1.0. Runs 10 and 11 have the committed outline and the new views, and
+rebuilt the same layout byte for byte again. Run 10's views carried negative transitions, and run
+11 is the run of release 1.1.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst

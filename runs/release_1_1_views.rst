@@ -2,11 +2,12 @@
 Release 1.1 views
 ===================
 
-Run 10 is ``make signoff`` as one command, from a fresh clone of commit 16eeacb with an empty
-build folder, at the pinned thread counts. It is the first run with the committed outline and
-with the new views: a Liberty view for each mode at SS and FF, each brought down to flat timing
-of the routed layout by margins. The RTL, the constraints and the flow's layout stages are those
-of run 9.
+Runs 10 and 11 are ``make signoff`` as one command, each from a fresh clone with an empty build
+folder, at the pinned thread counts. They are the first runs with the committed outline and with
+the new views: a Liberty view for each mode at SS and FF, each brought down to flat timing of the
+routed layout by margins. The RTL, the constraints and the flow's layout stages are those of run
+9. Run 10 (commit 16eeacb) passed, but its views carried negative transitions, and run 11 (commit
+fb1e9d7) is the run of release 1.1.
 
 Cause
 =====
@@ -59,11 +60,27 @@ Fix
   and the floorplan check holds the layout to it (die, core, rows, macro places, pin regions,
   keep-out).
 
+Run 10
+======
+
+Run 10 gave SIGNOFF PASS and every own check passed. Reading its slow functional view after the
+run showed that the margins had also gone into the transition tables that follow each shifted
+delay table. The early arcs of the APB outputs, whose delays take the margin off, thus carried
+negative transitions, in 1,045 table rows of that view (line 16,969 of it)::
+
+    rise_transition(template_100) {
+     values("-0.72,6.12,16.38,37.71,81.05,168.71,344.42,696.11");
+
+The view check had passed them, because an output's transition does not change its slack in
+the wrapper. ``flow/view_margins.tcl`` now shifts only constraint and delay tables, and the view
+check refuses a negative transition in any view, seen to fail on a fast view with one value made
+negative. The margins and the check's table came out unchanged.
+
 Verdict
 =======
 
-The run took 78.0 minutes of wall time (run 9: 54.6), of which the four views and their margins
-took about 12 and the view check about 7, and its largest process took 6.0 GB. Its last sign-off
+Run 11 took 83.8 minutes of wall time (run 9: 54.6), of which the four views and their margins
+took about 12 and the view check about 7, and its largest process took 7.5 GB. Its last sign-off
 line::
 
     SIGNOFF PASS noise_cut_met: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -82,14 +99,14 @@ The floorplan took its outline from the committed file (``outline committed in
 flow/outlines/noise_cut_met_lanes16_R_L.tcl`` in its report), and the rebuild gave run 9's
 ``synth.v``, ``floorplan.def``, ``place.def``, ``route.def``, ``final.def``, ``final.v`` and
 ``final.spef`` byte for byte. The ECO stage again found nothing to repair. The sign-off command
-wrote the same 19 figures to ``runs/signoff.csv`` as runs 8 and 9, so the file is unchanged, and
+wrote the same 19 figures to ``runs/signoff.csv`` as runs 8 to 10, so the file is unchanged, and
 the power ratios are those of run 9 (partial 46.33%, idle 1.61%).
 
 Before and after
 ================
 
 =========================================  ============================  ============================
-figure                                     release 1.0 (run 9)           release 1.1 (run 10)
+figure                                     release 1.0 (run 9)           release 1.1 (run 11)
 =========================================  ============================  ============================
 timing views                               func SS and FF                func and shift, SS and FF
 arcs on ``scan_en``                        none                          setup and hold, both clocks

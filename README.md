@@ -17,32 +17,32 @@ The specification is `doc/specification.rst`, the ports and registers are in
 ## Targets and results
 
 Release 1.1. It changes only the hand-off views, their check and the way the outline is kept, so
-the block's figures are those of release 1.0. They come from run 10, one `make signoff` from a
-clean checkout of commit 16eeacb, which rebuilt the layout of runs 8 and 9 byte for byte (run
+the block's figures are those of release 1.0. They come from run 11, one `make signoff` from a
+clean checkout of commit fb1e9d7, which rebuilt the layout of runs 8 to 10 byte for byte (run
 record Release 1.1 views, and the release notes).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | run 10, sign-off slack check |
-| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 10, sign-off slack check |
-| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 10, `check_vt_share.tcl` |
-| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | run 10, sign-off ir check, M8 feed pitch 30 um |
-| idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 10, `make power-ratios` |
-| partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 10, `make power-ratios` |
-| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | run 10, `make power-ratios` |
-| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | run 10, bench test=sustained |
-| results per 666-cycle slot | at least 1.0 | 1.0 | run 10, bench test=sustained |
-| lane count L | 8 to 16 | 16 | run 10, bench PARAMS |
-| synthesized cells | at most 112,282 | 56,106 | run 10, sign-off size check |
-| macro area | at least 5,600 um² | 5,618 um² | run 10, sign-off placement check |
-| outline | about 1.5:1 from 62% utilization, committed at release | a die of 187.3 x 128.5 um (1.46:1), as committed | run 10, `check_floorplan.tcl` |
-| die area | at most 24,070 um² (outline frozen at RTL freeze) | 24,068 um² | run 10, sign-off goal die_area_um2 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | run 10, sign-off mutant check |
-| line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 10, sign-off coverage check |
+| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | run 11, sign-off slack check |
+| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 11, sign-off slack check |
+| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 11, `check_vt_share.tcl` |
+| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | run 11, sign-off ir check, M8 feed pitch 30 um |
+| idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 11, `make power-ratios` |
+| partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 11, `make power-ratios` |
+| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | run 11, `make power-ratios` |
+| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | run 11, bench test=sustained |
+| results per 666-cycle slot | at least 1.0 | 1.0 | run 11, bench test=sustained |
+| lane count L | 8 to 16 | 16 | run 11, bench PARAMS |
+| synthesized cells | at most 112,282 | 56,106 | run 11, sign-off size check |
+| macro area | at least 5,600 um² | 5,618 um² | run 11, sign-off placement check |
+| outline | about 1.5:1 from 62% utilization, committed at release | a die of 187.3 x 128.5 um (1.46:1), as committed | run 11, `check_floorplan.tcl` |
+| die area | at most 24,070 um² (outline frozen at RTL freeze) | 24,068 um² | run 11, sign-off goal die_area_um2 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | run 11, sign-off mutant check |
+| line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 11, sign-off coverage check |
 
 ## Status
 
-Release 1.1 is signed off. Run 10 gives SIGNOFF PASS in both modes and at every corner
+Release 1.1 is signed off. Run 11 gives SIGNOFF PASS in both modes and at every corner
 (28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge),
 and every own check passes on the same layout: the bench with its probes at 16 and
 8 lanes, the scan shift through all eight chains, the four-state reset check, the power ratios,
@@ -52,7 +52,7 @@ release run of the sign-off command is recorded in the release notes. No item is
 
 Closed in release 1.1: the hand-off has a Liberty view for each mode (functional and scan shift)
 at SS and FF, and each view takes margins, port bit by port bit, from flat timing of the routed
-layout, so that no view reads a port better than the layout (by more than 0.4 ps in run 10). The
+layout, so that no view reads a port better than the layout (by more than 0.4 ps in run 11). The
 view check is one-sided and was seen to fail on the views of release 1.0. The outline of this
 configuration stands as committed figures (`flow/outlines/`), and the floorplan check holds the
 layout to them.
