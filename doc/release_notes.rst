@@ -86,13 +86,22 @@ Runs and verdicts
 -----------------
 
 Every run below was made from a fresh clone of the landed main with an empty build folder, at
-pinned thread counts.
+pinned thread counts. ``make handoff``, ``make check-views`` and the release run of the sign-off
+command ran on run 11's build after the clone was brought to commit dd6be57, which adds only the
+run's records, so its tree was clean.
 
 =====================================================  ===========  ===========================================
 run                                                    commit       verdict
 =====================================================  ===========  ===========================================
 ``make signoff`` (run 11), the whole sign-off command  fb1e9d7      SIGNOFF PASS, 28 checks passed, and every
 and every own check                                                 own check passed (83.8 minutes)
+``make handoff``                                       dd6be57      the four views with their margin reports,
+                                                                    the other views, the power activity and
+                                                                    reports, and the manifest (25 files)
+``make check-views``                                   dd6be57      pass, no bit better than flat timing by
+                                                                    more than 0.4 ps (12.2 minutes)
+``signoff run signoff/noise_cut_met.toml --release``   dd6be57      SIGNOFF PASS, 29 checks passed, with every
+                                                                    figure as recorded (52.7 minutes)
 =====================================================  ===========  ===========================================
 
 Run 11 rebuilt the layout of runs 8 to 10 byte for byte (``final.def``), with the outline read

@@ -102,6 +102,10 @@ flow/outlines/noise_cut_met_lanes16_R_L.tcl`` in its report), and the rebuild ga
 wrote the same 19 figures to ``runs/signoff.csv`` as runs 8 to 10, so the file is unchanged, and
 the power ratios are those of run 9 (partial 46.33%, idle 1.61%).
 
+On the same build, at commit dd6be57 with a clean tree, ``make handoff`` wrote the 25 files of
+the hand-off, ``make check-views`` passed again with the same table, and the release run of the
+sign-off command gave SIGNOFF PASS with 29 checks passed, its record check finding every one of 21 figures as recorded.
+
 Before and after
 ================
 

@@ -48,7 +48,8 @@ and every own check passes on the same layout: the bench with its probes at 16 a
 8 lanes, the scan shift through all eight chains, the four-state reset check, the power ratios,
 the clock report at each corner and mode, the view check, the SLVT share, the floorplan and scan
 targets against the committed outline, and the slack and router counts of the flow. The
-release run of the sign-off command is recorded in the release notes. No item is pending (there is no `signoff/pending`).
+release run of the sign-off command (`--release`, at commit dd6be57 on run 11's build) gives
+SIGNOFF PASS with 29 checks, its record check finding every one of 21 figures as recorded. No item is pending (there is no `signoff/pending`).
 
 Closed in release 1.1: the hand-off has a Liberty view for each mode (functional and scan shift)
 at SS and FF, and each view takes margins, port bit by port bit, from flat timing of the routed
