@@ -397,8 +397,8 @@ FF      204.7 ps         120.6 ps
 
 The check compares every port bit, check and kind of path, and fails where a view reads a bit
 better than flat timing by more than the noise, where a view lacks a path that flat timing has or
-times one that it lacks, and where a view reads a bit of a group worse than the group's stated
-pessimism.
+times one that it lacks, where a view reads a bit of a group worse than the group's stated
+pessimism, and where any transition table of a view holds a negative value.
 
 Noise and pessimism
 -------------------
@@ -473,7 +473,8 @@ functional ones without margins, read the tower inputs 31.5 ps better at SS and 
 
 ``make check-views-fault`` damages copies of the views and requires the check to refuse each with
 its own message: the slow functional view without the ``apb_ready`` pin, the abstract with
-``VDD`` on M6, the abstract without its M3 obstructions over the keep-out, the four views without
+``VDD`` on M6, the abstract without its M3 obstructions over the keep-out, the fast functional view
+with one negative output transition, the four views without
 margins, written as release 1.0 wrote its views (1,704 port checks read better than flat timing by
 more than the noise), the slow functional view with the setup margin of ``tower_valid`` taken out (+31.5 ps),
 and the fast shift view with 40 ps more setup on ``tower_data[5]`` (40.1 ps worse than flat
