@@ -104,8 +104,23 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 	$(call PNR_STAGE,cts) > /dev/null
 
 # Routing and fill
+# In an ECO build, ECO_FROM names the frozen release's build folder, and the routed database
+# comes from the functional ECO on its final database instead (section ECO below).
+ECO_LIBERTY = $(foreach flavor,$(VT_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard \
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)VT_SS_nldm_*.lib*))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+ifeq ($(ECO_FROM),)
 $(BUILD)/route.def: $(BUILD)/route.stamp
 	$(call PNR_STAGE,route) > /dev/null
+else
+$(BUILD)/eco_function.stamp: $(ECO_FROM)/synth.v $(ECO_FROM)/final.v $(ECO_FROM)/final.odb $(BUILD)/synth.v \
+    scripts/eco_cones.py flow/eco_function.tcl $(FUNC_SDC)
+
+$(BUILD)/route.def: $(BUILD)/eco_function.stamp
+	python3 scripts/eco_cones.py $(ECO_FROM)/synth.v $(BUILD)/synth.v --database $(ECO_FROM)/final.v \
+	    --liberty $(ECO_LIBERTY) --edits $(BUILD)/eco_edits.tcl --report $(BUILD)/eco_cones.rpt > /dev/null
+	ECO_START=$(ECO_FROM)/final.odb ECO_EDITS=$(BUILD)/eco_edits.tcl $(call PNR_STAGE,eco_function) > /dev/null
+endif
 
 # Repair and changes on the routed layout
 # ECO_CHANGES may name a Tcl file of edits, which the stage sources before it repairs.
@@ -142,7 +157,7 @@ runs/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl
 	    openroad -exit -no_init -no_splash -threads 4 flow/congestion_picture.tcl > $(BUILD)/picture_congestion.log
 	magick $(BUILD)/congestion.png -colors 16 PNG8:$@
 
-$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route.rpt $(BUILD)/route_drc.rpt: $(BUILD)/route.def
+$(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route.rpt $(BUILD)/route_drc.rpt $(BUILD)/eco_function.rpt: $(BUILD)/route.def
 $(BUILD)/eco.odb $(BUILD)/eco.rpt $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
 
 # Hand-off views
@@ -309,9 +324,10 @@ include tools/xcheck.mk
 # netlist with the RTL, and the reset X check.
 SIGNOFF_CONFIG := signoff/noise_cut_met.toml
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-eco
 
-ci: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift xcheck xcheck-fault
+ci: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift xcheck xcheck-fault \
+    ci-eco
 
 ci-model:
 	python3 -m pytest -q model
@@ -327,6 +343,14 @@ ci-flow: final report
 	LAYOUT=$(BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl
 	CHECK_RUN='$(CHECK_RUN)' tests/vt_share_faults.sh $(BUILD)/final.odb
 
+# Release 1.2: the patched bench with its mutants, and the ECO stage on the frozen layout through
+# detailed route and repair, with the router and slack checks of its report
+ci-eco: final eco-tree
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
+	$(ECO_MAKE) final
+	python3 scripts/check_flow_result.py $(ECO_BUILD)/eco.rpt
+	$(MAKE) --no-print-directory eco-fault
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
 
@@ -336,22 +360,90 @@ ci-floorplan: final
 	CHECK_RUN='$(CHECK_RUN)' tests/floorplan_faults.sh $(BUILD)
 
 # Sign-off
-# The whole sign-off run on the final layout, then the project's own checks of the targets that
-# the command does not measure. Every check runs, and the target fails if any of them failed.
-# The command runs a fixed four jobs at a time, which fits in memory, and writes its figures
-# to runs/signoff.csv.
+# Release 1.1 is rebuilt from the frozen sources and signed off, and so is release 1.2, the
+# functional ECO on its final database (section ECO below). The two halves run side by side once
+# the frozen layout exists, each with its log. Each runs the sign-off command and then our own
+# checks of the targets that the command does not measure. Every check runs, and the target
+# fails if any of them failed. The command runs a fixed four jobs at a time, which fits in
+# memory twice over, and writes its figures to runs/signoff.csv.
 OWN_CHECKS := bench-probes bench-lanes8 scan-shift xcheck power-ratios clock-report check-views
 SIGNOFF_JOBS := 4
+SIGNOFF_LOGS := build/signoff_logs
 
-.PHONY: signoff
+.PHONY: signoff signoff-frozen own-checks
 signoff: final views
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	$(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_LOGS)/frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	wait $$frozen || failed=1; wait $$eco || failed=1; \
+	echo "== release 1.1, frozen sources"; cat $(SIGNOFF_LOGS)/frozen.log; \
+	echo "== release 1.2, functional ECO"; cat $(SIGNOFF_LOGS)/eco.log; \
+	exit $$failed
+
+signoff-frozen: final views
 	@failed=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(MAKE) --no-print-directory own-checks || failed=1; \
+	exit $$failed
+
+own-checks: final views
+	@failed=0; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	python3 scripts/check_flow_result.py $(BUILD)/route.rpt $(BUILD)/eco.rpt || failed=1; \
 	LAYOUT=$(BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl || failed=1; \
 	LAYOUT=$(BUILD)/final.odb NETLIST=$(BUILD)/synth.v $(CHECK_RUN) scripts/check_floorplan.tcl || failed=1; \
 	exit $$failed
+
+# ECO
+# Release 1.2 is the frozen release with one functional change, made as an ECO on its final
+# database. The patch under eco/ holds every change of the RTL, model and testbench. It is
+# applied to a copy of the tree, where the usual targets run with ECO_FROM set: synthesis with
+# the frozen settings, then the ECO stage in place of placement, clock tree and routing, and the
+# same repair, GDS and views as the frozen flow.
+ECO_PATCH := eco/saturated_flag.patch
+ECO_TREE := build/eco/tree
+ECO_BUILD := $(ECO_TREE)/$(BUILD)
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_FROM=$(abspath $(BUILD))
+
+.PHONY: eco-tree eco-route eco-final eco-signoff eco-own-checks eco-bench eco-handoff eco-check-views eco-fault
+eco-tree: $(ECO_TREE)/tree.stamp
+
+# The copy is made again only when a tracked file or the patch changes in content.
+$(ECO_TREE)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  find $(ECO_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
+	  git ls-files -z | xargs -0 cp --parents -t $(ECO_TREE); \
+	  patch -p1 -s -d $(ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH); \
+	  mv $@.new $@; echo "eco: $(ECO_TREE) patched with $(ECO_PATCH)"; fi
+
+eco-route: final eco-tree
+	$(ECO_MAKE) route
+
+eco-final: final eco-tree
+	$(ECO_MAKE) final views
+
+eco-signoff: eco-final
+	@failed=0; \
+	signoff run $(ECO_CONFIG) --out build/signoff/$(DESIGN)_eco -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(ECO_MAKE) own-checks || failed=1; \
+	exit $$failed
+
+eco-bench: eco-tree
+	$(ECO_MAKE) bench-probes
+
+# Damaged inputs that the cone copy must refuse
+eco-fault: eco-route
+	tests/eco_faults.sh $(BUILD)/synth.v $(ECO_BUILD)/synth.v $(BUILD)/final.v $(ECO_BUILD)/faults $(ECO_LIBERTY)
+
+eco-handoff: eco-final
+	$(ECO_MAKE) handoff RUN=$(RUN)
+
+eco-check-views: eco-final
+	$(ECO_MAKE) check-views RUN=$(RUN)
 
 # IR feed points, where the chip's M8 straps (30 um apart for each rail) would cross the M7 straps
 .PHONY: feed-points

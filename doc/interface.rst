@@ -129,7 +129,7 @@ erroring access with ``apb_ready`` high. Unused bits read 0 and writes to them a
 ======  ============  ==========  ==============  ================================================
 offset  name          access      reset           contents
 ======  ============  ==========  ==============  ================================================
-0x000   ID            RO          0x4E434D01      block identifier and version
+0x000   ID            RO          0x4E434D02      block identifier and version (0x4E434D01 in release 1.1)
 0x004   PARAMS        RO          L               lane count in [4:0] (0x10 or 0x08)
 0x008   CONTROL       RW          0 (presetn)     enable in [0]
 0x00C   K_FACTOR      RW          0 (presetn)     K in [7:0], unsigned 3.5 format
@@ -154,6 +154,8 @@ bit  field            access      meaning
 8    SHORT_EVENT      W1C         sticky, see Tower stream
 9    STRAY_BEAT       W1C         sticky
 10   OVERRUN          W1C         sticky
+11   SATURATED        W1C         sticky: a result has left the block with Ex or Ey clamped or the
+                                  scalar sum saturated (release 1.2; reads 0 in release 1.1)
 ===  ===============  ==========  =====================================================================
 
 The mirror registers show the last status word received from the core. A mirror-valid bit in the
@@ -163,7 +165,7 @@ waiting while the pclk side was held idle is captured (its error bits reach the 
 does not set the bit, because it may be older than the reset. While it is 0, core_ready and busy read 0
 and reads of the five mirror registers (EVENT_COUNT, RESULT_COUNT and LAST_RESULT0 to 2) fail. The
 sticky flags do not depend on the mirror. Writing 1 to a flag clears it, and a presetn clears all
-three.
+of them.
 
 To read a whole result, read LAST_RESULT0 first and then LAST_RESULT1 and LAST_RESULT2. The holding
 register is loaded at the edge that completes the LAST_RESULT0 read, from the same mirror value
@@ -183,7 +185,7 @@ read           EVENT_COUNT, RESULT_COUNT, LAST_RESULT0, LAST_RESULT1, LAST_RESUL
 =============  ==========================================================================
 
 A failed write changes nothing, and a failed read returns 0. A write to STATUS is always legal, it
-clears the flags whose bits are 1 in [10:8] and ignores the other bits.
+clears the flags whose bits are 1 in [11:8] ([10:8] in release 1.1) and ignores the other bits.
 
 
 Crossing delays
@@ -199,6 +201,7 @@ one handshake round                                                         at m
 CONTROL or K_FACTOR write until the core uses the new value                 at most 75 ns
 age of a mirrored value when it is read                                     at most 100 ns
 error in the core, or ``result_valid``, until the registers show it         at most 100 ns
+saturated result's ``result_valid`` until SATURATED reads 1 (release 1.2)    at most 100 ns
 presetn rising until ``apb_ready`` is 1                                     2 or 3 pclk edges
 presetn rising until the mirror is valid                                    at most 130 ns
 core_reset_n rising until STATUS shows core_ready                           at most 150 ns

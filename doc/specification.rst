@@ -148,11 +148,46 @@ without a start belong to the open frame. The error flags follow from the frames
 - STRAY_BEAT is set by a beat without a start while no frame is open, once the first start since
   core reset has been seen. Earlier beats are dropped silently because the framing is unknown.
 - OVERRUN is set as described above.
+- SATURATED (release 1.2 only) is set by a result that leaves the block with Ex or Ey clamped to
+  the 20-bit range or with the scalar sum saturated (section Result saturation).
 
 Starts while disabled or not ready, and the beats in their frames, change nothing and set no flag.
 The exact outcome of each case is tabulated in the interface document (section Tower stream). The
 core keeps a pending bit for each error. When a status round starts, the pending bits move into
 the status word and clear in the same cycle, and the pclk side ORs them into sticky flags.
+
+
+Result saturation
+=================
+
+Release 1.2 adds the sticky flag SATURATED, STATUS bit 11, and moves the version field of ID to 2
+(0x4E434D02). Release 1.1 has neither; its sources are the frozen RTL, and release 1.2 is that RTL
+with the ECO patch (section Releases and the ECO).
+
+Ex and Ey leave the block rounded and clamped to 20 bits, and the scalar sum saturates at
+2^20 - 1 (section Function and arithmetic). Both happen only far beyond any collision: with one
+front-end channel stuck at full scale, about 130 towers at full scale on one side of φ fill the
+20-bit Ex. The flag lets slow-control software see on one register read that such a result has
+left the block since the flag was last cleared, without reading every result.
+
+The result unit carries a flag beside the rounded fields. It is set for an event whose Ex or Ey
+was clamped, or whose scalar sum was saturated, and a one-cycle pulse rises with ``result_valid``
+for that event's result. The pulse is the fourth error pulse of the core and follows the other
+three exactly: it is registered on ``clk_core`` as it arrives, kept in its own pending bit, moved
+into the status word when a status round starts (a pulse in the cycle of a round start stays
+pending for the next round), and ORed on the pclk side into the sticky flag, which a write of 1 to
+bit 11 of STATUS clears. A status word that sets the flag at the edge of such a write leaves it
+set. A core reset discards a pending pulse, and a pclk reset clears the flag; the outcome of each
+reset alone, both together and the first access after each is that of the other sticky flags
+(interface document, sections Resets and Requests that meet).
+
+The flag is set at most 100 ns after the ``clk_core`` edge that raises ``result_valid`` for the
+saturated result: one status round still running (at most 104 ``clk_core`` cycles, 70 ns), the
+round that carries the pending bit to its capture (two synchronizer edges and the capture edge of
+pclk) and the flag's own pclk edge, as for the other error flags (interface document, section
+Crossing delays). Results leave at least 512 ``clk_core`` cycles (345 ns) apart, so no other
+result can leave the block between a saturated result and the flag: the flag reads 1 before the
+next result's ``result_valid``.
 
 
 Pass-2 pipeline and latency

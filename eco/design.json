@@ -1,0 +1,94 @@
+{
+  "top": "noise_cut_met",
+  "files": [
+    "build/eco/tree/rtl/clock_gate.sv",
+    "build/eco/tree/rtl/bit_synchronizer.sv",
+    "build/eco/tree/rtl/reset_synchronizer.sv",
+    "build/eco/tree/rtl/sram_256x64.sv",
+    "build/eco/tree/rtl/config_crossing.sv",
+    "build/eco/tree/rtl/status_crossing.sv",
+    "build/eco/tree/rtl/apb_registers.sv",
+    "build/eco/tree/rtl/region_statistics.sv",
+    "build/eco/tree/rtl/threshold_unit.sv",
+    "build/eco/tree/rtl/result_unit.sv",
+    "build/eco/tree/rtl/tower_input.sv",
+    "build/eco/tree/rtl/event_context.sv",
+    "build/eco/tree/rtl/event_sequencer.sv",
+    "build/eco/tree/rtl/threshold_file.sv",
+    "build/eco/tree/rtl/buffer_channel.sv",
+    "build/eco/tree/rtl/projection_lane.sv",
+    "build/eco/tree/rtl/lane_group_sum.sv",
+    "build/eco/tree/rtl/noise_cut_met.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.674,
+      "target_ns": 0.674
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_reset_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "noise_cut_met_tb",
+    "files": [
+      "build/eco/tree/tb/noise_cut_met_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "build/eco/tree/tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=sustained",
+      "+test=partial",
+      "+test=idle",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=review",
+      "+test=malformed",
+      "+test=resets",
+      "+test=apb",
+      "+test=gate",
+      "+test=crossing",
+      "+test=overrun"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/eco/tree/model/noise_cut_met_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
