@@ -26,6 +26,11 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 include tools/tools.mk
 
+# In an ECO build the repair after routing first buffers single hold endpoints (section ECO)
+ifneq ($(ECO_FROM),)
+ECO_CHANGES ?= flow/eco_hold.tcl
+endif
+
 RTL := $(sort $(wildcard rtl/*.sv))
 SETTINGS := $(DESIGN) $(LANES) $(VT_FLAVORS) $(DONT_USE_CELLS)
 
@@ -346,6 +351,7 @@ ci-flow: final report
 # Release 1.2: the patched bench with its mutants, and the ECO stage on the frozen layout through
 # detailed route and repair, with the router and slack checks of its report
 ci-eco: final eco-tree
+	$(ECO_MAKE) ci-model
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
 	$(ECO_MAKE) final
 	python3 scripts/check_flow_result.py $(ECO_BUILD)/eco.rpt
@@ -381,8 +387,22 @@ signoff: final views
 	echo "== release 1.2, functional ECO"; cat $(SIGNOFF_LOGS)/eco.log; \
 	exit $$failed
 
+# Release 1.1's final DEF, as runs 9 and 11 built it. The frozen sources must rebuild it byte
+# for byte, since the ECO of release 1.2 starts from it.
+RELEASE_1_1_FINAL_DEF_SHA256 := 1e437ee74fee0949bb4fb6991883c8f06e5bd9aafcfc3fc428cf0e4790fed550
+
+.PHONY: release-1.1-rebuilt
+release-1.1-rebuilt: final
+	@digest=$$(sha256sum < $(BUILD)/final.def | cut -d' ' -f1); \
+	if [ "$$digest" = "$(RELEASE_1_1_FINAL_DEF_SHA256)" ]; then \
+	  echo "release 1.1: $(BUILD)/final.def rebuilt byte for byte"; \
+	else \
+	  echo "release 1.1: $(BUILD)/final.def differs from the release (sha256 $$digest)"; exit 1; \
+	fi
+
 signoff-frozen: final views
 	@failed=0; \
+	$(MAKE) --no-print-directory release-1.1-rebuilt || failed=1; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(MAKE) --no-print-directory own-checks || failed=1; \
 	exit $$failed
@@ -407,7 +427,7 @@ ECO_BUILD := $(ECO_TREE)/$(BUILD)
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_FROM=$(abspath $(BUILD))
 
-.PHONY: eco-tree eco-route eco-final eco-signoff eco-own-checks eco-bench eco-handoff eco-check-views eco-fault
+.PHONY: eco-tree eco-route eco-final eco-signoff eco-bench eco-handoff eco-check-views eco-fault eco-except
 eco-tree: $(ECO_TREE)/tree.stamp
 
 # The copy is made again only when a tracked file or the patch changes in content.
@@ -434,6 +454,10 @@ eco-signoff: eco-final
 
 eco-bench: eco-tree
 	$(ECO_MAKE) bench-probes
+
+# The [frozen] exceptions of the ECO's configuration, from the ECO stage's report
+eco-except: eco-route
+	python3 scripts/eco_except.py $(ECO_BUILD)/eco_function.rpt $(ECO_CONFIG)
 
 # Damaged inputs that the cone copy must refuse
 eco-fault: eco-route

@@ -217,3 +217,58 @@ the first review.
      - low
      - Stated in the specification (section Power plan). The idle run starts from a core reset.
      - test=idle
+
+Rows S1 to S5 cover the one change of release 1.2, the sticky SATURATED flag (specification,
+section Result saturation). The flag takes the path of the other error flags, so each row asks
+whether a case that those flags already pass also holds for the new bit. None of them found a
+fault. Release 1.2's bench is the patched testbench, and every run named here is one of its twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The saturated pulse crosses from ``clk_core`` to pclk through the status word.
+     - A result that clamps Ex, and a STATUS read 112 ns later that shows nothing because the pulse
+       missed the round, or a flag that comes after the next result has left.
+     - high
+     - The pulse is the fourth error pulse: registered, kept pending, moved into the status word at
+       a round start and ORed into the sticky flag on the pclk side.
+     - test=review (Ex, Ey and the scalar sum each clamped alone, and one result on all three
+       limits unclamped, each polled against 112 ns), every bit-exact run (the flag against the
+       model after each result)
+   * - S2
+     - A status word that sets the flag and a write-1-to-clear of bit 11 meet at one pclk edge.
+     - The clear is written at the edge that captures the word carrying a saturated result. If the
+       clear won, the result would never be reported.
+     - medium
+     - The set wins, as for the other flags.
+     - test=crossing (the clear one edge before, at, and one edge after the setting edge, from both
+       resets at a fixed phase, reading 1, 1 and 0)
+   * - S3
+     - Writes to STATUS clear the wrong bits.
+     - A write of 0x700 clears SATURATED, or a write of 0x800 clears STRAY_BEAT as well.
+     - medium
+     - Bit 11 of the write data clears SATURATED and nothing else.
+     - test=apb (0x700 and 0xFFFFF7FF leave the flag set, 0x800 clears it alone, and the flag holds
+       over four later results without saturation)
+   * - S4
+     - The resets treat the new flag unlike the other flags.
+     - A core reset that clears SATURATED, a presetn that keeps it, or a first access after a
+       reset that reads it wrong.
+     - medium
+     - A core reset discards only a pulse still pending in the core, and presetn clears the flag.
+     - test=resets (core reset, presetn and both together, each with STATUS as the first access
+       after it, and core resets 5, 40, 80 and 130 ns after a saturated result)
+   * - S5
+     - Software cannot tell whether a block has the flag.
+     - A driver reads bit 11 as 0 on release 1.1 and takes it for no saturation.
+     - low
+     - ID reads 0x4E434D02 in release 1.2.
+     - every run that reads ID (random, apb, resets)

@@ -200,8 +200,8 @@ delay                                                                       esti
 one handshake round                                                         at most 7 pclk periods
 CONTROL or K_FACTOR write until the core uses the new value                 at most 75 ns
 age of a mirrored value when it is read                                     at most 100 ns
-error in the core, or ``result_valid``, until the registers show it         at most 100 ns
-saturated result's ``result_valid`` until SATURATED reads 1 (release 1.2)    at most 100 ns
+error in the core, or ``result_valid``, until the registers show it         at most 112 ns
+saturated result's ``result_valid`` until SATURATED reads 1 (release 1.2)    at most 112 ns
 presetn rising until ``apb_ready`` is 1                                     2 or 3 pclk edges
 presetn rising until the mirror is valid                                    at most 130 ns
 core_reset_n rising until STATUS shows core_ready                           at most 150 ns

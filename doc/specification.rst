@@ -181,13 +181,15 @@ set. A core reset discards a pending pulse, and a pclk reset clears the flag; th
 reset alone, both together and the first access after each is that of the other sticky flags
 (interface document, sections Resets and Requests that meet).
 
-The flag is set at most 100 ns after the ``clk_core`` edge that raises ``result_valid`` for the
-saturated result: one status round still running (at most 104 ``clk_core`` cycles, 70 ns), the
-round that carries the pending bit to its capture (two synchronizer edges and the capture edge of
-pclk) and the flag's own pclk edge, as for the other error flags (interface document, section
-Crossing delays). Results leave at least 512 ``clk_core`` cycles (345 ns) apart, so no other
-result can leave the block between a saturated result and the flag: the flag reads 1 before the
-next result's ``result_valid``.
+The flag is set at most 112 ns after the ``clk_core`` edge that raises ``result_valid`` for the
+saturated result. The pulse register and the pending bit take two ``clk_core`` edges (1.3 ns). If a
+status round started at that edge, the bit waits for the next one, up to 104 cycles (70.1 ns). The
+request of the round that carries it reaches its first synchronizer stage at most 10 ns after it
+rises, and three more pclk edges take it through the second stage, into the mirror and into the
+flag (30 ns). The other error flags follow the same path and bound (interface document, section
+Crossing delays). Results leave at least 512 ``clk_core`` cycles (345 ns) apart, so no other result
+can leave the block between a saturated result and the flag: the flag reads 1 before the next
+result's ``result_valid``.
 
 
 Pass-2 pipeline and latency
@@ -545,9 +547,10 @@ Verification
 
 The reference model in ``model/`` implements the arithmetic above bit-exactly. It writes the test
 inputs and expected results into ``tests/cases``, where each case has its beats and one expected
-result word per event, with K in place of the tag. The cases cover full load, partial load, random
-data and K, flat regions whose thresholds change at every region boundary, a K change between two
-events, and malformed streams.
+result word per event, with K in place of the tag, and whether each result is clamped or
+saturated. The cases cover full load, partial load, random data and K, flat regions whose
+thresholds change at every region boundary, a K change between two events, malformed streams and
+results at and past the limits of the clamps.
 
 The self-checking testbench is written from the interface document. It compares every result with
 the model bit by bit and checks ``apb_rdata`` and ``apb_slverr`` in every pclk cycle. Probes bound
@@ -572,6 +575,13 @@ worst latency and the lane count. These feed the ``bench_min_results_per_slot``,
 ``latency_over_bound_cycles`` and ``bench_lanes`` limits. The sustained, partial and idle runs also
 give the activity for the power ratios.
 
+In release 1.2 every run compares SATURATED with the model, which marks each result that is clamped
+or saturated. ``+test=review`` sends results that clamp Ex alone, Ey alone or the scalar sum alone,
+and one that sits on all three limits unclamped, and polls the flag after each against the 112 ns
+bound, while
+``+test=apb`` and ``+test=resets`` check that it holds until a 1 is written to bit 11, survives a
+core reset and is cleared by presetn.
+
 Two runs are directed at single rules. ``+test=overrun`` sends four events with 0, 1 and 2 idle
 cycles before the third start and checks the OVERRUN flag, the results and the tag gap that the
 arithmetic above predicts. ``+test=crossing`` measures the delay from a CONTROL write to the first
@@ -579,7 +589,8 @@ accepted start at ten round phases. Each delay must stay within the 75 ns of the
 (section Crossing delays). It must also be at least one pclk period and two clk_core periods,
 because the request rises at the pclk edge after the write at the earliest and then passes its
 synchronizer. The longest must last at least one four-phase round (four pclk periods). The same
-run then clears STRAY_BEAT at the pclk edge that sets it, one edge before and one edge after.
+run then clears STRAY_BEAT at the pclk edge that sets it, one edge before and one edge after, and
+does the same for SATURATED after a saturated result (release 1.2).
 Because the status rounds run freely, each of these trials starts from both resets at the same
 phase of both clocks, so that the rounds repeat. The two tests share a run because the sign-off
 command takes at most twelve.

@@ -57,18 +57,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=sustained",
-      "+test=partial",
-      "+test=idle",
-      "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=review",
-      "+test=malformed",
-      "+test=resets",
-      "+test=apb",
-      "+test=gate",
-      "+test=crossing",
-      "+test=overrun"
+      "+test=sustained +cases=build/eco/tree/tests/cases",
+      "+test=partial +cases=build/eco/tree/tests/cases",
+      "+test=idle +cases=build/eco/tree/tests/cases",
+      "+test=random +seed=1 +cases=build/eco/tree/tests/cases",
+      "+test=random +seed=2 +cases=build/eco/tree/tests/cases",
+      "+test=review +cases=build/eco/tree/tests/cases",
+      "+test=malformed +cases=build/eco/tree/tests/cases",
+      "+test=resets +cases=build/eco/tree/tests/cases",
+      "+test=apb +cases=build/eco/tree/tests/cases",
+      "+test=gate +cases=build/eco/tree/tests/cases",
+      "+test=crossing +cases=build/eco/tree/tests/cases",
+      "+test=overrun +cases=build/eco/tree/tests/cases"
     ]
   },
   "spec": "doc/specification.rst",

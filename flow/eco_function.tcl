@@ -57,20 +57,20 @@ foreach entry $eco_clock_neighbours {
 }
 
 # Fillers go, and come back after placement
-set fillers_before [llength [lsearch -all -glob [lmap inst [$block getInsts] { [$inst getMaster] getName }] FILLER*]]
 remove_fillers
 global_route -start_incremental
 
 # New registers: the scan twin of the synthesized flop
-set scan_enable [[$block findBTerm scan_en] getNet]
 set created {}
 foreach entry $eco_registers_added {
     lassign $entry name master
-    if {[regexp {^DFF([HL])QN(x[123])_ASAP7_75t_(R|L|SL)$} $master -> edge drive flavor]} {
-        set master SDF${edge}${drive}_ASAP7_75t_$flavor
-    } elseif {![string match ICG* $master]} {
+    if {[string match ICG* $master]} {
+        error "eco: the patch adds the clock gate $name, and this stage adds none"
+    }
+    if {![regexp {^DFF([HL])QN(x[123])_ASAP7_75t_(R|L|SL)$} $master -> edge drive flavor]} {
         error "eco: added register $name is a $master, which has no scan twin"
     }
+    set master SDF${edge}${drive}_ASAP7_75t_$flavor
     set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
     lappend created $inst
 }
@@ -95,8 +95,33 @@ proc output_net {inst pin} {
     return $net
 }
 
+# Logic meets an input port only through its input buffer. A port that nothing read before the
+# ECO gets one, placed at its pin.
+set port_buffers {}
+proc port_net {bterm} {
+    global created port_buffers
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT"} { return $net }
+    set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+        return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+    }
+    if {[llength $loads]} { return $net }
+    set name "input_eco_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
+    set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+    [$buffer findITerm A] connect $net
+    set output [new_net "${name}_Y"]
+    [$buffer findITerm Y] connect $output
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    lappend created $buffer
+    lappend port_buffers $buffer
+    return $output
+}
+
 # A source names the net that drives an input: a new net, a register's output, an input port,
-# or a net of the frozen netlist, found through its driver's output pin or by its own name.
+# or a net of the database that carries the same function.
 proc source_net {source} {
     set block [ord::get_db_block]
     switch [lindex $source 0] {
@@ -107,20 +132,15 @@ proc source_net {source} {
         port {
             set bterm [$block findBTerm [lindex $source 1]]
             if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { error "eco: port [lindex $source 1] not found" }
-            return [$bterm getNet]
+            return [port_net $bterm]
         }
         old {
-            foreach candidate [lindex $source 1] {
-                lassign $candidate name pin net_name
-                set inst [$block findInst [db_name $name]]
-                if {$inst ne "NULL"} {
-                    set iterm [$inst findITerm $pin]
-                    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
-                }
-                set net [$block findNet [db_name $net_name]]
+            set name [lindex $source 1]
+            foreach candidate [list [db_name $name] $name] {
+                set net [$block findNet $candidate]
                 if {$net ne "NULL"} { return $net }
             }
-            error "eco: no net of the database matches the frozen net [lindex [lindex $source 1] 0]"
+            error "eco: net $name of the database netlist is not in the database"
         }
     }
     error "eco: unknown source $source"
@@ -142,6 +162,20 @@ foreach entry $eco_cells {
     foreach input $inputs {
         [$inst findITerm [lindex $input 0]] connect [source_net [lrange $input 1 end]]
     }
+}
+
+# Flavor
+# The patched synthesis mapped the new gates without the wires and the loads they meet here,
+# where they hang off registers that already drive the frozen logic, so every new gate takes its
+# LVT twin, as repair would on a failing path.
+set swapped_flavor 0
+foreach inst $created {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|ICG|BUF)} $master] || ![regexp {^(.*)_ASAP7_75t_R$} $master -> base]} continue
+    set twin [$db findMaster ${base}_ASAP7_75t_L]
+    if {$twin eq "NULL"} continue
+    $inst swapMaster $twin
+    incr swapped_flavor
 }
 
 # Roots
@@ -226,8 +260,10 @@ proc center {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set placed [dict create]
+foreach buffer $port_buffers { dict set placed [$buffer getName] 1 }
 for {set round 0} {$round < 6} {incr round} {
     foreach inst $created {
+        if {[lsearch -exact $port_buffers $inst] >= 0} continue
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -274,15 +310,13 @@ foreach entry $eco_clock_neighbours {
     }
     if {$nearest eq ""} { error "eco: new flop $name has no clock neighbour" }
     [$inst findITerm CLK] connect [[$nearest findITerm CLK] getNet]
-    if {[string match SDF* [[$inst getMaster] getName]]} {
-        [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
-        set scan_input [$nearest findITerm SI]
-        set chain_net [$scan_input getNet]
-        $scan_input disconnect
-        [$inst findITerm SI] connect $chain_net
-        $scan_input connect [output_net $inst QN]
-        lappend chained "$name ahead of [$nearest getName]"
-    }
+    [$inst findITerm SE] connect [[$nearest findITerm SE] getNet]
+    set scan_input [$nearest findITerm SI]
+    set chain_net [$scan_input getNet]
+    $scan_input disconnect
+    [$inst findITerm SI] connect $chain_net
+    $scan_input connect [output_net $inst QN]
+    lappend chained "$name ahead of [$nearest getName]"
 }
 
 # Legalization of the new cells alone
@@ -363,6 +397,7 @@ foreach inst $created {
 }
 puts $report "cells removed [llength $removed]"
 foreach line $removed { puts $report "    $line" }
+puts $report "new gates swapped to LVT $swapped_flavor"
 puts $report "scan chain insertions [llength $chained]"
 foreach line $chained { puts $report "    $line" }
 puts $report "nets rerouted [dict size $touched]"

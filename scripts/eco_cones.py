@@ -13,9 +13,12 @@ with the same clock, enable and test enable give the same clock.
 
 A register, clock gate, macro input or output port of the patched netlist whose input signature
 differs from the frozen one (or that the frozen netlist lacks) is a changed root. Its fan-in cone
-is copied: a net whose signature the frozen netlist also has becomes a connection to that frozen
-net, and every other gate of the cone becomes a new cell. Signatures only propose this matching;
-the sign-off equivalence check of the final netlist against the patched netlist proves it. The result is a Tcl file of edits for
+is copied: a net whose structure (its driver's function and inputs, down to registers and ports)
+the frozen netlist also has becomes a connection to that frozen net, and every other gate of the
+cone becomes a new cell. Equal structure implies equal function, so the copy is sound once the
+roots are right. Simulated signatures find the roots, and a difference in them proves a change;
+an equality that no pattern disproved is checked by the sign-off equivalence check of the final
+netlist against the patched netlist. The result is a Tcl file of edits for
 the layout database (flow/eco_function.tcl) and a text report.
 """
 
@@ -29,8 +32,8 @@ from pathlib import Path
 
 import numpy
 
-HEADER = re.compile(r"^\s+([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s+\($")
-PIN = re.compile(r"^\s+\.([A-Za-z0-9_]+)\((.*)\),?$")
+INSTANCE = re.compile(r"^([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\((.*)\)$", re.S)
+CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\{[^}]*\}|\\\S+\s*|[^()\s]*)\s*\)")
 PORT = re.compile(r"^\s+(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?([A-Za-z_][A-Za-z0-9_]*);$")
 
 REGISTER = re.compile(r"^(DFF|SDF)")
@@ -118,52 +121,53 @@ class Netlist:
         self._read(outputs)
 
     def _read(self, outputs):
-        instance = None
-        with open(self.path) as stream:
-            for line in stream:
-                line = line.rstrip("\n")
-                if instance is None:
-                    match = PORT.match(line)
-                    if match:
-                        group = self.inputs if match.group(1) == "input" else self.outputs
-                        name = match.group(4)
-                        if match.group(2) is None:
-                            group.add(name)
-                        else:
-                            high, low = int(match.group(2)), int(match.group(3))
-                            for bit in range(min(low, high), max(low, high) + 1):
-                                group.add(f"{name}[{bit}]")
-                        continue
-                    match = HEADER.match(line)
-                    if match and match.group(1) not in ("module", "input", "output", "wire"):
-                        instance = match.group(2).strip()
-                        if instance.startswith("\\"):
-                            instance = instance[1:]
-                        self.cells[instance] = match.group(1)
-                        self.pins[instance] = {}
-                    elif line.strip().startswith("assign"):
-                        raise SystemExit(f"{self.path}: assign statements are not handled: {line.strip()}")
-                    continue
-                if line.strip() == ");":
-                    instance = None
-                    continue
-                match = PIN.match(line)
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", Path(self.path).read_text(), flags=re.S)
+        header = text.find(");")
+        if not text.lstrip().startswith("module") or header < 0:
+            raise SystemExit(f"{self.path}: no module header")
+        for statement in text[header + 2:].split(";"):
+            statement = statement.strip()
+            if not statement or statement == "endmodule":
+                continue
+            words = statement.split(None, 2)
+            if words[0] in ("input", "output"):
+                match = PORT.match(" " + statement + ";")
                 if not match:
-                    raise SystemExit(f"{self.path}: unparsed line in {instance}: {line.strip()}")
-                text = match.group(2).strip()
-                if text.startswith("{"):
-                    bits = [bit.strip() for bit in text.strip("{} ").split(",")]
-                    names = [f"{match.group(1)}[{len(bits) - 1 - index}]" for index in range(len(bits))]
+                    raise SystemExit(f"{self.path}: unparsed port: {statement}")
+                group = self.inputs if match.group(1) == "input" else self.outputs
+                name = match.group(4)
+                if match.group(2) is None:
+                    group.add(name)
                 else:
-                    bits, names = [text], [match.group(1)]
-                for pin, net in zip(names, bits):
-                    if net.startswith("\\"):
-                        net = net[1:].strip()
+                    high, low = int(match.group(2)), int(match.group(3))
+                    for bit in range(min(low, high), max(low, high) + 1):
+                        group.add(f"{name}[{bit}]")
+                continue
+            if words[0] in ("wire", "supply0", "supply1"):
+                continue
+            if words[0] in ("assign", "endmodule") or len(words) < 3:
+                raise SystemExit(f"{self.path}: statement not handled: {statement[:80]}")
+            match = INSTANCE.match(statement)
+            if not match:
+                raise SystemExit(f"{self.path}: unparsed statement: {statement[:80]}")
+            master, instance, body = match.groups()
+            instance = instance[1:] if instance.startswith("\\") else instance
+            self.cells[instance] = master
+            pins = self.pins[instance] = {}
+            for pin, connection in CONNECTION.findall(body):
+                connection = connection.strip()
+                if connection.startswith("{"):
+                    bits = [bit.strip() for bit in connection.strip("{} ").split(",")]
+                    names = [f"{pin}[{len(bits) - 1 - index}]" for index in range(len(bits))]
+                else:
+                    bits, names = [connection], [pin]
+                for name, net in zip(names, bits):
+                    net = net[1:].strip() if net.startswith("\\") else net
                     if not net:
                         continue
                     if re.match(r"\d+'[bh]", net):
-                        raise SystemExit(f"{self.path}: constant connection on {instance}/{pin} is not handled")
-                    self.pins[instance][pin] = net
+                        raise SystemExit(f"{self.path}: constant connection on {instance}/{name} is not handled")
+                    pins[name] = net
         for port in self.inputs:
             self.driver[port] = ("<port>", port)
         for instance, pins in self.pins.items():
@@ -246,6 +250,43 @@ class Netlist:
         return memo
 
 
+    def structures(self, outputs):
+        """Structural signature of every net: its driver's function and pins, and the signatures of
+        its inputs, down to ports, registers, macros and ties. Buffers pass their input's."""
+        memo = {}
+        for start in list(self.driver):
+            if start in memo:
+                continue
+            stack = [(start, False)]
+            while stack:
+                net, expanded = stack.pop()
+                if net in memo:
+                    continue
+                instance, pin = self.driver[net]
+                if instance == "<port>":
+                    memo[net] = digest("PORT", pin)
+                    continue
+                master = self.cells[instance]
+                function = cell_function(master)
+                if self.is_leaf(instance) and not CLOCK_GATE.match(master):
+                    memo[net] = digest("LEAF", instance, pin)
+                    continue
+                if function in TIE:
+                    memo[net] = digest("CONST", TIE[function])
+                    continue
+                inputs = sorted((p, n) for p, n in self.pins[instance].items() if p.split("[")[0] not in outputs[master])
+                missing = [n for _, n in inputs if n not in memo]
+                if missing and not expanded:
+                    stack.append((net, True))
+                    stack.extend((n, False) for n in missing)
+                    continue
+                if BUFFER.match(function) and len(inputs) == 1:
+                    memo[net] = memo[inputs[0][1]]
+                else:
+                    memo[net] = digest(function, pin, *[f"{p}={memo[n]}" for p, n in inputs])
+        return memo
+
+
 def digest(*parts):
     return hashlib.sha1("\x1f".join(parts).encode()).hexdigest()[:20]
 
@@ -264,7 +305,7 @@ def main():
     parser.add_argument("--prefix", default="eco_", help="name prefix of new cells and nets")
     parser.add_argument("--database", required=True,
                         help="netlist written from the database that takes the edits; frozen nets are "
-                             "reused only through cells or nets that it still has")
+                             "reused only where it still has them with the same values")
     args = parser.parse_args()
 
     outputs, functions = read_liberty(args.liberty)
@@ -272,23 +313,34 @@ def main():
     patched = Netlist(args.patched, outputs)
     if frozen.inputs != patched.inputs or frozen.outputs != patched.outputs:
         raise SystemExit("the patched netlist has other ports than the frozen one; an ECO keeps the ports")
-    database_cells, database_nets = read_names(args.database)
+    database = Netlist(args.database, outputs)
+    database_cells = set(database.cells)
+    database_sig = database.signatures(outputs, functions)
     frozen_sig = frozen.signatures(outputs, functions)
     patched_sig = patched.signatures(outputs, functions)
+    frozen_structure = frozen.structures(outputs)
+    patched_structure = patched.structures(outputs)
 
-    # A frozen net for each signature, preferring one driven by a cell over a port
+    # Frozen nets that a patched net may reuse, by structure. Equal structure means equal function
+    # in the two synthesized netlists, while equal simulated values can hide a difference that no
+    # pattern reached. The layout's repair may then have changed what an inner net carries (an
+    # inverter pair moved across it, say), so each candidate is also simulated in the database's
+    # own netlist and kept only where it still carries the frozen net's values.
     frozen_by_sig = {}
-    for net, sig in frozen_sig.items():
+    for net, sig in frozen_structure.items():
         source = frozen.driver.get(net)
-        if source is None:
+        if source is None or source[0] == "<port>":
             continue
-        if source[0] != "<port>" and source[0] not in database_cells and net not in database_nets:
-            continue
-        if sig not in frozen_by_sig or frozen_by_sig[sig][0][0] == "<port>":
-            frozen_by_sig.setdefault(sig, [])
-            frozen_by_sig[sig].insert(0, (source[0], source[1], net))
+        instance, pin = source
+        if instance in database.cells and pin in database.pins[instance]:
+            database_net = database.pins[instance][pin]
+        elif net in database.driver:
+            database_net = net
         else:
-            frozen_by_sig[sig].append((source[0], source[1], net))
+            continue
+        if database_sig.get(database_net) != frozen_sig[net]:
+            continue
+        frozen_by_sig.setdefault(sig, []).append(database_net)
 
     def input_pins(netlist, instance):
         master = netlist.cells[instance]
@@ -335,11 +387,25 @@ def main():
             new_sig = patched_sig[new_pins[pin]]
             if old_sig != new_sig and clock_now.get(old_sig) != new_sig:
                 differing.append(pin)
+        # Behind a gate whose enable changed, synthesis may have simplified D for the old enable,
+        # so D comes from the patched netlist unless its structure is the same.
+        clock = patched_sig.get(new_pins.get("CLK"))
+        if clock in clock_now.values() and "D" not in differing \
+                and frozen_structure.get(old_pins.get("D")) != patched_structure[new_pins["D"]]:
+            differing.append("D")
         if differing:
             changed.append((instance, instance, differing))
     for instance in sorted(frozen.cells):
         if frozen.is_leaf(instance) and not CLOCK_GATE.match(frozen.cells[instance]) and instance not in patched.cells:
             removed.append(instance)
+    # Every register that the edits touch must be in the database under its own name.
+    for instance, old, pins in changed:
+        if old not in database_cells:
+            raise SystemExit(f"eco: changed register {old} of the patched netlist is not in the database")
+    for instance in removed:
+        raise SystemExit(f"eco: register {instance} has no partner in the patched netlist; "
+                         f"this ECO removes no register")
+
     changed_outputs = sorted(port for port in patched.outputs
                              if frozen_sig.get(port) != patched_sig.get(port))
 
@@ -356,7 +422,7 @@ def main():
             if current in net_source:
                 stack.pop()
                 continue
-            sig = patched_sig[current]
+            sig = patched_structure[current]
             source = patched.driver.get(current)
             if source is None:
                 raise SystemExit(f"patched net {current} has no driver")
@@ -370,8 +436,7 @@ def main():
                 stack.pop()
                 continue
             if sig in frozen_by_sig:
-                candidates = frozen_by_sig[sig]
-                net_source[current] = ("old", candidates)
+                net_source[current] = ("old", sorted(frozen_by_sig[sig])[0])
                 stack.pop()
                 continue
             pending = [n for n in input_pins(patched, instance).values() if n not in net_source]
@@ -412,10 +477,8 @@ def main():
             return f"reg {tcl_word(kind[1])} {kind[2]}"
         if kind[0] == "port":
             return f"port {tcl_word(kind[1])}"
-        candidates = kind[1]
-        used_old[net] = candidates
-        words = " ".join(f"{{{tcl_word(i)} {p} {tcl_word(n)}}}" for i, p, n in candidates[:4])
-        return f"old {{{words}}}"
+        used_old[net] = kind[1]
+        return f"old {tcl_word(kind[1])}"
 
     lines.append("set eco_registers_changed {")
     for instance, old, pins in changed:
@@ -480,20 +543,6 @@ def main():
             report.write(f"    {function:12s} {count}\n")
         report.write(f"frozen nets reused at cone inputs: {len(used_old)}\n")
     print(Path(args.report).read_text(), end="")
-
-
-def read_names(path):
-    """Instance and net names of a netlist in any layout of lines."""
-    text = Path(path).read_text()
-    cells = set()
-    for match in re.finditer(r"^\s*[A-Za-z_][A-Za-z0-9_]*\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(", text, re.M):
-        name = match.group(1)
-        cells.add(name[1:] if name.startswith("\\") else name)
-    nets = set()
-    for match in re.finditer(r"\.[A-Za-z0-9_]+\(\s*(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\)", text):
-        name = match.group(1)
-        nets.add(name[1:] if name.startswith("\\") else name)
-    return cells, nets
 
 
 def safe(name):

@@ -33,9 +33,11 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
-# Power from the sustained run's steady state, which the bench marks with two figures
+# Power from the sustained run's steady state, which the bench marks with two figures. The bench
+# runs of release 1.2 name their case folder, and the sign-off command names each run by its
+# plusargs without the folder.
 [power]
-workload = "test=sustained"
+workload = "test=sustained,cases=cases"
 from_ns = "load_from_ns"
 to_ns = "load_to_ns"
 
@@ -80,11 +82,12 @@ reason = "configuration word held stable while its request is high; captured whe
 # The ECO on release 1.1's final database
 # Ports, pins, outline and every placed cell stay. The sweep removes the gates that only served
 # the old logic, and the new flops join the clock tree as leaves of their neighbours' nets.
-# Both lists are what the ECO stage reports in eco_function.rpt.
+# Both lists are what the ECO stage reports in eco_function.rpt (make eco-except).
 [frozen]
 start = "build/noise_cut_met/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["remap4357", "_075910_", "_092470_", "_098342_", "_092471_", "remap4356", "_075909_", "_092469_", "_098341_", "_078231_", "_079725_", "rebuffer1985", "_067815_", "_078230_", "_076227_", "_091885_", "_079724_", "_076226_",
+# Exceptions written by scripts/eco_except.py from the ECO stage's report; do not edit
+except = ["remap4357", "_075910_", "_094805_", "_094807_", "_094809_", "_075958_", "_075959_", "_075960_", "_092470_", "_098342_", "_092471_", "remap4356", "_075909_", "_094804_", "_094806_", "_094808_", "_092469_", "_098341_", "_078231_", "_079725_", "rebuffer1985", "_094800_", "_094801_", "_094802_", "_067815_", "_078230_", "_076227_", "_091885_", "_079724_", "_088536_", "_076226_",
     "u_registers.error_flags[3]$_DFFE_PP_", "u_registers.error_pulses[3]$_DFF_P_", "u_registers.u_status_crossing.hold_word[157]$_DFFE_PP_", "u_registers.u_status_crossing.mirror_word[157]$_DFFE_PP_", "u_registers.u_status_crossing.pending_errors[3]$_DFFE_PP_", "u_result.field_saturated$_DFF_P_", "u_result.result_saturated$_DFF_P_", "u_result.scalar_saturated$_DFF_P_"]
 reason = "release 1.2 is the functional ECO of release 1.1: the swept gates are removed and the new flops are clock tree leaves"
 
