@@ -122,9 +122,14 @@ $(BUILD)/eco_function.stamp: $(ECO_FROM)/synth.v $(ECO_FROM)/final.v $(ECO_FROM)
     scripts/eco_cones.py flow/eco_function.tcl $(FUNC_SDC)
 
 $(BUILD)/route.def: $(BUILD)/eco_function.stamp
+	@date +%s > $(BUILD)/eco_times.txt
 	python3 scripts/eco_cones.py $(ECO_FROM)/synth.v $(BUILD)/synth.v --database $(ECO_FROM)/final.v \
 	    --liberty $(ECO_LIBERTY) --edits $(BUILD)/eco_edits.tcl --report $(BUILD)/eco_cones.rpt > /dev/null
+	@date +%s >> $(BUILD)/eco_times.txt
 	ECO_START=$(ECO_FROM)/final.odb ECO_EDITS=$(BUILD)/eco_edits.tcl $(call PNR_STAGE,eco_function) > /dev/null
+	@date +%s >> $(BUILD)/eco_times.txt
+	@{ read start; read cones; read stage; } < $(BUILD)/eco_times.txt; \
+	echo "cone copy $$((cones - start)) s, edits, placement and routing $$((stage - cones)) s" >> $(BUILD)/eco_function.rpt
 endif
 
 # Repair and changes on the routed layout

@@ -542,15 +542,45 @@ gates. A 14 x 14 multiply or a 40-bit add gets a stage of its own, and the 12 x 
 take two.
 
 
+Releases and the ECO
+====================
+
+Release 1.1 is the frozen design: the RTL, testbench, model and flow in this repository, from
+which ``make signoff`` rebuilds its final layout byte for byte. Release 1.2 is release 1.1 with
+one functional change, the SATURATED flag (section Result saturation), made as a chip team makes a
+late change after tape-in, on the routed database and without a new placement of the cells that
+stay.
+
+Every change of the RTL, the model and the testbench stands in one patch, ``eco/saturated_flag.patch``,
+which the build applies to a copy of the tree in ``build/eco/tree``. There the patched RTL is
+synthesized with the frozen settings. The ECO stage then compares the patched netlist with the
+frozen one and finds the registers, clock gates and outputs whose inputs changed. It copies their
+fan-in cones into release 1.1's final database, with each new gate in free sites next to the
+cells it connects to and each new flop a scan flop, put into the chain of its clock just ahead of
+a neighbour behind the same clock gate. Gates that only served the old logic are removed. Only the
+nets whose pins changed are routed again, and the post-route repair of the frozen flow follows.
+
+Synthesis restructures logic far from a change, so the two netlists are compared by function. A
+net of the new logic is joined to a net of the frozen layout only if both synthesized netlists
+build it with the same structure and the layout's own netlist still gives it the same values in
+simulation, because the layout's repair can move inverters across inner nets. The sign-off
+command's equivalence check then proves the final netlist against the patched netlist.
+
+Release 1.2 has its own sign-off configuration with the same limits. Its frozen check compares the
+ECO's layout with release 1.1's final database: ports, pins, outline and every placed cell stay,
+except the gates that the ECO removes and the new flops' clock pins, which are listed by name. Its
+goals ask that no cell of release 1.1 moves, that at most 200 cells are added, and that the count
+of rerouted nets is recorded.
+
 Verification
 ============
 
 The reference model in ``model/`` implements the arithmetic above bit-exactly. It writes the test
 inputs and expected results into ``tests/cases``, where each case has its beats and one expected
-result word per event, with K in place of the tag, and whether each result is clamped or
-saturated. The cases cover full load, partial load, random data and K, flat regions whose
-thresholds change at every region boundary, a K change between two events, malformed streams and
-results at and past the limits of the clamps.
+result word per event, with K in place of the tag. The cases cover full load, partial load, random
+data and K, flat regions whose thresholds change at every region boundary, a K change between two
+events and malformed streams. In release 1.2 each case also marks whether each result is clamped
+or saturated, and a further case holds results at and past the limits of the clamps.
 
 The self-checking testbench is written from the interface document. It compares every result with
 the model bit by bit and checks ``apb_rdata`` and ``apb_slverr`` in every pclk cycle. Probes bound
@@ -578,9 +608,10 @@ give the activity for the power ratios.
 In release 1.2 every run compares SATURATED with the model, which marks each result that is clamped
 or saturated. ``+test=review`` sends results that clamp Ex alone, Ey alone or the scalar sum alone,
 and one that sits on all three limits unclamped, and polls the flag after each against the 112 ns
-bound, while
-``+test=apb`` and ``+test=resets`` check that it holds until a 1 is written to bit 11, survives a
-core reset and is cleared by presetn.
+bound, while ``+test=apb`` and ``+test=resets`` check that it holds until a 1 is written to bit 11,
+survives a core reset and is cleared by presetn. The bench of release 1.2 reads its cases from the
+folder that ``+cases=DIR`` names, so that the sign-off command can run it from the project root
+on the patched copy of the tree.
 
 Two runs are directed at single rules. ``+test=overrun`` sends four events with 0, 1 and 2 idle
 cycles before the third start and checks the OVERRUN flag, the results and the tag gap that the
@@ -598,8 +629,9 @@ command takes at most twelve.
 The sign-off command runs the bench at L = 16 only. ``make bench-lanes8`` runs the sustained,
 random, review, malformed and overrun runs at L = 8, and ``make ci`` includes it.
 
-Sign-off is ``make signoff`` from a clean checkout. Besides the sign-off command it runs our own
-scripts for a scan shift simulation through every chain, a short four-state simulation in which no
+Sign-off is ``make signoff`` from a clean checkout, which signs off release 1.1 and release 1.2
+side by side, each with its own configuration. Besides the sign-off command it runs, for each, our
+own scripts for a scan shift simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, and the targets that the command does not measure, the
 power ratios among them. Measured figures are recorded in ``runs/``. This document states none, and
 every figure in it is a plan or an estimate.
