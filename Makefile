@@ -209,6 +209,9 @@ $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_func_ff_unmargined.lib
 # and files under power/ join the manifest.
 HANDOFF := $(BUILD)/handoff
 RUN ?= unlabelled
+
+# The checkout whose commit the manifest names; an ECO build runs in a copy of it
+SOURCE_ROOT ?= .
 HANDOFF_EXTRA ?= power-handoff
 
 # File, corner, mode and source of each entry
@@ -236,14 +239,16 @@ $(foreach entry,$(HANDOFF_TABLE),$(eval $(HANDOFF)/$(call handoff_field,$(entry)
 
 .PHONY: handoff
 handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
-	@commit=$$(git rev-parse HEAD); \
-	tree=$$(if [ -z "$$(git status --porcelain --untracked-files=no)" ]; then echo clean; else echo modified; fi); \
+	@commit=$$(git -C $(SOURCE_ROOT) rev-parse HEAD); \
+	tree=$$(if [ -z "$$(git -C $(SOURCE_ROOT) status --porcelain --untracked-files=no)" ]; then echo clean; else echo modified; fi); \
 	{ echo 'design = "$(DESIGN)"'; \
 	  echo 'run = "$(RUN)"'; \
 	  echo "commit = \"$$commit\""; \
 	  echo "tree = \"$$tree\""; \
 	  echo "written = \"$$(date -u +%Y-%m-%dT%H:%M:%SZ)\""; \
 	  echo "database_sha256 = \"$$(sha256sum < $(BUILD)/final.odb | cut -d' ' -f1)\""; \
+	  $(if $(ECO_FROM),echo "eco_patch_sha256 = \"$$(sha256sum < $(ECO_PATCH) | cut -d' ' -f1)\""; \
+	  echo "eco_start_database_sha256 = \"$$(sha256sum < $(ECO_FROM)/final.odb | cut -d' ' -f1)\""; )\
 	  for entry in $(HANDOFF_TABLE); do \
 	    IFS=, read -r name corner mode source <<< "$$entry"; \
 	    printf '\n[[file]]\nname = "%s"\ncorner = "%s"\nmode = "%s"\nsource = "%s"\nsha256 = "%s"\n' \
@@ -256,7 +261,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
 	    done; \
 	  fi; \
 	} > $(HANDOFF)/manifest.toml
-	@echo "handoff: $(HANDOFF), run $(RUN), commit $$(git rev-parse --short HEAD)"
+	@echo "handoff: $(HANDOFF), run $(RUN), commit $$(git -C $(SOURCE_ROOT) rev-parse --short HEAD)"
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
@@ -382,11 +387,11 @@ SIGNOFF_JOBS := 4
 SIGNOFF_LOGS := build/signoff_logs
 
 .PHONY: signoff signoff-frozen own-checks
-signoff: final views
+signoff: final
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_LOGS)/frozen.log 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory eco-signoff > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	$(MAKE) --no-print-directory eco-signoff-on-final > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
 	wait $$frozen || failed=1; wait $$eco || failed=1; \
 	echo "== release 1.1, frozen sources"; cat $(SIGNOFF_LOGS)/frozen.log; \
 	echo "== release 1.2, functional ECO"; cat $(SIGNOFF_LOGS)/eco.log; \
@@ -430,9 +435,9 @@ ECO_PATCH := eco/saturated_flag.patch
 ECO_TREE := build/eco/tree
 ECO_BUILD := $(ECO_TREE)/$(BUILD)
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_FROM=$(abspath $(BUILD))
+ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_FROM=$(abspath $(BUILD)) SOURCE_ROOT=$(CURDIR)
 
-.PHONY: eco-tree eco-route eco-final eco-signoff eco-bench eco-handoff eco-check-views eco-fault eco-except
+.PHONY: eco-tree eco-route eco-final eco-signoff eco-signoff-on-final eco-bench eco-handoff eco-check-views eco-fault eco-except
 eco-tree: $(ECO_TREE)/tree.stamp
 
 # The copy is made again only when a tracked file or the patch changes in content.
@@ -451,11 +456,21 @@ eco-route: final eco-tree
 eco-final: final eco-tree
 	$(ECO_MAKE) final views
 
-eco-signoff: eco-final
+define ECO_SIGNOFF
 	@failed=0; \
 	signoff run $(ECO_CONFIG) --out build/signoff/$(DESIGN)_eco -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(ECO_MAKE) own-checks || failed=1; \
 	exit $$failed
+endef
+
+eco-signoff: eco-final
+	$(ECO_SIGNOFF)
+
+# Within make signoff, which has built the frozen layout already. The frozen half checks the
+# frozen stages' stamps at the same time, so this half leaves them alone.
+eco-signoff-on-final: eco-tree
+	$(ECO_MAKE) final views
+	$(ECO_SIGNOFF)
 
 eco-bench: eco-tree
 	$(ECO_MAKE) bench-probes
@@ -463,6 +478,12 @@ eco-bench: eco-tree
 # The [frozen] exceptions of the ECO's configuration, from the ECO stage's report
 eco-except: eco-route
 	python3 scripts/eco_except.py $(ECO_BUILD)/eco_function.rpt $(ECO_CONFIG)
+
+# Picture of the cells that the ECO added, for its run record
+runs/eco_cells.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/eco_function.rpt flow/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< ECO_REPORT=$(ECO_BUILD)/eco_function.rpt IMAGE=$(abspath $(ECO_BUILD))/eco_cells.png \
+	    openroad -exit -no_init -no_splash flow/eco_picture.tcl > $(ECO_BUILD)/picture_eco_cells.log
+	magick $(ECO_BUILD)/eco_cells.png -colors 16 PNG8:$@
 
 # Damaged inputs that the cone copy must refuse
 eco-fault: eco-route
