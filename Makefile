@@ -26,7 +26,13 @@ export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 
 include tools/tools.mk
 
-# In an ECO build the repair after routing first buffers single hold endpoints (section ECO)
+# Release 1.2: the patch, the patched copy of the tree and its build folder (section ECO)
+ECO_PATCH := eco/saturated_flag.patch
+ECO_TREE := build/eco/tree
+ECO_BUILD := $(ECO_TREE)/$(BUILD)
+ECO_CONFIG := signoff/$(DESIGN)_eco.toml
+
+# In an ECO build the repair after routing first buffers single hold endpoints
 ifneq ($(ECO_FROM),)
 ECO_CHANGES ?= flow/eco_hold.tcl
 endif
@@ -151,10 +157,11 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 
 # Pictures for the run records
 # The viewer writes full colour, so each picture is cut to 16 colours to stay small.
+# The layout picture shows the released layout, that of release 1.2 (section ECO).
 .PHONY: record-pictures
-record-pictures: runs/layout.png runs/placement_units.png runs/congestion.png
+record-pictures: runs/layout.png runs/placement_units.png runs/congestion.png runs/eco_cells.png
 
-runs/layout.png: $(BUILD)/final.png
+runs/layout.png: $(ECO_BUILD)/final.png
 	magick $< -resize 800x -colors 16 PNG8:$@
 
 runs/placement_units.png: $(BUILD)/place.def flow/unit_picture.tcl
@@ -431,10 +438,6 @@ own-checks: final views
 # applied to a copy of the tree, where the usual targets run with ECO_FROM set: synthesis with
 # the frozen settings, then the ECO stage in place of placement, clock tree and routing, and the
 # same repair, GDS and views as the frozen flow.
-ECO_PATCH := eco/saturated_flag.patch
-ECO_TREE := build/eco/tree
-ECO_BUILD := $(ECO_TREE)/$(BUILD)
-ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_TREE) ECO_FROM=$(abspath $(BUILD)) SOURCE_ROOT=$(CURDIR)
 
 .PHONY: eco-tree eco-route eco-final eco-signoff eco-signoff-on-final eco-bench eco-handoff eco-check-views eco-fault eco-except
