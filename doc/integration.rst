@@ -16,6 +16,32 @@ from a clean checkout, and its sign-off run, clock report and view check gave th
 Release 1.1 changes only the hand-off views and the way the outline is kept (run record Release
 1.1 views), and its run 11 rebuilt the same layout again.
 
+Release 1.2
+===========
+
+Release 1.2 adds the sticky SATURATED flag in STATUS bit 11 and reads ID 0x4E434D02, as a
+functional ECO on release 1.1's final database (specification, sections Result saturation and
+Releases and the ECO). For the chip it is release 1.1 with these differences:
+
+- No cell of release 1.1 moved. The outline, the pins and their order, the supply grid, the
+  keep-out and the clock tree's cells are release 1.1's, and so are every figure of this document
+  that the ECO does not name below.
+- ``apb_wdata[11]`` is now read. It has an input buffer at its pin like the other data bits, and
+  the bits that nothing reads are ``apb_wdata[31:12]``.
+- Eight flops joined the scan chains, each ahead of a neighbour on its clock. Chain 4 has 1,622
+  flops and returns its input as shifted in, chain 6 has 1,627 and returns it inverted, and chain
+  7 has 250. The table under Scan gives release 1.1's chains.
+- The hand-off comes from ``make eco-handoff``, in ``build/eco/tree/build/noise_cut_met/handoff/``,
+  with the same files as release 1.1's. Its manifest adds the hashes of the patch and of release
+  1.1's final database, and ``make eco-check-views`` checks its views as ``make check-views``
+  checks release 1.1's.
+
+The view check of release 1.2's hand-off (run 12) finds no bit that a view reads better than flat
+timing, and the largest pessimism of any bit is 16.6 ps (APB hold at SS, as in release 1.1),
+5.8 ps for the result outputs, 6.2 ps for the scan ports and 0.5 ps for the tower inputs and
+``scan_en``. The worst slack of each group moves by at most 4.2 ps from release 1.1's (APB setup
+at SS, now 455.6 ps). The release notes give the full table.
+
 Views
 =====
 

@@ -2,8 +2,159 @@
 Noise-cut MET unit: release notes
 =================================
 
-Release 1.1
+Release 1.2
 ===========
+
+Release 1.2 is release 1.1 with one functional change, made as an ECO on release 1.1's routed
+database: a sticky flag that tells slow-control software on one register read that a saturated
+result has left the block. Nothing else of the block changes. No cell of release 1.1 moved, and
+its outline, pins, clock tree and budgets are those of release 1.1.
+
+What changed and why
+--------------------
+
+- **SATURATED, STATUS bit 11.** Ex, Ey and the scalar sum saturate only when the towers read far
+  beyond any collision, as when a front-end channel sticks at full scale (about 130 towers at full
+  scale on one side of φ fill the 20-bit Ex at 0.5 GeV). Until now software saw that only by
+  reading every result word. The flag is set when a result leaves the block with Ex or Ey clamped
+  or the scalar sum saturated, and it follows the rules of the other sticky flags exactly: write 1
+  to bit 11 to clear it, a set wins over a clear at the same edge, presetn clears it and a core
+  reset leaves it. It reads 1 at most 112 ns after the result, before the next result can leave
+  (specification, section Result saturation).
+- **ID reads 0x4E434D02.** The version field moves to 2, so that software can tell that the flag
+  is there. Every other register, the result word and every port stay as they are.
+- **The change as an ECO.** The RTL, testbench and flow of release 1.1 stay as released, and
+  ``make signoff`` still rebuilds release 1.1 byte for byte. The change stands in one patch under
+  ``eco/``. The ECO stage synthesizes the patched RTL with the frozen settings, copies the cones of
+  the registers and outputs whose function changed into release 1.1's final database, sweeps the
+  gates that no longer serve, and routes only the nets whose pins changed (specification, section
+  Releases and the ECO).
+
+The ECO
+-------
+
+The patched RTL synthesizes with the frozen settings. The synthesizer restructured far more than
+the change, so the ECO stage compares the two netlists by function: 2 clock gates and 6 registers
+behind them have a changed input, 8 registers and 3 outputs (``apb_rdata[0]``, ``[1]`` and
+``[11]``) are new or changed, and their cones take 138 gates. These were put into release 1.1's
+final database beside the cells they connect to, with one input buffer for ``apb_wdata[11]``,
+which nothing read before. The 8 new flops are scan flops, each behind the clock gate of its
+neighbours and in the chain of its clock just ahead of one of them. 31 gates that served only the
+old logic were removed, and only the nets whose pins changed were routed again. The frozen repair
+then found nothing under its margins.
+
+==============================================  ==========================================
+ECO figure (run 12)                             value
+==============================================  ==========================================
+cells added                                     147 (8 flops, 138 gates, 1 input buffer)
+cells removed                                   31
+cells of release 1.1 moved or resized           0
+nets rerouted                                   385 (the stage took up the wires of 317)
+run time, patched netlist to final database     72 s (cone copy 42 s, edits, placement and
+                                                routing 9 s, repair about 20 s)
+==============================================  ==========================================
+
+Targets before and after
+------------------------
+
+Both columns come from run 12, ``make signoff`` from a clean checkout of commit acade18: release
+1.1 as the frozen sources rebuild it, byte for byte as in runs 9 and 11, and release 1.2 as the
+ECO made it from that layout.
+
+==========================================  ==============  ==================  ==================
+target                                      limit           release 1.1         release 1.2
+==========================================  ==============  ==================  ==================
+setup slack at SS, 674 ps, 5% OCV           at least 0      +11.1 ps            +11.1 ps
+hold slack (worst corner)                   at least 0      +7.4 ps             +6.8 ps
+static IR drop                              at most 3%      2.25%               2.25%
+idle power, share of full load              at most 15%     1.61%               1.63%
+partial-load power, share of full load      at most 50%     46.33%              46.35%
+flops behind clock gates                    at least 92%    99.7%               99.7%
+last beat to result                         at most 304     296 cycles          296 cycles
+results per slot                            at least 1.0    1.0                 1.0
+SLVT cells                                  at most 35%     0%                  0%
+die area                                    at most 24,070  24,068 um²          24,068 um²
+synthesized cells                           at most         56,106              55,907
+                                            112,282
+mutants caught (control logic)              26 (14) of      28 (19)             28 (19)
+                                            30 (20)
+line and branch coverage                    at least 90%    99.1%, 98.2%        99.1%, 98.2%
+==========================================  ==============  ==================  ==================
+
+Hold moved from 7.4 to 6.8 ps because the new flops load clock leaf nets of the status registers
+a little more. Setup stayed at the path of release 1.1, and the longest new path (the clamp
+detection into ``field_saturated``) has 67 ps in the flow's timing.
+
+View against flat timing
+------------------------
+
+From the view check of release 1.2's hand-off in run 12, in ps, as for release 1.1 below. Slack is
+the worst of each port group. Optimism and pessimism are the largest amounts by which any bit
+reads better or worse in the view than in flat timing, so a negative optimism means that no bit
+reads better. The shift rows read as the functional ones and are left out.
+
+=======  ======  ======  =======  =======  =========  ==========
+group    check   corner  flat     view     optimism   pessimism
+=======  ======  ======  =======  =======  =========  ==========
+tower    setup   SS      32.0     31.5     -0.4       0.5
+tower    hold    SS      55.7     55.2     -0.4       0.5
+tower    setup   FF      195.2    195.0    -0.1       0.2
+tower    hold    FF      22.1     21.9     -0.1       0.2
+result   setup   SS      121.3    119.6    -1.4       2.9
+result   hold    SS      126.7    120.9    -4.2       5.8
+result   setup   FF      216.4    215.6    -0.8       2.0
+result   hold    FF      59.2     56.6     -1.6       2.5
+APB      setup   SS      455.6    455.5    0.0        1.7
+APB      hold    SS      29.0     28.9     0.0        16.6
+APB      setup   FF      727.8    727.7    0.0        0.1
+APB      hold    FF      11.5     11.5     0.0        6.5
+scan     setup   SS      58.5     58.1     -0.1       4.0
+scan     hold    SS      52.3     52.3     0.0        6.2
+scan     setup   FF      192.3    192.2    0.0        2.3
+scan     hold    FF      15.0     15.0     0.0        3.0
+scan_en  setup   SS      7401.6   7401.1   -0.5       0.5
+scan_en  hold    SS      27.1     27.0     -0.1       0.1
+scan_en  setup   FF      7669.9   7669.7   -0.2       0.2
+scan_en  hold    FF      14.6     14.6     -0.1       0.1
+=======  ======  ======  =======  =======  =========  ==========
+
+Runs and verdicts
+-----------------
+
+Every run below was made from a fresh clone of the landed main with an empty build folder, at
+pinned thread counts.
+
+=========================================================  ===========  ===========================================
+run                                                        commit       verdict
+=========================================================  ===========  ===========================================
+``make signoff`` (run 12), both releases side by side      acade18      SIGNOFF PASS for release 1.1 (28 checks)
+                                                                        and release 1.2 (29 checks), every own
+                                                                        check passed on both, release 1.1's
+                                                                        ``final.def`` rebuilt byte for byte
+                                                                        (83.5 minutes)
+``make eco-fault``                                         acade18      both damaged inputs refused, each with its
+                                                                        own message
+=========================================================  ===========  ===========================================
+
+Still open
+----------
+
+- Three mutants survive in the sign-off command's mutant check, in both releases, because only a
+  clock edge or a macro write shows them. Release 1.1's probe runs catch all three
+  (``make bench-probes-fault``).
+- The cone copy proposes its matching from simulation and structure. The sign-off command's
+  equivalence check proves the final netlist against the patched netlist, and the stage itself
+  proves nothing. A patch that adds a clock gate stops the stage, since it adds none.
+- The view check does not time the reset pins and does not read the SDC files. The margins hold
+  at the block's own drivers, loads and slews.
+- At L = 8 the outline rule gives a core too narrow for the macro row. The sign-off bench runs at
+  L = 16, and L = 8 is covered by ``make bench-lanes8`` on RTL only.
+- Every figure that passes through the SRAM is an estimate. The DRC deck ran on a sample of
+  windows, and the kit has no LVS deck.
+- The bench holds the older error flags to 100 ns from the error, tighter than the 112 ns that
+  the specification now derives for all four flags. The worst that any run measured for SATURATED
+  was 99.4 ns.
+
 
 Release 1.1 changes the hand-off of ``noise_cut_met`` and nothing of the block itself. The RTL,
 the constraints' budgets and the layout are those of release 1.0, and run 11 rebuilt the layout

@@ -161,7 +161,7 @@ Result saturation
 =================
 
 Release 1.2 adds the sticky flag SATURATED, STATUS bit 11, and moves the version field of ID to 2
-(0x4E434D02). Release 1.1 has neither; its sources are the frozen RTL, and release 1.2 is that RTL
+(0x4E434D02). Release 1.1 has neither. Its sources are the frozen RTL, and release 1.2 is that RTL
 with the ECO patch (section Releases and the ECO).
 
 Ex and Ey leave the block rounded and clamped to 20 bits, and the scalar sum saturates at
@@ -177,9 +177,9 @@ three exactly: it is registered on ``clk_core`` as it arrives, kept in its own p
 into the status word when a status round starts (a pulse in the cycle of a round start stays
 pending for the next round), and ORed on the pclk side into the sticky flag, which a write of 1 to
 bit 11 of STATUS clears. A status word that sets the flag at the edge of such a write leaves it
-set. A core reset discards a pending pulse, and a pclk reset clears the flag; the outcome of each
-reset alone, both together and the first access after each is that of the other sticky flags
-(interface document, sections Resets and Requests that meet).
+set. A core reset discards a pending pulse, and a pclk reset clears the flag. Each reset alone,
+both together and the first access after each have the outcome that they have for the other
+sticky flags (interface document, sections Resets and Requests that meet).
 
 The flag is set at most 112 ns after the ``clk_core`` edge that raises ``result_valid`` for the
 saturated result. The pulse register and the pending bit take two ``clk_core`` edges (1.3 ns). If a

@@ -19,6 +19,8 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 9      make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Sign-off from a clean checkout`_
 10     make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.1 views`_
 11     make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.1 views`_
+12     make signoff, both releases    +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.2 functional ECO`_
+12     ECO of release 1.2             +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.2 functional ECO`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -28,7 +30,10 @@ reset of the LAST_RESULT holding register, and run 8 the datapath clock gate, wi
 is frozen. Run 9 is ``make signoff`` as one command from a clean checkout, and rebuilt run 8's
 layout byte for byte. It is the run of release 1.0. Runs 10 and 11 have the committed outline and the new views, and
 rebuilt the same layout byte for byte again. Run 10's views carried negative transitions, and run
-11 is the run of release 1.1.
+11 is the run of release 1.1. Run 12 rebuilt release 1.1 once more and made release 1.2 from it by
+a functional ECO on the routed database (the patched RTL, with no new placement), and signed off
+both. Its second row gives the ECO's layout. Its incremental global route reports no overflow
+figure.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
@@ -36,3 +41,4 @@ rebuilt the same layout byte for byte again. Run 10's views carried negative tra
 .. _Datapath clock gate: datapath_clock_gate.rst
 .. _Sign-off from a clean checkout: clean_checkout_signoff.rst
 .. _Release 1.1 views: release_1_1_views.rst
+.. _Release 1.2 functional ECO: release_1_2_eco.rst

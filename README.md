@@ -16,57 +16,63 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Release 1.1. It changes only the hand-off views, their check and the way the outline is kept, so
-the block's figures are those of release 1.0. They come from run 11, one `make signoff` from a
-clean checkout of commit fb1e9d7, which rebuilt the layout of runs 8 to 10 byte for byte (run
-record Release 1.1 views, and the release notes).
+Release 1.2. It is release 1.1 with one functional change, the sticky SATURATED flag in STATUS
+bit 11 (and ID 0x4E434D02), made as an ECO on release 1.1's final database. Both columns come
+from run 12, one `make signoff` from a clean checkout of commit acade18, which rebuilt release 1.1
+byte for byte from the frozen sources and made release 1.2 from it (run record Release 1.2
+functional ECO, and the release notes).
 
-| target | limit | measured | run |
-|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | run 11, sign-off slack check |
-| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | run 11, sign-off slack check |
-| SLVT cells | at most 35% | 0% (RVT and LVT only) | run 11, `check_vt_share.tcl` |
-| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | run 11, sign-off ir check, M8 feed pitch 30 um |
-| idle standard-cell power | at most 15% of full load | 1.6% (0.32 of 20.05 mW) | run 11, `make power-ratios` |
-| partial-load standard-cell power | at most 50% of full load | 46.3% (9.29 of 20.05 mW) | run 11, `make power-ratios` |
-| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | run 11, `make power-ratios` |
-| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | run 11, bench test=sustained |
-| results per 666-cycle slot | at least 1.0 | 1.0 | run 11, bench test=sustained |
-| lane count L | 8 to 16 | 16 | run 11, bench PARAMS |
-| synthesized cells | at most 112,282 | 56,106 | run 11, sign-off size check |
-| macro area | at least 5,600 um² | 5,618 um² | run 11, sign-off placement check |
-| outline | about 1.5:1 from 62% utilization, committed at release | a die of 187.3 x 128.5 um (1.46:1), as committed | run 11, `check_floorplan.tcl` |
-| die area | at most 24,070 um² (outline frozen at RTL freeze) | 24,068 um² | run 11, sign-off goal die_area_um2 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | run 11, sign-off mutant check |
-| line and branch coverage | at least 90% each | 99.1% of lines, 98.2% of branches | run 11, sign-off coverage check |
+| target | limit | release 1.1 | release 1.2 | source in run 12 |
+|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | +11.1 ps (shift +449.8 ps) | sign-off slack check |
+| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | +6.8 ps | sign-off slack check |
+| SLVT cells | at most 35% | 0% (RVT and LVT only) | 0% | `check_vt_share.tcl` |
+| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | 2.25% (VDD), 1.67% (VSS) | sign-off ir check, M8 feed pitch 30 um |
+| idle standard-cell power | at most 15% of full load | 1.61% | 1.63% (0.33 of 20.06 mW) | `make power-ratios` |
+| partial-load standard-cell power | at most 50% of full load | 46.33% | 46.35% (9.30 of 20.06 mW) | `make power-ratios` |
+| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | 99.7% (11,571 of 11,605) | `make power-ratios` |
+| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | 296 cycles | bench test=sustained |
+| results per 666-cycle slot | at least 1.0 | 1.0 | 1.0 | bench test=sustained |
+| lane count L | 8 to 16 | 16 | 16 | bench PARAMS |
+| synthesized cells | at most 112,282 | 56,106 | 55,907 (patched RTL) | sign-off size check |
+| macro area | at least 5,600 um² | 5,618 um² | 5,618 um² | sign-off placement check |
+| outline | committed at release | 187.3 x 128.5 um, as committed | the same | `check_floorplan.tcl` |
+| die area | at most 24,070 um² | 24,068 um² | 24,068 um² | sign-off goal die_area_um2 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutant check |
+| line and branch coverage | at least 90% each | 99.1%, 98.2% | 99.1%, 98.2% | sign-off coverage check |
+| cells of release 1.1 moved by the ECO | at most 0 | | 0 | sign-off frozen check, goal cells_moved |
+| cells added by the ECO | at most 200 | | 147 (8 flops, 138 gates, 1 input buffer) | sign-off frozen check, goal cells_added |
+| cells removed, nets rerouted by the ECO | recorded | | 31 removed, 385 nets rerouted | sign-off frozen check |
 
 ## Status
 
-Release 1.1 is signed off. Run 11 gives SIGNOFF PASS in both modes and at every corner
-(28 checks passed, and frozen, antenna, rebuilt, levels, faults and record had nothing to judge),
-and every own check passes on the same layout: the bench with its probes at 16 and
-8 lanes, the scan shift through all eight chains, the four-state reset check, the power ratios,
-the clock report at each corner and mode, the view check, the SLVT share, the floorplan and scan
-targets against the committed outline, and the slack and router counts of the flow. The
-release run of the sign-off command (`--release`, at commit dd6be57 on run 11's build) gives
-SIGNOFF PASS with 29 checks, its record check finding every one of 21 figures as recorded. No item is pending (there is no `signoff/pending`).
+Release 1.2 is signed off. In run 12 the sign-off command gives SIGNOFF PASS for both
+configurations, release 1.1 rebuilt from the frozen sources (`signoff/noise_cut_met.toml`) and
+release 1.2 made by the ECO (`signoff/noise_cut_met_eco.toml`), and every own check passes on
+each layout: the bench with its probes at 16 and 8 lanes, the scan shift through all eight chains,
+the four-state reset check, the power ratios with the gated share, the clock report at each corner
+and mode, the view check, the SLVT share, the floorplan and scan targets against the committed
+outline, and the slack and router counts of the flow. Release 1.1's `final.def` came out byte
+for byte as in runs 9 and 11. Run 12 took 83.5 minutes for both releases. No item is pending
+(there is no `signoff/pending`).
 
-Closed in release 1.1: the hand-off has a Liberty view for each mode (functional and scan shift)
-at SS and FF, and each view takes margins, port bit by port bit, from flat timing of the routed
-layout, so that no view reads a port better than the layout (by more than 0.4 ps in run 11). The
-view check is one-sided and was seen to fail on the views of release 1.0. The outline of this
-configuration stands as committed figures (`flow/outlines/`), and the floorplan check holds the
-layout to them.
+Closed in release 1.2: software sees on one read of STATUS that a saturated result has left the
+block, within 112 ns of it and before the next result. The change was made as an ECO on release
+1.1's routed database: the frozen check of release 1.2's configuration finds the ports, pins,
+outline, every placed cell and the clock tree of release 1.1, but for the 31 gates that the ECO
+removed and the 8 new flops' clock pins, each listed, and no cell of release 1.1 moved.
 
-Still open: three mutants survive in the sign-off command's mutant check, because only a clock
-edge or a macro write shows them and its bench may not probe inside the design. Our own probe
-runs catch all three (`make bench-probes-fault`). The bench runs at L = 8 on RTL only, and at
-L = 8 the outline rule gives a core too narrow for the macro row. The view check does not time
-the reset pins.
+Still open: three mutants survive in the sign-off command's mutant check in both releases,
+because only a clock edge or a macro write shows them and its bench may not probe inside the
+design. Our own probe runs catch all three (`make bench-probes-fault`, release 1.1's bench). The
+bench runs at L = 8 on RTL only, and at L = 8 the outline rule gives a core too narrow for the
+macro row. The view check does not time the reset pins. The ECO's cone copy matches nets by
+simulated values and structure, which only proposes the matching. The sign-off command's
+equivalence check proves it, and a change that adds a clock gate would stop the ECO stage.
 
-The RTL is frozen at run 8. Its last change, a master clock gate for the datapath, was asked for
-by the idle-power measurement of run 7 (run record Datapath clock gate). A later RTL change
-needs a reason from a report, a review or a failing test.
+The RTL under `rtl/` is release 1.1's, frozen at run 8, and release 1.2's change stands in
+`eco/saturated_flag.patch` with its testbench and model. A later change needs a reason from a
+report, a review or a failing test, and goes in the same way.
 
 Figures that pass through the SRAM rest on its typical-only timing view with a 10% derate, and
 its power on its Liberty and the 3 mW that the specification adds, so they are estimates. The kit
@@ -83,7 +89,11 @@ It runs the reference model's tests, the sign-off command's lock, design, bench,
 mutant checks, the bench with its probes at L = 16 and L = 8 and the probes' fault runs, the flow
 at full size through detailed routing and the post-route ECO stage with its own checks, the
 sign-off command's early run on the placed layout, equivalence of the routed netlist with the RTL,
-the scan shift simulation through every chain and the reset X check. Other targets:
+the scan shift simulation through every chain and the reset X check. For release 1.2 it then
+applies the patch, runs the patched model's tests and the sign-off command's bench, coverage and
+mutant checks on the patched bench, makes the functional ECO on the routed layout through
+detailed route and repair with the slack and router checks of its report, and shows that the
+cone copy refuses two damaged inputs. Other targets:
 
 | target | result |
 |---|---|
@@ -93,7 +103,11 @@ the scan shift simulation through every chain and the reset X check. Other targe
 | `make views` | Liberty views of both modes at SS and FF with their margins, LEF, SPEF, netlist and SDC |
 | `make handoff` | every view, the power activity and reports, and a manifest in `build/noise_cut_met/handoff/` |
 | `make check-views` | the views read as the chip reads them, and each port bit's timing against flat timing |
-| `make signoff` | the whole sign-off run (recorded in `runs/signoff.csv`) and every own check on the final layout |
+| `make signoff` | release 1.1 rebuilt and release 1.2 made by the ECO, side by side, each with the whole sign-off run (recorded in `runs/signoff.csv`) and every own check |
+| `make eco-final` | release 1.2: the patched copy of the tree, its synthesis, the ECO stage on release 1.1's final database, repair, GDS and views in `build/eco/tree/build/noise_cut_met/` |
+| `make eco-handoff`, `make eco-check-views` | release 1.2's hand-off folder and its view check |
+| `make eco-except` | the frozen check's exceptions in `signoff/noise_cut_met_eco.toml`, from the ECO stage's report |
+| `make eco-fault` | damaged inputs that the ECO's cone copy must refuse |
 | `make power-ratios` | idle and partial-load power against full load, from the bench's runs on the netlist |
 | `make bench-probes`, `make bench-lanes8` | the bench with its probes at L = 16 and L = 8 |
 | `make record-pictures` | the placement picture by unit and the congestion map in `runs/` |
