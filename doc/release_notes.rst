@@ -122,7 +122,11 @@ Runs and verdicts
 -----------------
 
 Every run below was made from a fresh clone of the landed main with an empty build folder, at
-pinned thread counts.
+pinned thread counts. ``make eco-fault`` ran on run 12's build at the same commit. ``make
+eco-handoff``, ``make eco-check-views`` and the release run of the sign-off command ran on run 12's
+build after the clone was brought to commit 5d5f4ba, which adds only the run's records and the
+figures of release 1.2 in ``runs/signoff.csv``, so its tree was clean. CI (``.ci/run`` with an
+empty home folder, on a fresh clone of 5d5f4ba) passed in 18.9 minutes.
 
 =========================================================  ===========  ===========================================
 run                                                        commit       verdict
@@ -134,6 +138,15 @@ run                                                        commit       verdict
                                                                         (83.5 minutes)
 ``make eco-fault``                                         acade18      both damaged inputs refused, each with its
                                                                         own message
+``make eco-handoff``                                       5d5f4ba      the four views with their margin reports,
+                                                                        the other views, the power activity and
+                                                                        reports, and the manifest (25 files, with
+                                                                        the hashes of the patch and of release
+                                                                        1.1's final database)
+``make eco-check-views``                                   5d5f4ba      pass, no bit better than flat timing
+                                                                        (7.2 minutes)
+``signoff run signoff/noise_cut_met_eco.toml --release``   5d5f4ba      SIGNOFF PASS, 30 checks passed, with every
+                                                                        figure as recorded (45.5 minutes)
 =========================================================  ===========  ===========================================
 
 Still open
@@ -152,9 +165,12 @@ Still open
 - Every figure that passes through the SRAM is an estimate. The DRC deck ran on a sample of
   windows, and the kit has no LVS deck.
 - The bench holds the older error flags to 100 ns from the error, tighter than the 112 ns that
-  the specification now derives for all four flags. The worst that any run measured for SATURATED
-  was 99.4 ns.
+  the specification now derives for all four flags. For SATURATED the bench of run 12 saw the flag
+  set at most 106.2 ns after a saturated result (the review run at L = 8, whose poll 20 ns
+  earlier still read 0), so the older flags' check may fail on a round phase that no run met.
 
+Release 1.1
+===========
 
 Release 1.1 changes the hand-off of ``noise_cut_met`` and nothing of the block itself. The RTL,
 the constraints' budgets and the layout are those of release 1.0, and run 11 rebuilt the layout

@@ -147,6 +147,22 @@ In the bench of release 1.2 the flag was seen set at most 106.2 ns after a satur
 review run at L = 8, where the poll before it, at 86.2 ns, still read 0), inside the 112 ns bound,
 and at most 87.4 ns at L = 16.
 
+After run 12
+============
+
+On run 12's build, ``make eco-fault`` refused both damaged inputs, each with its own message
+(``changed register clockgate$_5 of the patched netlist is not in the database``, and ``register
+u_registers.error_flags[0]$_DFFE_PP_ has no partner in the patched netlist``). With the clone
+brought to commit 5d5f4ba, which adds this record and release 1.2's figures in
+``runs/signoff.csv``, ``make eco-handoff`` wrote the 25 hand-off files, ``make eco-check-views``
+passed with the same table as run 12's own check (7.2 minutes), and ``signoff run
+signoff/noise_cut_met_eco.toml --release`` gave::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS noise_cut_met_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+in 45.5 minutes. CI passed on a fresh clone of 5d5f4ba in 18.9 minutes.
+
 What went unchecked
 ===================
 

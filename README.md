@@ -53,8 +53,12 @@ each layout: the bench with its probes at 16 and 8 lanes, the scan shift through
 the four-state reset check, the power ratios with the gated share, the clock report at each corner
 and mode, the view check, the SLVT share, the floorplan and scan targets against the committed
 outline, and the slack and router counts of the flow. Release 1.1's `final.def` came out byte
-for byte as in runs 9 and 11. Run 12 took 83.5 minutes for both releases. No item is pending
-(there is no `signoff/pending`).
+for byte as in runs 9 and 11. Run 12 took 83.5 minutes for both releases. On run 12's build,
+at commit 5d5f4ba, `make eco-handoff` wrote release 1.2's 25 hand-off files, `make
+eco-check-views` passed with no bit of any view better than flat timing, and the release run of
+the sign-off command on release 1.2's configuration (`--release`) gave SIGNOFF PASS with 30
+checks, its record check finding every one of 21 figures as recorded. No item is pending (there
+is no `signoff/pending`).
 
 Closed in release 1.2: software sees on one read of STATUS that a saturated result has left the
 block, within 112 ns of it and before the next result. The change was made as an ECO on release
