@@ -121,7 +121,7 @@ folder, so that results survive a fresh checkout.
 
 ## Tools
 
-The project needs the sign-off command `signoff` (runs 7 to 10 used version 1.6d), which judges
+The project needs the sign-off command `signoff` (runs 7 to 12 used version 1.6d), which judges
 every result, and the tools named in `tools/README.rst`, which run synthesis, placement and routing, simulation and equivalence.
 OpenROAD draws the pictures (ImageMagick's `magick` cuts them to 16 colours), KLayout merges the
 GDS, OpenROAD and OpenSTA time the ports for the views' margins and their check, Yosys reads the RTL's ports for the view check, Verilator runs the bench under the sign-off
