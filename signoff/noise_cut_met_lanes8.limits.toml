@@ -1,0 +1,102 @@
+# Noise-cut MET unit, eight-lane derivative: the specification's limits, for its one flat level
+kind = "block"
+kit = "asap7"
+
+# Planned size: 35,173 cells at the first synthesis with 8 lanes and release 1.2's function. The
+# size check allows 1.5 times the figure below, 70,346 synthesized cells, which is twice the
+# planned size, because synthesis settings alone move the count by half.
+cells = 46897
+
+[limits]
+ir_drop_pct = 3.0
+
+# Power and IR analysis add 3 mW to each SRAM's own Liberty power, all eight active
+[power]
+macro_mw.fakeram_256x64 = 3.0
+
+# Signals on M1 to M7; M8 and M9 belong to the chip's grid
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+# Clocks in functional mode
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.674
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "pclk"
+modes = ["func"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# Scan shift runs every clock at 100 MHz
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# Tower stream on the west edge
+[[timing.port]]
+name = "tower_*"
+modes = ["func"]
+input_ns = [0.0, 0.270]
+
+# Result on the east edge
+[[timing.port]]
+name = "result_*"
+modes = ["func"]
+output_ns = [0.0, 0.340]
+
+# APB on the north edge, on pclk
+[[timing.port]]
+name = "apb_*"
+modes = ["func"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Every port in scan shift
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads of every port, clocks included
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+# Eight 256x64 tower-buffer SRAMs of 702.24 um2 each
+[[goal]]
+figure = "macro_area_um2"
+min = 5600
+
+# Sustained throughput: a result for every event sent in each 666-cycle slot (18 bunch crossings),
+# from the bench's line 'FIGURE results_per_slot N'
+[[goal]]
+figure = "bench_min_results_per_slot"
+min = 1.0
+
+# The derivative's lane count
+[[goal]]
+figure = "bench_lanes"
+min = 8
+max = 8
+
+# From an event's last input beat to its result: at most 4096/L + 48 cycles
+[[goal]]
+figure = "latency_over_bound_cycles"
+value = "bench_max_latency_cycles - 4096 / bench_lanes - 48"
+max = 0
+
+# Outline: 62% utilization of the synthesized netlist with 8 lanes and the eight SRAMs (10,809.6 um2
+# with the SRAMs), plus the 30 x 30 um south-east keep-out, gives a core of 18,335 um2 and, at
+# about 1.5:1 with 1.08 um margins, a die of about 167.0 x 113.4 um, 18,940 um2
+[[goal]]
+figure = "die_area_um2"
+max = 18950
