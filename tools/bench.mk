@@ -1,5 +1,6 @@
-# Testbench runs in the simulator with the probes compiled in, at L = 16 and L = 8. The
-# sign-off command runs the bench without probes, at the design's own L = 16 only.
+# Testbench runs in the simulator with the probes compiled in, at the design's own lane count
+# (LANES: 16 for releases 1.1 and 1.2, 8 for the derivative) and at L = 8. The sign-off command
+# runs the bench without probes, at the design's own lane count only.
 
 SIM_RUN ?= poppy sim
 
@@ -40,8 +41,10 @@ endef
 
 .PHONY: bench-probes bench-lanes8 bench-probes-fault
 
+LANES ?= 16
+
 bench-probes:
-	$(call BENCH_RUNS,noise_cut_met_tb,16,$(BENCH_RTL),probes,$(BENCH_PROBE_RUNS))
+	$(call BENCH_RUNS,noise_cut_met_tb,$(LANES),$(BENCH_RTL),probes,$(BENCH_PROBE_RUNS))
 
 bench-lanes8:
 	$(call BENCH_RUNS,noise_cut_met_lanes8_tb,8,$(BENCH_RTL),lanes8,$(BENCH_LANES8_RUNS))
