@@ -5,7 +5,8 @@ SHELL := bash
 
 DESIGN := noise_cut_met
 BUILD := build/$(DESIGN)
-override THREADS := 8
+# The derivative's flow runs beside the flows at L = 16, on four threads of its own.
+override THREADS := $(if $(filter 8,$(LANES)),4,8)
 LANES ?= 16
 VT_FLAVORS ?= R L
 
@@ -346,10 +347,22 @@ include tools/xcheck.mk
 # netlist with the RTL, and the reset X check.
 SIGNOFF_CONFIG := signoff/noise_cut_met.toml
 
-.PHONY: ci ci-model ci-function ci-flow ci-early ci-floorplan ci-eco
+.PHONY: ci ci-releases ci-model ci-function ci-flow ci-early ci-floorplan ci-eco ci-lanes8
 
-ci: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift xcheck xcheck-fault \
-    ci-eco
+CI_LOGS := build/ci_logs
+
+# The derivative's checks run beside those of releases 1.1 and 1.2, with a log of their own.
+ci:
+	@mkdir -p $(CI_LOGS)
+	@failed=0; \
+	$(MAKE) --no-print-directory ci-lanes8 > $(CI_LOGS)/lanes8.log 2>&1 & lanes8=$$!; \
+	$(MAKE) --no-print-directory ci-releases || failed=1; \
+	wait $$lanes8 || failed=1; \
+	echo "== release 1.3, eight-lane derivative"; cat $(CI_LOGS)/lanes8.log; \
+	exit $$failed
+
+ci-releases: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift \
+    xcheck xcheck-fault ci-eco
 
 ci-model:
 	python3 -m pytest -q model
@@ -374,6 +387,15 @@ ci-eco: final eco-tree
 	python3 scripts/check_flow_result.py $(ECO_BUILD)/eco.rpt
 	$(MAKE) --no-print-directory eco-fault
 
+# Release 1.3: the sign-off command's functional checks of the derivative, its flow at full size
+# through detailed routing with the router and slack checks, the early check of its placed
+# layout, and its floorplan and scan targets
+ci-lanes8: lanes8-tree
+	signoff run $(LANES8_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_lanes8_function
+	$(LANES8_MAKE) ci-flow
+	signoff run $(LANES8_CONFIG) --early $(LANES8_BUILD)/place.def --out build/signoff/ci_lanes8_early
+	$(LANES8_MAKE) ci-floorplan
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
 
@@ -384,24 +406,34 @@ ci-floorplan: final
 
 # Sign-off
 # Release 1.1 is rebuilt from the frozen sources and signed off, and so is release 1.2, the
-# functional ECO on its final database (section ECO below). The two halves run side by side once
-# the frozen layout exists, each with its log. Each runs the sign-off command and then our own
-# checks of the targets that the command does not measure. Every check runs, and the target
-# fails if any of them failed. The command runs a fixed four jobs at a time, which fits in
-# memory twice over, and writes its figures to runs/signoff.csv.
+# functional ECO on its final database (section ECO below), and the eight-lane derivative of
+# release 1.3, laid out from its own RTL (section Release 1.3 below). The derivative's half starts
+# at once, beside the frozen flow, and the halves of releases 1.1 and 1.2 run side by side once the
+# frozen layout exists, each half with its log. Each runs the sign-off command and then our own
+# checks of the targets that the command does not measure. Every check runs, and the target fails
+# if any of them failed. The command runs a fixed four jobs at a time, so that three runs fit in
+# memory together, and writes its figures to runs/signoff.csv.
 OWN_CHECKS := bench-probes bench-lanes8 scan-shift xcheck power-ratios clock-report check-views
 SIGNOFF_JOBS := 4
 SIGNOFF_LOGS := build/signoff_logs
 
 .PHONY: signoff signoff-frozen own-checks
-signoff: final
+signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
-	$(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_LOGS)/frozen.log 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory eco-signoff-on-final > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	wait $$frozen || failed=1; wait $$eco || failed=1; \
+	$(MAKE) --no-print-directory lanes8-signoff > $(SIGNOFF_LOGS)/lanes8.log 2>&1 & lanes8=$$!; \
+	if $(MAKE) --no-print-directory final > $(SIGNOFF_LOGS)/final.log 2>&1; then \
+	  $(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_LOGS)/frozen.log 2>&1 & frozen=$$!; \
+	  $(MAKE) --no-print-directory eco-signoff-on-final > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	  wait $$frozen || failed=1; wait $$eco || failed=1; \
+	else \
+	  failed=1; echo "release 1.1: the frozen flow failed ($(SIGNOFF_LOGS)/final.log)" > $(SIGNOFF_LOGS)/frozen.log; \
+	  echo "release 1.2: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/eco.log; \
+	fi; \
+	wait $$lanes8 || failed=1; \
 	echo "== release 1.1, frozen sources"; cat $(SIGNOFF_LOGS)/frozen.log; \
 	echo "== release 1.2, functional ECO"; cat $(SIGNOFF_LOGS)/eco.log; \
+	echo "== release 1.3, eight-lane derivative"; cat $(SIGNOFF_LOGS)/lanes8.log; \
 	exit $$failed
 
 # Release 1.1's final DEF, as runs 9 and 11 built it. The frozen sources must rebuild it byte
@@ -497,6 +529,72 @@ eco-handoff: eco-final
 
 eco-check-views: eco-final
 	$(ECO_MAKE) check-views RUN=$(RUN)
+
+# Release 1.3: the eight-lane derivative
+# Release 1.2's sources at L = 8, laid out from their RTL in an outline of their own. The
+# derivative's patch, applied after release 1.2's, sets the top's default lane count to 8. Both
+# patches go into a copy of the tree, where the usual targets run with LANES = 8 in a build folder
+# of their own, so that the builds of releases 1.1 and 1.2 stay as they are.
+LANES8_PATCH := derivative/lanes8.patch
+LANES8_TREE := build/lanes8/tree
+LANES8_BUILD := $(LANES8_TREE)/$(BUILD)
+LANES8_CONFIG := signoff/$(DESIGN)_lanes8.toml
+LANES8_MAKE = $(MAKE) --no-print-directory -C $(LANES8_TREE) LANES=8 SOURCE_ROOT=$(CURDIR)
+
+.PHONY: lanes8-tree lanes8-synth lanes8-place lanes8-route lanes8-final lanes8-signoff lanes8-handoff \
+    lanes8-check-views lanes8-feed-points lanes8-outline
+lanes8-tree: $(LANES8_TREE)/tree.stamp
+
+# The copy is made again only when a tracked file or a patch changes in content.
+$(LANES8_TREE)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH) $(LANES8_PATCH); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  find $(LANES8_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
+	  git ls-files -z | xargs -0 cp --parents -t $(LANES8_TREE); \
+	  patch -p1 -s -d $(LANES8_TREE) --no-backup-if-mismatch < $(ECO_PATCH); \
+	  patch -p1 -s -d $(LANES8_TREE) --no-backup-if-mismatch < $(LANES8_PATCH); \
+	  mv $@.new $@; echo "lanes8: $(LANES8_TREE) patched with $(ECO_PATCH) and $(LANES8_PATCH)"; fi
+
+lanes8-synth: lanes8-tree
+	$(LANES8_MAKE) synth
+
+lanes8-place: lanes8-tree
+	$(LANES8_MAKE) place
+
+lanes8-route: lanes8-tree
+	$(LANES8_MAKE) route
+
+lanes8-final: lanes8-tree
+	$(LANES8_MAKE) final views
+
+# The sign-off command on the derivative's configuration, then our own checks of its layout
+lanes8-signoff: lanes8-final
+	@failed=0; \
+	signoff run $(LANES8_CONFIG) --out build/signoff/$(DESIGN)_lanes8 -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(LANES8_MAKE) own-checks || failed=1; \
+	exit $$failed
+
+lanes8-handoff: lanes8-final
+	$(LANES8_MAKE) handoff RUN=$(RUN)
+
+lanes8-check-views: lanes8-final
+	$(LANES8_MAKE) check-views RUN=$(RUN)
+
+# The derivative's outline, written from its first synthesis and committed; the floorplan and its
+# check then read it as they read release 1.1's
+LANES8_OUTLINE := flow/outlines/$(DESIGN)_lanes8_R_L.tcl
+LANES8_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+
+lanes8-outline: lanes8-synth
+	python3 scripts/derive_outline.py $(LANES8_BUILD)/synth.v --lef $(LANES8_LEF) --output $(LANES8_OUTLINE) \
+	    --source "the first synthesis at L = 8 of release 1.2's RTL"
+
+# IR feed points of the derivative's grid, at the same 30 um M8 pitch
+lanes8-feed-points: lanes8-tree
+	$(LANES8_MAKE) build/noise_cut_met/pdn.odb
+	python3 scripts/feed_points.py $(LANES8_BUILD)/pdn.def --pitch 30 --output signoff/feed_points_lanes8.toml
 
 # IR feed points, where the chip's M8 straps (30 um apart for each rail) would cross the M7 straps
 .PHONY: feed-points

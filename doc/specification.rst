@@ -233,8 +233,10 @@ margin                                                           6       10
 ===============================================================  ======  =====
 
 In general the count is ``4096/L + 34 + L/2``, which leaves ``14 - L/2`` cycles. Any stage added to
-the pass-2 path or the result unit must be taken from this margin. The L = 8 column assumes two
-groups with the same structure, and it is an estimate until the L = 8 lane plan is drawn.
+the pass-2 path or the result unit must be taken from this margin. The L = 8 column follows the
+lane plan drawn for the derivative (section Floorplan at L = 8): two groups of four lanes, each
+between its two channels, with one register per group in every chain and no stage added for
+distance.
 
 The thresholds are not on this path. A region's S1 and S2 are ready at most four cycles after its
 16th beat, and the threshold unit needs at most 24 more. Region 31's threshold is therefore written
@@ -451,7 +453,8 @@ committed figures in ``flow/outlines/``: die and core, rows, the place and orien
 macro, the pin regions and the keep-out. The floorplan reads them, so a change in synthesis
 cannot move the die, and the floorplan check holds the layout to them. Only a configuration
 without such a file derives its outline from 62% utilization at 1.5:1. At L = 8 that rule gives
-a core of 165.9 um, too narrow for the macro row, so that configuration has no floorplan yet.
+a core of about 165 um, too narrow for the macro row, so the eight-lane derivative has a floorplan
+of its own (section Floorplan at L = 8).
 
 ::
 
@@ -500,6 +503,125 @@ north  ``pclk``, ``presetn``, ``apb_*``, ``scan_*`` (100 pins)      east of the 
 south  none
 =====  ===========================================================  ===========================================
 
+
+Floorplan at L = 8
+------------------
+
+Release 1.3 is the eight-lane derivative. It is laid out from its RTL in an outline of its own,
+set by the same rule from its first synthesis at L = 8 with release 1.2's function (35,173 cells).
+As for release 1.1, the rule counts each cell by its footprint in the library's LEF:
+
+=======================================================  ==================
+item                                                     area
+=======================================================  ==================
+35,173 synthesized cells                                 5,305.8 um²
+eight macros of 16.72 x 42.0 um                          5,617.9 um²
+cells and macros at 62% utilization                      17,619.0 um²
+south-east keep-out, 30 x 30 um                          900 um²
+core at about 1.5:1 (412 rows of 3,083 sites)            166.482 x 111.240 um
+die, with a 1.08 um margin                               168.642 x 113.400 um
+=======================================================  ==================
+
+The die is 19,124 um². The specification's goal for this configuration holds the die to at most
+18,950 um², which the same rule gives from synthesis's own cell areas (10,809.6 um² with the
+macros, a die of about 18,940 um²). The footprints are 114 um² (2.2%) larger. The layout keeps the
+rule as release 1.1 applied it, and the goal stands open with both figures until the two are
+reconciled.
+
+The core cannot hold the row of four pairs (172 um with their gaps), and it is only 111 um tall, so
+the pairs stand in two rows of two, one along the north edge and one along the south edge, with
+a band of 27.24 um between them. The arrangement follows the data flow at L = 8:
+
+- Pass 2 reads each row in two halves, first macros 0 and 1 (channels 0 and 1), then macros 2
+  and 3. Group 0 (lanes 0 to 3) takes the words of channels 0 and 2, and group 1 (lanes 4 to 7)
+  those of channels 1 and 3. Channels 0 and 1 therefore stand in the north row and channels 2
+  and 3 in the south row, pair 0 above pair 2 and pair 1 above pair 3.
+- The eight lanes are about 3,150 um² of cells, 61% of the block, while the band between the
+  rows has only 2,112 um² of rows along the pairs. Group 0 (about 1,600 um² with its group sum)
+  therefore takes the band, between its two channels, and the spare rows of the west strip at
+  the band's height. Group 1 stands in the east part of the core, east of pairs 1 and 3, with
+  the result unit east of it. Read words run about 30 um to group 0 and 30 to 70 um to group 1,
+  from the channel read register to the lane input register a whole cycle later.
+- The north row keeps the block's orientations, macro A mirrored (MY) with its pins facing east
+  and macro B as drawn (R0) with its pins facing west, so that the read outputs in the lower
+  18 um of each macro face the band. The south row is flipped top to bottom (A as R180, B as
+  MX): its pins still face the channel, and its read outputs lie in its upper 18 um, again
+  facing the band.
+- The threshold file, the statistics and the threshold unit stand in a strip of 23.76 um along
+  the west edge, beside the tower input registers. The threshold enters group 0 from the west
+  and moves one register east to group 1, as at L = 16. The group sums move east in the same
+  way to the result unit.
+- The towers arrive on the west edge. Each beat's 128 bits go to the write registers of all
+  four channels: the even half to channels 0 and 1 and the odd half to channels 2 and 3.
+- APB, pclk and presetn sit on the north edge over the east part of the core, where the APB
+  registers and the pclk halves of the crossings stand. The keep-out and the result pins stay
+  where they are at L = 16, in the south-east corner and on the east edge above the keep-out.
+
+Each channel is 8.0 um wide, as at L = 16, where it routed in every release. A macro has 139
+signal pins on its inner edge (64 read, 64 write, 8 address, clock, chip and write enable) on M4
+at a 0.288 um pitch, every sixth M4 track, so a channel takes 278 pins from its two macros. It
+holds about 140 flops of the pair (the 64-bit write word, two 8-bit addresses, the enables and
+the 52-bit read register) and the 52 read multiplexers, about 70 um² of cells in 336 um² of rows.
+Out of the channel run about 130 wires, 64 write, 8 address, 52 read and the controls, on the
+vertical layers: 8 um holds 166 M5 tracks and 125 M7 tracks, less the supply straps. Pairs stand
+2.16 um apart, back to back, with no pins on the facing edges.
+
+The macros stand on the M4 track grid: the north row's lower edge at 70.32 um and the south row's
+at 1.08 um, which puts the flipped macros' pins on tracks too. The core's rows stop 1.08 um short
+of every macro edge. The south-east pocket between the south row and the keep-out is 26.8 um
+wide, wider than the 14 um that a row piece beside a macro needs for its taps.
+
+::
+
+                    north: scan ports              APB, pclk, presetn, scan_en
+    +-------+------------------------------------+------------------------+
+    |       | A0 |c0| B0 || A1 |c1| B1 |          |  APB registers and     |
+    | tower | (first half of each row)           |  crossings             |
+    | input,+------------------------------------+                        |
+    | stats,|   group 0, lanes 0-3               |  group 1,   | result   |
+    | thres-|   threshold and group sum ->       |  lanes 4-7  | unit     |
+    | hold  |                                    |  sums ->    |          |
+    | unit, +------------------------------------+----------+--+----------+
+    | file  | A2 |c2| B2 || A3 |c3| B3 |          |          |  keep-out   |
+    |       | (second half of each row)          |          |  30 x 30 um |
+    +-------+------------------------------------+----------+-------------+
+    west: clk_core, core_reset_n, towers                   east: result
+
+=====  ===========================================================  ===========================================
+side   ports                                                        placement
+=====  ===========================================================  ===========================================
+west   ``clk_core``, ``core_reset_n``, ``tower_*`` (132 pins)       from 15 um to 97 um, beside the strip of the
+                                                                    input registers
+east   ``result_*`` (89 pins)                                       north of the keep-out
+north  ``pclk``, ``presetn``, ``apb_*``, ``scan_en``, chain 7       east of the north row, over the APB logic
+north  ``scan_in`` and ``scan_out`` of chains 0 to 6                each over the seventh of the core that its
+                                                                    chain covers
+south  none
+=====  ===========================================================  ===========================================
+
+The outline, the macro places and the pin regions are written by ``scripts/derive_outline.py``
+from the first synthesis at L = 8 and committed in ``flow/outlines/``, so that the floorplan and
+its check read them as they read release 1.1's.
+
+The lane plan keeps the pipeline of section Pass-2 pipeline and latency: two groups of four lanes,
+one register per group in the command, threshold and group-sum chains, and no stage added for
+distance. The longest register-to-register wires of the plan are the write words from the tower
+input registers to channels 1 and 3, about 150 um, and the read address from channel 0 to
+channel 2, about 105 um. Buffered at SS, each takes about 150 to 200 ps of the 674 ps cycle. The
+L = 8 column of that section's table therefore stands as drawn: 550 cycles against the bound of
+560.
+
+The eight macros draw more than at L = 16 suggests. Each one's Liberty clock power is 2.69 pJ a
+cycle, 4.0 mW at 1.483 GHz, with 0.13 mW of leakage, and the ``macro_mw`` limit adds 3 mW, so the
+eight draw about 57 mW (90 mA at 0.63 V), half of it along each of the north and south edges. Each
+macro row is fed from one side only beyond the outermost M8 line, so the drop is judged by the
+sign-off command's IR analysis at the feed points of section Power grid. If it comes near the
+limit, the M7 straps over the macro rows are set closer together.
+
+The SRAM's view is typical only. At L = 8 its delays are derated by the ratio of the kit's SS and
+TT cell delays as well as by OCV: 1.46 x 1.05 late (218 ps becomes 334 ps) and 0.72 x 0.95 early
+(149 ps), in the derivative's constraints. The read register's budget for the A/B multiplexer, the
+wire, setup and skew is then 674 - 20 - 334 = 320 ps.
 
 Power grid
 ==========

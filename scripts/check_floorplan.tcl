@@ -315,9 +315,15 @@ if {$committed} {
 }
 
 # Macros
-# Four face-to-face pairs in one row under the core's top edge. Macro A of a pair is mirrored
-# (MY) with its pins facing east into the channel, macro B stands as drawn (R0) with its pins
-# on the west.
+# Four face-to-face pairs. Macro A of a pair has its pins facing east into the channel and macro
+# B its pins on the west. At L = 16 the pairs stand in one row under the core's top edge, as drawn
+# (A mirrored MY, B R0), with the read outputs at the bottom. At L = 8 pairs 0 and 1 stand so in
+# a north row, and pairs 2 and 3 under them in a south row on the core's bottom edge, flipped
+# top to bottom (A R180, B MX) so that their read outputs face up into the band between the rows.
+set lanes $::env(LANES)
+proc row_of {pair} {
+    expr {$::lanes == 8 && $pair >= 2 ? "south" : "north"}
+}
 set macros [dict create]
 set misnamed 0
 foreach inst [$block getInsts] {
@@ -334,14 +340,18 @@ foreach inst [$block getInsts] {
     }
     lassign [box $inst] x1 y1 x2 y2
     set pin_x {}
+    set read_y {}
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         lassign [box $iterm] px1 py1 px2 py2
         lappend pin_x [expr {($px1 + $px2) / 2}]
+        if {[string match rd_out* [[$iterm getMTerm] getName]]} { lappend read_y [expr {($py1 + $py2) / 2}] }
     }
     set middle [expr {($x1 + $x2) / 2}]
     set facing [expr {[tcl::mathfunc::min {*}$pin_x] > $middle ? "east" : [tcl::mathfunc::max {*}$pin_x] < $middle ? "west" : "both ways"}]
-    dict set macros $pair$side [dict create name $name orient [$inst getOrient] facing $facing box [list $x1 $y1 $x2 $y2]]
+    set height_middle [expr {($y1 + $y2) / 2}]
+    set reads [expr {[tcl::mathfunc::min {*}$read_y] > $height_middle ? "top" : [tcl::mathfunc::max {*}$read_y] < $height_middle ? "bottom" : "both"}]
+    dict set macros $pair$side [dict create name $name orient [$inst getOrient] facing $facing reads $reads box [list $x1 $y1 $x2 $y2]]
 }
 set expected_macros [concat {*}[lmap pair {0 1 2 3} { list ${pair}a ${pair}b }]]
 set missing [lmap key $expected_macros { expr {[dict exists $macros $key] ? [continue] : $key} }]
@@ -374,25 +384,39 @@ if {$committed} {
     target macro-places [expr {!$misplaced}] "[expr {[dict size $places] - $misplaced}] of [dict size $places] macros at their committed place and orientation"
 }
 
+set orientations {north,a {MY east bottom} north,b {R0 west bottom} south,a {R180 east top} south,b {MX west top}}
 set misturned 0
 dict for {key macro} $macros {
-    set wanted [expr {[string index $key 1] eq "a" ? {MY east} : {R0 west}}]
-    if {[list [dict get $macro orient] [dict get $macro facing]] ne $wanted} {
-        detail "macro [dict get $macro name] is [dict get $macro orient] with pins facing [dict get $macro facing], not [join $wanted { facing }]"
+    set wanted [dict get $orientations [row_of [string index $key 0]],[string index $key 1]]
+    if {[list [dict get $macro orient] [dict get $macro facing] [dict get $macro reads]] ne $wanted} {
+        detail "macro [dict get $macro name] is [dict get $macro orient] with pins facing [dict get $macro facing] and reads at its [dict get $macro reads], not [lindex $wanted 0] facing [lindex $wanted 1] with reads at its [lindex $wanted 2]"
         incr misturned
     }
 }
-target macro-orientation [expr {!$misturned}] "[expr {[dict size $macros] - $misturned}] of [dict size $macros] as planned (A MY facing east, B R0 facing west)"
+set planned_orientations [expr {$lanes == 8 ? "north row A MY, B R0, reads at the bottom; south row A R180, B MX, reads at the top" \
+    : "A MY facing east, B R0 facing west, reads at the bottom"}]
+target macro-orientation [expr {!$misturned}] "[expr {[dict size $macros] - $misturned}] of [dict size $macros] as planned ($planned_orientations)"
 
-set bottoms [lsort -unique [lmap macro [dict values $macros] { lindex [dict get $macro box] 1 }]]
-set gaps [lmap macro [dict values $macros] { expr {($core_y2 - [lindex [dict get $macro box] 3]) / 1000.0} }]
-set gap_min [tcl::mathfunc::min {*}$gaps]
-set gap_max [tcl::mathfunc::max {*}$gaps]
-target macro-row [expr {[llength $bottoms] == 1 && $gap_min >= 0 && $gap_max <= 2.0}] \
-    [format "bottoms at %s um, tops %.3f to %.3f um under the core's top edge (0 to 2)" \
-        [join [lmap y $bottoms {um $y}] ", "] $gap_min $gap_max]
+# Rows: the north row's tops under the core's top edge, the south row's bottoms on its bottom edge
+foreach row [expr {$lanes == 8 ? {north south} : {north}}] {
+    set members [lmap key [dict keys $macros] { expr {[row_of [string index $key 0]] eq $row ? $key : [continue]} }]
+    if {![llength $members]} {
+        target macro-row-$row 0 "no macro in the $row row"
+        continue
+    }
+    set bottoms [lsort -unique [lmap key $members { lindex [dict get $macros $key box] 1 }]]
+    set gaps [lmap key $members { expr {$row eq "north" ? ($core_y2 - [lindex [dict get $macros $key box] 3]) / 1000.0 \
+        : ([lindex [dict get $macros $key box] 1] - $core_y1) / 1000.0} }]
+    set gap_min [tcl::mathfunc::min {*}$gaps]
+    set gap_max [tcl::mathfunc::max {*}$gaps]
+    set edge [expr {$row eq "north" ? "tops %.3f to %.3f um under the core's top edge" : "bottoms %.3f to %.3f um over the core's bottom edge"}]
+    target macro-row-$row [expr {[llength $bottoms] == 1 && $gap_min >= 0 && $gap_max <= 2.0}] \
+        [format "[llength $members] macros, bottoms at %s um, $edge (0 to 2)" [join [lmap y $bottoms {um $y}] ", "] $gap_min $gap_max]
+}
 
-set previous_east {}
+# Pairs: each east of the one before it in its row, and at L = 8 pair 2 under pair 0 and pair 3
+# under pair 1
+set previous_east [dict create]
 foreach pair {0 1 2 3} {
     if {![dict exists $macros ${pair}a] || ![dict exists $macros ${pair}b]} {
         target macro-pair-$pair 0 "pair $pair is incomplete"
@@ -401,9 +425,20 @@ foreach pair {0 1 2 3} {
     lassign [dict get $macros ${pair}a box] a_x1 - a_x2
     lassign [dict get $macros ${pair}b box] b_x1 - b_x2
     set channel [expr {($b_x1 - $a_x2) / 1000.0}]
-    if {$previous_east ne "" && $a_x1 < $previous_east} { detail "pair $pair is not east of pair [expr {$pair - 1}]" }
-    set ordered [expr {$previous_east eq "" || $a_x1 >= $previous_east}]
-    set previous_east $b_x2
+    set row [row_of $pair]
+    set ordered 1
+    if {[dict exists $previous_east $row] && $a_x1 < [dict get $previous_east $row]} {
+        detail "pair $pair is not east of the pair before it in the $row row"
+        set ordered 0
+    }
+    dict set previous_east $row $b_x2
+    if {$lanes == 8 && $pair >= 2 && [dict exists $macros [expr {$pair - 2}]a]} {
+        set above [lindex [dict get $macros [expr {$pair - 2}]a box] 0]
+        if {$above != $a_x1} {
+            detail "pair $pair starts at [um $a_x1] um, not under pair [expr {$pair - 2}] at [um $above] um"
+            set ordered 0
+        }
+    }
     target macro-pair-$pair [expr {$ordered && $channel >= 6.0 && $channel <= 10.0}] \
         [format "A at %s, B at %s um, channel %.3f um (6 to 10)" [um $a_x1] [um $b_x1] $channel]
 }

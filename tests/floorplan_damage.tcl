@@ -34,7 +34,16 @@ switch $::env(FAULT) {
         $macro setPlacementStatus PLACED
         $macro setOrient R0
         $macro setLocation {*}$corner
-        expect "macro g_channel\[1\].u_channel.u_macro_a.u_macro is R0 with pins facing west, not MY facing east"
+        expect "macro g_channel\[1\].u_channel.u_macro_a.u_macro is R0 with pins facing west and reads at its bottom, not MY facing east with reads at its bottom"
+    }
+    macro_unflipped {
+        # At L = 8 the south row stands flipped top to bottom, so B of pair 2 as drawn reads downwards.
+        set macro [$block findInst {g_channel\[2\].u_channel.u_macro_b.u_macro}]
+        set corner [list [[$macro getBBox] xMin] [[$macro getBBox] yMin]]
+        $macro setPlacementStatus PLACED
+        $macro setOrient R0
+        $macro setLocation {*}$corner
+        expect "macro g_channel\[2\].u_channel.u_macro_b.u_macro is R0 with pins facing west and reads at its bottom, not MX facing west with reads at its top"
     }
     macro_channel {
         set macro [$block findInst {g_channel\[2\].u_channel.u_macro_b.u_macro}]
@@ -53,10 +62,11 @@ switch $::env(FAULT) {
         set macro [$block findInst {g_channel\[3\].u_channel.u_macro_b.u_macro}]
         set x [[$macro getBBox] xMin]
         set y [[$macro getBBox] yMin]
+        set orient [$macro getOrient]
         $macro setPlacementStatus PLACED
         $macro setLocation [expr {$x + 1000}] $y
-        expect [format "macro g_channel\[3\].u_channel.u_macro_b.u_macro is R0 at %.3f %.3f, not R0 at" \
-            [expr {($x + 1000) / 1000.0}] [expr {$y / 1000.0}]]
+        expect [format "macro g_channel\[3\].u_channel.u_macro_b.u_macro is %s at %.3f %.3f, not %s at" \
+            $orient [expr {($x + 1000) / 1000.0}] [expr {$y / 1000.0}] $orient]
     }
     pin_off_region {
         # The pin moves 30 um east along the north edge, into the next chain's region.

@@ -10,7 +10,7 @@ work=build/check/floorplan_faults
 : "${CHECK_RUN:?names the command that runs a layout script}"
 : "${PLATFORM_DIR:?}"
 : "${FLOORPLAN_OUTLINE:?names the outline file of the configuration}"
-export PLATFORM_DIR FLOORPLAN_OUTLINE
+export PLATFORM_DIR FLOORPLAN_OUTLINE LANES
 
 for input in "$layout" "$netlist"; do
     if [[ ! -s $input ]]; then
@@ -37,6 +37,9 @@ declare -A target=(
     [blockage_missing]=keepout-blockage
     [routing_layer_m8]=layers-database
 )
+if [[ ${LANES:-16} == 8 ]]; then
+    target[macro_unflipped]=macro-orientation
+fi
 if [[ -f $FLOORPLAN_OUTLINE ]]; then
     target[die_widened]=outline-die
     target[macro_nudged]=macro-places
