@@ -160,7 +160,8 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 # The viewer writes full colour, so each picture is cut to 16 colours to stay small.
 # The layout picture shows the released layout, that of release 1.2 (section ECO).
 .PHONY: record-pictures
-record-pictures: runs/layout.png runs/placement_units.png runs/congestion.png runs/eco_cells.png
+record-pictures: runs/layout.png runs/placement_units.png runs/congestion.png runs/eco_cells.png \
+    runs/lanes8_layout.png runs/lanes8_placement_units.png
 
 runs/layout.png: $(ECO_BUILD)/final.png
 	magick $< -resize 800x -colors 16 PNG8:$@
@@ -590,6 +591,15 @@ LANES8_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR
 lanes8-outline: lanes8-synth
 	python3 scripts/derive_outline.py $(LANES8_BUILD)/synth.v --lef $(LANES8_LEF) --output $(LANES8_OUTLINE) \
 	    --source "the first synthesis at L = 8 of release 1.2's RTL"
+
+# Pictures of the derivative's layout and of its placement by unit, for its run record
+runs/lanes8_layout.png: $(LANES8_BUILD)/final.png
+	magick $< -resize 800x -colors 16 PNG8:$@
+
+runs/lanes8_placement_units.png: $(LANES8_BUILD)/place.def flow/unit_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $(LANES8_BUILD))/placement_units.png \
+	    openroad -exit -no_init -no_splash flow/unit_picture.tcl > $(LANES8_BUILD)/picture_units.log
+	magick $(LANES8_BUILD)/placement_units.png -colors 16 PNG8:$@
 
 # IR feed points of the derivative's grid, at the same 30 um M8 pitch
 lanes8-feed-points: lanes8-tree

@@ -272,3 +272,56 @@ fault. Release 1.2's bench is the patched testbench, and every run named here is
      - low
      - ID reads 0x4E434D02 in release 1.2.
      - every run that reads ID (random, apb, resets)
+
+Rows D1 to D3 come from a review of the eight-lane derivative's plan (specification, section
+Floorplan at L = 8) before its floorplan scripts were written. The reviewer had no part in the
+plan and worked concrete cases through it: macro pin access and channel capacity, the read,
+threshold and write wires against 674 ps at SS with OCV, IR drop with the SRAMs in the smaller
+die, the keep-out's share of the core, and the power ratios at L = 8. Channel capacity (about 140
+wires against some 500 vertical tracks in 8 um), the keep-out (4.9% of the core, with a south-east
+pocket of 26.8 um) and the power ratios (the survivor-dependent work per event is the same 4,096
+lane cycles at both lane counts) showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The band between the macro rows cannot hold the eight lanes.
+     - The band has 2,112 um² of rows along the pairs, and the eight lanes are about 3,150 um² of
+       cells, 61% of the block. Both groups in the band would fill it to 100 to 149% before the
+       group sums and clock buffers, so the placer would spread them and congest the band, while
+       the east part of the core held little more than the result unit and APB.
+     - high
+     - Group 0 takes the band and the west strip's spare rows at the band's height, and group 1
+       stands in the east part of the core, east of pairs 1 and 3, with its read words running 30
+       to 70 um.
+     - run 13: placement by unit (group 0 in the band, group 1 in the east part), global route with
+       no overflow left and its tightest spot at 93% of capacity, placed setup +30.8 ps
+   * - D2
+     - The plan's IR budget counts 24 mW of SRAMs, all on the north edge.
+     - The SRAM view's clock power is 2.69 pJ a cycle, 4.0 mW at 1.483 GHz, and 0.13 mW of
+       leakage, so with the 3 mW of the ``macro_mw`` limit the eight draw about 57 mW (90 mA), half
+       of it on each of the north and south edges, where a macro row is fed from one side beyond the
+       last M8 line. A grid model gave 6 to 21 mV at the worst point, against 19 mV.
+     - high
+     - The plan states 57 mW on both edges, and the sign-off command's IR analysis at the block's
+       feed points judges the drop, with denser M7 straps over the macro rows if it came near the
+       limit.
+     - IR_PLACEHOLDER
+   * - D3
+     - The SRAM's 10% derate is too small for a typical-only view.
+     - The kit's SS/TT cell delay ratios are 1.36 to 1.46, so the 218 ps clock-to-output is about
+       318 ps at SS, 334 ps with OCV, against the plan's 240 ps. At FF the same view overstates
+       the early delay, 218 ps against about 149 ps.
+     - low
+     - The derivative's constraints derate the SRAM by 1.46 x 1.05 late and 0.72 x 0.95 early, and
+       the read register's budget is 320 ps. Releases 1.1 and 1.2 keep the 10% with which they were
+       signed off.
+     - DERATE_PLACEHOLDER

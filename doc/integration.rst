@@ -42,6 +42,81 @@ timing, and the largest pessimism of any bit is 16.6 ps (APB hold at SS, as in r
 ``scan_en``. The worst slack of each group moves by at most 4.2 ps from release 1.1's (APB setup
 at SS, now 455.6 ps). The release notes give the full table.
 
+Release 1.3, the eight-lane derivative
+======================================
+
+Release 1.3 is release 1.2's function at L = 8, for a chip that has less room for each unit. It
+keeps one event in each 666-cycle slot, reads PARAMS as 0x08 and ID as 0x4E434D02, and is laid out
+from its own RTL in an outline of its own (specification, section Floorplan at L = 8). Ports,
+registers, the result word, clocks, resets, modes, port budgets and the keep-out rule are those of
+release 1.2. The figures below are from run 13 and the hand-off comes from ``make lanes8-handoff``,
+in ``build/lanes8/tree/build/noise_cut_met/handoff/``, with the same files as release 1.1's. ``make
+lanes8-check-views`` checks its views as ``make check-views`` checks release 1.1's.
+
+The die is 168.642 x 113.400 um (19,124 um²) and the core 166.482 x 111.240 um, 1.08 um inside each
+edge, as committed in ``flow/outlines/noise_cut_met_lanes8_R_L.tcl``. The keep-out is the 30 x 30 um
+square at the south-east corner, x from 138.642 to 168.642 um and y from 0 to 30 um. The eight
+macros stand in two rows of two face-to-face pairs, each macro 16.72 x 42.0 um:
+
+=======================  ========  ===========================  ====================================
+pair (channel)           row       A, lower-left corner         B, lower-left corner
+=======================  ========  ===========================  ====================================
+0                        north     MY at 24.840, 70.320 um      R0 at 49.560, 70.320 um
+1                        north     MY at 68.440, 70.320 um      R0 at 93.160, 70.320 um
+2                        south     R180 at 24.840, 1.080 um     MX at 49.560, 1.080 um
+3                        south     R180 at 68.440, 1.080 um     MX at 93.160, 1.080 um
+=======================  ========  ===========================  ====================================
+
+Pins of run 13's final layout, measured from the die's south-west corner along the west and east
+edges and from its north-west corner along the north edge:
+
+=====  =====  ===================================================  ==========================================
+side   layer  ports                                                place along the edge
+=====  =====  ===================================================  ==========================================
+west   M4     ``tower_valid``, ``tower_start``, ``tower_data``     15.08 to 98.22 um
+west   M4     ``clk_core``, ``core_reset_n``                       98.12 and 98.32 um
+east   M4     ``result_valid``, ``result_data`` (89 pins)          94.19 to 105.32 um
+north  M5     ``apb_*``, ``pclk``, ``presetn`` (82 pins)           112.04 to 166.57 um
+north  M5     ``scan_en``, ``scan_in[7]``, ``scan_out[7]``         111.95 to 122.12 um
+north  M5     ``scan_in[6:0]``, ``scan_out[6:0]``                  2.12 to 144.97 um, one pair above each
+                                                                   seventh of the core
+south  none
+=====  =====  ===================================================  ==========================================
+
+The M7 supply straps are those of release 1.1's grid, 16 on each rail from x = 2.704 um (VDD) and
+2.064 um (VSS) every 10.88 um. With the chip's M8 straps at the same 30 um pitch and offsets as
+for release 1.1, VDD is fed at 64 points (y = 8.571 um plus multiples of 30 um) and VSS at 48 (y =
+23.571 um plus multiples of 30 um), as ``signoff/feed_points_lanes8.toml`` lists them (``make
+lanes8-feed-points``). Static IR drop of run 13 (sign-off command, typical corner): 1.57% (11.0 mV)
+on VDD and 2.19% (15.3 mV) on VSS. The worst point lies at the north edge over the north macro
+row, 28 um from the last VSS feed row, which is nearly the farthest that any offset of the chip's
+VSS straps can leave it. A copy whose M8 straps fall elsewhere must still be checked with its own
+feed points.
+
+The clock report of run 13 (routed layout, extracted parasitics, late rising arrival, 5% OCV):
+
+======  ========  ==============  =======  =======  =======  ========  ======================
+corner  clock     sinks           min      mean     max      spread    port register offset
+======  ========  ==============  =======  =======  =======  ========  ======================
+SS      clk_core  7,596 flops     347.5    361.8    369.9    22.5      14.3
+SS      clk_core  8 SRAMs         360.3    366.0    371.2    11.0      9.4
+SS      pclk      250 flops       264.4    266.4    269.0    4.5       2.0
+FF      clk_core  7,596 flops     197.8    205.6    214.0    16.2      5.0
+FF      clk_core  8 SRAMs         203.3    206.8    211.9    8.6       6.3
+FF      pclk      250 flops       142.9    145.2    149.7    6.8       3.3
+======  ========  ==============  =======  =======  =======  ========  ======================
+
+All figures are in ps, and the shift mode reads the same. The chip balances its registers on the
+ports against these means, as for release 1.1 (section Port timing). The seven ``clk_core`` chains
+hold 1,085 flops each but chain 6 with 1,086, and chain 7 holds the 250 ``pclk`` flops. The
+derivative's constraints derate the SRAM's typical-only view by 1.46 x 1.05 late and 0.72 x 0.95
+early, where releases 1.1 and 1.2 use 10% (design review, row D3).
+
+The view check of run 13 finds no bit that a view reads better than flat timing by more than
+0.2 ps, within the 2 ps noise. The largest pessimism of any bit is 16.0 ps (APB hold at SS), 4.9
+ps for the result outputs, 5.7 ps for the scan ports and 0.1 ps for the tower inputs and
+``scan_en``, each within the stated figure of its group (section Timing views and their check).
+
 Views
 =====
 
