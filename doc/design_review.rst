@@ -280,7 +280,9 @@ threshold and write wires against 674 ps at SS with OCV, IR drop with the SRAMs 
 die, the keep-out's share of the core, and the power ratios at L = 8. Channel capacity (about 140
 wires against some 500 vertical tracks in 8 um), the keep-out (4.9% of the core, with a south-east
 pocket of 26.8 um) and the power ratios (the survivor-dependent work per event is the same 4,096
-lane cycles at both lane counts) showed no fault.
+lane cycles at both lane counts) showed no fault. The reviewer also corrected the plan's longest
+register-to-register wire: the write words to channels 1 and 3 run about 150 um, not 110, and
+still take only 150 to 200 ps buffered.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +316,9 @@ lane cycles at both lane counts) showed no fault.
      - The plan states 57 mW on both edges, and the sign-off command's IR analysis at the block's
        feed points judges the drop, with denser M7 straps over the macro rows if it came near the
        limit.
-     - IR_PLACEHOLDER
+     - run 13: the sign-off command's IR check with 57 mW of SRAMs, 1.57% on VDD and 2.19%
+       (15.3 mV) on VSS, its worst point at the north edge over the north row, 28 um from the last
+       VSS feed row
    * - D3
      - The SRAM's 10% derate is too small for a typical-only view.
      - The kit's SS/TT cell delay ratios are 1.36 to 1.46, so the 218 ps clock-to-output is about
@@ -324,4 +328,5 @@ lane cycles at both lane counts) showed no fault.
      - The derivative's constraints derate the SRAM by 1.46 x 1.05 late and 0.72 x 0.95 early, and
        the read register's budget is 320 ps. Releases 1.1 and 1.2 keep the 10% with which they were
        signed off.
-     - DERATE_PLACEHOLDER
+     - run 13: the sign-off command's slack check with the derivative's constraints, setup
+       +15.9 ps at SS and hold +8.6 ps at FF
