@@ -388,11 +388,13 @@ ci-eco: final eco-tree
 	python3 scripts/check_flow_result.py $(ECO_BUILD)/eco.rpt
 	$(MAKE) --no-print-directory eco-fault
 
-# Release 1.3: the sign-off command's functional checks of the derivative, its flow at full size
+# Release 1.3: the sign-off command's functional checks of the derivative, the faults that its
+# probes must refuse, its flow at full size
 # through detailed routing with the router and slack checks, the early check of its placed
 # layout, and its floorplan and scan targets
 ci-lanes8: lanes8-tree
 	signoff run $(LANES8_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_lanes8_function
+	$(LANES8_MAKE) bench-probes-fault
 	$(LANES8_MAKE) ci-flow
 	signoff run $(LANES8_CONFIG) --early $(LANES8_BUILD)/place.def --out build/signoff/ci_lanes8_early
 	$(LANES8_MAKE) ci-floorplan

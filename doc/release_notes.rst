@@ -2,6 +2,79 @@
 Noise-cut MET unit: release notes
 =================================
 
+Release 1.3
+===========
+
+Release 1.3 is the eight-lane derivative of release 1.2, for a second chip of the trigger family
+that has less room for each unit. It computes exactly what release 1.2 computes, with the SATURATED
+flag and ID 0x4E434D02, at L = 8: PARAMS reads 0x08, pass 2 reads each buffer row in two halves
+and takes 512 cycles, and the block still keeps up with one event in every 666-cycle slot. It is
+laid out from its own RTL in an outline of its own. Releases 1.1 and 1.2 stay buildable exactly as
+released, and ``make signoff`` builds and signs off all three.
+
+What changed and why
+--------------------
+
+- **Sources.** Release 1.2's sources with one more patch, ``derivative/lanes8.patch``, applied
+  after release 1.2's. It sets the top's default lane count to 8, because the sign-off command
+  reads the top and runs its bench with the default parameters, and it derates the SRAM's
+  typical-only view in the derivative's constraints by the kit's corner ratios (design review,
+  row D3). The build runs in ``build/lanes8/tree`` with a build folder of its own.
+- **Outline.** The specification's 62% rule gives a core of about 166 um, too narrow for the row
+  of four macro pairs, so the pairs stand in two rows of two (specification, section Floorplan at
+  L = 8). The north row holds channels 0 and 1, the first half of each buffer row, and the south
+  row, flipped top to bottom, channels 2 and 3. Group 0 of the lanes sits in the band between the
+  rows and group 1 east of the pairs, with the result unit east of it.
+- **Review.** A review of the plan before any floorplan script found three faults, which were
+  fixed in the plan: the band could not hold both lane groups, the SRAMs draw 57 mW rather than
+  24, on both edges, and the SRAM derate was too small for a typical-only view (design review,
+  rows D1 to D3).
+- **Sign-off at L = 8.** The derivative's configuration ``signoff/noise_cut_met_lanes8.toml`` runs
+  the sign-off command's bench, coverage, mutants, gate-level simulation and equivalence at L = 8,
+  which ran at L = 16 only before.
+
+Targets
+-------
+
+From run 13, the derivative's first flow, its whole sign-off run and every own check on its
+layout. Run 14, ``make signoff`` from a clean checkout, rebuilt the same layout (see the README).
+
+==========================================  ==============  ==========================
+target                                      limit           release 1.3
+==========================================  ==============  ==========================
+setup slack at SS, 674 ps, 5% OCV           at least 0      +15.9 ps (shift +461 ps)
+hold slack (worst corner)                   at least 0      +8.6 ps
+static IR drop                              at most 3%      1.57% VDD, 2.19% VSS
+idle power, share of full load              at most 15%     2.30% (0.438 of 19.06 mW)
+partial-load power, share of full load      at most 50%     47.72% (9.10 of 19.06 mW)
+flops behind clock gates                    at least 92%    99.6% (7,812 of 7,846)
+last beat to result                         at most 560     550 cycles
+results per slot                            at least 1.0    1.0
+lane count                                  exactly 8       8
+SLVT cells                                  at most 35%     0%
+die area                                    at most 18,950  19,124 um², pending
+synthesized cells                           at most 70,346  35,165
+mutants caught (control logic)              26 (14) of      28 (17)
+                                            30 (20)
+line and branch coverage                    at least 90%    99.1%, 98.3%
+==========================================  ==============  ==========================
+
+The die area stands open. The specification's rule, applied as for release 1.1 to the cells'
+footprints in the library's LEF, gives 19,124 um², while the limit takes synthesis's own cell areas
+and gives about 18,940 um². The two area figures differ by 114 um² (2.2%), and the goal is listed
+in ``signoff/pending`` with both figures.
+
+Open in release 1.3
+-------------------
+
+- The die area goal, as above. The sign-off command's verdict on the derivative is therefore
+  SIGNOFF OPEN, and its release run cannot pass until the goal and the rule agree.
+- Five mutants survive the sign-off command's mutant check on the derivative (12, 18, 93, 94 and
+  111). 12 and 93 are release 1.2's survivors, which only our probe runs catch.
+- The derivative's clock, IR and timing figures at the SRAM pins rest on the SRAM's typical-only
+  view, with the corner-ratio derate of row D3. Releases 1.1 and 1.2 keep the 10% derate with
+  which they were signed off.
+
 Release 1.2
 ===========
 

@@ -748,11 +748,22 @@ Because the status rounds run freely, each of these trials starts from both rese
 phase of both clocks, so that the rounds repeat. The two tests share a run because the sign-off
 command takes at most twelve.
 
-The sign-off command runs the bench at L = 16 only. ``make bench-lanes8`` runs the sustained,
-random, review, malformed and overrun runs at L = 8, and ``make ci`` includes it.
+The sign-off command runs the bench of releases 1.1 and 1.2 at L = 16. ``make bench-lanes8`` runs
+their sustained, random, review, malformed and overrun runs at L = 8, and ``make ci`` includes it.
+The derivative of release 1.3 is built with L = 8 as the top's default, so the sign-off command
+runs its bench, coverage, mutants, gate-level simulation and equivalence at L = 8, and its own
+probe runs (``make -C build/lanes8/tree LANES=8 bench-probes``) take all twelve runs at L = 8.
 
-Sign-off is ``make signoff`` from a clean checkout, which signs off release 1.1 and release 1.2
-side by side, each with its own configuration. Besides the sign-off command it runs, for each, our
+Release 1.3's bench adds two checks, made for mutants that the sign-off command's mutant check
+left at L = 8. ``+test=apb`` requires STATUS busy to read 1 in the tail of a pass, from its last
+read until the result leaves. A stray beat sampled two cycles before the last read and a saturated
+result bracket the status words of that tail, and the run moves the event against the status
+rounds until two trials have read a word from it, failing if none of twelve does. The probes also
+count the edges of each lane's operand, multiplier and accumulator gates, which may pass at most
+4096/L edges in each pass, and its probe fault run adds a widened enable to each of these gates.
+
+Sign-off is ``make signoff`` from a clean checkout, which signs off release 1.1, release 1.2 and the
+derivative side by side, each with its own configuration. Besides the sign-off command it runs, for each, our
 own scripts for a scan shift simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, and the targets that the command does not measure, the
 power ratios among them. Measured figures are recorded in ``runs/``. This document states none, and
