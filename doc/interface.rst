@@ -130,7 +130,7 @@ erroring access with ``apb_ready`` high. Unused bits read 0 and writes to them a
 offset  name          access      reset           contents
 ======  ============  ==========  ==============  ================================================
 0x000   ID            RO          0x4E434D02      block identifier and version (0x4E434D01 in release 1.1)
-0x004   PARAMS        RO          L               lane count in [4:0] (0x10 or 0x08)
+0x004   PARAMS        RO          L               lane count in [4:0] (0x10, or 0x08 in release 1.3)
 0x008   CONTROL       RW          0 (presetn)     enable in [0]
 0x00C   K_FACTOR      RW          0 (presetn)     K in [7:0], unsigned 3.5 format
 0x010   STATUS        RO, W1C     0               see below

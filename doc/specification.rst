@@ -424,6 +424,11 @@ event per slot and loses about a third of its cells. The rule is that L stays 16
 synthesis at L = 16 gives more than about 110,000 cells, in which case L = 8 is taken and the lane
 and channel plan is redrawn.
 
+Release 1.3 is a derivative at L = 8 for a chip with less room for each unit, with release 1.2's
+function. Its first synthesis with the frozen settings gave 35,173 cells with the macros, which
+the specification's limits take as its planned size, and the size check allows twice that,
+70,346 cells. Its floorplan is drawn in section Floorplan at L = 8.
+
 
 Floorplan
 =========

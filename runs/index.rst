@@ -21,6 +21,7 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 11     make signoff, SIGNOFF PASS     +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.1 views`_
 12     make signoff, both releases    +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.2 functional ECO`_
 12     ECO of release 1.2             +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.2 functional ECO`_
+13     derivative, whole sign-off     +15.9 ps     0        +8.6 ps    0         0            6,423 um²   L = 8       `Release 1.3 eight-lane derivative`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -33,7 +34,9 @@ rebuilt the same layout byte for byte again. Run 10's views carried negative tra
 11 is the run of release 1.1. Run 12 rebuilt release 1.1 once more and made release 1.2 from it by
 a functional ECO on the routed database (the patched RTL, with no new placement), and signed off
 both. Its second row gives the ECO's layout. Its incremental global route reports no overflow
-figure.
+figure. Run 13 is the first layout of the eight-lane derivative of release 1.3, from release 1.2's
+RTL with the derivative's patch, in its own outline. Its sign-off verdict left the die area goal
+open and found no recorded figures yet, and every other check and every own check passed.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
@@ -42,3 +45,4 @@ figure.
 .. _Sign-off from a clean checkout: clean_checkout_signoff.rst
 .. _Release 1.1 views: release_1_1_views.rst
 .. _Release 1.2 functional ECO: release_1_2_eco.rst
+.. _Release 1.3 eight-lane derivative: release_1_3_derivative.rst
