@@ -49,7 +49,8 @@ Release 1.3 is release 1.2's function at L = 8, for a chip that has less room fo
 keeps one event in each 666-cycle slot, reads PARAMS as 0x08 and ID as 0x4E434D02, and is laid out
 from its own RTL in an outline of its own (specification, section Floorplan at L = 8). Ports,
 registers, the result word, clocks, resets, modes, port budgets and the keep-out rule are those of
-release 1.2. The figures below are from run 13 and the hand-off comes from ``make lanes8-handoff``,
+release 1.2. The figures below are from run 13, whose layout run 14 rebuilt byte for byte, and the
+hand-off comes from ``make lanes8-handoff``,
 in ``build/lanes8/tree/build/noise_cut_met/handoff/``, with the same files as release 1.1's. ``make
 lanes8-check-views`` checks its views as ``make check-views`` checks release 1.1's.
 

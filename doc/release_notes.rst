@@ -36,8 +36,10 @@ What changed and why
 Targets
 -------
 
-From run 13, the derivative's first flow, its whole sign-off run and every own check on its
-layout. Run 14, ``make signoff`` from a clean checkout, rebuilt the same layout (see the README).
+From run 14, ``make signoff`` from a clean checkout of commit 38ae91d, which signed off the
+three releases side by side. It rebuilt the derivative's ``final.def`` byte for byte as run 13,
+its first flow, had built it, and every own check passed on that layout. The sign-off command's
+verdict is ``SIGNOFF OPEN noise_cut_met_lanes8 (not signed off): 27 passed; open: goals``.
 
 ==========================================  ==============  ==========================
 target                                      limit           release 1.3
@@ -54,7 +56,7 @@ lane count                                  exactly 8       8
 SLVT cells                                  at most 35%     0%
 die area                                    at most 18,950  19,124 um², pending
 synthesized cells                           at most 70,346  35,165
-mutants caught (control logic)              26 (14) of      28 (17)
+mutants caught (control logic)              26 (14) of      29 (17)
                                             30 (20)
 line and branch coverage                    at least 90%    99.1%, 98.3%
 ==========================================  ==============  ==========================
@@ -69,8 +71,15 @@ Open in release 1.3
 
 - The die area goal, as above. The sign-off command's verdict on the derivative is therefore
   SIGNOFF OPEN, and its release run cannot pass until the goal and the rule agree.
-- Five mutants survive the sign-off command's mutant check on the derivative (12, 18, 93, 94 and
-  111). 12 and 93 are release 1.2's survivors, which only our probe runs catch.
+- Four mutants survive the sign-off command's mutant check on the derivative (12, 93, 94 and
+  111). 12 and 93 are release 1.2's survivors, and 111 (a lane accumulator gate enabled for every
+  row) is caught by the derivative's new probe check, which runs only in our own runs. 94 (group
+  1's ``totals_ready`` without its reset) differs only for one cycle inside a core reset, which
+  no output or clock edge shows. Mutant 18 is caught by the new busy check of ``+test=apb``.
+- The new busy check depends on phase: a trial reads a status word from the tail of a pass in
+  about a third to a half of the trials, so the run takes up to twelve and fails if none lands.
+  It has no timing margin, and a later RTL that delays the flags by one more edge would fail it
+  on correct behaviour.
 - The derivative's clock, IR and timing figures at the SRAM pins rest on the SRAM's typical-only
   view, with the corner-ratio derate of row D3. Releases 1.1 and 1.2 keep the 10% derate with
   which they were signed off.

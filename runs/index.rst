@@ -22,6 +22,7 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 12     make signoff, both releases    +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.2 functional ECO`_
 12     ECO of release 1.2             +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.2 functional ECO`_
 13     derivative, whole sign-off     +15.9 ps     0        +8.6 ps    0         0            6,423 um²   L = 8       `Release 1.3 eight-lane derivative`_
+14     make signoff, three releases   +15.9 ps     0        +8.6 ps    0         0            6,423 um²   L = 8       `Release 1.3 eight-lane derivative`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -36,7 +37,11 @@ a functional ECO on the routed database (the patched RTL, with no new placement)
 both. Its second row gives the ECO's layout. Its incremental global route reports no overflow
 figure. Run 13 is the first layout of the eight-lane derivative of release 1.3, from release 1.2's
 RTL with the derivative's patch, in its own outline. Its sign-off verdict left the die area goal
-open and found no recorded figures yet, and every other check and every own check passed.
+open and found no recorded figures yet, and every other check and every own check passed. Run 14
+is ``make signoff`` from a clean checkout, which rebuilt release 1.1 byte for byte once more, made
+release 1.2 by the ECO exactly as run 12 did, and rebuilt run 13's layout of the derivative byte for
+byte, and signed off all three. Its row gives the derivative, and its figures of releases 1.1 and
+1.2 are those of run 12.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst

@@ -122,12 +122,34 @@ release 1.2 leaves too and only our probe runs catch, and three new ones at L = 
 test or an argument, in the derivative's patch:
 
 - 18, ``in_flight`` stuck at 0, lets STATUS busy fall two cycles after a pass's last read, 37
-  cycles before its result. ``+test=apb`` now requires busy in that tail.
+  cycles before its result. ``+test=apb`` now requires busy in that tail, and the sign-off
+  command's mutant check catches it (run 14).
 - 111, a lane's accumulator gate enable stuck open for survivors, only adds clock edges. The
-  probes now bound the edges of every lane's operand, multiplier and accumulator gates.
+  probes now bound the edges of every lane's operand, multiplier and accumulator gates, which
+  catches it in our own runs (7,122 edges in 10 passes against at most 5,120). The sign-off
+  command's bench may not probe inside the design, so it stays a survivor there.
 - 94, group 1's ``totals_ready`` without its reset, differs for one cycle inside a core reset and
   never outside it, since a core reset lasts at least about 59 edges and every gate is open during
   it. Nothing can observe it, and it stays a survivor.
+
+Run 14
+======
+
+Run 14 is ``make signoff RUN=run14`` as one command from a fresh clone of commit 38ae91d, with an
+empty build folder and the pinned thread counts, after the bench changes of the section above. The
+derivative's half started at once beside the frozen flow, and the halves of releases 1.1 and 1.2
+followed once the frozen layout existed. It took 84 minutes and exited 0::
+
+    release 1.1: build/noise_cut_met/final.def rebuilt byte for byte
+    SIGNOFF PASS noise_cut_met: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS noise_cut_met_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN noise_cut_met_lanes8 (not signed off): 27 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The derivative's ``final.def`` came out byte for byte as in run 13 (sha256 b3b91eee…), and release
+1.2's as in run 12 (sha256 8cc93339…). Every figure of the derivative's sign-off run equals run
+13's but the mutants, which the new bench changed: 29 of 30 caught, 17 of 20 in control logic,
+with 12, 93, 94 and 111 surviving. Every own check passed on all three layouts, and the record
+option wrote the derivative's 19 figures to ``runs/signoff.csv``.
 
 Not checked
 ===========

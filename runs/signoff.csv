@@ -37,3 +37,22 @@ noise_cut_met_eco,setup_slack_ns,0.01109
 noise_cut_met_eco,synth_cells,55907
 noise_cut_met_eco,timed_endpoints,48884
 noise_cut_met_eco,wire_length_um,284670
+noise_cut_met_lanes8,bench_lanes,8
+noise_cut_met_lanes8,bench_latency_cycles,550
+noise_cut_met_lanes8,bench_load_from_ns,1056.8
+noise_cut_met_lanes8,bench_load_to_ns,5096.1
+noise_cut_met_lanes8,bench_results_per_slot,1
+noise_cut_met_lanes8,cell_area_um2,6422.93
+noise_cut_met_lanes8,core_area_um2,18519.5
+noise_cut_met_lanes8,die_area_um2,19124
+noise_cut_met_lanes8,excepted_endpoints,696
+noise_cut_met_lanes8,exceptions,18
+noise_cut_met_lanes8,hold_slack_ns,0.008621
+noise_cut_met_lanes8,latency_over_bound_cycles,-10
+noise_cut_met_lanes8,max_delays_ns,0.674
+noise_cut_met_lanes8,period_ns,0.674
+noise_cut_met_lanes8,power_mw,76.0758
+noise_cut_met_lanes8,setup_slack_ns,0.015862
+noise_cut_met_lanes8,synth_cells,35165
+noise_cut_met_lanes8,timed_endpoints,33684
+noise_cut_met_lanes8,wire_length_um,206553
