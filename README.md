@@ -3,11 +3,13 @@
 `noise_cut_met` computes the missing transverse energy of one calorimeter event every 666 cycles
 for the Level-1 global calorimeter trigger. It takes 512 beats of eight towers, estimates the noise
 of 32 regions from the event itself, keeps the towers above each region's threshold and projects
-them onto x and y with 16 lanes. The result word carries Ex, Ey, MET, the scalar sum of the
+them onto x and y with 16 lanes, or 8 in the derivative of release 1.3. The result word carries Ex, Ey, MET, the scalar sum of the
 survivors and an event tag. The block is one flat level in ASAP7 with eight 256x64 SRAMs, running
 at 1.483 GHz (674 ps) on `clk_core`, with an APB3 slave on `pclk` at 100 MHz.
 
 ![Routed layout](runs/layout.png)
+
+![Routed layout of the eight-lane derivative](runs/lanes8_layout.png)
 
 The specification is `doc/specification.rst`, the ports and registers are in
 `doc/interface.rst`, the integration notes in `doc/integration.rst`, the power measurement in
@@ -16,72 +18,105 @@ The specification is `doc/specification.rst`, the ports and registers are in
 
 ## Targets and results
 
-Release 1.2. It is release 1.1 with one functional change, the sticky SATURATED flag in STATUS
-bit 11 (and ID 0x4E434D02), made as an ECO on release 1.1's final database. Both columns come
-from run 12, one `make signoff` from a clean checkout of commit acade18, which rebuilt release 1.1
-byte for byte from the frozen sources and made release 1.2 from it (run record Release 1.2
-functional ECO, and the release notes).
+Three releases build from this repository. Release 1.1 is the frozen design. Release 1.2 is release
+1.1 with one functional change, the sticky SATURATED flag in STATUS bit 11 (and ID 0x4E434D02),
+made as an ECO on release 1.1's final database. Release 1.3 is the eight-lane derivative: release
+1.2's function at L = 8, laid out from its own RTL in an outline of its own, for a chip with less
+room for each unit. All three columns come from run 14, one `make signoff` from a clean checkout of commit 38ae91d,
+which built and signed off the three side by side in 84 minutes (run record Release 1.3
+eight-lane derivative). It rebuilt release 1.1's `final.def` byte for byte as in runs 9, 11 and
+12, release 1.2's as run 12 made it by the ECO, and the derivative's as run 13, its first flow,
+had built it, so the figures of releases 1.1 and 1.2 are run 12's and those of the derivative
+run 13's.
 
-| target | limit | release 1.1 | release 1.2 | source in run 12 |
-|---|---|---|---|---|
-| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | +11.1 ps (shift +449.8 ps) | sign-off slack check |
-| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | +6.8 ps | sign-off slack check |
-| SLVT cells | at most 35% | 0% (RVT and LVT only) | 0% | `check_vt_share.tcl` |
-| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | 2.25% (VDD), 1.67% (VSS) | sign-off ir check, M8 feed pitch 30 um |
-| idle standard-cell power | at most 15% of full load | 1.61% | 1.63% (0.33 of 20.06 mW) | `make power-ratios` |
-| partial-load standard-cell power | at most 50% of full load | 46.33% | 46.35% (9.30 of 20.06 mW) | `make power-ratios` |
-| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | 99.7% (11,571 of 11,605) | `make power-ratios` |
-| last beat to result | at most 4096/L + 48 = 304 cycles | 296 cycles | 296 cycles | bench test=sustained |
-| results per 666-cycle slot | at least 1.0 | 1.0 | 1.0 | bench test=sustained |
-| lane count L | 8 to 16 | 16 | 16 | bench PARAMS |
-| synthesized cells | at most 112,282 | 56,106 | 55,907 (patched RTL) | sign-off size check |
-| macro area | at least 5,600 um² | 5,618 um² | 5,618 um² | sign-off placement check |
-| outline | committed at release | 187.3 x 128.5 um, as committed | the same | `check_floorplan.tcl` |
-| die area | at most 24,070 um² | 24,068 um² | 24,068 um² | sign-off goal die_area_um2 |
-| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | sign-off mutant check |
-| line and branch coverage | at least 90% each | 99.1%, 98.2% | 99.1%, 98.2% | sign-off coverage check |
-| cells of release 1.1 moved by the ECO | at most 0 | | 0 | sign-off frozen check, goal cells_moved |
-| cells added by the ECO | at most 200 | | 147 (8 flops, 138 gates, 1 input buffer) | sign-off frozen check, goal cells_added |
-| cells removed, nets rerouted by the ECO | recorded | | 31 removed, 385 nets rerouted | sign-off frozen check |
+| target | limit | release 1.1 | release 1.2 | release 1.3 (L = 8) | source |
+|---|---|---|---|---|---|
+| setup at SS 0.63 V 100 C, 5% OCV, 674 ps | slack at least 0 | +11.1 ps (shift +450.0 ps) | +11.1 ps (shift +449.8 ps) | +15.9 ps (shift +461.5 ps in the flow) | sign-off slack check |
+| hold at FF (and SS, TT) | slack at least 0 | +7.4 ps | +6.8 ps | +8.6 ps | sign-off slack check |
+| SLVT cells | at most 35% | 0% (RVT and LVT only) | 0% | 0% | `check_vt_share.tcl` |
+| static IR drop, each rail | at most 3% | 2.25% (VDD), 1.67% (VSS) | 2.25% (VDD), 1.67% (VSS) | 1.57% (VDD), 2.19% (VSS) | sign-off ir check, M8 feed pitch 30 um |
+| idle standard-cell power | at most 15% of full load | 1.61% | 1.63% (0.33 of 20.06 mW) | 2.30% (0.44 of 19.06 mW) | `make power-ratios` |
+| partial-load standard-cell power | at most 50% of full load | 46.33% | 46.35% (9.30 of 20.06 mW) | 47.72% (9.10 of 19.06 mW) | `make power-ratios` |
+| flops behind clock gates | at least 92% | 99.7% (11,564 of 11,597) | 99.7% (11,571 of 11,605) | 99.6% (7,812 of 7,846) | `make power-ratios` |
+| last beat to result | at most 4096/L + 48 cycles | 296 (bound 304) | 296 (bound 304) | 550 (bound 560) | bench test=sustained |
+| results per 666-cycle slot | at least 1.0 | 1.0 | 1.0 | 1.0 | bench test=sustained |
+| lane count L | 8 to 16; the derivative exactly 8 | 16 | 16 | 8 | bench PARAMS |
+| synthesized cells | at most 112,282; the derivative 70,346 | 56,106 | 55,907 (patched RTL) | 35,165 | sign-off size check |
+| macro area | at least 5,600 um² | 5,618 um² | 5,618 um² | 5,618 um² | sign-off placement check |
+| outline | committed at release | 187.3 x 128.5 um, as committed | the same | 168.6 x 113.4 um, as committed | `check_floorplan.tcl` |
+| die area | at most 24,070 um²; the derivative 18,950 um² | 24,068 um² | 24,068 um² | 19,124 um², open (see Status) | sign-off goal die_area_um2 |
+| mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 | 29 of 30, 17 of 20 | sign-off mutant check |
+| line and branch coverage | at least 90% each | 99.1%, 98.2% | 99.1%, 98.2% | 99.1%, 98.3% | sign-off coverage check |
+| cells of release 1.1 moved by the ECO | at most 0 | | 0 | | sign-off frozen check, goal cells_moved |
+| cells added by the ECO | at most 200 | | 147 (8 flops, 138 gates, 1 input buffer) | | sign-off frozen check, goal cells_added |
+| cells removed, nets rerouted by the ECO | recorded | | 31 removed, 385 nets rerouted | | sign-off frozen check |
 
 ## Status
 
-Release 1.2 is signed off. In run 12 the sign-off command gives SIGNOFF PASS for both
-configurations, release 1.1 rebuilt from the frozen sources (`signoff/noise_cut_met.toml`) and
+Releases 1.1 and 1.2 are signed off. In run 14, as in run 12, the sign-off command gives SIGNOFF
+PASS for both configurations, release 1.1 rebuilt from the frozen sources (`signoff/noise_cut_met.toml`) and
 release 1.2 made by the ECO (`signoff/noise_cut_met_eco.toml`), and every own check passes on
 each layout: the bench with its probes at 16 and 8 lanes, the scan shift through all eight chains,
 the four-state reset check, the power ratios with the gated share, the clock report at each corner
 and mode, the view check, the SLVT share, the floorplan and scan targets against the committed
 outline, and the slack and router counts of the flow. Release 1.1's `final.def` came out byte
-for byte as in runs 9 and 11. Run 12 took 83.5 minutes for both releases. On run 12's build,
-at commit 5d5f4ba, `make eco-handoff` wrote release 1.2's 25 hand-off files, `make
-eco-check-views` passed with no bit of any view better than flat timing, and the release run of
-the sign-off command on release 1.2's configuration (`--release`) gave SIGNOFF PASS with 30
-checks, its record check finding every one of 21 figures as recorded. No item is pending (there
-is no `signoff/pending`).
+for byte as in runs 9, 11 and 12. On run 12's build, at commit 5d5f4ba, `make eco-handoff` wrote
+release 1.2's 25 hand-off files, `make eco-check-views` passed with no bit of any view better than
+flat timing, and the release run of the sign-off command on release 1.2's configuration
+(`--release`) gave SIGNOFF PASS with 30 checks, its record check finding every one of 21 figures
+as recorded.
 
-Closed in release 1.2: software sees on one read of STATUS that a saturated result has left the
-block, within 112 ns of it and before the next result. The change was made as an ECO on release
-1.1's routed database: the frozen check of release 1.2's configuration finds the ports, pins,
-outline, every placed cell and the clock tree of release 1.1, but for the 31 gates that the ECO
-removed and the 8 new flops' clock pins, each listed, and no cell of release 1.1 moved.
+Release 1.3, the derivative (`signoff/noise_cut_met_lanes8.toml`), meets every target but one, and
+every own check passes on its layout. The die area goal stands open in `signoff/pending`: the
+specification's 62% rule, applied to the cells' footprints in the library's LEF as it was for
+release 1.1's outline, gives a die of 168.642 x 113.400 um (19,124 um²), while the limit of
+18,950 um² takes synthesis's own cell areas (10,809.6 um² with the macros, a die of about
+18,940 um²). The two area figures differ by 114 um² (2.2%). The layout keeps the rule as it was
+applied before, so the sign-off command's verdict on the derivative is SIGNOFF OPEN, and its
+release run cannot pass until the goal and the rule agree. In run 14 it gave `SIGNOFF OPEN
+noise_cut_met_lanes8 (not signed off): 27 passed; open: goals`, and every own check passed on its
+layout: the bench with its probes at L = 8 (all twelve runs), the scan shift through all eight
+chains, the four-state reset check, the power ratios with the gated share, the clock report at
+each corner and mode, the view check, the SLVT share, the floorplan and scan targets against its
+committed outline, and the slack and router counts of its flow. The release run on run 14's build
+(`signoff run signoff/noise_cut_met_lanes8.toml --release -j 4`, 32 minutes) gave `SIGNOFF FAIL
+noise_cut_met_lanes8 (not signed off): 28 passed; failed: goals`, the die area goal alone, with
+its record check finding every one of 21 figures as recorded.
+At commit c892b8b (records only, clean tree), on run 14's build, `make lanes8-handoff RUN=run14`
+wrote the derivative's 25 hand-off files and `make lanes8-check-views` passed, together in 14
+minutes.
 
-Still open: three mutants survive in the sign-off command's mutant check in both releases,
-because only a clock edge or a macro write shows them and its bench may not probe inside the
-design. Our own probe runs catch all three (`make bench-probes-fault`, release 1.1's bench). The
-bench runs at L = 8 on RTL only, and at L = 8 the outline rule gives a core too narrow for the
-macro row. The view check does not time the reset pins. The ECO's cone copy matches nets by
-simulated values and structure, which only proposes the matching. The sign-off command's
-equivalence check proves it, and a change that adds a clock gate would stop the ECO stage.
+Closed in release 1.3: the block fits a chip with less room at L = 8. Its four macro pairs stand
+in two rows, with the first half of each buffer row in the north row and the second in the south
+row, flipped so that its read outputs face the lanes between the rows (specification, section
+Floorplan at L = 8). A review of that plan before any floorplan script found three faults, each
+fixed and covered by a run (design review, rows D1 to D3). The sign-off command now runs the
+bench, coverage, mutants, gate-level simulation and equivalence at L = 8 as well, on the
+derivative's configuration, and the derivative's bench adds a busy check and lane gate probes for
+two mutants that survived there.
 
-The RTL under `rtl/` is release 1.1's, frozen at run 8, and release 1.2's change stands in
-`eco/saturated_flag.patch` with its testbench and model. A later change needs a reason from a
-report, a review or a failing test, and goes in the same way.
+Still open: the die area goal of the derivative, as above. Mutants survive in the sign-off
+command's mutant check: 12, 15 and 93 in releases 1.1 and 1.2, which only our probe runs catch
+(`make bench-probes-fault`), and in the derivative 12, 93, 94 and 111. 12 and 93 are the same as in release 1.2, and 111
+(a lane accumulator gate enabled for every row) is caught only by the derivative's probe runs.
+94 (group 1's `totals_ready` without its reset) differs for one cycle inside a core reset and
+never outside it, so no test can show it. The view check does not time the
+reset pins. The ECO's cone copy matches nets by simulated values and structure, which only
+proposes the matching. The sign-off command's equivalence check proves it, and a change that adds
+a clock gate would stop the ECO stage. Releases 1.1 and 1.2 derate the SRAM's typical-only view by
+10%, which the derivative's review found too small (row D3); the derivative uses the kit's corner
+ratios instead.
 
-Figures that pass through the SRAM rest on its typical-only timing view with a 10% derate, and
-its power on its Liberty and the 3 mW that the specification adds, so they are estimates. The kit
-has no LVS deck and no sign-off DRC deck of its own: the sign-off command traces the GDS's metal to
-the cells' pins and runs the flow's KLayout deck on a sample of windows.
+The RTL under `rtl/` is release 1.1's, frozen at run 8. Release 1.2's change stands in
+`eco/saturated_flag.patch` with its testbench and model, and the derivative's in
+`derivative/lanes8.patch`, applied after it: the top's default lane count, the SRAM derate of its
+constraints and its two added bench checks. A later change needs a reason from a report, a review
+or a failing test, and goes in the same way.
+
+Figures that pass through the SRAM rest on its typical-only timing view, and its power on its
+Liberty and the 3 mW that the specification adds, so they are estimates. The kit has no LVS deck
+and no sign-off DRC deck of its own: the sign-off command traces the GDS's metal to the cells'
+pins and runs the flow's KLayout deck on a sample of windows.
 
 ## Building and testing
 
@@ -97,7 +132,12 @@ the scan shift simulation through every chain and the reset X check. For release
 applies the patch, runs the patched model's tests and the sign-off command's bench, coverage and
 mutant checks on the patched bench, makes the functional ECO on the routed layout through
 detailed route and repair with the slack and router checks of its report, and shows that the
-cone copy refuses two damaged inputs. Other targets:
+cone copy refuses two damaged inputs. Beside all this, in a log of its own, it runs the same for
+the derivative of release 1.3 in its patched copy of the tree: the sign-off command's lock,
+design, bench, coverage and mutant checks on its configuration, its probes' fault runs, its flow
+at full size through detailed routing and repair with the slack and router checks, the sign-off
+command's early run on its placed layout, and its floorplan and scan targets with their fault
+runs. Other targets:
 
 | target | result |
 |---|---|
@@ -107,21 +147,25 @@ cone copy refuses two damaged inputs. Other targets:
 | `make views` | Liberty views of both modes at SS and FF with their margins, LEF, SPEF, netlist and SDC |
 | `make handoff` | every view, the power activity and reports, and a manifest in `build/noise_cut_met/handoff/` |
 | `make check-views` | the views read as the chip reads them, and each port bit's timing against flat timing |
-| `make signoff` | release 1.1 rebuilt and release 1.2 made by the ECO, side by side, each with the whole sign-off run (recorded in `runs/signoff.csv`) and every own check |
+| `make signoff` | release 1.1 rebuilt, release 1.2 made by the ECO and the derivative of release 1.3 laid out, side by side, each with the whole sign-off run (recorded in `runs/signoff.csv`) and every own check |
 | `make eco-final` | release 1.2: the patched copy of the tree, its synthesis, the ECO stage on release 1.1's final database, repair, GDS and views in `build/eco/tree/build/noise_cut_met/` |
 | `make eco-handoff`, `make eco-check-views` | release 1.2's hand-off folder and its view check |
 | `make eco-except` | the frozen check's exceptions in `signoff/noise_cut_met_eco.toml`, from the ECO stage's report |
 | `make eco-fault` | damaged inputs that the ECO's cone copy must refuse |
+| `make lanes8-final` | release 1.3: the copy of the tree with both patches, and its whole flow at L = 8 with views in `build/lanes8/tree/build/noise_cut_met/` |
+| `make lanes8-signoff` | the derivative's whole sign-off run and every own check on its layout |
+| `make lanes8-handoff`, `make lanes8-check-views` | the derivative's hand-off folder and its view check |
+| `make lanes8-outline`, `make lanes8-feed-points` | the derivative's committed outline and IR feed points, written again from its synthesis and power grid |
 | `make power-ratios` | idle and partial-load power against full load, from the bench's runs on the netlist |
 | `make bench-probes`, `make bench-lanes8` | the bench with its probes at L = 16 and L = 8 |
-| `make record-pictures` | the placement picture by unit and the congestion map in `runs/` |
+| `make record-pictures` | the placement pictures by unit, the congestion map and the layout pictures in `runs/` |
 
 A stage reruns only when the content of its inputs changes. `build/` may be a link to a cache
 folder, so that results survive a fresh checkout.
 
 ## Tools
 
-The project needs the sign-off command `signoff` (runs 7 to 12 used version 1.6d), which judges
+The project needs the sign-off command `signoff` (runs 7 to 14 used version 1.6d), which judges
 every result, and the tools named in `tools/README.rst`, which run synthesis, placement and routing, simulation and equivalence.
 OpenROAD draws the pictures (ImageMagick's `magick` cuts them to 16 colours), KLayout merges the
 GDS, OpenROAD and OpenSTA time the ports for the views' margins and their check, Yosys reads the RTL's ports for the view check, Verilator runs the bench under the sign-off
