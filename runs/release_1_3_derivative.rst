@@ -151,6 +151,19 @@ The derivative's ``final.def`` came out byte for byte as in run 13 (sha256 b3b91
 with 12, 93, 94 and 111 surviving. Every own check passed on all three layouts, and the record
 option wrote the derivative's 19 figures to ``runs/signoff.csv``.
 
+On run 14's build, the release run of the derivative's configuration failed on the die area goal
+alone, since a release run allows nothing open, and its record check found every figure as
+recorded (32 minutes)::
+
+    FAIL  goals        5 of 6 items passed, 0 s
+            fail die_area_um2: 19124 (at most 18950) [open: ...]
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL noise_cut_met_lanes8 (not signed off): 28 passed; failed: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+At commit c892b8b, with records only changed and a clean tree, ``make lanes8-handoff RUN=run14``
+wrote the derivative's 25 hand-off files and ``make lanes8-check-views`` passed, in 14 minutes
+together.
+
 Not checked
 ===========
 
