@@ -274,13 +274,15 @@ fault. Release 1.2's bench is the patched testbench, and every run named here is
      - every run that reads ID (random, apb, resets)
 
 Rows D1 to D3 come from a review of the eight-lane derivative's plan (specification, section
-Floorplan at L = 8) before its floorplan scripts were written. The reviewer had no part in the
-plan and worked concrete cases through it: macro pin access and channel capacity, the read,
+Floorplan at L = 8) before its floorplan scripts were written. The review was kept apart from the
+drafting of the plan, took only the requirements and the plan, and worked concrete cases through
+it: macro pin access and channel capacity, the read,
 threshold and write wires against 674 ps at SS with OCV, IR drop with the SRAMs in the smaller
 die, the keep-out's share of the core, and the power ratios at L = 8. Channel capacity (about 140
 wires against some 500 vertical tracks in 8 um), the keep-out (4.9% of the core, with a south-east
 pocket of 26.8 um) and the power ratios (the survivor-dependent work per event is the same 4,096
-lane cycles at both lane counts) showed no fault. The reviewer also corrected the plan's longest
+lane cycles at both lane counts, and the channel registers' longer passes cost about 1% of full
+load) showed no fault. The review also corrected the plan's longest
 register-to-register wire: the write words to channels 1 and 3 run about 150 um, not 110, and
 still take only 150 to 200 ps buffered.
 

@@ -111,7 +111,7 @@ flops behind clock gates                   7,812 of 7,846, 99.57%
 =========================================  ==================================================
 
 The partial share is 1.4 points above release 1.2's 46.35%. The lane input and channel read
-registers run for 512 cycles of each pass instead of 256, whatever survives, which the reviewer
+registers run for 512 cycles of each pass instead of 256, whatever survives, which the review
 estimated at about 1% of full load (design review, introduction to rows D1 to D3).
 
 Mutants
