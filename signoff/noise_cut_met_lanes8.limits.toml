@@ -94,9 +94,10 @@ figure = "latency_over_bound_cycles"
 value = "bench_max_latency_cycles - 4096 / bench_lanes - 48"
 max = 0
 
-# Outline: 62% utilization of the synthesized netlist with 8 lanes and the eight SRAMs (10,809.6 um2
-# with the SRAMs), plus the 30 x 30 um south-east keep-out, gives a core of 18,335 um2 and, at
-# about 1.5:1 with 1.08 um margins, a die of about 167.0 x 113.4 um, 18,940 um2
+# Outline: 62% utilization of the synthesized netlist with 8 lanes, each cell counted by its LEF
+# footprint as for the 16-lane outline (5,305.8 um2 of cells and 5,617.9 um2 of SRAMs), plus the
+# 30 x 30 um south-east keep-out, gives a core of 166.482 x 111.240 um and, with 1.08 um margins,
+# a die of 168.642 x 113.400 um, 19,124 um2
 [[goal]]
 figure = "die_area_um2"
-max = 18950
+max = 19130
