@@ -1,0 +1,76 @@
+=====================================================
+Release 1.4: the SRAM at its corner ratios
+=====================================================
+
+The SRAM has a typical timing view only. Releases 1.1 and 1.2 derated its delays by 10%, which
+design review row D3 found too small: the kit's cells are up to 1.46 times slower at SS than at
+TT, and 0.72 times as fast at FF. With the ratio and the 5% OCV, the macro's 218 ps from clock
+to read data is 218 x 1.46 x 1.05 = 334 ps late at SS, not 240 ps, and 218 x 0.72 x 0.95 = 149 ps
+early at FF, not 196 ps. The derivative of release 1.3 was signed off with these factors. This
+record times release 1.2's routed layout with them as well, and holds the figures from before any
+fix was planned.
+
+Measurement (run 15)
+====================
+
+Run 15 is ``make sram-paths`` on run 14's build of release 1.2 (``final.def`` sha256 8cc93339…,
+the layout of runs 12 and 14). It reads the sign-off command's parasitics of each corner from run
+14's sign-off of release 1.2, and times the layout in both modes at SS, TT and FF, once under
+release 1.2's constraints (10%) and once under the corrected ones (``timing_eco/sram_derate.patch``:
+1.533 late, 0.684 early). For each of the eight macros ``flow/sram_paths.tcl`` finds every path
+through its read data to the channel read registers, and every path to its address, write data,
+write enable and chip enable pins, and keeps the worst setup and hold slack of each pin group
+with the number of paths and of misses. The rows of both timings are committed as
+``sram_paths_release_1_2_ten_percent.csv`` and ``sram_paths_release_1_2_corner_ratios.csv``, each
+with the line that names its inputs. Every one of the 480 rows of each file meets its check.
+
+Worst slack over the eight macros in the functional mode, 10% derate / corner ratios (ps):
+
+=========  =====  ===============  ===============  ===============
+pins       check  SS               TT               FF
+=========  =====  ===============  ===============  ===============
+rd_out     setup  303.1 / 208.7    336.5 / 242.1    351.0 / 256.6
+rd_out     hold   166.7 / 119.6    172.8 / 125.7    178.3 / 131.2
+addr_in    setup  276.6 / 276.6    394.3 / 394.3    458.2 / 458.2
+addr_in    hold   94.7 / 94.7      44.1 / 44.1      14.5 / 14.5
+wd_in      setup  260.9 / 260.9    376.1 / 376.1    439.5 / 439.5
+wd_in      hold   84.8 / 84.8      36.6 / 36.6      8.6 / 8.6
+we_in      setup  288.4 / 288.4    401.9 / 401.9    463.4 / 463.4
+we_in      hold   97.5 / 97.5      45.9 / 45.9      16.2 / 16.2
+ce_in      setup  288.3 / 288.3    399.1 / 399.1    460.4 / 460.4
+ce_in      hold   105.7 / 105.7    50.8 / 50.8      19.1 / 19.1
+=========  =====  ===============  ===============  ===============
+
+In shift mode the hold figures are the same, setup has the 10 ns shift period (at least 9,534.7 ps
+of slack), and the chip enables are held low by ``scan_en``, so they have no path. The tightest
+read path is macro A of channel 3 at SS, ``rd_out[44]`` to ``read_data[38]``. The tightest hold is
+macro B of channel 2 at FF, ``write_word[41]`` to ``wd_in[41]``.
+
+The corrected derate moves only the read data, by 94.4 ps at SS for setup (the 334 - 240 ps of the
+clock-to-output) and by 47.1 ps at FF for hold. It acts on the macro's delay arcs, so the paths into
+the macro are unchanged to the tenth of a picosecond.
+
+Clock pins against their registers, functional mode (ps):
+
+======  ====================  ==========================  ==========================
+corner  macro clock arrival   read register minus macro   input register minus macro
+======  ====================  ==========================  ==========================
+SS      390.2 to 402.0        -11.1 to +5.3               +78.8 to +120.8
+TT      283.7 to 293.3        -9.0 to +1.1                +50.0 to +78.6
+FF      224.6 to 231.6        -9.5 to -0.4                +33.4 to +53.1
+======  ====================  ==========================  ==========================
+
+The read registers are clocked within 11 ps of their macro, so the read budget of 320 ps is not
+spent on skew. The registers that drive the macro inputs are clocked 33 to 121 ps after it. That
+costs the input setup checks nothing they cannot spare, and gives the input hold checks their
+margin at FF.
+
+The macro's own setup and hold checks are not derated. ``set_timing_derate -cell_delay`` scales
+the view's delay arcs, not its check arcs, which keep the typical 50 ps. At FF, where the inputs'
+hold margin is smallest (8.6 ps), the ratio would shrink the check to 36 ps, so the typical figure
+is the safer one. At SS the ratio would raise both checks to 77 ps, 27 ps more, against at least
+260.9 ps of setup and 84.8 ps of hold slack on the macro inputs.
+
+Every path into and out of the SRAMs meets its check in both modes at every corner, with at least
+208.7 ps of setup and 8.6 ps of hold. No fix is needed on these paths, so release 1.4 is release
+1.2's layout under the corrected constraints, and its ECO stage has nothing to repair.
