@@ -86,8 +86,15 @@ $(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def flo
     flow/view_margins.tcl constraints/views.sdc constraints/views_shift.sdc $(FUNC_SDC) constraints/shift.sdc
 
 # Synthesis
+# A re-timed build (RETIME_FROM, section Release 1.4) keeps the netlist of the layout it starts from.
+ifeq ($(RETIME_FROM),)
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1
+else
+$(BUILD)/synth.v: $(RETIME_FROM)/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+endif
 
 # Floorplan, power grid and scan flops
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
@@ -121,7 +128,17 @@ $(BUILD)/cts.odb: $(BUILD)/cts.stamp
 ECO_LIBERTY = $(foreach flavor,$(VT_FLAVORS),$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard \
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)VT_SS_nldm_*.lib*))) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
-ifeq ($(ECO_FROM),)
+ifneq ($(RETIME_FROM),)
+# A re-timed build starts from the final files of the layout named by RETIME_FROM, as routed.
+$(BUILD)/retime.stamp: $(RETIME_FROM)/final.odb $(RETIME_FROM)/final.def $(RETIME_FROM)/final.spef \
+    $(RETIME_FROM)/eco_drc.rpt $(RETIME_FROM)/eco.rpt
+
+$(BUILD)/route.def: $(BUILD)/retime.stamp
+	for kind in odb def spef; do cp $(RETIME_FROM)/final.$$kind $(BUILD)/route.$$kind; done
+	cp $(RETIME_FROM)/eco_drc.rpt $(BUILD)/route_drc.rpt
+	cp $(RETIME_FROM)/eco.rpt $(BUILD)/route.rpt
+	touch $(BUILD)/route.def
+else ifeq ($(ECO_FROM),)
 $(BUILD)/route.def: $(BUILD)/route.stamp
 	$(call PNR_STAGE,route) > /dev/null
 else
@@ -258,6 +275,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
 	  echo "database_sha256 = \"$$(sha256sum < $(BUILD)/final.odb | cut -d' ' -f1)\""; \
 	  $(if $(ECO_FROM),echo "eco_patch_sha256 = \"$$(sha256sum < $(ECO_PATCH) | cut -d' ' -f1)\""; \
 	  echo "eco_start_database_sha256 = \"$$(sha256sum < $(ECO_FROM)/final.odb | cut -d' ' -f1)\""; )\
+	  $(if $(RETIME_FROM),echo "constraints_patch_sha256 = \"$$(sha256sum < $(TIMING_PATCH) | cut -d' ' -f1)\""; \
+	  echo "start_database_sha256 = \"$$(sha256sum < $(RETIME_FROM)/final.odb | cut -d' ' -f1)\""; )\
 	  for entry in $(HANDOFF_TABLE); do \
 	    IFS=, read -r name corner mode source <<< "$$entry"; \
 	    printf '\n[[file]]\nname = "%s"\ncorner = "%s"\nmode = "%s"\nsource = "%s"\nsha256 = "%s"\n' \
@@ -348,7 +367,7 @@ include tools/xcheck.mk
 # netlist with the RTL, and the reset X check.
 SIGNOFF_CONFIG := signoff/noise_cut_met.toml
 
-.PHONY: ci ci-releases ci-model ci-function ci-flow ci-early ci-floorplan ci-eco ci-lanes8
+.PHONY: ci ci-releases ci-model ci-function ci-flow ci-early ci-floorplan ci-eco ci-lanes8 ci-timing-eco
 
 CI_LOGS := build/ci_logs
 
@@ -363,7 +382,7 @@ ci:
 	exit $$failed
 
 ci-releases: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift \
-    xcheck xcheck-fault ci-eco
+    xcheck xcheck-fault ci-eco ci-timing-eco
 
 ci-model:
 	python3 -m pytest -q model
@@ -388,6 +407,16 @@ ci-eco: final eco-tree
 	python3 scripts/check_flow_result.py $(ECO_BUILD)/eco.rpt
 	$(MAKE) --no-print-directory eco-fault
 
+# Release 1.4: the ECO stage on release 1.2's final files under the corrected constraints, the
+# sign-off command's timing and frozen checks of its layout, and the SRAM paths at each corner with
+# the faults that their table must refuse
+ci-timing-eco: ci-eco timing-eco-tree
+	$(TIMING_MAKE) final
+	python3 scripts/check_flow_result.py $(TIMING_BUILD)/eco.rpt
+	signoff run $(TIMING_CONFIG) --only lock,timing,frozen,goals --out build/signoff/ci_timing_eco -j 4
+	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_PARASITICS=build/signoff/ci_timing_eco/parasitics
+	tests/sram_paths_faults.sh build/sram_paths/sram_paths.csv
+
 # Release 1.3: the sign-off command's functional checks of the derivative, the faults that its
 # probes must refuse, its flow at full size
 # through detailed routing with the router and slack checks, the early check of its placed
@@ -409,35 +438,51 @@ ci-floorplan: final
 
 # Sign-off
 # Release 1.1 is rebuilt from the frozen sources and signed off, and so is release 1.2, the
-# functional ECO on its final database (section ECO below), and the eight-lane derivative of
-# release 1.3, laid out from its own RTL (section Release 1.3 below). The derivative's half starts
-# at once, beside the frozen flow, and the halves of releases 1.1 and 1.2 run side by side once the
-# frozen layout exists, each half with its log. Each runs the sign-off command and then our own
-# checks of the targets that the command does not measure. Every check runs, and the target fails
-# if any of them failed. The command runs a fixed four jobs at a time, so that three runs fit in
-# memory together, and writes its figures to runs/signoff.csv.
+# functional ECO on its final database (section ECO below), the eight-lane derivative of release
+# 1.3, laid out from its own RTL (section Release 1.3 below), and release 1.4, release 1.2's layout
+# re-timed under the corrected SRAM derate (section Release 1.4 below). The derivative's half starts
+# at once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once the
+# frozen layout exists, and that of release 1.4 once release 1.2's final files exist and the
+# derivative's half has ended, so that at most three sign-off runs share the memory. Each half
+# has its log. Each runs the sign-off command and then our own checks of the targets that the
+# command does not measure. Every check runs, and the target fails if any of them failed. The
+# command runs a fixed four jobs at a time and writes its figures to runs/signoff.csv.
 OWN_CHECKS := bench-probes bench-lanes8 scan-shift xcheck power-ratios clock-report check-views
 SIGNOFF_JOBS := 4
 SIGNOFF_LOGS := build/signoff_logs
 
-.PHONY: signoff signoff-frozen own-checks
+.PHONY: signoff signoff-frozen own-checks eco-final-files
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory lanes8-signoff > $(SIGNOFF_LOGS)/lanes8.log 2>&1 & lanes8=$$!; \
 	if $(MAKE) --no-print-directory final > $(SIGNOFF_LOGS)/final.log 2>&1; then \
 	  $(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_LOGS)/frozen.log 2>&1 & frozen=$$!; \
-	  $(MAKE) --no-print-directory eco-signoff-on-final > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	  wait $$frozen || failed=1; wait $$eco || failed=1; \
+	  if $(MAKE) --no-print-directory eco-final-files > $(SIGNOFF_LOGS)/eco_final.log 2>&1; then \
+	    $(MAKE) --no-print-directory eco-signoff-on-final > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	    wait $$lanes8 || failed=1; lanes8=; \
+	    $(MAKE) --no-print-directory timing-eco-signoff-on-final > $(SIGNOFF_LOGS)/timing_eco.log 2>&1 || failed=1; \
+	    wait $$eco || failed=1; \
+	  else \
+	    failed=1; echo "release 1.2: the ECO failed ($(SIGNOFF_LOGS)/eco_final.log)" > $(SIGNOFF_LOGS)/eco.log; \
+	    echo "release 1.4: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
+	  fi; \
+	  wait $$frozen || failed=1; \
 	else \
 	  failed=1; echo "release 1.1: the frozen flow failed ($(SIGNOFF_LOGS)/final.log)" > $(SIGNOFF_LOGS)/frozen.log; \
 	  echo "release 1.2: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/eco.log; \
+	  echo "release 1.4: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
 	fi; \
-	wait $$lanes8 || failed=1; \
+	if [ -n "$$lanes8" ]; then wait $$lanes8 || failed=1; fi; \
 	echo "== release 1.1, frozen sources"; cat $(SIGNOFF_LOGS)/frozen.log; \
 	echo "== release 1.2, functional ECO"; cat $(SIGNOFF_LOGS)/eco.log; \
 	echo "== release 1.3, eight-lane derivative"; cat $(SIGNOFF_LOGS)/lanes8.log; \
+	echo "== release 1.4, re-timed with the SRAM at its corner ratios"; cat $(SIGNOFF_LOGS)/timing_eco.log; \
 	exit $$failed
+
+# Release 1.2's final files, made by its ECO on release 1.1's
+eco-final-files: eco-tree
+	$(ECO_MAKE) final
 
 # Release 1.1's final DEF, as runs 9 and 11 built it. The frozen sources must rebuild it byte
 # for byte, since the ECO of release 1.2 starts from it.
@@ -657,3 +702,90 @@ clock-report-fault: $(BUILD)/final.odb $(BUILD)/final.spef flow/clock_report.tcl
 	    echo "refused as expected: $${fault#*:}"; \
 	done; \
 	rm -f $(BUILD)/clock_report.log $(BUILD)/clock_report_fault.rpt $(BUILD)/clock_report_fault.err
+
+# Release 1.4: release 1.2's layout re-timed
+# The SRAM's typical view is derated by the corner ratios of the kit's cells, as at L = 8. The
+# patch under timing_eco/ holds the corrected derate of both modes' constraints. It goes into a
+# copy of the tree after release 1.2's patch, where the usual targets run with RETIME_FROM naming
+# release 1.2's build folder: its netlist and final files stand for synthesis and routing, and the
+# post-route repair then times them under the corrected constraints and fixes what fails.
+TIMING_PATCH := timing_eco/sram_derate.patch
+TIMING_TREE := build/timing_eco/tree
+TIMING_BUILD := $(TIMING_TREE)/$(BUILD)
+TIMING_CONFIG := signoff/$(DESIGN)_timing_eco.toml
+TIMING_MAKE = $(MAKE) --no-print-directory -C $(TIMING_TREE) RETIME_FROM=$(abspath $(ECO_BUILD)) \
+    TIMING_PATCH=$(abspath $(TIMING_PATCH)) SOURCE_ROOT=$(CURDIR)
+
+.PHONY: timing-eco-tree timing-eco-final timing-eco-signoff timing-eco-signoff-on-final timing-eco-handoff \
+    timing-eco-check-views timing-eco-except sram-paths
+timing-eco-tree: $(TIMING_TREE)/tree.stamp
+
+# The copy is made again only when a tracked file or a patch changes in content.
+$(TIMING_TREE)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH) $(TIMING_PATCH); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  find $(TIMING_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
+	  git ls-files -z | xargs -0 cp --parents -t $(TIMING_TREE); \
+	  patch -p1 -s -d $(TIMING_TREE) --no-backup-if-mismatch < $(ECO_PATCH); \
+	  patch -p1 -s -d $(TIMING_TREE) --no-backup-if-mismatch < $(TIMING_PATCH); \
+	  mv $@.new $@; echo "timing_eco: $(TIMING_TREE) patched with $(ECO_PATCH) and $(TIMING_PATCH)"; fi
+
+timing-eco-final: eco-final timing-eco-tree
+	$(TIMING_MAKE) final views
+
+define TIMING_SIGNOFF
+	@failed=0; \
+	signoff run $(TIMING_CONFIG) --out build/signoff/$(DESIGN)_timing_eco -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(TIMING_MAKE) own-checks || failed=1; \
+	exit $$failed
+endef
+
+timing-eco-signoff: timing-eco-final
+	$(TIMING_SIGNOFF)
+
+# Within make signoff, which has built release 1.2's final files already
+timing-eco-signoff-on-final: timing-eco-tree
+	$(TIMING_MAKE) final views
+	$(TIMING_SIGNOFF)
+
+timing-eco-handoff: timing-eco-final
+	$(TIMING_MAKE) handoff RUN=$(RUN)
+
+timing-eco-check-views: timing-eco-final
+	$(TIMING_MAKE) check-views RUN=$(RUN)
+
+# The [frozen] exceptions of release 1.4's configuration, from release 1.2's final DEF and its own
+timing-eco-except: timing-eco-final
+	python3 scripts/frozen_except.py $(ECO_BUILD)/final.def $(TIMING_BUILD)/final.def $(TIMING_CONFIG)
+
+# Paths into and out of the SRAMs
+# Every SRAM pin group with its worst setup and hold slack, in both modes at SS, TT and FF, on a
+# routed database with the sign-off command's parasitics of each corner. By default the database
+# is release 1.4's, timed under the constraints of its tree.
+SRAM_PATHS_FROM ?= $(TIMING_BUILD)
+SRAM_PATHS_PARASITICS ?= build/signoff/$(DESIGN)_timing_eco/parasitics
+SRAM_PATHS_CONSTRAINTS ?= $(TIMING_TREE)/constraints
+SRAM_PATHS_REPORT ?= build/sram_paths/sram_paths.csv
+
+sram-paths: override THREADS := 2
+sram-paths:
+	@mkdir -p $(dir $(SRAM_PATHS_REPORT))
+	@rm -f $(SRAM_PATHS_REPORT) $(SRAM_PATHS_REPORT).*
+	@failed=0; \
+	for corner in SS TT FF; do \
+	  for mode in func shift; do \
+	    { SRAM_CORNER=$$corner SRAM_MODE=$$mode SRAM_DATABASE=$(SRAM_PATHS_FROM)/final.odb \
+	      SRAM_SPEF=$(SRAM_PATHS_PARASITICS)/$$corner.spef SRAM_SDC=$(SRAM_PATHS_CONSTRAINTS)/$$mode.sdc \
+	      SRAM_REPORT=$(SRAM_PATHS_REPORT).$${corner}_$$mode $(CHECK_RUN) flow/sram_paths.tcl \
+	      > $(SRAM_PATHS_REPORT).$${corner}_$$mode.log 2>&1 || echo "sram paths: $$corner $$mode failed" >> $(SRAM_PATHS_REPORT).failed; } & \
+	  done; \
+	done; \
+	wait; \
+	if [ -e $(SRAM_PATHS_REPORT).failed ]; then \
+	  cat $(SRAM_PATHS_REPORT).failed; grep -h "^sram paths:" $(SRAM_PATHS_REPORT).*.log; exit 1; fi
+	@{ echo "# written by make sram-paths (flow/sram_paths.tcl) from $(SRAM_PATHS_FROM)/final.odb, $(SRAM_PATHS_PARASITICS) and $(SRAM_PATHS_CONSTRAINTS)"; \
+	  echo "corner,mode,macro,pins,check,slack_ps,paths,failing,macro_clock_ps,register_clock_ps,startpoint,endpoint"; \
+	  for corner in SS TT FF; do for mode in func shift; do cat $(SRAM_PATHS_REPORT).$${corner}_$$mode; done; done; } \
+	  > $(SRAM_PATHS_REPORT)
+	python3 scripts/sram_paths_table.py $(SRAM_PATHS_REPORT)
