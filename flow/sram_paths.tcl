@@ -27,13 +27,17 @@ read_db $::env(SRAM_DATABASE)
 read_spef $::env(SRAM_SPEF)
 set_thread_count $::env(THREADS)
 
+# In the scan_en pass the functional constraints leave scan_en free, as the flow reads them, and
+# only the paths from it to the macros are timed.
 set ::clock_tree_built 1
+set scan_en_pass [expr {$mode eq "scan_en"}]
+if {$scan_en_pass} { set ::scan_paths_timed 1 }
 read_sdc $::env(SRAM_SDC)
 
 set macros [lsort [lmap cell [get_cells -filter "ref_name == fakeram_256x64"] { get_full_name $cell }]]
 if {[llength $macros] != 8} { fail "[llength $macros] SRAMs found, 8 expected" }
 
-# Latest clock arrival at a clock pin
+# Late clock arrival at a clock pin, with the derates
 proc clock_arrival {pin} {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival <= 0.0} { fail "no propagated clock arrival at [get_full_name $pin]" }
@@ -45,7 +49,9 @@ proc clock_arrival {pin} {
 proc group_paths {macro group min_max} {
     set pins [get_pins $macro/$group*]
     if {![llength $pins]} { fail "$macro has no pin $group" }
-    if {$group eq "rd_out"} {
+    if {$::scan_en_pass} {
+        set paths [find_timing_paths -from [get_ports scan_en] -to $pins -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1]
+    } elseif {$group eq "rd_out"} {
         set paths [find_timing_paths -through $pins -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
     } else {
         set paths [find_timing_paths -to $pins -path_delay $min_max -group_path_count 100000 -endpoint_path_count 1]
@@ -66,10 +72,15 @@ proc group_paths {macro group min_max} {
         if {![llength $worst] || $slack < [lindex $worst 0]} { set worst [list $slack $path] }
     }
     set path [lindex $worst 1]
+    # The register's clock pin, not the path's startpoint, which is the launching flop's output
     if {$group eq "rd_out"} {
         set register_pin [get_property $path endpoint_clock_pin]
-    } else {
+    } elseif {[get_property [get_property $path startpoint] is_port]} {
         set register_pin [get_property $path startpoint]
+    } else {
+        set register_cell [get_full_name [get_cells -of_objects [get_property $path startpoint]]]
+        set register_pin [get_pins -quiet $register_cell/CLK]
+        if {$register_pin eq ""} { fail "$register_cell launches a path to $macro/$group and has no CLK pin" }
     }
     list [lindex $worst 0] [llength $paths] $failing [get_full_name [get_property $path startpoint]] \
         [get_full_name [get_property $path endpoint]] $register_pin
@@ -78,7 +89,7 @@ proc group_paths {macro group min_max} {
 set report [open $::env(SRAM_REPORT) a]
 foreach macro $macros {
     set macro_clock [clock_arrival [get_pins $macro/clk]]
-    foreach group {rd_out addr_in wd_in we_in ce_in} {
+    foreach group [expr {$scan_en_pass ? {ce_in} : {rd_out addr_in wd_in we_in ce_in}}] {
         foreach {check min_max} {setup max hold min} {
             lassign [group_paths $macro $group $min_max] slack count failing startpoint endpoint register_pin
             if {$register_pin eq ""} {

@@ -20,9 +20,13 @@ release 1.2's constraints (10%) and once under the corrected ones (``timing_eco/
 1.533 late, 0.684 early). For each of the eight macros ``flow/sram_paths.tcl`` finds every path
 through its read data to the channel read registers, and every path to its address, write data,
 write enable and chip enable pins, and keeps the worst setup and hold slack of each pin group
-with the number of paths and of misses. The rows of both timings are committed as
-``sram_paths_release_1_2_ten_percent.csv`` and ``sram_paths_release_1_2_corner_ratios.csv``, each
-with the line that names its inputs. Every one of the 480 rows of each file meets its check.
+with the number of paths and of misses. Each mode holds ``scan_en`` constant, so a third pass
+times the paths from ``scan_en`` to the chip enables (``ce_in`` is the channel's enable gated by
+``scan_en``) under the functional constraints with ``scan_en`` free, as the flow times them. The
+rows of both timings are committed as ``sram_paths_release_1_2_ten_percent.csv`` and
+``sram_paths_release_1_2_corner_ratios.csv``, each with the line that names its inputs. Every one
+of the 528 rows of each file meets its check, and every pin group has its expected number of paths
+(52 read registers, 8 address bits, 64 write data bits and one path to each enable).
 
 Worst slack over the eight macros in the functional mode, 10% derate / corner ratios (ps):
 
@@ -42,34 +46,41 @@ ce_in      hold   105.7 / 105.7    50.8 / 50.8      19.1 / 19.1
 =========  =====  ===============  ===============  ===============
 
 In shift mode the hold figures are the same, setup has the 10 ns shift period (at least 9,534.7 ps
-of slack), and the chip enables are held low by ``scan_en``, so they have no path. The tightest
-read path is macro A of channel 3 at SS, ``rd_out[44]`` to ``read_data[38]``. The tightest hold is
-macro B of channel 2 at FF, ``write_word[41]`` to ``wd_in[41]``.
+of slack), and the chip enables are held low by ``scan_en``, so they have no path. From
+``scan_en`` to the chip enables the worst setup slack is 133.9 ps at SS and the worst hold slack
+23.5 ps at FF, the same under both derates. The tightest read path is macro A of channel 3 at SS,
+``rd_out[44]`` to ``read_data[38]``. The tightest hold is macro B of channel 2 at FF,
+``write_word[41]`` to ``wd_in[41]``.
 
 The corrected derate moves only the read data, by 94.4 ps at SS for setup (the 334 - 240 ps of the
 clock-to-output) and by 47.1 ps at FF for hold. It acts on the macro's delay arcs, so the paths into
 the macro are unchanged to the tenth of a picosecond.
 
-Clock pins against their registers, functional mode (ps):
+Clock pins against the registers of each macro's worst paths, functional mode, late arrivals
+with the derates (ps):
 
 ======  ====================  ==========================  ==========================
 corner  macro clock arrival   read register minus macro   input register minus macro
 ======  ====================  ==========================  ==========================
-SS      390.2 to 402.0        -11.1 to +5.3               +78.8 to +120.8
-TT      283.7 to 293.3        -9.0 to +1.1                +50.0 to +78.6
-FF      224.6 to 231.6        -9.5 to -0.4                +33.4 to +53.1
+SS      390.2 to 402.0        -11.1 to +5.3               -12.6 to +6.2
+TT      283.7 to 293.3        -9.0 to +1.1                -11.3 to +3.5
+FF      224.6 to 231.6        -9.5 to -0.4                -10.8 to +2.0
 ======  ====================  ==========================  ==========================
 
-The read registers are clocked within 11 ps of their macro, so the read budget of 320 ps is not
-spent on skew. The registers that drive the macro inputs are clocked 33 to 121 ps after it. That
-costs the input setup checks nothing they cannot spare, and gives the input hold checks their
-margin at FF.
+The macros are balanced with the flops that talk to them, within 13 ps, so the read budget of
+320 ps is not spent on skew. The registers that drive the macro inputs are clocked up to 12.6 ps
+before the macro, which costs hold margin. The 8.6 ps of hold at FF comes from their
+clock-to-output and the wire, against the check's 50 ps.
 
 The macro's own setup and hold checks are not derated. ``set_timing_derate -cell_delay`` scales
 the view's delay arcs, not its check arcs, which keep the typical 50 ps. At FF, where the inputs'
 hold margin is smallest (8.6 ps), the ratio would shrink the check to 36 ps, so the typical figure
 is the safer one. At SS the ratio would raise both checks to 77 ps, 27 ps more, against at least
 260.9 ps of setup and 84.8 ps of hold slack on the macro inputs.
+
+The derate scales the read delay but not the macro's output transition, which stays at the
+view's typical 9 to 227 ps table. The read data's loads are short channel wires, and the effect on
+the capturing registers was not measured.
 
 Every path into and out of the SRAMs meets its check in both modes at every corner, with at least
 208.7 ps of setup and 8.6 ps of hold. No fix is needed on these paths, so release 1.4 is release

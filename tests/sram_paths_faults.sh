@@ -34,4 +34,23 @@ expect missing "FF func we_in hold: 7 SRAMs timed, 8 expected"
 { cat "$rows"; echo "SS,func,macro,rd_out,setup,n/a,52,0,1,1,a,b"; } > "$work/unread.csv"
 expect unread "unread slack or count"
 
+# a functional chip enable read as held constant
+awk -F, -v OFS=, '$1 == "TT" && $2 == "func" && $4 == "ce_in" && !done { $6 = "constant 0"; done = 1 } 1' \
+    "$rows" > "$work/constant.csv"
+expect constant "reads 'constant 0' in func mode at TT, where it must be timed"
+
+# read data that reaches only 12 of its 52 registers
+awk -F, -v OFS=, '$1 == "SS" && $2 == "func" && $4 == "rd_out" && $5 == "hold" && !done { $7 = 12; done = 1 } 1' \
+    "$rows" > "$work/lost_paths.csv"
+expect lost_paths "rd_out hold in func mode at SS: 12 paths, 52 expected"
+
+# a chip enable timed in shift mode, where scan_en holds it low
+awk -F, -v OFS=, '$1 == "FF" && $2 == "shift" && $4 == "ce_in" && !done { $6 = "120.0"; done = 1 } 1' \
+    "$rows" > "$work/shift_enable.csv"
+expect shift_enable "is timed in shift mode at FF, where it must be held constant 0"
+
+# no pass from scan_en at all
+awk -F, '$2 != "scan_en"' "$rows" > "$work/no_scan_en.csv"
+expect no_scan_en "SS scan_en ce_in setup: 0 SRAMs timed, 8 expected"
+
 exit $status
