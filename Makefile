@@ -411,9 +411,11 @@ ci-eco: final eco-tree
 # sign-off command's timing and frozen checks of its layout, and the SRAM paths at each corner with
 # the faults that their table must refuse
 ci-timing-eco: ci-eco timing-eco-tree
-	$(TIMING_MAKE) final
+	$(TIMING_MAKE) synth final
 	python3 scripts/check_flow_result.py $(TIMING_BUILD)/eco.rpt
 	signoff run $(TIMING_CONFIG) --only lock,timing,frozen,goals --out build/signoff/ci_timing_eco -j 4
+	$(MAKE) --no-print-directory timing-eco-frozen
+	tests/frozen_compare_faults.sh $(ECO_BUILD)/final.def $(TIMING_BUILD)/final.def
 	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_PARASITICS=build/signoff/ci_timing_eco/parasitics
 	tests/sram_paths_faults.sh build/sram_paths/sram_paths.csv
 
@@ -717,7 +719,7 @@ TIMING_MAKE = $(MAKE) --no-print-directory -C $(TIMING_TREE) RETIME_FROM=$(abspa
     TIMING_PATCH=$(abspath $(TIMING_PATCH)) SOURCE_ROOT=$(CURDIR)
 
 .PHONY: timing-eco-tree timing-eco-final timing-eco-signoff timing-eco-signoff-on-final timing-eco-handoff \
-    timing-eco-check-views timing-eco-except sram-paths
+    timing-eco-check-views timing-eco-except timing-eco-frozen sram-paths
 timing-eco-tree: $(TIMING_TREE)/tree.stamp
 
 # The copy is made again only when a tracked file or a patch changes in content.
@@ -732,21 +734,28 @@ $(TIMING_TREE)/tree.stamp: FORCE
 	  mv $@.new $@; echo "timing_eco: $(TIMING_TREE) patched with $(ECO_PATCH) and $(TIMING_PATCH)"; fi
 
 timing-eco-final: eco-final timing-eco-tree
-	$(TIMING_MAKE) final views
+	$(TIMING_MAKE) synth final views
 
 define TIMING_SIGNOFF
 	@failed=0; \
 	signoff run $(TIMING_CONFIG) --out build/signoff/$(DESIGN)_timing_eco -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(MAKE) --no-print-directory timing-eco-frozen || failed=1; \
 	$(TIMING_MAKE) own-checks || failed=1; \
 	exit $$failed
 endef
+
+# The frozen check of the sign-off command refuses a final DEF that is its start byte for byte,
+# which is what an ECO stage with nothing to repair leaves. This comparison of the two DEFs stands
+# in for it, with the bounds of the configuration's goals.
+timing-eco-frozen:
+	python3 scripts/frozen_compare.py $(ECO_BUILD)/final.def $(TIMING_BUILD)/final.def --max-moved 0 --max-added 200
 
 timing-eco-signoff: timing-eco-final
 	$(TIMING_SIGNOFF)
 
 # Within make signoff, which has built release 1.2's final files already
 timing-eco-signoff-on-final: timing-eco-tree
-	$(TIMING_MAKE) final views
+	$(TIMING_MAKE) synth final views
 	$(TIMING_SIGNOFF)
 
 timing-eco-handoff: timing-eco-final
@@ -761,8 +770,10 @@ timing-eco-except: timing-eco-final
 
 # Paths into and out of the SRAMs
 # Every SRAM pin group with its worst setup and hold slack, in both modes at SS, TT and FF, on a
-# routed database with the sign-off command's parasitics of each corner. By default the database
-# is release 1.4's, timed under the constraints of its tree.
+# routed database with the sign-off command's parasitics of each corner. A third pass times the
+# paths from scan_en to the chip enables, which either mode holds constant. By default the
+# database is release 1.4's, timed under the constraints of its tree. Nine sessions of two
+# threads run side by side.
 SRAM_PATHS_FROM ?= $(TIMING_BUILD)
 SRAM_PATHS_PARASITICS ?= build/signoff/$(DESIGN)_timing_eco/parasitics
 SRAM_PATHS_CONSTRAINTS ?= $(TIMING_TREE)/constraints
@@ -774,9 +785,9 @@ sram-paths:
 	@rm -f $(SRAM_PATHS_REPORT) $(SRAM_PATHS_REPORT).*
 	@failed=0; \
 	for corner in SS TT FF; do \
-	  for mode in func shift; do \
+	  for mode in func shift scan_en; do \
 	    { SRAM_CORNER=$$corner SRAM_MODE=$$mode SRAM_DATABASE=$(SRAM_PATHS_FROM)/final.odb \
-	      SRAM_SPEF=$(SRAM_PATHS_PARASITICS)/$$corner.spef SRAM_SDC=$(SRAM_PATHS_CONSTRAINTS)/$$mode.sdc \
+	      SRAM_SPEF=$(SRAM_PATHS_PARASITICS)/$$corner.spef SRAM_SDC=$(SRAM_PATHS_CONSTRAINTS)/$${mode/scan_en/func}.sdc \
 	      SRAM_REPORT=$(SRAM_PATHS_REPORT).$${corner}_$$mode $(CHECK_RUN) flow/sram_paths.tcl \
 	      > $(SRAM_PATHS_REPORT).$${corner}_$$mode.log 2>&1 || echo "sram paths: $$corner $$mode failed" >> $(SRAM_PATHS_REPORT).failed; } & \
 	  done; \
@@ -786,6 +797,6 @@ sram-paths:
 	  cat $(SRAM_PATHS_REPORT).failed; grep -h "^sram paths:" $(SRAM_PATHS_REPORT).*.log; exit 1; fi
 	@{ echo "# written by make sram-paths (flow/sram_paths.tcl) from $(SRAM_PATHS_FROM)/final.odb, $(SRAM_PATHS_PARASITICS) and $(SRAM_PATHS_CONSTRAINTS)"; \
 	  echo "corner,mode,macro,pins,check,slack_ps,paths,failing,macro_clock_ps,register_clock_ps,startpoint,endpoint"; \
-	  for corner in SS TT FF; do for mode in func shift; do cat $(SRAM_PATHS_REPORT).$${corner}_$$mode; done; done; } \
+	  for corner in SS TT FF; do for mode in func shift scan_en; do cat $(SRAM_PATHS_REPORT).$${corner}_$$mode; done; done; } \
 	  > $(SRAM_PATHS_REPORT)
 	python3 scripts/sram_paths_table.py $(SRAM_PATHS_REPORT)
