@@ -328,7 +328,71 @@ still take only 150 to 200 ps buffered.
        the early delay, 218 ps against about 149 ps.
      - low
      - The derivative's constraints derate the SRAM by 1.46 x 1.05 late and 0.72 x 0.95 early, and
-       the read register's budget is 320 ps. Releases 1.1 and 1.2 keep the 10% with which they were
-       signed off.
+       the read register's budget is 320 ps. Release 1.4 times release 1.2's sixteen-lane layout
+       with the same factors, and releases 1.1 and 1.2 keep the 10% with which they were signed
+       off.
      - run 13: the sign-off command's slack check with the derivative's constraints, setup
-       +15.9 ps at SS and hold +8.6 ps at FF
+       +15.9 ps at SS and hold +8.6 ps at FF; run 15: every path into and out of the sixteen-lane
+       block's SRAMs at SS, TT and FF in both modes, read data setup +208.7 ps at SS and hold
+       +119.6 ps, macro input hold +8.6 ps at FF; runs 16 and 17: the sign-off command's slack check
+       of release 1.4, setup +11.1 ps at SS and hold +6.8 ps at FF, as for release 1.2
+
+Rows T1 to T4 come from a review of the sixteen-lane block's timing with the SRAM at its corner
+ratios (run record Release 1.4), after the measurement and before release 1.4's configuration was
+run. The review took the measured paths and the plan that followed from them, that no path
+misses and release 1.4 is release 1.2's layout unchanged, and worked through hold at FF, the
+registers next to the macros, the scan shift mode, the frozen check and the reasons for leaving
+the macro's check arcs as they are. Its own timing of release 1.2's netlist with the sign-off
+parasitics came within 0.1 to 4.6 ps of the measurement. It found that the early derate reaches
+the FF read hold as intended (149.1 ps of clock-to-output), that only the read rows move under the
+corrected derate, that the read data reaches the 208 channel read registers and nothing else, and
+that the macro's minimum period (157 ps) has over 500 ps to spare. It found no path that misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The sign-off command's frozen check cannot judge a layout that the ECO stage left as it was.
+     - Release 1.4's ``final.def`` is release 1.2's byte for byte, and the frozen check stops with
+       "frozen.start is the final layout itself", so the goals ``cells_moved`` and ``cells_added``
+       get no figure and the verdict cannot be PASS.
+     - high
+     - The frozen check and its two goals stand in ``signoff/pending`` as tool rows, and
+       ``make timing-eco-frozen`` compares the two DEFs' outline, pins in their order and every
+       placed cell instead, with the goals' bounds.
+     - run 16: 0 cells moved, resized, added or removed; ``tests/frozen_compare_faults.sh`` (a
+       moved cell, a taller die, two swapped pins)
+   * - T2
+     - The measurement read the input registers' clock at their outputs.
+     - For ``wd_in[41]`` of channel 2's macro B at FF, the table gave 274.7 ps for the register
+       ``write_word[41]``, its QN arrival, where its clock pin sees 221.1 ps against the macro's
+       224.5 ps. The record claimed the input registers are clocked 33 to 121 ps after the macro.
+     - medium
+     - ``flow/sram_paths.tcl`` reads the clock at each register's CLK pin. The record gives 12.6 ps
+       before to 6.2 ps after the macro, and the hold margin at FF comes from clock-to-output and
+       wire.
+     - run 15, repeated with the fix
+   * - T3
+     - The paths from ``scan_en`` to the chip enables were timed in neither mode.
+     - ``ce_in`` is the channel's enable gated by ``scan_en``, which the functional mode holds at 0
+       and the shift mode at 1, so no pass of the measurement reached it.
+     - medium
+     - A third pass times them under the functional constraints with ``scan_en`` free, as the flow
+       does.
+     - run 15: setup +133.9 ps at SS, hold +23.5 ps at FF, the same under both derates
+   * - T4
+     - The table of the measurement could not fail on a constant functional pin or on lost paths.
+     - Every functional ``ce_in`` row set to "constant 0" and the read path count cut from 52 to 12
+       still gave "every path meets".
+     - medium
+     - The table expects 52, 8, 64, 1 and 1 paths per pin group and a constant only for ``ce_in``
+       in shift mode.
+     - ``tests/sram_paths_faults.sh`` (seven damaged tables, each refused with its message)
+

@@ -118,6 +118,38 @@ The view check of run 13 finds no bit that a view reads better than flat timing 
 ps for the result outputs, 5.7 ps for the scan ports and 0.1 ps for the tower inputs and
 ``scan_en``, each within the stated figure of its group (section Timing views and their check).
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.2's layout, cell for cell and wire for wire, timed and characterized under
+corrected SRAM timing. The SRAM's view is typical only, and releases 1.1 and 1.2 derated it by 10%
+at every corner. Release 1.4 derates its delay arcs by the ratio of the kit's cell delays between
+the corner and TT as well as by OCV (design review, row D3): 1.46 x 1.05 = 1.533 late and
+0.72 x 0.95 = 0.684 early, so that the 218 ps from clock to read data reads 334 ps at SS and
+149 ps for hold at FF. The macro's setup and hold checks keep the view's 50 ps (specification,
+section Clock tree and timing budgets). Every figure of release 1.2 holds for release 1.4 but those
+named here.
+
+The corrected derate stands in ``timing_eco/sram_derate.patch``, applied after release 1.2's patch
+in ``build/timing_eco/tree``. The post-route repair timed release 1.2's final database under it,
+found nothing to repair, and left it as it was, so the final DEF, the GDS, the LEF, the netlist and
+the SPEF are release 1.2's byte for byte. The hand-off comes from ``make timing-eco-handoff`` in
+``build/timing_eco/tree/build/noise_cut_met/handoff/`` with the same files as release 1.2's, and
+its manifest adds the hashes of the constraint patch and of release 1.2's final database.
+``make timing-eco-check-views`` checks its views.
+
+No port path passes through an SRAM, so the port timing of the views does not change. Against
+release 1.2's views, release 1.4's differ in these lines only:
+
+- the functional FF view's ``minimum_period`` on ``clk_core``, 416.3 ps instead of 375.0 ps,
+  since the read data leaves the macro later,
+- the derate of the SRAM in both SDC files (0.684 early and 1.533 late instead of 0.90 and 1.10).
+
+The paths into and out of the SRAMs all meet their checks at SS, TT and FF in both modes (run
+record Release 1.4, run 15). The read data now has at least 208.7 ps of setup slack at SS and
+119.6 ps of hold slack, and the tightest hold at a macro pin is 8.6 ps at FF (write data of
+channel 2), which the corrected derate does not change.
+
 Views
 =====
 
@@ -361,9 +393,10 @@ latter on the scan links between flops.
 Estimates
 =========
 
-The SRAM has a typical timing view only, used with a 10% derate at every corner, and its power is
-its Liberty figure plus the 3 mW that the specification adds for each macro. These figures of run
-8 rest on it and are estimates:
+The SRAM has a typical timing view only, used with a 10% derate at every corner in releases 1.1
+and 1.2 and with the corner ratios in releases 1.3 and 1.4, and its power is its Liberty figure
+plus the 3 mW that the specification adds for each macro. These figures rest on it and are
+estimates:
 
 - setup and hold of every path to or from a macro pin, including the read paths into the channel
   registers, and the macro's minimum period check,

@@ -528,10 +528,9 @@ die, with a 1.08 um margin                               168.642 x 113.400 um
 =======================================================  ==================
 
 The die is 19,124 um². The specification's goal for this configuration holds the die to at most
-18,950 um², which the same rule gives from synthesis's own cell areas (10,809.6 um² with the
-macros, a die of about 18,940 um²). The footprints are 114 um² (2.2%) larger. The layout keeps the
-rule as release 1.1 applied it, and the goal stands open with both figures until the two are
-reconciled.
+19,130 um², which is the same rule on the same footprints, so the goal and the rule agree. The
+first form of the goal took synthesis's own cell areas (10,809.6 um² with the macros, a die of
+about 18,940 um²) and was corrected in release 1.3.1.
 
 The core cannot hold the row of four pairs (172 um with their gaps), and it is only 111 um tall, so
 the pairs stand in two rows of two, one along the north edge and one along the south edge, with
@@ -658,11 +657,23 @@ Timing must close at the SS corner (0.63 V, 100 °C) with 5% OCV, and hold also 
 of cells may be SLVT. The multipliers are therefore split into two stages instead of being sped up
 by threshold voltage.
 
-The tightest path is the SRAM read. The macro has a typical timing view only, with 218 ps from clock
-to read data, and we derate it by 10% to 240 ps. This leaves 674 - 20 - 240 = 414 ps, after the
-20 ps setup uncertainty, for the A/B multiplexer, the wire and the setup of the channel read
-register, including any skew between the macro clock pin and that register. This figure is an
-estimate because it rests on a typical-only model.
+The SRAM read needs the most care. The macro has a typical timing view only, with 218 ps from
+clock to read data. Because the same view serves every corner, its delays are derated by the ratio
+of the kit's cell delays between the corner and TT as well as by OCV: 1.46 x 1.05 late, so that
+the read data leaves 334 ps after the macro clock at SS, and 0.72 x 0.95 early, which gives 149 ps
+for hold at FF. This leaves 674 - 20 - 334 = 320 ps, after the 20 ps setup uncertainty, for the
+A/B multiplexer, the wire and the setup of the channel read register, including any skew between
+the macro clock pin and that register. This figure is an estimate because it rests on a
+typical-only model.
+
+The derate acts on the macro's delay arcs only. Its setup and hold checks keep the view's 50 ps at
+every corner. That is above the 36 ps that the FF ratio would give, where the macro's input hold is
+tightest. At SS, where the ratio would raise them to 77 ps, the paths into the macro have more than
+80 ps to spare in both checks.
+
+Releases 1.1 and 1.2 were signed off with the SRAM derated by 10% (240 ps late, 196 ps early, and a
+budget of 414 ps). Release 1.4 times release 1.2's layout with the corner ratios (section Releases
+and the ECO).
 
 Other stages are sized for 674 ps at the slow corner, which is roughly 12 to 15 levels of simple
 gates. A 14 x 14 multiply or a 40-bit add gets a stage of its own, and the 12 x 16 lane multipliers
@@ -698,6 +709,17 @@ ECO's layout with release 1.1's final database: ports, pins, outline and every p
 except the gates that the ECO removes and the new flops' clock pins, which are listed by name. Its
 goals ask that no cell of release 1.1 moves, that at most 200 cells are added, and that the count
 of rerouted nets is recorded.
+
+Release 1.4 is release 1.2's layout under corrected SRAM timing (section Clock tree and timing
+budgets). The SRAM derate of the corner ratios stands in its own patch,
+``timing_eco/sram_derate.patch``, applied after release 1.2's in ``build/timing_eco/tree``, so that
+the frozen constraints stay as released. The build there takes release 1.2's netlist and final
+files as its routed database and runs the post-route repair of the frozen flow under the patched
+constraints. That stage fixes what fails on the routed database, by sizing and buffering in free
+sites, without a new placement. Every path met, so it changed nothing and release 1.4's final
+files are release 1.2's. Release 1.4 has its own sign-off configuration with the same limits and a
+frozen check against release 1.2's final database, whose goals ask that no cell moves and that at
+most 200 cells are added.
 
 Verification
 ============
