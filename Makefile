@@ -772,14 +772,14 @@ timing-eco-except: timing-eco-final
 # Every SRAM pin group with its worst setup and hold slack, in both modes at SS, TT and FF, on a
 # routed database with the sign-off command's parasitics of each corner. A third pass times the
 # paths from scan_en to the chip enables, which either mode holds constant. By default the
-# database is release 1.4's, timed under the constraints of its tree. Nine sessions of two
-# threads run side by side.
+# database is release 1.4's, timed under the constraints of its tree. Nine sessions of one
+# thread each run side by side.
 SRAM_PATHS_FROM ?= $(TIMING_BUILD)
 SRAM_PATHS_PARASITICS ?= build/signoff/$(DESIGN)_timing_eco/parasitics
 SRAM_PATHS_CONSTRAINTS ?= $(TIMING_TREE)/constraints
 SRAM_PATHS_REPORT ?= build/sram_paths/sram_paths.csv
 
-sram-paths: override THREADS := 2
+sram-paths: override THREADS := 1
 sram-paths:
 	@mkdir -p $(dir $(SRAM_PATHS_REPORT))
 	@rm -f $(SRAM_PATHS_REPORT) $(SRAM_PATHS_REPORT).*
