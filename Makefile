@@ -408,12 +408,15 @@ ci-eco: final eco-tree
 	$(MAKE) --no-print-directory eco-fault
 
 # Release 1.4: the ECO stage on release 1.2's final files under the corrected constraints, the
-# sign-off command's timing and frozen checks of its layout, and the SRAM paths at each corner with
-# the faults that their table must refuse
+# sign-off command's slack check at every corner with its parasitics, and its frozen check, which
+# ends in its pending row, then the comparison that stands in for that, and the SRAM paths at each
+# corner with the faults that their table must refuse. The command's other timing checks take
+# another quarter of an hour here and are left to make signoff, as are the goals, which need the
+# figures of every check.
 ci-timing-eco: ci-eco timing-eco-tree
 	$(TIMING_MAKE) synth final
 	python3 scripts/check_flow_result.py $(TIMING_BUILD)/eco.rpt
-	signoff run $(TIMING_CONFIG) --only lock,timing,frozen,goals --out build/signoff/ci_timing_eco -j 4
+	signoff run $(TIMING_CONFIG) --only lock,corners,parasitics,slack,electrical,frozen --out build/signoff/ci_timing_eco -j 4
 	$(MAKE) --no-print-directory timing-eco-frozen
 	tests/frozen_compare_faults.sh $(ECO_BUILD)/final.def $(TIMING_BUILD)/final.def
 	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_PARASITICS=build/signoff/ci_timing_eco/parasitics
