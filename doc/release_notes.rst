@@ -2,6 +2,127 @@
 Noise-cut MET unit: release notes
 =================================
 
+Release 1.4
+===========
+
+Release 1.4 is release 1.2 timed and characterized with the SRAM at its corner ratios. The
+SRAM's view is typical only, and releases 1.1 and 1.2 derated it by 10% at every corner, which the
+derivative's review found too small (design review, row D3). Release 1.4 derates the macro's delay
+arcs by 1.46 x 1.05 late and 0.72 x 0.95 early, as the derivative does, so that its 218 ps from
+clock to read data reads 334 ps at SS and 149 ps for hold at FF. The function, the layout and
+every port are release 1.2's. Releases 1.1 and 1.2 still rebuild exactly as released.
+
+What changed and why
+--------------------
+
+- **Constraints.** The corrected derate stands in ``timing_eco/sram_derate.patch``, applied after
+  release 1.2's patch in ``build/timing_eco/tree``. The frozen ``constraints/`` are unchanged, so
+  release 1.1 rebuilds byte for byte. The specification's section Clock tree and timing budgets
+  now gives the read budget as 674 - 20 - 334 = 320 ps at L = 16 as well.
+- **Measurement first.** Every path into and out of the eight macros was timed on release 1.2's
+  routed database in both modes at SS, TT and FF, and from ``scan_en`` to the chip enables, before
+  any fix was planned (run record Release 1.4, run 15). All meet. The read data loses 94.4 ps of
+  setup at SS and 47.1 ps of hold at FF, and keeps at least 208.7 ps and 119.6 ps. The paths into
+  the macros do not change, since the derate acts on the macro's delay arcs and not its checks.
+- **The timing ECO.** The post-route repair of the frozen flow ran on release 1.2's final database
+  under the corrected constraints and found nothing under its margins. No cell was added, moved,
+  resized or removed, and no net was routed again, so release 1.4's final files are release 1.2's
+  byte for byte.
+- **Review.** A review of the measurement and of the plan that followed found four faults and no
+  path that misses (design review, rows T1 to T4). The measurement had read the input registers'
+  clock at their outputs, missed the paths from ``scan_en`` to the chip enables, and had a table
+  that could not fail on lost paths, and it was corrected and run again. The fourth fault lies in
+  the sign-off command's frozen check (below).
+- **Views.** Release 1.4's views are release 1.2's but for two lines: the functional FF view's
+  minimum period on ``clk_core`` (416.3 ps instead of 375.0 ps) and the SRAM derate in both SDC
+  files (integration notes, section Release 1.4).
+
+Targets
+-------
+
+From run 17, ``make signoff`` from a clean checkout of commit bd7cdcc, which signed off the four
+releases. Release 1.4's layout is release 1.2's, and so are its figures but those at the SRAMs.
+
+==========================================  ==============  ==================  ==================
+target                                      limit           release 1.2         release 1.4
+==========================================  ==============  ==================  ==================
+setup slack at SS, 674 ps, 5% OCV           at least 0      +11.1 ps            +11.1 ps
+hold slack (worst corner)                   at least 0      +6.8 ps             +6.8 ps
+SRAM read data, setup at SS                 at least 0      +303.1 ps           +208.7 ps
+SRAM read data, hold at FF                  at least 0      +178.3 ps           +131.2 ps
+SRAM inputs, hold at FF                     at least 0      +8.6 ps             +8.6 ps
+static IR drop                              at most 3%      2.25%               2.25%
+idle power, share of full load              at most 15%     1.63%               1.63%
+partial-load power, share of full load      at most 50%     46.35%              46.35%
+flops behind clock gates                    at least 92%    99.7%               99.7%
+last beat to result                         at most 304     296 cycles          296 cycles
+SLVT cells                                  at most 35%     0%                  0%
+die area                                    at most 24,070  24,068 um²          24,068 um²
+cells moved, added by the ECO               0, at most 200  0, 147              0, 0 (own comparison)
+mutants caught (control logic)              26 (14) of      28 (19)             28 (19)
+                                            30 (20)
+line and branch coverage                    at least 90%    99.1%, 98.2%        99.1%, 98.2%
+==========================================  ==============  ==================  ==================
+
+The SRAM rows of release 1.2 are its paths under its own 10% derate (run 15). Release 1.2's cells
+moved and added are counted against release 1.1, and release 1.4's against release 1.2. The view
+check of release 1.4's hand-off reads every port group exactly as release 1.2's table below.
+
+Runs and verdicts
+-----------------
+
+=========================================================  ===========  ===========================================
+run                                                        commit       verdict
+=========================================================  ===========  ===========================================
+``make sram-paths`` on release 1.2 (run 15)                66e7b52      every SRAM path meets (528 rows at each
+                                                                        derate)
+``make timing-eco-signoff`` (run 16), on run 14's build    00800d7      SIGNOFF OPEN, 27 passed, open: frozen,
+                                                                        goals; every own check passed
+``make signoff`` (run 17), four releases side by side      bd7cdcc      SIGNOFF PASS for releases 1.1, 1.2 and
+                                                                        1.3.1, SIGNOFF OPEN for release 1.4 (27
+                                                                        passed; open: frozen, goals), every own
+                                                                        check passed on all four, release 1.1's
+                                                                        ``final.def`` rebuilt byte for byte (158
+                                                                        minutes)
+=========================================================  ===========  ===========================================
+
+
+Open in release 1.4
+-------------------
+
+- The sign-off command's frozen check refuses a final layout that is its start byte for byte
+  ("frozen.start is the final layout itself"), which is what an ECO with nothing to repair leaves.
+  The check and its goals ``cells_moved`` and ``cells_added`` stand in ``signoff/pending`` as tool
+  rows, and ``make timing-eco-frozen`` compares the two DEFs in their place (0 cells moved,
+  resized, added or removed). The verdict on release 1.4 is therefore SIGNOFF OPEN, and its
+  release run cannot pass while the rows stand.
+- The derate scales the macro's read delay but not its output transition, which keeps the view's
+  typical table. Its effect on the read registers was not measured.
+- Every figure at an SRAM pin still rests on a typical-only view with derived factors.
+
+Release 1.3.1
+=============
+
+Release 1.3.1 signs off the eight-lane derivative. Its layout is release 1.3's byte for byte.
+
+- **Die area.** The specification's goal for the derivative now holds the die to at most
+  19,130 um², the 62% rule on the cells' LEF footprints as the outline was derived (168.642 x
+  113.400 um, 19,124 um²). The row in ``signoff/pending`` is gone.
+- **Busy-tail check.** The derivative's bench read STATUS from the tail of a pass in only a third
+  to a half of its trials, and retried up to twelve. It now locates the status rounds from two
+  stray beats and places one saturated event so that a round takes its word 17 cycles after the
+  pass's last SRAM read and 18 cycles before its result, and reads it two pclk edges clear of
+  either end of the window in which busy and the flags show. Mutant 18 is caught by this check
+  alone in the sign-off command's mutant run.
+
+In run 17 the sign-off command gave ``SIGNOFF PASS noise_cut_met_lanes8: 28 passed``, with every
+own check passing on the derivative's layout, whose ``final.def`` came out byte for byte as in runs
+13 and 14. Its figures are release 1.3's, and its mutant check caught 29 of 30 and 17 of 20, with
+survivors 12, 93, 94 and 111. On run 17's build at commit bd7cdcc, the release run of the
+derivative's configuration (``signoff run signoff/noise_cut_met_lanes8.toml --release -j 4``, 39
+minutes) gave ``SIGNOFF PASS noise_cut_met_lanes8: 29 passed``, with every one of 21 figures as
+recorded.
+
 Release 1.3
 ===========
 

@@ -23,6 +23,9 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 12     ECO of release 1.2             +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.2 functional ECO`_
 13     derivative, whole sign-off     +15.9 ps     0        +8.6 ps    0         0            6,423 um²   L = 8       `Release 1.3 eight-lane derivative`_
 14     make signoff, three releases   +15.9 ps     0        +8.6 ps    0         0            6,423 um²   L = 8       `Release 1.3 eight-lane derivative`_
+15     SRAM paths of release 1.2      +208.7 ps    0        +8.6 ps    n/a       n/a          9,937 um²   patched     `Release 1.4`_
+16     release 1.4, whole sign-off    +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
+17     make signoff, four releases    +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -41,7 +44,12 @@ open and found no recorded figures yet, and every other check and every own chec
 is ``make signoff`` from a clean checkout, which rebuilt release 1.1 byte for byte once more, made
 release 1.2 by the ECO exactly as run 12 did, and rebuilt run 13's layout of the derivative byte for
 byte, and signed off all three. Its row gives the derivative, and its figures of releases 1.1 and
-1.2 are those of run 12.
+1.2 are those of run 12. Run 15 timed every path into and out of the SRAMs of release 1.2's layout
+with the SRAM derated by the kit's corner ratios, at SS, TT and FF in both modes; its row gives the
+worst read setup and the worst hold at a macro pin. Run 16 is release 1.4's first sign-off run, on
+release 1.2's layout under the corrected constraints, and run 17 is ``make signoff`` from a clean
+checkout, which built and signed off the four releases. Their row gives release 1.4, whose ECO
+stage changed nothing.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
@@ -51,3 +59,4 @@ byte, and signed off all three. Its row gives the derivative, and its figures of
 .. _Release 1.1 views: release_1_1_views.rst
 .. _Release 1.2 functional ECO: release_1_2_eco.rst
 .. _Release 1.3 eight-lane derivative: release_1_3_derivative.rst
+.. _Release 1.4: release_1_4_retiming.rst

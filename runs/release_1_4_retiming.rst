@@ -85,3 +85,77 @@ the capturing registers was not measured.
 Every path into and out of the SRAMs meets its check in both modes at every corner, with at least
 208.7 ps of setup and 8.6 ps of hold. No fix is needed on these paths, so release 1.4 is release
 1.2's layout under the corrected constraints, and its ECO stage has nothing to repair.
+
+Release 1.4 (runs 16 and 17)
+============================
+
+Release 1.4 is built in ``build/timing_eco/tree``, a copy of the tree with release 1.2's patch and
+the derate patch. Its netlist and its routed files are release 1.2's final ones, and the post-route
+repair of the frozen flow (``flow/eco.tcl``) then times them under the corrected constraints with
+the flow's margins (0 ps of setup, 5 ps of hold) in both modes at SS and FF:
+
+::
+
+    func  slow  setup WNS      7.4 ps  TNS        0.0 ps   hold WNS     19.1 ps  TNS        0.0 ps
+    func  fast  setup WNS    192.3 ps  TNS        0.0 ps   hold WNS      6.8 ps  TNS        0.0 ps
+    shift slow  setup WNS    441.7 ps  TNS        0.0 ps   hold WNS     19.1 ps  TNS        0.0 ps
+    shift fast  setup WNS    559.3 ps  TNS        0.0 ps   hold WNS      6.8 ps  TNS        0.0 ps
+    Nothing to repair: every scene meets both margins, no limit is exceeded and no change was
+    given. No cell was changed and nothing was routed again, so the final layout is the routed one.
+    cells resized 0, cells inserted 0, cells removed 0, cells moved 0, nets rerouted 0
+
+The worst paths of the block do not touch an SRAM, so the flow's figures are release 1.2's. The
+final DEF is release 1.2's byte for byte (sha256 8cc93339…).
+
+Run 16 is ``make timing-eco-signoff`` on run 14's build at commit 00800d7. The sign-off command's
+slack check gives the figures of release 1.2 at every corner and in both modes: setup +11.1 ps at
+SS (shift +449.8 ps), hold +6.8 ps at FF, +11.7 ps at TT and +17.0 ps at SS. Every check passed but
+two: the frozen check, which stops with
+
+::
+
+    ERROR frozen       0 of 1 items passed
+            error run: frozen.start is the final layout itself
+
+because the final DEF is its start byte for byte, and the goals ``cells_moved`` and
+``cells_added``, which take their figures from it. Both stand in ``signoff/pending`` as tool rows,
+and the verdict was ``SIGNOFF OPEN noise_cut_met_timing_eco (not signed off): 27 passed; open:
+frozen, goals``. ``make timing-eco-frozen`` compared the two DEFs in its place:
+
+::
+
+    frozen compare: ... (byte for byte the same): 66846 cells before, 66846 after, fill left out
+    frozen compare: cells moved 0, cells resized 0, cells added 0, cells removed 0
+    frozen compare: outline, pins and their order unchanged, and every count within its bound
+
+On release 1.2 against release 1.1 the same comparison gives 147 cells added and 31 removed, the
+sign-off command's figures, and ``tests/frozen_compare_faults.sh`` shows it refusing a moved cell, a
+taller die and two swapped pins.
+
+Every own check passed on release 1.4's layout in run 16: the bench with its probes at 16 and 8
+lanes, the scan shift through all eight chains, the four-state reset check, the power ratios with
+the gated share (idle 1.63%, partial load 46.35%, 11,571 of 11,605 flops gated, from its own runs
+on its netlist), the clock report at each corner and mode, the view check, the SLVT share (0%), the
+floorplan and scan targets against the committed outline, and the slack and router counts of the
+flow. The view check read every port group of release 1.4's views exactly as release 1.2's (the
+largest pessimism of any bit 16.6 ps, APB hold at SS, and no bit better than flat timing by more
+than the noise), because no port path passes through an SRAM. The views differ from release 1.2's
+only in the functional FF view's minimum period on ``clk_core`` (416.3 ps for 375.0 ps) and in the
+SRAM derate of both SDC files.
+
+Run 17 is ``make signoff RUN=run17`` from a clean checkout of commit bd7cdcc. It took 158 minutes,
+part of it beside a CI trial and the derivative's release run, and exited 0:
+
+::
+
+    release 1.1: build/noise_cut_met/final.def rebuilt byte for byte
+    SIGNOFF PASS noise_cut_met: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS noise_cut_met_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS noise_cut_met_lanes8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN noise_cut_met_timing_eco (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+Every own check passed on all four layouts. The final DEFs came out as before: release 1.1's
+1e437ee7…, release 1.2's and release 1.4's 8cc93339…, and the derivative's b3b91eee…. Its figures
+of release 1.4 in ``runs/signoff.csv`` are run 16's to the last digit. The derivative's mutant
+check caught 29 of 30 and 17 of 20, with mutant 18 caught by the new busy-tail check and survivors
+12, 93, 94 and 111.
