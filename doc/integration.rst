@@ -132,8 +132,9 @@ named here.
 
 The corrected derate stands in ``timing_eco/sram_derate.patch``, applied after release 1.2's patch
 in ``build/timing_eco/tree``. The post-route repair timed release 1.2's final database under it,
-found nothing to repair, and left it as it was, so the final DEF, the GDS, the LEF, the netlist and
-the SPEF are release 1.2's byte for byte. The hand-off comes from ``make timing-eco-handoff`` in
+found nothing to repair, and left it as it was, so the final DEF, the LEF, the netlist and the
+SPEF are release 1.2's byte for byte, and the GDS differs only in the dates of its library and cell
+records. The hand-off comes from ``make timing-eco-handoff`` in
 ``build/timing_eco/tree/build/noise_cut_met/handoff/`` with the same files as release 1.2's, and
 its manifest adds the hashes of the constraint patch and of release 1.2's final database.
 ``make timing-eco-check-views`` checks its views.
@@ -141,9 +142,13 @@ its manifest adds the hashes of the constraint patch and of release 1.2's final 
 No port path passes through an SRAM, so the port timing of the views does not change. Against
 release 1.2's views, release 1.4's differ in these lines only:
 
-- the functional FF view's ``minimum_period`` on ``clk_core``, 416.3 ps instead of 375.0 ps,
-  since the read data leaves the macro later,
+- the ``minimum_period`` on ``clk_core`` in both FF views, 416.3 ps instead of 375.0 ps, since
+  the read data leaves the macro later,
 - the derate of the SRAM in both SDC files (0.684 early and 1.533 late instead of 0.90 and 1.10).
+
+The view check of release 1.4's hand-off (``make timing-eco-check-views`` on run 17's build)
+passes with the same table as release 1.2's: no bit reads better than flat timing by more than
+the noise, and the largest pessimism of any bit is 16.6 ps (APB hold at SS).
 
 The paths into and out of the SRAMs all meet their checks at SS, TT and FF in both modes (run
 record Release 1.4, run 15). The read data now has at least 208.7 ps of setup slack at SS and

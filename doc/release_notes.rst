@@ -33,9 +33,9 @@ What changed and why
   clock at their outputs, missed the paths from ``scan_en`` to the chip enables, and had a table
   that could not fail on lost paths, and it was corrected and run again. The fourth fault lies in
   the sign-off command's frozen check (below).
-- **Views.** Release 1.4's views are release 1.2's but for two lines: the functional FF view's
-  minimum period on ``clk_core`` (416.3 ps instead of 375.0 ps) and the SRAM derate in both SDC
-  files (integration notes, section Release 1.4).
+- **Views.** Release 1.4's views are release 1.2's but for the minimum period on ``clk_core`` in
+  both FF views (416.3 ps instead of 375.0 ps) and the SRAM derate in both SDC files (integration
+  notes, section Release 1.4).
 
 Targets
 -------
@@ -84,6 +84,16 @@ run                                                        commit       verdict
                                                                         check passed on all four, release 1.1's
                                                                         ``final.def`` rebuilt byte for byte (158
                                                                         minutes)
+``make timing-eco-handoff RUN=run17``, on run 17's build   84e011d      25 files, the manifest with the hashes of
+                                                                        the derate patch and of release 1.2's
+                                                                        final database
+``make timing-eco-check-views``                            84e011d      pass, with release 1.2's table (9.3
+                                                                        minutes)
+``signoff run ... noise_cut_met_timing_eco.toml            84e011d      SIGNOFF FAIL, 28 passed, failed: frozen,
+--release``                                                             goals (the tool rows, which a release run
+                                                                        does not allow), 21 of 21 figures as
+                                                                        recorded (46 minutes)
+``.ci/run``, fresh clone, empty home folder                84e011d      pass (29.4 minutes)
 =========================================================  ===========  ===========================================
 
 

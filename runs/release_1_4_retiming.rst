@@ -140,7 +140,7 @@ floorplan and scan targets against the committed outline, and the slack and rout
 flow. The view check read every port group of release 1.4's views exactly as release 1.2's (the
 largest pessimism of any bit 16.6 ps, APB hold at SS, and no bit better than flat timing by more
 than the noise), because no port path passes through an SRAM. The views differ from release 1.2's
-only in the functional FF view's minimum period on ``clk_core`` (416.3 ps for 375.0 ps) and in the
+only in the minimum period on ``clk_core`` of both FF views (416.3 ps for 375.0 ps) and in the
 SRAM derate of both SDC files.
 
 Run 17 is ``make signoff RUN=run17`` from a clean checkout of commit bd7cdcc. It took 158 minutes,
@@ -159,3 +159,18 @@ Every own check passed on all four layouts. The final DEFs came out as before: r
 of release 1.4 in ``runs/signoff.csv`` are run 16's to the last digit. The derivative's mutant
 check caught 29 of 30 and 17 of 20, with mutant 18 caught by the new busy-tail check and survivors
 12, 93, 94 and 111.
+
+On run 17's build at commit 84e011d (records only, clean tree), ``make timing-eco-handoff
+RUN=run17`` wrote the 25 hand-off files and ``make timing-eco-check-views`` passed with release
+1.2's table. Against release 1.2's hand-off, the LEF, netlist, both SPEF files, the SS views and
+every margin report are the same byte for byte, and the GDS differs only in its 184 date records
+(library and cell headers). The release run of release 1.4's configuration (46 minutes) gave
+
+::
+
+    SIGNOFF FAIL noise_cut_met_timing_eco (not signed off): 28 passed; failed: frozen, goals
+
+with its record check at 21 of 21 figures, because a release run allows no pending row. The
+timing tree was copied afresh from the same commit 25 s into that run, with unchanged content,
+when the hand-off target ran beside it.
+

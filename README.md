@@ -94,7 +94,15 @@ layout itself"). The frozen check and the goals `cells_moved` and `cells_added`,
 figures from it, stand in `signoff/pending` as tool rows. `make timing-eco-frozen`, a comparison of
 the two DEFs' outline, pins in their order and every placed cell with the goals' bounds, stands in
 for them: 0 cells moved, resized, added or removed. In run 17 the command gave `SIGNOFF OPEN noise_cut_met_timing_eco (not signed off): 27 passed;
-open: frozen, goals`, as in run 16.
+open: frozen, goals`, as in run 16. On run 17's build at commit 84e011d (records only, clean tree),
+`make timing-eco-handoff RUN=run17` wrote release 1.4's 25 hand-off files with a manifest that
+adds the hashes of the derate patch and of release 1.2's final database, and `make
+timing-eco-check-views` passed with the table of release 1.2 (21 minutes together). The release
+run (`signoff run signoff/noise_cut_met_timing_eco.toml --release -j 4`, 46 minutes) gave `SIGNOFF
+FAIL noise_cut_met_timing_eco (not signed off): 28 passed; failed: frozen, goals`, since a release
+run allows no pending row, with its record check finding every one of 21 figures as recorded.
+CI (`.ci/run` with an empty home folder, on a fresh clone of 84e011d) passed in 29.4 minutes,
+beside that release run.
 
 Closed in release 1.4: the sixteen-lane block is timed with the SRAM at its corner ratios. Every
 path into and out of the eight macros meets at SS, TT and FF in both modes and from `scan_en` (run
