@@ -408,17 +408,14 @@ ci-eco: final eco-tree
 	$(MAKE) --no-print-directory eco-fault
 
 # Release 1.4: the ECO stage on release 1.2's final files under the corrected constraints, the
-# sign-off command's slack check at every corner with its parasitics, and its frozen check, which
-# ends in its pending row, then the comparison that stands in for that, and the SRAM paths at each
-# corner with the faults that their table must refuse. The command's other timing checks take
+# sign-off command's slack check at every corner with its parasitics, and its frozen check against
+# the frozen layout, then the SRAM paths at each corner with the faults that their table must refuse. The command's other timing checks take
 # another quarter of an hour here and are left to make signoff, as are the goals, which need the
 # figures of every check.
 ci-timing-eco: ci-eco timing-eco-tree
 	$(TIMING_MAKE) synth final
 	python3 scripts/check_flow_result.py $(TIMING_BUILD)/eco.rpt
 	signoff run $(TIMING_CONFIG) --only lock,corners,parasitics,slack,electrical,frozen --out build/signoff/ci_timing_eco -j 4
-	$(MAKE) --no-print-directory timing-eco-frozen
-	tests/frozen_compare_faults.sh $(ECO_BUILD)/final.def $(TIMING_BUILD)/final.def
 	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_PARASITICS=build/signoff/ci_timing_eco/parasitics
 	tests/sram_paths_faults.sh build/sram_paths/sram_paths.csv
 
@@ -722,7 +719,7 @@ TIMING_MAKE = $(MAKE) --no-print-directory -C $(TIMING_TREE) RETIME_FROM=$(abspa
     TIMING_PATCH=$(abspath $(TIMING_PATCH)) SOURCE_ROOT=$(CURDIR)
 
 .PHONY: timing-eco-tree timing-eco-final timing-eco-signoff timing-eco-signoff-on-final timing-eco-handoff \
-    timing-eco-check-views timing-eco-except timing-eco-frozen sram-paths
+    timing-eco-check-views timing-eco-except sram-paths
 timing-eco-tree: $(TIMING_TREE)/tree.stamp
 
 # The copy is made again only when a tracked file or a patch changes in content.
@@ -742,16 +739,9 @@ timing-eco-final: eco-final timing-eco-tree
 define TIMING_SIGNOFF
 	@failed=0; \
 	signoff run $(TIMING_CONFIG) --out build/signoff/$(DESIGN)_timing_eco -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(MAKE) --no-print-directory timing-eco-frozen || failed=1; \
 	$(TIMING_MAKE) own-checks || failed=1; \
 	exit $$failed
 endef
-
-# The frozen check of the sign-off command refuses a final DEF that is its start byte for byte,
-# which is what an ECO stage with nothing to repair leaves. This comparison of the two DEFs stands
-# in for it, with the bounds of the configuration's goals.
-timing-eco-frozen:
-	python3 scripts/frozen_compare.py $(ECO_BUILD)/final.def $(TIMING_BUILD)/final.def --max-moved 0 --max-added 200
 
 timing-eco-signoff: timing-eco-final
 	$(TIMING_SIGNOFF)
@@ -767,9 +757,9 @@ timing-eco-handoff: timing-eco-final
 timing-eco-check-views: timing-eco-final
 	$(TIMING_MAKE) check-views RUN=$(RUN)
 
-# The [frozen] exceptions of release 1.4's configuration, from release 1.2's final DEF and its own
+# The [frozen] exceptions of release 1.4's configuration, from the frozen layout's final DEF and its own
 timing-eco-except: timing-eco-final
-	python3 scripts/frozen_except.py $(ECO_BUILD)/final.def $(TIMING_BUILD)/final.def $(TIMING_CONFIG)
+	python3 scripts/frozen_except.py $(BUILD)/final.def $(TIMING_BUILD)/final.def $(TIMING_CONFIG)
 
 # Paths into and out of the SRAMs
 # Every SRAM pin group with its worst setup and hold slack, in both modes at SS, TT and FF, on a

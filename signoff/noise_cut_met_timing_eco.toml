@@ -78,15 +78,17 @@ from = ["u_registers.u_config_crossing.hold_k_factor", "u_registers.u_config_cro
 to = ["u_registers.u_config_crossing.core_k_factor", "u_registers.u_config_crossing.core_enable"]
 reason = "configuration word held stable while its request is high; captured when the synchronized request is seen"
 
-# The timing ECO on release 1.2's final database
-# Ports, pins, outline, every placed cell and the clock tree stay. Cells that the repair adds
-# count as cells_added; a removed cell or a new flop would be listed below.
+# The timing ECO, judged against the frozen layout
+# Every ECO of the sixteen-lane line is compared with release 1.1's final database, so the
+# exceptions are release 1.2's: the gates that its sweep removed and the flops that it added,
+# each a clock tree leaf. Ports, pins, outline, every other placed cell and the clock tree stay.
+# The goals then bound releases 1.2 and 1.4 together.
 [frozen]
-start = "build/eco/tree/build/noise_cut_met/final.def"
+start = "build/noise_cut_met/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # Exceptions written by scripts/frozen_except.py from the two final DEFs; do not edit
-except = []
-reason = "release 1.4 is release 1.2's layout, re-timed and repaired on its routed database"
+except = ["_067815_", "_075909_", "_075910_", "_075958_", "_075959_", "_075960_", "_076226_", "_076227_", "_078230_", "_078231_", "_079724_", "_079725_", "_088536_", "_091885_", "_092469_", "_092470_", "_092471_", "_094800_", "_094801_", "_094802_", "_094804_", "_094805_", "_094806_", "_094807_", "_094808_", "_094809_", "_098341_", "_098342_", "rebuffer1985", "remap4356", "remap4357", "u_registers.error_flags[3]$_DFFE_PP_", "u_registers.error_pulses[3]$_DFF_P_", "u_registers.u_status_crossing.hold_word[157]$_DFFE_PP_", "u_registers.u_status_crossing.mirror_word[157]$_DFFE_PP_", "u_registers.u_status_crossing.pending_errors[3]$_DFFE_PP_", "u_result.field_saturated$_DFF_P_", "u_result.result_saturated$_DFF_P_", "u_result.scalar_saturated$_DFF_P_"]
+reason = "release 1.4 is release 1.2's layout re-timed on its routed database, and release 1.2 is the functional ECO of release 1.1: the swept gates are removed and the new flops are clock tree leaves"
 
 [[goal]]
 figure = "cells_moved"
