@@ -366,7 +366,9 @@ that the macro's minimum period (157 ps) has over 500 ps to spare. It found no p
      - high
      - The frozen check and its two goals stand in ``signoff/pending`` as tool rows, and
        ``make timing-eco-frozen`` compares the two DEFs' outline, pins in their order and every
-       placed cell instead, with the goals' bounds.
+       placed cell instead, with the goals' bounds. Release 1.4.1 moved the frozen start to release
+       1.1's layout, against which the check can judge release 1.4, and removed the tool rows and
+       the stand-in comparison.
      - run 16: 0 cells moved, resized, added or removed; ``tests/frozen_compare_faults.sh`` (a
        moved cell, a taller die, two swapped pins)
    * - T2

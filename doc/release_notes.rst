@@ -2,6 +2,79 @@
 Noise-cut MET unit: release notes
 =================================
 
+Release 1.4.1
+=============
+
+Release 1.4.1 lets the sign-off command's frozen check judge release 1.4. The layout,
+the views and every figure of release 1.4 stay as they were, and only the sign-off configuration,
+the pending list, CI and the make targets change. No layout run was needed.
+
+What changed and why
+--------------------
+
+- **Frozen start.** Release 1.4's ``[frozen]`` start is now the frozen layout, release 1.1's final
+  DEF (``build/noise_cut_met/final.def``), because every ECO of the sixteen-lane line is judged
+  against it. The old start was release 1.2's final DEF, and release 1.4's is the same byte for
+  byte. A layout compared with itself shows nothing, so the check refused to judge it.
+- **Exceptions.** The exceptions are release 1.2's 39, the 31 gates that its sweep removed and its
+  8 new flops. ``scripts/frozen_except.py`` writes them from the two final DEFs (``make
+  timing-eco-except``). The keep list is unchanged (ports, pins, pin_order, outline, placement,
+  clock_tree).
+- **Goals.** The goals ``cells_moved`` (at most 0) and ``cells_added`` (at most 200) now bound
+  releases 1.2 and 1.4 together, since both are counted against release 1.1.
+- **Stand-in removed.** The three tool rows are gone from ``signoff/pending``, and so are ``make
+  timing-eco-frozen``, ``scripts/frozen_compare.py`` and ``tests/frozen_compare_faults.sh``. The
+  sign-off command's own frozen check now runs in their place.
+- **CI.** Release 1.4's part of ``make ci`` runs the command's frozen check against release 1.1's
+  layout in place of the removed comparison.
+- **README.** The README now gives only the design, the targets and a short status. The longer
+  account of each release's runs stands in these notes and in the run records.
+
+Runs and verdicts
+-----------------
+
+Runs 18 and 19 ran side by side on run 14's build at commit e455625, whose layout files are
+release 1.4's unchanged (``final.def`` 8cc93339…):
+
+=====  ==========================================================  =================================================
+run    command                                                      result
+=====  ==========================================================  =================================================
+18     ``make timing-eco-signoff RUN=run18``                        SIGNOFF PASS, 29 passed; every own check passed
+19     ``signoff run signoff/noise_cut_met_timing_eco.toml``        SIGNOFF PASS, 30 passed; record check 21 of 21
+       ``--release -j 4``
+=====  ==========================================================  =================================================
+
+The frozen check passed all 7 items against release 1.1's ``final.def`` (1e437ee7…), with the 31
+removed cells and 8 clock tree leaves of the exception list: 0 cells moved, 147 added, 31 removed,
+0 resized and 385 nets rerouted, all within the goals. The sign-off run took 48 minutes and the
+release run 45, with the own checks 70 minutes in all. Every other figure is release 1.4's (run
+16), and ``runs/signoff.csv`` came out unchanged.
+
+Open in release 1.4.1
+---------------------
+
+- Mutants 12, 15 and 93 survive the sign-off command's mutant check of releases 1.1, 1.2 and 1.4
+  (run 17, 28 of 30 caught), because only a clock edge or a macro write shows them. Our own probe
+  runs catch all three (``make bench-probes-fault``).
+- Mutants 12, 93, 94 and 111 survive in the derivative (run 17). 111 is caught only by the
+  derivative's probe runs, and 94 differs for one cycle inside a core reset, which no output or
+  clock edge shows (release 1.3).
+- The derivative's busy check samples one point of the tail of a pass (release 1.3.1).
+- The SRAM derate scales the read delay but not the macro's output transition, and the effect of
+  that slew on the read registers was not measured (release 1.4, run 15).
+- The view check does not time the reset pins, and does not read the GDS, SPEF or SDC files of
+  the hand-off. Its margins hold at the block's own drivers, loads and slews.
+- The sign-off command runs the flow's DRC deck on a sample of windows. The kit has no LVS deck,
+  so the command traces the GDS's metal to the cells' pins instead.
+- The rtl check rests some compare points on random cycles: 1,338 of 35,515 in release 1.1 (run
+  11), and 764 of 24,262 in the derivative (run 13).
+- The ECO's cone copy matches nets by simulated values and structure, which only proposes the
+  matching. The sign-off command's equivalence check proves it (release 1.2).
+- Every figure that passes through the SRAM is an estimate. Its timing rests on a typical-only view
+  with derived factors, and its power on its Liberty and the 3 mW per macro that the specification
+  adds. Releases 1.1 and 1.2 keep the 10% derate with which they were released, and release 1.4 is
+  their layout under the corner ratios.
+
 Release 1.4
 ===========
 
@@ -65,8 +138,9 @@ line and branch coverage                    at least 90%    99.1%, 98.2%        
 ==========================================  ==============  ==================  ==================
 
 The SRAM rows of release 1.2 are its paths under its own 10% derate (run 15). Release 1.2's cells
-moved and added are counted against release 1.1, and release 1.4's against release 1.2. The view
-check of release 1.4's hand-off reads every port group exactly as release 1.2's table below.
+moved and added are counted against release 1.1, and release 1.4's against release 1.2, by the
+stand-in comparison that release 1.4.1 removed. The view check of release 1.4's hand-off reads
+every port group exactly as release 1.2's table below.
 
 Runs and verdicts
 -----------------
@@ -86,14 +160,16 @@ run                                                        commit       verdict
                                                                         minutes)
 ``make timing-eco-handoff RUN=run17``, on run 17's build   84e011d      25 files, the manifest with the hashes of
                                                                         the derate patch and of release 1.2's
-                                                                        final database
+                                                                        final database (21 minutes with the view
+                                                                        check)
 ``make timing-eco-check-views``                            84e011d      pass, with release 1.2's table (9.3
                                                                         minutes)
-``signoff run ... noise_cut_met_timing_eco.toml            84e011d      SIGNOFF FAIL, 28 passed, failed: frozen,
---release``                                                             goals (the tool rows, which a release run
+release run, ``noise_cut_met_timing_eco.toml``             84e011d      SIGNOFF FAIL, 28 passed, failed: frozen,
+                                                                        goals (the tool rows, which a release run
                                                                         does not allow), 21 of 21 figures as
                                                                         recorded (46 minutes)
-``.ci/run``, fresh clone, empty home folder                84e011d      pass (29.4 minutes)
+``.ci/run``, fresh clone, empty home folder                84e011d      pass (29.4 minutes, beside the release
+                                                                        run)
 =========================================================  ===========  ===========================================
 
 
@@ -105,7 +181,9 @@ Open in release 1.4
   The check and its goals ``cells_moved`` and ``cells_added`` stand in ``signoff/pending`` as tool
   rows, and ``make timing-eco-frozen`` compares the two DEFs in their place (0 cells moved,
   resized, added or removed). The verdict on release 1.4 is therefore SIGNOFF OPEN, and its
-  release run cannot pass while the rows stand.
+  release run cannot pass while the rows stand. Release 1.4.1 removed the rows and the stand-in
+  comparison and moved the frozen start to release 1.1's layout, against which the check can
+  judge release 1.4.
 - The derate scales the macro's read delay but not its output transition, which keeps the view's
   typical table. Its effect on the read registers was not measured.
 - Every figure at an SRAM pin still rests on a typical-only view with derived factors.
@@ -132,6 +210,14 @@ survivors 12, 93, 94 and 111. On run 17's build at commit bd7cdcc, the release r
 derivative's configuration (``signoff run signoff/noise_cut_met_lanes8.toml --release -j 4``, 39
 minutes) gave ``SIGNOFF PASS noise_cut_met_lanes8: 29 passed``, with every one of 21 figures as
 recorded.
+
+Open in release 1.3.1
+---------------------
+
+- The busy check samples one point of the tail, 17 cycles after the pass's last SRAM read and 18
+  before its result, so a busy bit that dropped only near either end of the tail would pass.
+- Mutants 12, 93, 94 and 111 survive the sign-off command's mutant check (run 17), as in release
+  1.3.
 
 Release 1.3
 ===========

@@ -717,9 +717,10 @@ the frozen constraints stay as released. The build there takes release 1.2's net
 files as its routed database and runs the post-route repair of the frozen flow under the patched
 constraints. That stage fixes what fails on the routed database, by sizing and buffering in free
 sites, without a new placement. Every path met, so it changed nothing and release 1.4's final
-files are release 1.2's. Release 1.4 has its own sign-off configuration with the same limits and a
-frozen check against release 1.2's final database, whose goals ask that no cell moves and that at
-most 200 cells are added.
+files are release 1.2's. Release 1.4 has its own sign-off configuration with the same limits. Its
+frozen check, like that of every ECO of the sixteen-lane line, compares the layout with the frozen
+one, release 1.1's final database, with release 1.2's exceptions, so that its goals (no cell moved,
+at most 200 cells added) bound releases 1.2 and 1.4 together.
 
 Verification
 ============

@@ -26,6 +26,8 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 15     SRAM paths of release 1.2      +208.7 ps    0        +8.6 ps    n/a       n/a          9,937 um²   patched     `Release 1.4`_
 16     release 1.4, whole sign-off    +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
 17     make signoff, four releases    +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
+18     release 1.4.1, whole sign-off  +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
+19     release 1.4.1, release run     +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -49,7 +51,8 @@ with the SRAM derated by the kit's corner ratios, at SS, TT and FF in both modes
 worst read setup and the worst hold at a macro pin. Run 16 is release 1.4's first sign-off run, on
 release 1.2's layout under the corrected constraints, and run 17 is ``make signoff`` from a clean
 checkout, which built and signed off the four releases. Their row gives release 1.4, whose ECO
-stage changed nothing.
+stage changed nothing. Runs 18 and 19 are release 1.4.1's sign-off run and release run on run 14's
+build, with the frozen check against release 1.1's layout.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst

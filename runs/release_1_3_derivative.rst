@@ -19,7 +19,8 @@ and 5,617.9 um² of macros at 62%, plus the keep-out) gives a core of 166.482 x 
 of 3,083 sites, and a die of 168.642 x 113.400 um (19,124 um²). ``scripts/derive_outline.py`` wrote
 the outline from this netlist, and it is committed as
 ``flow/outlines/noise_cut_met_lanes8_R_L.tcl``. Synthesis itself reports 10,809.6 um² with the
-macros, from which the limit's 18,950 um² comes, so the die area goal stands open (README).
+macros, from which the limit's 18,950 um² comes, so the die area goal stands open (release notes,
+Release 1.3).
 
 Placement and global route
 ==========================

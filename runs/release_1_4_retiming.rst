@@ -130,7 +130,9 @@ frozen, goals``. ``make timing-eco-frozen`` compared the two DEFs in its place:
 
 On release 1.2 against release 1.1 the same comparison gives 147 cells added and 31 removed, the
 sign-off command's figures, and ``tests/frozen_compare_faults.sh`` shows it refusing a moved cell, a
-taller die and two swapped pins.
+taller die and two swapped pins. Release 1.4.1 later moved the frozen start to release 1.1's layout,
+with release 1.2's 39 exceptions, and removed the tool rows and this stand-in comparison with its
+fault runs.
 
 Every own check passed on release 1.4's layout in run 16: the bench with its probes at 16 and 8
 lanes, the scan shift through all eight chains, the four-state reset check, the power ratios with
@@ -174,3 +176,25 @@ with its record check at 21 of 21 figures, because a release run allows no pendi
 timing tree was copied afresh from the same commit 25 s into that run, with unchanged content,
 when the hand-off target ran beside it.
 
+
+Release 1.4.1
+=============
+
+Release 1.4.1 moved the frozen start to release 1.1's ``final.def``, with release 1.2's 39
+exceptions written by ``scripts/frozen_except.py``. Run 18 (``make timing-eco-signoff RUN=run18``)
+and run 19 (the release run) ran side by side on run 14's build at commit e455625, 48 and 45
+minutes. From run 19's report:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 308 s
+            note: placement: frozen.except allows 31 changes
+            note: clock_tree: frozen.except allows 8 changes
+    PASS  slack        36 of 36 items passed, 1226 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS noise_cut_met_timing_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 18 gave ``SIGNOFF PASS noise_cut_met_timing_eco: 29 passed``, and every own check passed on the
+layout. The frozen figures are those of release 1.2 against release 1.1 (0 moved, 147 added, 31
+removed, 385 nets rerouted), since release 1.4 changed nothing.
