@@ -33,6 +33,10 @@ ECO_TREE := build/eco/tree
 ECO_BUILD := $(ECO_TREE)/$(BUILD)
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
+# Release 1.5's copy of the tree and its build folder (section Release 1.5)
+POWER_ECO_TREE := build/power_eco/tree
+POWER_ECO_BUILD := $(POWER_ECO_TREE)/$(BUILD)
+
 # In an ECO build the repair after routing first buffers single hold endpoints
 ifneq ($(ECO_FROM),)
 ECO_CHANGES ?= flow/eco_hold.tcl
@@ -86,12 +90,14 @@ $(BUILD)/views.stamp: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/final.def flo
     flow/view_margins.tcl constraints/views.sdc constraints/views_shift.sdc $(FUNC_SDC) constraints/shift.sdc
 
 # Synthesis
-# A re-timed build (RETIME_FROM, section Release 1.4) keeps the netlist of the layout it starts from.
-ifeq ($(RETIME_FROM),)
+# A re-timed build (RETIME_FROM, section Release 1.4) and a power recovery (POWER_FROM, section
+# Release 1.5) keep the netlist of the layout they start from.
+START_FROM := $(or $(RETIME_FROM),$(POWER_FROM))
+ifeq ($(START_FROM),)
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	$(SYNTH_RUN) > $(BUILD)/synth.log 2>&1
 else
-$(BUILD)/synth.v: $(RETIME_FROM)/synth.v
+$(BUILD)/synth.v: $(START_FROM)/synth.v
 	@mkdir -p $(@D)
 	cp $< $@
 endif
@@ -138,6 +144,19 @@ $(BUILD)/route.def: $(BUILD)/retime.stamp
 	cp $(RETIME_FROM)/eco_drc.rpt $(BUILD)/route_drc.rpt
 	cp $(RETIME_FROM)/eco.rpt $(BUILD)/route.rpt
 	touch $(BUILD)/route.def
+else ifneq ($(POWER_FROM),)
+# A power recovery starts from the final files of the layout named by POWER_FROM. Where that
+# layout's post-route stage changed nothing, it wrote no router report of its own, and the
+# routed one stands.
+POWER_START_DRC := $(firstword $(wildcard $(POWER_FROM)/eco_drc.rpt) $(POWER_FROM)/route_drc.rpt)
+$(BUILD)/power_start.stamp: $(POWER_FROM)/final.odb $(POWER_FROM)/final.def $(POWER_FROM)/final.spef \
+    $(POWER_START_DRC) $(POWER_FROM)/eco.rpt
+
+$(BUILD)/route.def: $(BUILD)/power_start.stamp
+	for kind in odb def spef; do cp $(POWER_FROM)/final.$$kind $(BUILD)/route.$$kind; done
+	cp $(POWER_START_DRC) $(BUILD)/route_drc.rpt
+	cp $(POWER_FROM)/eco.rpt $(BUILD)/route.rpt
+	touch $(BUILD)/route.def
 else ifeq ($(ECO_FROM),)
 $(BUILD)/route.def: $(BUILD)/route.stamp
 	$(call PNR_STAGE,route) > /dev/null
@@ -158,9 +177,19 @@ endif
 
 # Repair and changes on the routed layout
 # ECO_CHANGES may name a Tcl file of edits, which the stage sources before it repairs.
-# With no change and nothing to repair, the final files are the routed ones.
+# With no change and nothing to repair, the final files are the routed ones. A power recovery
+# runs its own stage instead, on four threads.
+ifneq ($(POWER_FROM),)
+$(BUILD)/power_eco.stamp: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route_drc.rpt flow/power_eco.tcl \
+    $(FUNC_SDC) constraints/shift.sdc
+
+$(BUILD)/final.def: override THREADS := 4
+$(BUILD)/final.def: $(BUILD)/power_eco.stamp
+	$(call PNR_STAGE,power_eco) > /dev/null
+else
 $(BUILD)/final.def: $(BUILD)/eco.stamp
 	ECO_CHANGES=$(ECO_CHANGES) $(call PNR_STAGE,eco) > /dev/null
+endif
 
 # GDS, merged from the final DEF and the kit's cell layouts
 $(BUILD)/final.gds: $(BUILD)/gds.stamp
@@ -178,7 +207,7 @@ $(BUILD)/cts.def: $(BUILD)/cts.odb
 # The layout picture shows the released layout, that of release 1.2 (section ECO).
 .PHONY: record-pictures
 record-pictures: runs/layout.png runs/placement_units.png runs/congestion.png runs/eco_cells.png \
-    runs/lanes8_layout.png runs/lanes8_placement_units.png
+    runs/lanes8_layout.png runs/lanes8_placement_units.png runs/power_eco_cells.png
 
 runs/layout.png: $(ECO_BUILD)/final.png
 	magick $< -resize 800x -colors 16 PNG8:$@
@@ -195,6 +224,7 @@ runs/congestion.png: $(BUILD)/cts.def flow/congestion_picture.tcl
 
 $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route.rpt $(BUILD)/route_drc.rpt $(BUILD)/eco_function.rpt: $(BUILD)/route.def
 $(BUILD)/eco.odb $(BUILD)/eco.rpt $(BUILD)/final.odb $(BUILD)/final.v: $(BUILD)/final.def
+$(BUILD)/power_eco_changes.tsv: $(BUILD)/final.def
 
 # Hand-off views
 # One session a corner and mode, so that each timing model sees its own corner's libraries
@@ -277,6 +307,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
 	  echo "eco_start_database_sha256 = \"$$(sha256sum < $(ECO_FROM)/final.odb | cut -d' ' -f1)\""; )\
 	  $(if $(RETIME_FROM),echo "constraints_patch_sha256 = \"$$(sha256sum < $(TIMING_PATCH) | cut -d' ' -f1)\""; \
 	  echo "start_database_sha256 = \"$$(sha256sum < $(RETIME_FROM)/final.odb | cut -d' ' -f1)\""; )\
+	  $(if $(POWER_FROM),echo "constraints_patch_sha256 = \"$$(sha256sum < $(TIMING_PATCH) | cut -d' ' -f1)\""; \
+	  echo "start_database_sha256 = \"$$(sha256sum < $(POWER_FROM)/final.odb | cut -d' ' -f1)\""; )\
 	  for entry in $(HANDOFF_TABLE); do \
 	    IFS=, read -r name corner mode source <<< "$$entry"; \
 	    printf '\n[[file]]\nname = "%s"\ncorner = "%s"\nmode = "%s"\nsource = "%s"\nsha256 = "%s"\n' \
@@ -409,15 +441,30 @@ ci-eco: final eco-tree
 
 # Release 1.4: the ECO stage on release 1.2's final files under the corrected constraints, the
 # sign-off command's slack check at every corner with its parasitics, and its frozen check against
-# the frozen layout, then the SRAM paths at each corner with the faults that their table must refuse. The command's other timing checks take
-# another quarter of an hour here and are left to make signoff, as are the goals, which need the
-# figures of every check.
-ci-timing-eco: ci-eco timing-eco-tree
+# the frozen layout, then the SRAM paths at each corner with the faults that their table must
+# refuse. The command's other timing checks take another quarter of an hour here and are left to
+# make signoff, as are the goals, which need the figures of every check. Release 1.5's power
+# recovery stage runs beside them on release 1.4's final files, with its log in the CI folder.
+ci-timing-eco: ci-eco timing-eco-tree power-eco-tree
 	$(TIMING_MAKE) synth final
 	python3 scripts/check_flow_result.py $(TIMING_BUILD)/eco.rpt
-	signoff run $(TIMING_CONFIG) --only lock,corners,parasitics,slack,electrical,frozen --out build/signoff/ci_timing_eco -j 4
-	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_PARASITICS=build/signoff/ci_timing_eco/parasitics
-	tests/sram_paths_faults.sh build/sram_paths/sram_paths.csv
+	@mkdir -p $(CI_LOGS)
+	@failed=0; \
+	$(MAKE) --no-print-directory ci-power-eco > $(CI_LOGS)/power_eco.log 2>&1 & power=$$!; \
+	signoff run $(TIMING_CONFIG) --only lock,corners,parasitics,slack,electrical,frozen --out build/signoff/ci_timing_eco -j 4 \
+	  || failed=1; \
+	$(MAKE) --no-print-directory sram-paths SRAM_PATHS_PARASITICS=build/signoff/ci_timing_eco/parasitics || failed=1; \
+	tests/sram_paths_faults.sh build/sram_paths/sram_paths.csv || failed=1; \
+	wait $$power || failed=1; \
+	echo "== release 1.5, power recovery stage"; cat $(CI_LOGS)/power_eco.log; \
+	exit $$failed
+
+# Release 1.5: the power recovery stage on release 1.4's final files, with the router and slack
+# checks of its report. Its GDS, views and sign-off run are left to make signoff.
+.PHONY: ci-power-eco
+ci-power-eco:
+	$(POWER_ECO_MAKE) synth $(BUILD)/final.def
+	python3 scripts/check_flow_result.py $(POWER_ECO_BUILD)/eco.rpt
 
 # Release 1.3: the sign-off command's functional checks of the derivative, the faults that its
 # probes must refuse, its flow at full size
@@ -442,10 +489,12 @@ ci-floorplan: final
 # Release 1.1 is rebuilt from the frozen sources and signed off, and so is release 1.2, the
 # functional ECO on its final database (section ECO below), the eight-lane derivative of release
 # 1.3, laid out from its own RTL (section Release 1.3 below), and release 1.4, release 1.2's layout
-# re-timed under the corrected SRAM derate (section Release 1.4 below). The derivative's half starts
-# at once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once the
-# frozen layout exists, and that of release 1.4 once release 1.2's final files exist and the
-# derivative's half has ended, so that at most three sign-off runs share the memory. Each half
+# re-timed under the corrected SRAM derate (section Release 1.4 below), and release 1.5, the power
+# recovery on release 1.4's layout (section Release 1.5 below). The derivative's half starts at
+# once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once the
+# frozen layout exists, that of release 1.4 once release 1.2's final files exist and the
+# derivative's half has ended, and that of release 1.5 once the halves of releases 1.2 and 1.4
+# have ended, so that at most three sign-off runs share the memory. Each half
 # has its log. Each runs the sign-off command and then our own checks of the targets that the
 # command does not measure. Every check runs, and the target fails if any of them failed. The
 # command runs a fixed four jobs at a time and writes its figures to runs/signoff.csv.
@@ -465,21 +514,25 @@ signoff:
 	    wait $$lanes8 || failed=1; lanes8=; \
 	    $(MAKE) --no-print-directory timing-eco-signoff-on-final > $(SIGNOFF_LOGS)/timing_eco.log 2>&1 || failed=1; \
 	    wait $$eco || failed=1; \
+	    $(MAKE) --no-print-directory power-eco-signoff-on-final > $(SIGNOFF_LOGS)/power_eco.log 2>&1 || failed=1; \
 	  else \
 	    failed=1; echo "release 1.2: the ECO failed ($(SIGNOFF_LOGS)/eco_final.log)" > $(SIGNOFF_LOGS)/eco.log; \
 	    echo "release 1.4: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
+	    echo "release 1.5: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
 	  fi; \
 	  wait $$frozen || failed=1; \
 	else \
 	  failed=1; echo "release 1.1: the frozen flow failed ($(SIGNOFF_LOGS)/final.log)" > $(SIGNOFF_LOGS)/frozen.log; \
 	  echo "release 1.2: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/eco.log; \
 	  echo "release 1.4: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
+	  echo "release 1.5: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
 	fi; \
 	if [ -n "$$lanes8" ]; then wait $$lanes8 || failed=1; fi; \
 	echo "== release 1.1, frozen sources"; cat $(SIGNOFF_LOGS)/frozen.log; \
 	echo "== release 1.2, functional ECO"; cat $(SIGNOFF_LOGS)/eco.log; \
 	echo "== release 1.3, eight-lane derivative"; cat $(SIGNOFF_LOGS)/lanes8.log; \
 	echo "== release 1.4, re-timed with the SRAM at its corner ratios"; cat $(SIGNOFF_LOGS)/timing_eco.log; \
+	echo "== release 1.5, power recovery on release 1.4's layout"; cat $(SIGNOFF_LOGS)/power_eco.log; \
 	exit $$failed
 
 # Release 1.2's final files, made by its ECO on release 1.1's
@@ -565,6 +618,12 @@ eco-except: eco-route
 	python3 scripts/eco_except.py $(ECO_BUILD)/eco_function.rpt $(ECO_CONFIG)
 
 # Picture of the cells that the ECO added, for its run record
+runs/power_eco_cells.png: $(POWER_ECO_BUILD)/final.def $(POWER_ECO_BUILD)/power_eco_changes.tsv flow/power_eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< CHANGES=$(POWER_ECO_BUILD)/power_eco_changes.tsv \
+	    IMAGE=$(abspath $(POWER_ECO_BUILD))/power_eco_cells.png \
+	    openroad -exit -no_init -no_splash flow/power_eco_picture.tcl > $(POWER_ECO_BUILD)/picture_power_eco_cells.log
+	magick $(POWER_ECO_BUILD)/power_eco_cells.png -colors 16 PNG8:$@
+
 runs/eco_cells.png: $(ECO_BUILD)/final.def $(ECO_BUILD)/eco_function.rpt flow/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< ECO_REPORT=$(ECO_BUILD)/eco_function.rpt IMAGE=$(abspath $(ECO_BUILD))/eco_cells.png \
 	    openroad -exit -no_init -no_splash flow/eco_picture.tcl > $(ECO_BUILD)/picture_eco_cells.log
@@ -761,6 +820,58 @@ timing-eco-check-views: timing-eco-final
 timing-eco-except: timing-eco-final
 	python3 scripts/frozen_except.py $(BUILD)/final.def $(TIMING_BUILD)/final.def $(TIMING_CONFIG)
 
+# Release 1.5: power recovery on release 1.4's layout
+# A copy of the tree with release 1.4's patches, where the usual targets run with POWER_FROM
+# naming release 1.4's build folder: its netlist and final files stand for synthesis and routing,
+# and the power recovery stage (flow/power_eco.tcl) takes the place of the post-route repair.
+# Constraints, RTL and bench are release 1.4's.
+POWER_ECO_CONFIG := signoff/$(DESIGN)_power_eco.toml
+POWER_ECO_MAKE = $(MAKE) --no-print-directory -C $(POWER_ECO_TREE) POWER_FROM=$(abspath $(TIMING_BUILD)) \
+    TIMING_PATCH=$(abspath $(TIMING_PATCH)) SOURCE_ROOT=$(CURDIR)
+
+.PHONY: power-eco-tree power-eco-final power-eco-signoff power-eco-signoff-on-final power-eco-handoff \
+    power-eco-check-views power-eco-except
+power-eco-tree: $(POWER_ECO_TREE)/tree.stamp
+
+# The copy is made again only when a tracked file or a patch changes in content.
+$(POWER_ECO_TREE)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH) $(TIMING_PATCH); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  find $(POWER_ECO_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
+	  git ls-files -z | xargs -0 cp --parents -t $(POWER_ECO_TREE); \
+	  patch -p1 -s -d $(POWER_ECO_TREE) --no-backup-if-mismatch < $(ECO_PATCH); \
+	  patch -p1 -s -d $(POWER_ECO_TREE) --no-backup-if-mismatch < $(TIMING_PATCH); \
+	  mv $@.new $@; echo "power_eco: $(POWER_ECO_TREE) patched with $(ECO_PATCH) and $(TIMING_PATCH)"; fi
+
+power-eco-final: timing-eco-final power-eco-tree
+	$(POWER_ECO_MAKE) synth final views
+
+define POWER_ECO_SIGNOFF
+	@failed=0; \
+	signoff run $(POWER_ECO_CONFIG) --out build/signoff/$(DESIGN)_power_eco -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(POWER_ECO_MAKE) own-checks || failed=1; \
+	exit $$failed
+endef
+
+power-eco-signoff: power-eco-final
+	$(POWER_ECO_SIGNOFF)
+
+# Within make signoff, which has built release 1.4's final files already
+power-eco-signoff-on-final: power-eco-tree
+	$(POWER_ECO_MAKE) synth final views
+	$(POWER_ECO_SIGNOFF)
+
+power-eco-handoff: power-eco-final
+	$(POWER_ECO_MAKE) handoff RUN=$(RUN)
+
+power-eco-check-views: power-eco-final
+	$(POWER_ECO_MAKE) check-views RUN=$(RUN)
+
+# The [frozen] exceptions of release 1.5's configuration, from release 1.4's final DEF and its own
+power-eco-except: power-eco-final
+	python3 scripts/frozen_except.py $(TIMING_BUILD)/final.def $(POWER_ECO_BUILD)/final.def $(POWER_ECO_CONFIG)
+
 # Paths into and out of the SRAMs
 # Every SRAM pin group with its worst setup and hold slack, in both modes at SS, TT and FF, on a
 # routed database with the sign-off command's parasitics of each corner. A third pass times the
@@ -793,3 +904,137 @@ sram-paths:
 	  for corner in SS TT FF; do for mode in func shift scan_en; do cat $(SRAM_PATHS_REPORT).$${corner}_$$mode; done; done; } \
 	  > $(SRAM_PATHS_REPORT)
 	python3 scripts/sram_paths_table.py $(SRAM_PATHS_REPORT)
+
+# Power of each cell
+# The full-load run's standard-cell power, cell by cell, measured as the power method does on
+# release 1.4's layout, constraints, parasitics and dump, with each cell's connections. The totals
+# must agree with the method's figures within 0.1 %. The breakdown then gives the power by group,
+# unit, origin, cell function, drive and Vt flavor. One thread.
+POWER_CELLS_TREE ?= $(TIMING_TREE)
+POWER_CELLS_RUN ?= sustained
+POWER_CELLS_DIR ?= build/power_cells
+POWER_CELLS_LAYOUT ?= $(POWER_CELLS_TREE)/$(BUILD)/final.odb
+POWER_CELLS_SPEF ?= $(POWER_CELLS_TREE)/$(BUILD)/final.spef
+POWER_CELLS_SDC ?= $(POWER_CELLS_TREE)/constraints/func.sdc
+POWER_CELLS_DUMPS ?= $(POWER_CELLS_TREE)/build/power
+POWER_CELLS_SCOPE ?= $(POWER_SCOPE)
+POWER_CELLS_UNATTRIBUTED_PCT ?= 1.0
+
+POWER_CELLS_ENV = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VT_FLAVORS="$(VT_FLAVORS)" FUNC_SDC=$(POWER_CELLS_SDC) \
+    POWER_LAYOUT=$(POWER_CELLS_LAYOUT) POWER_SPEF=$(POWER_CELLS_SPEF)
+POWER_CELLS_TABLES = --cells $(1).tsv --groups $(1).groups.tsv --nets $(1).nets.tsv
+
+.PHONY: power-cells power-cells-fault
+power-cells: $(POWER_CELLS_DIR)/breakdown/summary.txt
+
+$(POWER_CELLS_DIR)/cells.tsv: flow/power_cells.tcl $(POWER_CELLS_LAYOUT) $(POWER_CELLS_SPEF) $(POWER_CELLS_SDC) \
+    $(POWER_CELLS_DUMPS)/$(POWER_CELLS_RUN).vcd $(POWER_CELLS_DUMPS)/$(POWER_CELLS_RUN).figures
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(POWER_CELLS_ENV) POWER_ACTIVITY=$(POWER_CELLS_DUMPS)/$(POWER_CELLS_RUN).vcd POWER_SCOPE=$(POWER_CELLS_SCOPE) \
+	    POWER_FIGURES=$(POWER_CELLS_DUMPS)/$(POWER_CELLS_RUN).figures POWER_CELLS_OUT=$(@D)/cells \
+	    $(CHECK_RUN) flow/power_cells.tcl > $(@D)/cells.log 2>&1 \
+	    || { grep "power_cells:" $(@D)/cells.log || tail -n 5 $(@D)/cells.log; exit 1; }; \
+	echo "$$(grep "^power_cells: standard" $(@D)/cells.log) in $$(( $$(date +%s) - start )) s"
+
+$(POWER_CELLS_DIR)/breakdown/summary.txt: $(POWER_CELLS_DIR)/cells.tsv scripts/power_breakdown.py
+	python3 scripts/power_breakdown.py $(call POWER_CELLS_TABLES,$(POWER_CELLS_DIR)/cells) \
+	    --out $(@D) --unattributed-limit $(POWER_CELLS_UNATTRIBUTED_PCT)
+
+# Doctored inputs
+# Each must stop its script with its own message. The measurement's cases use the idle run's dump,
+# which reads in seconds: a dump that is absent, the right dump under the testbench's scope, which
+# holds no cell of the block, and the idle figures with their total raised by 0.2 %. The breakdown's cases use
+# the full-load tables: a connection table that is absent, a cell table without its last thousand
+# rows, a cell table with one register's power raised tenfold, and a connection table cut to its
+# first tenth, which leaves cells without a unit.
+POWER_CELLS_FAULT_DIR := $(POWER_CELLS_DIR)/fault
+POWER_CELLS_FAULTS := absent scope total tables rows value unattributed
+
+power-cells-fault: $(POWER_CELLS_DIR)/cells.tsv flow/power_cells.tcl scripts/power_breakdown.py \
+    $(POWER_CELLS_DUMPS)/idle.vcd $(POWER_CELLS_DUMPS)/idle.figures
+	@mkdir -p $(POWER_CELLS_FAULT_DIR)/rows $(POWER_CELLS_FAULT_DIR)/value
+	@awk '$$1 == "cell_mw" { $$2 = $$2 * 1.002 } { print }' $(POWER_CELLS_DUMPS)/idle.figures \
+	    > $(POWER_CELLS_FAULT_DIR)/idle.figures
+	@head -n -1000 $(POWER_CELLS_DIR)/cells.tsv > $(POWER_CELLS_FAULT_DIR)/rows/cells.tsv
+	@awk -F '\t' -v OFS='\t' -v CONVFMT=%.9g -v OFMT=%.9g 'NR > 1 && $$3 == "sequential" && $$7 > 0 && !done { for (i = 4; i <= 8; i++) $$i *= 10; done = 1 } \
+	    { print }' $(POWER_CELLS_DIR)/cells.tsv > $(POWER_CELLS_FAULT_DIR)/value/cells.tsv
+	@head -n $$(( $$(wc -l < $(POWER_CELLS_DIR)/cells.nets.tsv) / 10 )) $(POWER_CELLS_DIR)/cells.nets.tsv \
+	    > $(POWER_CELLS_FAULT_DIR)/cells.nets.tsv
+	@for pair in $(POWER_CELLS_DUMPS)/idle.figures:idle.figures $(POWER_CELLS_DIR)/cells.tsv:rows/cells.tsv \
+	    $(POWER_CELLS_DIR)/cells.tsv:value/cells.tsv $(POWER_CELLS_DIR)/cells.nets.tsv:cells.nets.tsv; do \
+	  ! cmp -s $${pair%%:*} $(POWER_CELLS_FAULT_DIR)/$${pair#*:} \
+	      || { echo "power-cells-fault: doctoring $${pair%%:*} changed nothing"; exit 1; }; \
+	done
+	@failed=0; \
+	for fault in $(POWER_CELLS_FAULTS); do \
+	  activity=$(POWER_CELLS_DUMPS)/idle.vcd; scope=$(POWER_CELLS_SCOPE); figures=$(POWER_CELLS_DUMPS)/idle.figures; \
+	  cells=$(POWER_CELLS_DIR)/cells.tsv; nets=$(POWER_CELLS_DIR)/cells.nets.tsv; \
+	  case $$fault in \
+	    absent) activity=$(POWER_CELLS_FAULT_DIR)/absent.vcd; message="power_cells: POWER_ACTIVITY: no file";; \
+	    scope) scope=$(patsubst %/,%,$(dir $(POWER_CELLS_SCOPE))); message="power_cells: only";; \
+	    total) figures=$(POWER_CELLS_FAULT_DIR)/idle.figures; message="power_cells: total power is";; \
+	    tables) nets=$(POWER_CELLS_FAULT_DIR)/absent.nets.tsv; message="power_breakdown: $$nets is missing";; \
+	    rows) cells=$(POWER_CELLS_FAULT_DIR)/rows/cells.tsv; message="power_breakdown: $$cells holds";; \
+	    value) cells=$(POWER_CELLS_FAULT_DIR)/value/cells.tsv; message="cells of $$cells add up to";; \
+	    unattributed) nets=$(POWER_CELLS_FAULT_DIR)/cells.nets.tsv; message="of the standard-cell power has no unit";; \
+	  esac; \
+	  log=$(POWER_CELLS_FAULT_DIR)/$$fault.log; \
+	  case $$fault in \
+	    absent|scope|total) \
+	      $(POWER_CELLS_ENV) POWER_ACTIVITY=$$activity POWER_SCOPE=$$scope POWER_FIGURES=$$figures \
+	          POWER_CELLS_OUT=$(POWER_CELLS_FAULT_DIR)/$$fault $(CHECK_RUN) flow/power_cells.tcl > $$log 2>&1 \
+	          && status=0 || status=$$?;; \
+	    *) \
+	      python3 scripts/power_breakdown.py --cells $$cells --groups $(POWER_CELLS_DIR)/cells.groups.tsv --nets $$nets \
+	          --out $(POWER_CELLS_FAULT_DIR)/$$fault --unattributed-limit $(POWER_CELLS_UNATTRIBUTED_PCT) > $$log 2>&1 \
+	          && status=0 || status=$$?;; \
+	  esac; \
+	  if [ $$status = 0 ]; then \
+	    echo "power-cells-fault, $$fault: FAIL, the doctored input passed ($$log)"; failed=1; \
+	  elif grep -qF "$$message" $$log; then \
+	    echo "power-cells-fault, $$fault: pass, refused with exit $$status:"; grep -m 1 -F "$$message" $$log; \
+	  else \
+	    echo "power-cells-fault, $$fault: FAIL, refused without the expected message ($$log)"; failed=1; \
+	  fi; \
+	done; \
+	exit $$failed
+
+# Margins of every cell
+# The setup and hold slack of every standard cell, its output slews and loads against their limits
+# and its input pin capacitances, in both modes at SS, TT and FF, with the sign-off command's
+# parasitics of each corner, and the clock pins of every register and SRAM. The table that joins
+# them is the input of a power-recovery ECO. By default the database is release 1.4's, timed under
+# the constraints of its tree. Six sessions of one thread each run four at a time.
+CELL_MARGINS_FROM ?= $(TIMING_BUILD)
+CELL_MARGINS_PARASITICS ?= build/signoff/$(DESIGN)_timing_eco/parasitics
+CELL_MARGINS_CONSTRAINTS ?= $(TIMING_TREE)/constraints
+CELL_MARGINS_DIR ?= build/cell_margins
+CELL_MARGINS_SESSIONS := SS_func SS_shift TT_func TT_shift FF_func FF_shift
+CELL_MARGINS_JOBS := 4
+
+cell_margins_env = PLATFORM_DIR=$(PLATFORM_DIR) VT_FLAVORS="$(VT_FLAVORS)" THREADS=1 \
+    MARGIN_CORNER=$(firstword $(subst _, ,$(1))) MARGIN_MODE=$(lastword $(subst _, ,$(1))) \
+    MARGIN_DATABASE=$(CELL_MARGINS_FROM)/final.odb \
+    MARGIN_SPEF=$(CELL_MARGINS_PARASITICS)/$(firstword $(subst _, ,$(1))).spef \
+    MARGIN_CONSTRAINTS=$(CELL_MARGINS_CONSTRAINTS)
+
+.PHONY: cell-margins cell-margins-sessions cell-margins-fault
+cell-margins:
+	@$(MAKE) --no-print-directory -j $(CELL_MARGINS_JOBS) cell-margins-sessions
+	python3 scripts/cell_margins.py $(CELL_MARGINS_DIR)
+
+cell-margins-sessions: $(CELL_MARGINS_SESSIONS:%=$(CELL_MARGINS_DIR)/%.figures.tsv)
+
+$(CELL_MARGINS_DIR)/%.figures.tsv: flow/cell_margins.tcl FORCE
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(call cell_margins_env,$*) MARGIN_OUT=$(CELL_MARGINS_DIR)/$* $(CHECK_RUN) flow/cell_margins.tcl \
+	    > $(CELL_MARGINS_DIR)/$*.log 2>&1 || { grep "^cell margins:" $(CELL_MARGINS_DIR)/$*.log || tail -n 5 $(CELL_MARGINS_DIR)/$*.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(CELL_MARGINS_DIR)/$*.seconds
+	@echo "cell margins: $$(grep "^$(subst _, ,$*): [0-9]* cells" $(CELL_MARGINS_DIR)/$*.log) in $$(cat $(CELL_MARGINS_DIR)/$*.seconds) s"
+
+# Doctored inputs, each of which a session or the join must refuse with its own message, on the
+# folder of a passing run
+cell-margins-fault:
+	$(call cell_margins_env,SS_func) CHECK_RUN='$(CHECK_RUN)' tests/cell_margins_faults.sh $(CELL_MARGINS_DIR)
