@@ -868,9 +868,9 @@ power-eco-handoff: power-eco-final
 power-eco-check-views: power-eco-final
 	$(POWER_ECO_MAKE) check-views RUN=$(RUN)
 
-# The [frozen] exceptions of release 1.5's configuration, from release 1.4's final DEF and its own
+# The [frozen] exceptions of release 1.5's configuration, from the stage's list of changes
 power-eco-except: power-eco-final
-	python3 scripts/frozen_except.py $(TIMING_BUILD)/final.def $(POWER_ECO_BUILD)/final.def $(POWER_ECO_CONFIG)
+	python3 scripts/power_except.py $(POWER_ECO_BUILD)/power_eco_changes.tsv $(POWER_ECO_CONFIG)
 
 # Paths into and out of the SRAMs
 # Every SRAM pin group with its worst setup and hold slack, in both modes at SS, TT and FF, on a

@@ -1,16 +1,16 @@
 # Power recovery on the routed database of release 1.4
-# Cells get the RVT twin or a smaller drive where the slack allows it. Each class of change is
+# Cells get the RVT twin or a smaller drive where the slack allows it. Each step of a class is
 # made in full, and every path that then misses a margin gets its changed cells back, round by
-# round, until all four scenes meet. Nothing is inserted, moved or removed. A Vt twin has the
+# round, until all six scenes meet. Nothing is inserted, moved or removed. A Vt twin has the
 # same outline and pins, so its wires stay; a smaller drive has other pin shapes, and its nets
 # are routed again.
 set platform $::env(PLATFORM_DIR)
 set results $::env(RESULTS_DIR)
 
-# Libraries at the slow and fast corners
-define_corners slow fast
+# Libraries at the slow, fast and typical corners
+define_corners slow fast typical
 set library_dates {INVBUF 220122 SIMPLE 211120 AO 211120 OA 211120 SEQ 220123}
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} {slow SS fast FF typical TT} {
     set files {}
     foreach flavor $::env(VT_FLAVORS) {
         set vt [dict get {R RVT L LVT SL SLVT} $flavor]
@@ -31,24 +31,35 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 set_thread_count $::env(THREADS)
 
-# Modes, each with a scene for each corner, as in the post-route repair
+# Modes, each with a scene for each corner. The sign-off command times TT as well, so this stage
+# does too. scan_en is held as the sign-off command holds it, since no buffer is inserted here.
 set_mode func
 set_mode shift
 define_scene shift_slow -mode shift -liberty [dict get $corner_libraries slow]
 define_scene shift_fast -mode shift -liberty [dict get $corner_libraries fast]
-set scenes {func slow slow func fast fast shift slow shift_slow shift fast shift_fast}
+define_scene shift_typical -mode shift -liberty [dict get $corner_libraries typical]
+set scenes {func slow slow func fast fast func typical typical shift slow shift_slow shift fast shift_fast
+    shift typical shift_typical}
 
 read_spef $results/route.spef
-set ::scan_paths_timed 1
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift constraints/shift.sdc
+
+# The port budgets count from the register nearest the mean clock arrival, which the constraints
+# find as they are read. Changes to the clock tree move that mean, so they are read again after
+# each step.
+proc read_constraints {} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift constraints/shift.sdc
+}
+read_constraints
 
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# The flow's slow-corner setup reads about 4 ps below the sign-off command's, and its fast-corner
-# hold the same. These margins leave room for the new wires of resized cells.
+# The flow's extraction reads setup at SS about 4 ps below the sign-off command's, and hold at FF
+# the same, except at the SRAM inputs, where it reads 4 ps better. The SRAMs' leaf buffers are
+# therefore left as they are (see Classes). The margins leave room for the new wires of resized
+# cells, and a class stands if every path keeps the smaller accepted margins.
 set margins {setup 2.0 hold 3.0}
 set accepted {setup 1.0 hold 2.0}
 set max_rounds 40
@@ -127,19 +138,28 @@ proc clock_pin_of {inst} {
     return "NULL"
 }
 
+# The clock cells on the way to each SRAM. A later SRAM clock takes hold from the write data and
+# address, where the flow's extraction reads hold better than the sign-off command's, so they stay.
+set macro_leaves {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach name [clock_path [clock_pin_of $inst]] { dict set macro_leaves $name 1 }
+}
+if {![dict size $macro_leaves]} { error "power eco: no clock cell found on the way to an SRAM" }
+
 # Changes
 # ::changed holds for each changed instance its changes in order, each as {class, master before}.
 # A revert takes back the last of them.
 set changed {}
 
-# A mirrored cell keeps its transform origin on a swap, which lies on its right edge, so the
-# lower left corner is set back and a narrower master stays inside the old outline.
+# A swap to a narrower master moves a cell mirrored about its y axis by the difference in width,
+# so every changed cell gets its lower left corner back and stays inside its old outline.
 proc set_master {name master} {
     set inst [$::block findInst $name]
     set target [$::db findMaster $master]
     if {$inst eq "NULL" || $target eq "NULL"} { error "power eco: no instance $name or master $master" }
     lassign [$inst getLocation] x y
-    $inst swapMaster $target
+    if {![$inst swapMaster $target]} { error "power eco: $name cannot take the master $master" }
     $inst setLocation $x $y
 }
 
@@ -321,9 +341,10 @@ proc vt_twin {master} {
     return $twin
 }
 
-# One drive down, among masters of the same function and flavor that the flow may use
+# One drive down, among masters of the same function and flavor that the flow may use. BUFx6f and
+# BUFx3 have a larger input capacitance than BUFx8 and BUFx4, so those two steps are left out.
 set smaller {
-    BUFx24 BUFx16f BUFx16f BUFx12f BUFx12f BUFx8 BUFx8 BUFx6f BUFx6f BUFx4 BUFx4 BUFx3 BUFx3 BUFx2
+    BUFx24 BUFx16f BUFx16f BUFx12f BUFx12f BUFx8 BUFx6f BUFx4 BUFx3 BUFx2
     SDFHx4 SDFHx1 SDFHx3 SDFHx1 SDFHx2 SDFHx1
 }
 proc smaller_drive {master} {
@@ -343,7 +364,6 @@ set classes {
     clock_trunk_vt {cells clock_trunk rule vt steps {{}}}
     data_vt {cells data rule vt steps {100.0 50.0 25.0}}
     flop_drive {cells flop rule drive steps {50.0}}
-    hold_drive {cells hold rule drive steps {25.0}}
 }
 if {[info exists ::env(POWER_CLASSES)]} {
     set chosen {}
@@ -363,11 +383,11 @@ proc class_cells {kind} {
         if {[$inst isDoNotTouch]} continue
         set clock [dict exists $::clock_cells $name]
         switch $kind {
-            clock_leaf { set take [expr {$clock && [string match clkbuf_leaf* $name]}] }
-            clock_trunk { set take [expr {$clock && [string match clkbuf* $name] && ![string match clkbuf_leaf* $name]}] }
+            clock_leaf { set take [expr {$clock && [string match clkbuf_leaf* $name] && ![dict exists $::macro_leaves $name]}] }
+            clock_trunk { set take [expr {$clock && [string match clkbuf* $name] && ![string match clkbuf_leaf* $name]
+                && ![dict exists $::macro_leaves $name]}] }
             data { set take [expr {!$clock}] }
             flop { set take [expr {!$clock && [string match SDFH* $master]}] }
-            hold { set take [expr {!$clock && [string match hold* $name] && [string match BUF* $master]}] }
         }
         if {$take} { lappend names $name }
     }
@@ -411,18 +431,24 @@ dict for {class settings} $classes {
     set tried 0
     set reverted 0
     foreach step [dict get $settings steps] {
+        set label [string trimright "$class/$step" /]
         foreach name $names {
-            if {[dict exists $changed $name] && [change_class $name] eq $class} continue
+            if {[dict exists $changed $name] && [string match $class* [change_class $name]]} continue
             set master [get_property [get_cells $name] ref_name]
             set target [expr {[dict get $settings rule] eq "vt" ? [vt_twin $master] : [smaller_drive $master]}]
             if {$target eq ""} continue
             if {$step ne "" && [output_slack $name] < $step} continue
-            change $name $target $class
+            change $name $target $label
             incr tried
         }
-        incr reverted [settle $class]
+        incr reverted [settle $label]
+        read_constraints
+        incr reverted [settle $label]
     }
-    set kept [llength [lmap name [dict keys $changed] { if {$class ni [lmap step [dict get $changed $name] { lindex $step 0 }]} continue; set name }]]
+    set kept [llength [lmap name [dict keys $changed] {
+        if {![llength [lsearch -all -glob [lmap step [dict get $changed $name] { lindex $step 0 }] $class*]]} continue
+        set name
+    }]]
     report_line [format "%-15s %6d cells changed, %6d changed back, %6d kept, %4d s" $class $tried $reverted $kept \
         [expr {[clock seconds] - $start}]]
     report_line "  [join [timing_lines] "\n  "]"
@@ -433,7 +459,7 @@ report_line ""
 set stream [open $results/power_eco_changes.tsv w]
 puts $stream "instance\tfrom\tto\tclass"
 foreach name [lsort [dict keys $changed]] {
-    set classes_of [join [lmap step [dict get $changed $name] { lindex $step 0 }] +]
+    set classes_of [join [lmap step [dict get $changed $name] { lindex [split [lindex $step 0] /] 0 }] +]
     puts $stream "$name\t[original_master $name]\t[[[$block findInst $name] getMaster] getName]\t$classes_of"
 }
 close $stream
@@ -529,4 +555,14 @@ if {$after_router} {
 }
 if {$moved || $inserted || $removed} {
     error "power eco: $moved cells moved, $inserted inserted and $removed removed; only resizing was planned"
+}
+
+# The new wires change the slack by a picosecond or two. After extraction every scene must keep
+# positive setup slack and 1 ps of hold, or the stage fails.
+foreach {mode corner scene} $scenes {
+    set setup [sta::worst_slack -max -scene $scene]
+    set hold [sta::worst_slack -min -scene $scene]
+    if {$setup < 0.0 || $hold < 1.0} {
+        error [format "power eco: after routing, %s %s has %.1f ps of setup and %.1f ps of hold" $mode $corner $setup $hold]
+    }
 }

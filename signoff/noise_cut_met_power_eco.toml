@@ -80,15 +80,16 @@ reason = "configuration word held stable while its request is high; captured whe
 
 # The power recovery on release 1.4's final database
 # Only masters change: cells get the RVT twin or a smaller drive in place, so no cell moves, is
-# added or is removed, and the netlist keeps every connection. The clock tree's buffers are among
-# the resized cells, so the clock tree is not kept; its cells, places and sinks are those of the
-# placement and logic that are kept.
+# added or is removed, and the netlist keeps every connection. The clock tree stays too, but for
+# the masters of the clock buffers that the stage resized, which are listed with their changes.
+# Its clock gates, the places of its buffers and every sink are checked as before.
 [frozen]
 start = "build/timing_eco/tree/build/noise_cut_met/final.def"
-keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
-# Exceptions written by scripts/frozen_except.py from the two final DEFs; do not edit
-except = []
-reason = "release 1.5 resizes cells of release 1.4's routed layout in place to recover power; no cell is added, removed or moved"
+keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+# Exceptions written by scripts/power_except.py from the stage's list of changes; do not edit
+except = [
+]
+reason = "release 1.5 resizes cells of release 1.4's routed layout in place to recover power; no cell is added, removed or moved, and the resized clock buffers keep their places and sinks"
 
 [[goal]]
 figure = "cells_moved"
