@@ -398,3 +398,110 @@ that the macro's minimum period (157 ps) has over 500 ps to spare. It found no p
        in shift mode.
      - ``tests/sram_paths_faults.sh`` (seven damaged tables, each refused with its message)
 
+
+Rows P1 to P11 come from a review of release 1.5's plan and of its first trial on release 1.4's
+layout, before the configuration of release 1.5 was run (run record Release 1.5). The review timed
+the trial one corner at a time with both extractions, ran the sign-off command's clock, slack and
+electrical checks and its frozen check on it, and measured its partial and idle power with release
+1.4's activity. It found no fault in the Liberty limits (no slew or load violation at any corner),
+the clock-pin slew at TT (41.6 ps of 60), the port rule (17.8 ps of 33.7 at SS), the scan chains
+(the same connections, only masters changed), the partial-load and idle ratios (45.86% and
+1.58%), the IR drop (the changes lower every cell's power) or the power goal's derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The stage resized the leaf buffers that clock the SRAMs.
+     - The trial fails the sign-off command's hold check at FF in both modes by 0.52 ps, at
+       ``wd_in[26]`` and ``wd_in[31]`` of channel 3's macro B: the SRAM clock arrives 6 to 18 ps
+       later. Run 20, the third attempt, failed the same way by 1.2 ps.
+     - high
+     - The clock cells on the way to each SRAM are found from the macros' clock pins and left out
+       of every clock class.
+     - run 21: the sign-off command's slack check
+   * - P2
+     - The stage's margins rest on its own extraction, which reads the SRAM inputs' hold 4 ps
+       better than the sign-off command's, and nothing stopped the stage after rerouting.
+     - Release 1.4, ``wd_in[26]`` at FF: 15.67 ps in the stage's extraction, 11.63 ps in the
+       sign-off command's. The trial's eco.rpt (FF hold +2.2 ps) passed ``check_flow_result.py``.
+     - high
+     - P1 keeps the SRAMs' clocks. After extraction the stage fails below 0 ps of setup or 1 ps of
+       hold in any scene. The stage still times on its own extraction, and the sign-off run judges
+       the result.
+     - run 21: eco.rpt and the sign-off command's slack check
+   * - P3
+     - The stage did not time TT.
+     - The trial's hold at TT fell from 11.7 to 4.0 ps in the sign-off command's timing.
+     - medium
+     - Both modes have a TT scene.
+     - run 21: eco.rpt, TT rows
+   * - P4
+     - The port budgets followed a reference register chosen before the changes.
+     - The reference register's leaf was resized, and it ends 4.8 ps (SS) to 2.7 ps (FF) from the
+       mean clock arrival that the sign-off command finds afresh.
+     - medium
+     - The constraints are read again after each step, which chooses the reference anew, and the
+       step is settled again.
+     - run 21: the sign-off command's clocks and slack checks
+   * - P5
+     - The frozen check dropped the clock tree.
+     - With the clock tree kept, the trial's only frozen failures are 818 clock buffers whose
+       master alone changed.
+     - medium
+     - The clock tree is kept, and ``scripts/power_except.py`` lists each resized clock buffer
+       with its change. The start stays release 1.4's final database, so that the goals count
+       release 1.5's own changes.
+     - run 21: the sign-off command's frozen check
+   * - P6
+     - The 5% target is out of reach of this plan.
+     - The trial gives 19.48 mW, 0.48 mW short, and the bounds left come to 0.76 mW with timing
+       ignored, while setup is spent.
+     - medium
+     - The target stays in the configuration and its miss stands in ``signoff/pending`` with the
+       best figure and what limits it.
+     - runs 20 and 21 (run record Release 1.5)
+   * - P7
+     - The settle loop undid a whole class over paths that it could not explain.
+     - In the trial, one -1.7 ps path without a changed cell on it or its nets undid all 23,822 Vt
+       swaps of the data cells.
+     - medium
+     - A miss is also traced through its registers' clock nets and the endpoint's fan-in cone, and
+       a step that still misses is undone alone.
+     - run 21: 13,282 data cells kept
+   * - P8
+     - The plan's -47 ps and -15 ps came from a start that already held 12,597 data swaps.
+     - From release 1.4 itself, every clock buffer but those of the datapath enable's flop to RVT
+       gives -25.7 ps of setup and -2.5 ps of hold at FF.
+     - low
+     - The run record gives both.
+     - run record Release 1.5
+   * - P9
+     - Resizing the hold buffers gains almost nothing, and two of the drive steps load the driver
+       more.
+     - The trial's 1,028 hold buffer changes save 0.010 mW and account for about 2,000 rerouted
+       nets. BUFx3 and BUFx6f have larger inputs (0.630 and 1.203 fF) than BUFx4 and BUFx8 (0.539
+       and 0.852 fF).
+     - low
+     - The hold buffer class is gone, and the steps x4 to x3 and x8 to x6f are left out.
+     - run 21: changes list
+   * - P10
+     - The stage timed ``scan_en`` paths that the sign-off command never times.
+     - With ``scan_en`` free in the functional mode, ``clockgate$_24/SE`` missed by 7.3 ps and
+       blocked the clock trunk class.
+     - low
+     - ``scan_en`` is held as the sign-off command holds it, since the stage inserts no buffer.
+     - run 21: 640 trunk buffers kept
+   * - P11
+     - A refused swap would have counted as a change.
+     - ``swapMaster``'s result was not read.
+     - low
+     - A refused swap stops the stage.
+     - run 21

@@ -718,9 +718,9 @@ files as its routed database and runs the post-route repair of the frozen flow u
 constraints. That stage fixes what fails on the routed database, by sizing and buffering in free
 sites, without a new placement. Every path met, so it changed nothing and release 1.4's final
 files are release 1.2's. Release 1.4 has its own sign-off configuration with the same limits. Its
-frozen check, like that of every ECO of the sixteen-lane line, compares the layout with the frozen
-one, release 1.1's final database, with release 1.2's exceptions, so that its goals (no cell moved,
-at most 200 cells added) bound releases 1.2 and 1.4 together.
+frozen check compares the layout with the frozen one, release 1.1's final database, with release
+1.2's exceptions, so that its goals (no cell moved, at most 200 cells added) bound releases 1.2
+and 1.4 together.
 
 Release 1.5 recovers power on release 1.4's routed database. Its stage, ``flow/power_eco.tcl``,
 runs in ``build/power_eco/tree`` under release 1.4's constraints and changes only masters: leaf
@@ -728,8 +728,9 @@ clock buffers one drive down and to RVT, other cells to RVT where their slack al
 flops and hold buffers one drive down. Each change that takes a path below its margin is taken
 back, and the nets at the pins of a smaller drive are routed again. Release 1.5 has its own
 sign-off configuration with the same limits. Its frozen check compares it with release 1.4's final
-database and keeps the logic, ports, pins and placement, but not the clock tree, whose buffers are
-resized. Its goals ask that no cell moves, that at most 200 cells are added, and that the
+database, so that its goals count the power recovery's own changes. It keeps the logic, ports,
+pins, placement and clock tree, and lists each resized clock buffer as an exception with its
+change. Its goals ask that no cell moves, that at most 200 cells are added, and that the
 standard-cell power at full load is at most 19.0 mW by our method (18.85 mW by the sign-off
 command's extraction), 5% below release 1.4.
 
