@@ -155,6 +155,39 @@ record Release 1.4, run 15). The read data now has at least 208.7 ps of setup sl
 119.6 ps of hold slack, and the tightest hold at a macro pin is 8.6 ps at FF (write data of
 channel 2), which the corrected derate does not change.
 
+Release 1.5
+===========
+
+Release 1.5 is release 1.4's layout with 15,067 cells resized in place to save power: leaf clock
+buffers one drive down and to RVT, other clock buffers to RVT, other cells to RVT, and flops from
+SDFHx2, x3 and x4 to SDFHx1. No cell is added, moved or removed, and the ports, the pins of the
+abstract, the netlist's connections, the constraints and the function are release 1.4's. The
+abstract differs from release 1.4's only in the obstructions of the 2,062 rerouted nets, and the
+netlist only in the masters. Every figure of release 1.4 holds but those named here, all from
+run 21 (run record Release 1.5).
+
+- **Power.** Full-load standard-cell power at TT is 19.32 mW by our method (20.06 in release
+  1.4), partial load 8.92 mW and idle 0.30 mW. The sign-off command's power check gives 76.26 mW
+  with the SRAMs (77.01 in release 1.4): 19.15 mW of standard cells and 57.11 mW of SRAMs. The
+  static IR drop is 2.25%, as before.
+- **Clock.** The clock reaches the registers later, and the leaves spread wider: mean arrival of
+  ``clk_core`` 389.2 ps at SS, 278.6 ps at TT and 216.1 ps at FF (362.3, 262.4 and 206.0 ps in
+  release 1.4), skew 57.9 ps (22.5), port skew 23.5 ps (12.0) within the clocks check's bound, and clock-pin
+  slew at TT 40.8 ps of 60 (32.9). The port budgets count from the mean arrival, so a chip that
+  balances its clock to the block's views gets the new latency from them.
+- **Port timing.** The view check passes, and the margins of the port groups in flat timing fall:
+  tower inputs 23.0 ps of setup at SS and 11.6 ps of hold at FF (32.0 and 22.1 in release 1.4),
+  result outputs 53.3 ps of setup at SS (121.3), APB hold at FF 7.4 ps (11.5) and the scan ports'
+  hold at FF 5.9 ps (15.0). The largest pessimism of any bit is 14.1 ps (APB hold at SS). The
+  minimum period on ``clk_core`` in the FF views is 405.4 ps (416.3).
+- **Timing inside.** Setup at SS is +2.5 ps and hold at FF +1.7 ps (+11.1 and +6.8 in release
+  1.4), so the block keeps less margin for a chip's own variation than release 1.4 does.
+
+The hand-off comes from ``make power-eco-handoff`` in ``build/power_eco/tree/build/noise_cut_met/
+handoff/``, with the same files as release 1.4's, and its manifest adds the hashes of the
+constraint patch and of release 1.4's final database. ``make power-eco-check-views`` checks its
+views.
+
 Views
 =====
 

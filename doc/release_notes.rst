@@ -2,6 +2,104 @@
 Noise-cut MET unit: release notes
 =================================
 
+Release 1.5
+===========
+
+Release 1.5 recovers power on release 1.4's routed layout. Cells get the RVT twin of their LVT
+master or a smaller drive where the slack allows it: 655 leaf clock buffers one drive down, 739
+leaf and 640 other clock buffers to RVT, 13,282 other cells to RVT and 351 flops to SDFHx1. No cell
+is added, moved or removed, the netlist keeps every connection, and the ports, constraints, RTL and
+testbench are release 1.4's. The full-load standard-cell power falls from 20.058 to 19.318 mW
+(3.7%), short of the 5% target, which stays pending.
+
+What changed and why
+--------------------
+
+- **Measurement first.** ``make power-cells`` gives every cell's full-load power at TT by the
+  method of ``make power-ratios``, by group, unit, origin, function, drive and flavor, and ``make
+  cell-margins`` every cell's setup, hold, slew and load margins one corner a session (run record
+  Release 1.5). The clock tree draws 5.28 mW, all in LVT, and the leaf buffers 4.02 mW of it. Every
+  kind of change together, with timing left aside, reaches 6.7%. The worst paths are the clock
+  gates' enables, which lose any delay added below a gate.
+- **The stage.** ``flow/power_eco.tcl`` runs in ``build/power_eco/tree`` on release 1.4's final
+  files, under release 1.4's constraints, in both modes at SS, FF and TT, on four threads. It takes
+  the classes in order, and after each step it gives back the changed cells of every path under
+  its margins (2 ps of setup, 3 ps of hold) until all six scenes meet. A smaller drive's nets are
+  routed again incrementally (2,062 nets), and a Vt twin keeps its wires.
+- **Review.** A review of the plan and its first trial found eleven faults (design review, rows P1
+  to P11), among them the SRAMs' leaf buffers, whose resizing failed hold at FF by 0.52 ps at two
+  write-data pins in the sign-off command's timing, TT left untimed, and the port budgets read only
+  once. Each was fixed before release 1.5's run.
+- **Configuration.** ``signoff/noise_cut_met_power_eco.toml`` includes the locked limits. Its
+  frozen check compares the layout with release 1.4's final database and keeps the logic, ports,
+  pins, pin order, outline, placement and clock tree, with the 1,442 resized clock buffers listed by
+  ``scripts/power_except.py``, each with its change. Its goals are no cell moved, at most 200 added,
+  and at most 18.85 mW of standard-cell power in the power check (``power_mw`` less
+  ``macro_power_mw``), which is our 19.0 mW in that check's extraction.
+- **Make and CI.** ``make power-eco-final``, ``-signoff``, ``-handoff``, ``-check-views`` and
+  ``-except``. ``make signoff`` runs release 1.5's half after those of releases 1.2 and 1.4. CI runs
+  the stage and the check of its report beside release 1.4's checks.
+
+Targets
+-------
+
+From run 21, release 1.5's sign-off run and own checks on run 14's build (commit eed114b), against
+release 1.4 from run 17.
+
+==========================================  ===============  ==================  ==================
+target                                      limit            release 1.4         release 1.5
+==========================================  ===============  ==================  ==================
+full-load standard-cell power at TT         at most 19.0 mW  20.058 mW           19.318 mW (missed)
+the same in the power check                 at most 18.85    19.897 mW           19.154 mW (missed)
+setup slack at SS, 674 ps, 5% OCV           at least 0       +11.1 ps            +2.5 ps
+hold slack at FF (TT, SS)                   at least 0       +6.8 ps             +1.7 ps (+7.4, +7.1)
+static IR drop                              at most 3%       2.25%               2.25%
+idle power, share of full load              at most 15%      1.63%               1.54%
+partial-load power, share of full load      at most 50%      46.35%              46.19%
+flops behind clock gates                    at least 92%     99.7%               99.7%
+clock-pin slew at TT                        at most 60 ps    32.9 ps             40.8 ps
+port skew                                   5% or 30 ps      12.0 ps             23.5 ps
+SLVT cells                                  at most 35%      0%                  0%
+cells moved, added against release 1.4      0, at most 200                       0, 0 (15,067 resized)
+last beat to result                         at most 304      296 cycles          296 cycles
+mutants caught (control logic)              26 (14) of       28 (19)             28 (19)
+                                            30 (20)
+line and branch coverage                    at least 90%     99.1%, 98.2%        99.1%, 98.2%
+==========================================  ===============  ==================  ==================
+
+Runs and verdicts
+-----------------
+
+=============================================================  ===========  =========================================
+run                                                            commit       verdict
+=============================================================  ===========  =========================================
+third attempt's sign-off run (run 20), stopped at its slack    bc0b638      slack failed: hold at FF -1.2 ps at an
+check                                                                       SRAM's write data (design review, P1)
+``make power-eco-final`` and the sign-off run (run 21), on     2961c87,     SIGNOFF OPEN, 28 passed, open: goals
+run 14's build                                                 eed114b      (cell_power_mw 19.154 of 18.85)
+own checks of run 21 (bench and probes, scan shift, X check,   eed114b      every one passed
+power ratios, clock report, view check, SLVT share, floorplan
+and scan targets, flow report)
+release run (run 22)                                           eed114b      @@RUN22@@
+CI (``.ci/run``, empty home, fresh clone)                      eed114b      passed in 33.0 minutes, beside run 21
+=============================================================  ===========  =========================================
+
+The CI clone's stage wrote the same ``final.def`` as run 21 (20dfd918…), and release 1.1's
+``final.def`` came out as released.
+
+Open in release 1.5
+-------------------
+
+- The 5% target (at most 19.0 mW at full load) is missed: 19.318 mW. It stands in
+  ``signoff/pending``, so the verdict is SIGNOFF OPEN and the release run fails on that goal. Setup
+  slack limits it (run record Release 1.5).
+- The stage times on the flow's own extraction. It reads setup about 4 ps worse than the sign-off
+  command and the SRAM inputs' hold 4 ps better, so the SRAMs' clocks are left alone and the
+  sign-off run judges the rest.
+- ``make signoff`` from a clean checkout, with release 1.5's half, was not run for this release.
+  Its halves were run one by one on run 14's build.
+- The open points of release 1.4.1 stand.
+
 Release 1.4.1
 =============
 

@@ -28,6 +28,9 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 17     make signoff, four releases    +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
 18     release 1.4.1, whole sign-off  +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
 19     release 1.4.1, release run     +11.1 ps     0        +6.8 ps    n/a       0            9,937 um²   patched     `Release 1.4`_
+20     release 1.5, third attempt     n/a          n/a      -1.2 ps    n/a       0            n/a         patched     `Release 1.5`_
+21     release 1.5, whole sign-off    +2.5 ps      0        +1.7 ps    n/a       0            9,900 um²   patched     `Release 1.5`_
+22     release 1.5, release run       +2.5 ps      0        +1.7 ps    n/a       0            9,900 um²   patched     `Release 1.5`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -52,7 +55,10 @@ worst read setup and the worst hold at a macro pin. Run 16 is release 1.4's firs
 release 1.2's layout under the corrected constraints, and run 17 is ``make signoff`` from a clean
 checkout, which built and signed off the four releases. Their row gives release 1.4, whose ECO
 stage changed nothing. Runs 18 and 19 are release 1.4.1's sign-off run and release run on run 14's
-build, with the frozen check against release 1.1's layout.
+build, with the frozen check against release 1.1's layout. Run 20 is the sign-off run of release
+1.5's third attempt, stopped when its hold at FF failed at an SRAM's write data; its row gives that
+hold. Runs 21 and 22 are release 1.5's sign-off run and release run, on the power recovery stage's
+layout of release 1.4.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
@@ -63,3 +69,4 @@ build, with the frozen check against release 1.1's layout.
 .. _Release 1.2 functional ECO: release_1_2_eco.rst
 .. _Release 1.3 eight-lane derivative: release_1_3_derivative.rst
 .. _Release 1.4: release_1_4_retiming.rst
+.. _Release 1.5: release_1_5_power.rst

@@ -105,6 +105,9 @@ attempt  classes and order                                 full load   change   
          miss is taken back on its path and nets only
 3        as 2, also through the registers' clock nets      19.289 mW   -3.8 %      +0.0 ps, +1.9 ps
          and the fan-in cone, with accepted margins
+4        as 3, after the review (rows P1 to P11): TT        19.318 mW   -3.7 %      +0.3 ps, +2.5 ps
+         timed, SRAM clocks kept, constraints read
+         again after each step, no hold buffer class
 =======  ================================================  ==========  ==========  ===================
 
 In the first attempt the data cells took the setup slack, and every clock class was undone. In
@@ -118,3 +121,104 @@ In every attempt the clock trunk class was undone. The port budgets count from t
 arrival, so a slower trunk moves the tower inputs' budget later, while the clock gates that they
 enable sit near the root and move little: the tower-valid enable of the input gate missed by 11
 ps with nothing of the class on its path to take back.
+
+The third attempt is run 20. Its sign-off run failed hold at FF by 1.2 ps at the write data of
+channel 3's macro B, whose leaf buffer the stage had resized, and it was stopped there. The fourth
+attempt is release 1.5 (run 21).
+
+Review
+======
+
+The plan and the second attempt were reviewed before release 1.5's configuration was run, by a
+reviewer with no part in the plan. The findings are rows P1 to P11 of the design review. Two were
+high: the SRAMs' leaf buffers had been resized, which fails the sign-off command's hold check at FF
+by 0.52 ps at two write-data pins, and the stage's extraction reads the SRAM inputs' hold 4 ps
+better than the sign-off command's, with no check after rerouting. The stage now leaves the clock
+cells of the SRAMs alone, times TT in both modes, holds ``scan_en`` as the sign-off command does,
+reads the constraints again after each step so that the port budgets follow the tree, undoes a
+step that it cannot settle rather than its whole class, and fails after routing below 0 ps of
+setup or 1 ps of hold. The frozen check keeps the clock tree, and ``scripts/power_except.py`` lists
+each resized clock buffer with its change. The hold buffer class, which saved 0.010 mW for about
+2,000 rerouted nets, is gone.
+
+Release 1.5
+===========
+
+The stage ran in ``build/power_eco/tree`` on run 14's build of release 1.4 (``make
+power-eco-final`` at commit 2961c87), in about 9 minutes on four threads, and came out byte for
+byte as the fourth attempt. The CI trial's clone built the same ``final.def`` (20dfd918…). From its report:
+
+::
+
+    clock_leaf_drive    718 cells changed,     63 changed back,    655 kept
+    clock_leaf_vt       821 cells changed,     82 changed back,    739 kept
+    clock_trunk_vt      733 cells changed,     93 changed back,    640 kept
+    data_vt           14016 cells changed,    734 changed back,  13282 kept
+    flop_drive          403 cells changed,     52 changed back,    351 kept
+
+    after (final.odb, final.spef)
+    func  slow     setup WNS   0.3 ps   hold WNS   7.5 ps
+    func  fast     setup WNS 173.5 ps   hold WNS   2.5 ps
+    func  typical  setup WNS 116.4 ps   hold WNS   7.8 ps
+    cells resized 15067, cells inserted 0, cells removed 0, cells moved 0, nets rerouted 2062
+    router violations 0
+
+Of the 15,067 resized cells, 1,442 are clock buffers, and 2,062 nets were routed again for the
+cells whose drive changed. The picture shows the resized cells, the data cells (the most, spread
+over the lanes) and the clock buffers and flops (the longer marks) in colours of their own, over the
+eight macros.
+
+.. image:: power_eco_cells.png
+   :width: 600
+
+``make power-ratios`` on release 1.5's own netlist and runs (run 21):
+
+==============================  ===========  ===========  ===========
+figure                          release 1.4  release 1.5  limit
+==============================  ===========  ===========  ===========
+full load, standard cells       20.058 mW    19.318 mW    19.0 mW
+clock network                   5.574 mW     5.050 mW
+registers                       7.869 mW     7.800 mW
+combinational                   6.573 mW     6.444 mW
+leakage                         0.042 mW     0.025 mW
+partial load                    9.296 mW     8.923 mW
+partial / full                  46.35 %      46.19 %      50 %
+idle / full                     1.63 %       1.54 %       15 %
+flops behind clock gates        99.7 %       99.7 %       92 %
+==============================  ===========  ===========  ===========
+
+The full load fell by 0.740 mW (3.7 %), short of the 19.0 mW target by 0.318 mW, which stands
+pending with what limits it: setup slack (the leaf changes took the worst setup at SS from 7.4 to
+2.1 ps in the flow's timing), the clock gates' enables, and the port budgets that follow the mean
+clock arrival. The partial load fell almost as much as the full load, since a third of it is
+clock, so its share stays near 46 %.
+
+Sign-off
+========
+
+Run 21 is ``signoff run signoff/noise_cut_met_power_eco.toml --record`` on that build (commit
+eed114b, 51 minutes), followed by every own check on the layout. From its report:
+
+::
+
+    PASS  frozen       8 of 8 items passed, 331 s
+            note: clock_tree: frozen.except allows 1442 changes
+    PASS  slack        36 of 36 items passed, 948 s
+    PASS  power        4 of 4 items passed, 1480 s
+    PASS  ir           2 of 2 items passed, 2288 s
+    PASS  clocks       16 of 16 items passed, 2632 s
+    PASS  mutants      2 of 2 items passed, 3037 s
+    OPEN  goals        8 of 9 items passed, 0 s
+            fail cell_power_mw: 19.154 (at most 18.85) [open: ...]
+    SIGNOFF OPEN noise_cut_met_power_eco (not signed off): 28 passed; open: goals
+
+Setup at SS is +2.5 ps (shift +451.8), hold +1.7 ps at FF, +7.4 at TT and +7.1 at SS. The stage's
+own extraction had read +0.3 ps and +2.5 ps. The power check gives 76.26 mW, of which 19.15 mW
+are standard cells (19.90 in release 1.4), 3.7 % less, as by our method. IR drop is 2.25 %, clock-pin
+slew at TT 40.8 ps and port skew 23.5 ps. The frozen check found 0 cells moved, added or removed
+and 15,067 resized. Every own check passed: the bench with its probes at 16 and 8 lanes, the scan
+shift through all eight chains, the four-state reset check, the power ratios, the clock report,
+the view check (largest pessimism 14.1 ps, APB hold at SS), the SLVT share (0 %, 14,543 LVT and
+49,045 RVT cells), the floorplan and scan targets, and the flow report.
+
+The release run (run 22) allows no pending row, so it fails on the power goal: @@RUN22@@.

@@ -56,6 +56,26 @@ noise_cut_met_lanes8,setup_slack_ns,0.015862
 noise_cut_met_lanes8,synth_cells,35165
 noise_cut_met_lanes8,timed_endpoints,33684
 noise_cut_met_lanes8,wire_length_um,206553
+noise_cut_met_power_eco,bench_lanes,16
+noise_cut_met_power_eco,bench_latency_cycles,296
+noise_cut_met_power_eco,bench_load_from_ns,1056.8
+noise_cut_met_power_eco,bench_load_to_ns,5096.1
+noise_cut_met_power_eco,bench_results_per_slot,1
+noise_cut_met_power_eco,cell_area_um2,9900.07
+noise_cut_met_power_eco,cell_power_mw,19.1537
+noise_cut_met_power_eco,core_area_um2,23390.8
+noise_cut_met_power_eco,die_area_um2,24068.2
+noise_cut_met_power_eco,excepted_endpoints,696
+noise_cut_met_power_eco,exceptions,18
+noise_cut_met_power_eco,hold_slack_ns,0.00171
+noise_cut_met_power_eco,latency_over_bound_cycles,-8
+noise_cut_met_power_eco,max_delays_ns,0.674
+noise_cut_met_power_eco,period_ns,0.674
+noise_cut_met_power_eco,power_mw,76.2624
+noise_cut_met_power_eco,setup_slack_ns,0.002452
+noise_cut_met_power_eco,synth_cells,55907
+noise_cut_met_power_eco,timed_endpoints,48884
+noise_cut_met_power_eco,wire_length_um,284834
 noise_cut_met_timing_eco,bench_lanes,16
 noise_cut_met_timing_eco,bench_latency_cycles,296
 noise_cut_met_timing_eco,bench_load_from_ns,1056.8
