@@ -465,6 +465,13 @@ ci-timing-eco: ci-eco timing-eco-tree power-eco-tree
 ci-power-eco:
 	$(POWER_ECO_MAKE) synth $(BUILD)/final.def
 	python3 scripts/check_flow_result.py $(POWER_ECO_BUILD)/eco.rpt
+	$(POWER_ECO_MAKE) power-eco-fault
+
+# Damaged inputs that the exception writer and the stage must refuse (tests/power_eco_faults.sh)
+.PHONY: power-eco-fault
+power-eco-fault: $(BUILD)/final.def
+	THREADS=1 tests/power_eco_faults.sh $(BUILD)/power_eco_changes.tsv signoff/$(DESIGN)_power_eco.toml \
+	    $(BUILD)/power_eco_faults $(CHECK_RUN) flow/power_eco.tcl
 
 # Release 1.3: the sign-off command's functional checks of the derivative, the faults that its
 # probes must refuse, its flow at full size

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Damaged inputs that the power recovery's exception writer and stage must refuse, each with its
+# own message
+# Usage: power_eco_faults.sh CHANGES_TSV CONFIG WORK_DIR STAGE_COMMAND...
+# STAGE_COMMAND runs flow/power_eco.tcl with RESULTS_DIR and FUNC_SDC taken from the environment.
+set -uo pipefail
+changes=$1 config=$2 work=$3
+shift 3
+mkdir -p "$work"
+failed=0
+
+expect_refusal() {
+    local name=$1 message=$2 log=$3
+    shift 3
+    if "$@" > "$log" 2>&1; then
+        echo "power eco fault $name: FAIL, the damaged input was accepted ($log)"
+        return 1
+    fi
+    if ! grep -qF "$message" "$log"; then
+        echo "power eco fault $name: FAIL, refused without its own message:"
+        tail -n 3 "$log"
+        return 1
+    fi
+    echo "power eco fault $name: refused as expected ($message)"
+}
+
+# The exception writer, on doctored lists of changes
+cp "$config" "$work/config.toml"
+tail -n +2 "$changes" > "$work/no_header.tsv"
+sed '2s/\t[^\t]*$/\thold_drive/' "$changes" > "$work/unknown_class.tsv"
+grep -v "^clkbuf_" "$changes" > "$work/no_clock.tsv"
+sed '2s/\t[^\t]*$//' "$changes" > "$work/short_row.tsv"
+for damaged in no_header unknown_class no_clock short_row; do
+    cmp -s "$changes" "$work/$damaged.tsv" && { echo "power eco fault: doctoring $damaged changed nothing"; exit 1; }
+done
+expect_refusal no_header "has no header line" "$work/no_header.log" \
+    python3 scripts/power_except.py "$work/no_header.tsv" "$work/config.toml" || failed=1
+expect_refusal unknown_class "names the unknown class hold_drive" "$work/unknown_class.log" \
+    python3 scripts/power_except.py "$work/unknown_class.tsv" "$work/config.toml" || failed=1
+expect_refusal no_clock "resizes no clock tree buffer" "$work/no_clock.log" \
+    python3 scripts/power_except.py "$work/no_clock.tsv" "$work/config.toml" || failed=1
+expect_refusal short_row "fields, not 4" "$work/short_row.log" \
+    python3 scripts/power_except.py "$work/short_row.tsv" "$work/config.toml" || failed=1
+grep -v "^# Exceptions written by scripts/power_except.py" "$config" > "$work/no_marker.toml"
+expect_refusal no_marker "no exception list after the line" "$work/no_marker.log" \
+    python3 scripts/power_except.py "$changes" "$work/no_marker.toml" || failed=1
+
+# The stage, on constraints whose clock is 40 ps faster than release 1.4 closed at: it must stop
+# before any change, since the start already misses its margins. It reads the start from a
+# folder of links, so that nothing of the real build is written.
+mkdir -p "$work/results"
+for file in route.odb route.spef route_drc.rpt; do ln -sfn "$(realpath "$RESULTS_DIR/$file")" "$work/results/$file"; done
+sed 's/^\(create_clock -name clk_core -period \)674 /\1634 /' "$FUNC_SDC" > "$work/fast_clock.sdc"
+cmp -s "$FUNC_SDC" "$work/fast_clock.sdc" && { echo "power eco fault: the clock period was not found in $FUNC_SDC"; exit 1; }
+RESULTS_DIR=$work/results FUNC_SDC=$work/fast_clock.sdc expect_refusal fast_clock \
+    "misses a margin in the func slow scene before any change" "$work/fast_clock.log" "$@" || failed=1
+[ -e "$work/results/eco.rpt" ] && { echo "power eco fault fast_clock: FAIL, the stage wrote a report before refusing"; failed=1; }
+
+exit $failed
