@@ -36,9 +36,13 @@ What changed and why
   ``scripts/power_except.py``, each with its change. Its goals are no cell moved, at most 200 added,
   and at most 18.85 mW of standard-cell power in the power check (``power_mw`` less
   ``macro_power_mw``), which is our 19.0 mW in that check's extraction.
-- **Make and CI.** ``make power-eco-final``, ``-signoff``, ``-handoff``, ``-check-views`` and
-  ``-except``. ``make signoff`` runs release 1.5's half after those of releases 1.2 and 1.4. CI runs
-  the stage and the check of its report beside release 1.4's checks.
+- **Make and CI.** ``make power-eco-final``, ``-signoff``, ``-handoff``, ``-check-views``,
+  ``-except`` and ``-fault``. ``make signoff`` runs release 1.5's half after those of releases 1.2
+  and 1.4. CI runs the stage, the check of its report and ``tests/power_eco_faults.sh`` beside
+  release 1.4's checks. The faults are six damaged inputs, each refused with its own message: a
+  list of changes without its header, with an unknown class, without a clock buffer or with a short
+  row, a configuration without the exceptions' marker, and constraints 40 ps faster, on which the
+  stage stops before any change.
 
 Targets
 -------
@@ -80,8 +84,10 @@ run 14's build                                                 eed114b      (cel
 own checks of run 21 (bench and probes, scan shift, X check,   eed114b      every one passed
 power ratios, clock report, view check, SLVT share, floorplan
 and scan targets, flow report)
-release run (run 22)                                           eed114b      @@RUN22@@
+release run (run 22)                                           9418121      SIGNOFF FAIL, 29 passed, failed: goals;
+                                                                            record check 22 of 22
 CI (``.ci/run``, empty home, fresh clone)                      eed114b      passed in 33.0 minutes, beside run 21
+CI with the fault runs of the stage                            fe095b2      passed in 33.2 minutes, beside run 22
 =============================================================  ===========  =========================================
 
 The CI clone's stage wrote the same ``final.def`` as run 21 (20dfd918…), and release 1.1's
@@ -98,6 +104,9 @@ Open in release 1.5
   sign-off run judges the rest.
 - ``make signoff`` from a clean checkout, with release 1.5's half, was not run for this release.
   Its halves were run one by one on run 14's build.
+- The stage's check after routing (at least 0 ps of setup and 1 ps of hold in every scene) was
+  not seen to fail on a damaged input, since that needs a whole stage run; its check before any
+  change was.
 - The open points of release 1.4.1 stand.
 
 Release 1.4.1

@@ -221,4 +221,11 @@ shift through all eight chains, the four-state reset check, the power ratios, th
 the view check (largest pessimism 14.1 ps, APB hold at SS), the SLVT share (0 %, 14,543 LVT and
 49,045 RVT cells), the floorplan and scan targets, and the flow report.
 
-The release run (run 22) allows no pending row, so it fails on the power goal: @@RUN22@@.
+The release run (run 22, 54 minutes) allows no pending row, so it fails on the power goal alone:
+
+::
+
+    FAIL  goals        8 of 9 items passed, 0 s
+            fail cell_power_mw: 19.154 (at most 18.85)
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL noise_cut_met_power_eco (not signed off): 29 passed; failed: goals

@@ -72,7 +72,7 @@ means that the target does not apply to that release.
   of 21). Its frozen check compares it with release 1.1's layout.
 - Release 1.5 is SIGNOFF OPEN in run 21 (eed114b, 28 passed; open: goals), with every own check
   passing. Its full-load power fell 3.7%, short of the 5% goal, which stands pending, so its
-  release run fails on that goal (@@RUN22@@).
+  release run fails on that goal alone (run 22, 29 passed, record check 22 of 22).
 
 Still open (release notes, Release 1.4.1, unless another record is named):
 
