@@ -129,8 +129,8 @@ attempt is release 1.5 (run 21).
 Review
 ======
 
-The plan and the second attempt were reviewed before release 1.5's configuration was run, by a
-reviewer with no part in the plan. The findings are rows P1 to P11 of the design review. Two were
+The plan and the second attempt were reviewed, independently of the plan, before release 1.5's
+configuration was run. The findings are rows P1 to P11 of the design review. Two were
 high: the SRAMs' leaf buffers had been resized, which fails the sign-off command's hold check at FF
 by 0.52 ps at two write-data pins, and the stage's extraction reads the SRAM inputs' hold 4 ps
 better than the sign-off command's, with no check after rerouting. The stage now leaves the clock
@@ -229,3 +229,12 @@ The release run (run 22, 54 minutes) allows no pending row, so it fails on the p
             fail cell_power_mw: 19.154 (at most 18.85)
     PASS  record       22 of 22 items passed, 0 s
     SIGNOFF FAIL noise_cut_met_power_eco (not signed off): 29 passed; failed: goals
+
+Hand-off
+========
+
+``make power-eco-handoff RUN=run21`` wrote release 1.5's 25 files, with the power dumps and a
+manifest that adds the hashes of the constraint patch and of release 1.4's final database, and
+``make power-eco-check-views`` passed with the table of the integration notes (largest pessimism
+14.1 ps, APB hold at SS). The LEF's pins are release 1.4's, and only its obstructions of the
+rerouted nets differ.
