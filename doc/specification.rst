@@ -734,6 +734,193 @@ change. Its goals ask that no cell moves, that at most 200 cells are added, and 
 standard-cell power at full load is at most 19.0 mW by our method (18.85 mW by the sign-off
 command's extraction), 5% below release 1.4.
 
+Release 1.6: the tower buffer in four 256x128 SRAMs
+===================================================
+
+Release 1.6 is the sixteen-lane block of release 1.2 built from another memory. The platform's
+``fakeram_256x128`` holds 256 words of 128 bits in 16.72 x 84.0 um, twice the height of
+``fakeram_256x64`` at the same area per bit, so four of them replace the eight 256x64 macros. The
+function, the result stream (bit for bit), the latency, the register map with its ID, the ports,
+the clocks and the modes are release 1.2's. So are the die, the keep-out and every pin, which lets
+the chip's top level take the derivative with no change. The derivative has 16 lanes only, and
+its top refuses any other ``LANES``.
+
+Its RTL and bench changes stand in ``derivative/sram128.patch`` and its flow and constraint
+changes in ``derivative/sram128_flow.patch``. The build applies release 1.2's patch, release 1.4's
+SRAM derate and then these two to a copy of the tree in ``build/sram128/tree``, so the frozen
+sources of releases 1.1 to 1.5 stay as they are.
+
+Tower buffer
+------------
+
+A buffer is two macros. Macro E holds the even beats of an event and macro O the odd beats, one
+beat per word, at address ``a = b/2`` for beat ``b``. Word ``a`` of macro E therefore holds towers
+0 to 7 of row ``a`` and word ``a`` of macro O towers 8 to 15, with tower ``i`` of the beat in bits
+``16*i`` to ``16*i+15``, as on the port. Bits 15:13 of each tower are reserved, written as they
+arrive and dropped at the read register. Region ``r`` still occupies rows ``8r`` to ``8r+7``.
+
+===========  ==============  ============  ===========  ==============================
+channel      macro           buffer        beats        towers of row ``a`` in word ``a``
+===========  ==============  ============  ===========  ==============================
+0 (E)        ``u_macro_a``   0             even         0 to 7
+0 (E)        ``u_macro_b``   1             even         0 to 7
+1 (O)        ``u_macro_a``   0             odd          8 to 15
+1 (O)        ``u_macro_b``   1             odd          8 to 15
+===========  ==============  ============  ===========  ==============================
+
+The instances keep release 1.2's names (``g_channel[c].u_channel.u_macro_a.u_macro`` and
+``u_macro_b``), with ``c`` of 0 or 1 and the ``sram_256x128`` wrapper in place of
+``sram_256x64``. The wrapper holds the chip enable low while ``scan_en`` is 1, as before.
+
+A channel registers its address, enables and 128-bit write word in front of its two macros, as in
+release 1.2. Each beat goes to the channel of its parity with the whole 128-bit word. Both channels
+see the same write word path, and only the write enable differs. The write reaches the macro two
+edges after the beat's framing register, as before, so pass 2 still starts three cycles after the
+last beat.
+
+Pass 2 reads both macros of the buffer that holds the finished event, one word each a cycle, which
+gives the 16 towers of a row per cycle. Group ``m`` still takes row ``a`` in the cycles of the
+pipeline table (section Pass-2 pipeline and latency), ``m`` cycles behind group 0. Channel 0 is
+read with group 0's command and channel 1 with group 2's. Each channel's read register takes all
+eight towers. The first four (towers 0 to 3, or 8 to 11) go straight to group 0 (or 2). The other
+four pass one more register, the skew register, and reach group 1 (or 3) a cycle later, as the
+chain of commands expects. For row ``a``, counted as in the pipeline table:
+
+==========================================  ===============  ===============
+step                                        channel 0        channel 1
+==========================================  ===============  ===============
+read address and chip enable registered     3 + a            5 + a
+macro clocked                               4 + a            6 + a
+read register, eight towers                 5 + a            7 + a
+skew register, four towers                  6 + a            8 + a
+lane input registers of the first group     6 + a (group 0)  8 + a (group 2)
+lane input registers of the second group    7 + a (group 1)  9 + a (group 3)
+==========================================  ===============  ===============
+
+Every group therefore sees its towers in the same cycle as in release 1.2, and the latency stays
+at 298 cycles against the bound of 304. A pass still takes 256 cycles, and the throughput stays one
+result per 666-cycle slot.
+
+At an event boundary a pass on the other buffer can follow the last row with no gap, because the
+buffer index travels with every read and selects macro A or B at the read register. The last read
+of a buffer leaves channel 1 two cycles after the sequencer issues it, against three for channel 3
+in release 1.2. The earliest write into the same buffer (the event after next) comes at least 255
+cycles later, so reads and writes never meet in one macro. A dropped event leaves its buffer's old
+contents in place, as before.
+
+After a core reset the chip enables, write enables and read controls are 0, so no macro is
+accessed until a beat arrives. The macros, the write word and the read and skew registers are not
+reset. A pass only starts for an event whose 512 beats were written, so no word from before the
+reset reaches a lane.
+
+The derivative has about 100 flops more than release 1.2: 104 skew flops and 208 read flops
+against 208, but half as many address and enable registers and eight clock gates against twelve.
+At the first synthesis we expect about 56,200 cells against 56,141.
+
+Floorplan
+---------
+
+The die is release 1.2's 187.272 x 128.520 um with a 1.08 um margin, and the 30 x 30 um keep-out
+stands in its south-east corner. Every pin is placed where release 1.2's final layout has it, on
+the same layer and with the same shape. The pins are read from a table that
+``scripts/pin_table.py`` writes from release 1.2's final DEF, and that table is committed.
+
+The macros stand along the north edge in two face-to-face pairs, each macro's lower edge at
+43.44 um, which keeps the pins on the M4 track grid (905 tracks of 0.048 um). Each pair is mirrored
+as in release 1.2: macro A (MY) has its pins on the east, macro B (R0) on the west, and the channel
+between them holds the channel's registers and read multiplexer. The read outputs lie in the lower
+37 um of each macro, facing the lane band.
+
+===========================  ==========  ============  ===================================
+item                         x (um)      width (um)    holds
+===========================  ==========  ============  ===================================
+west strip                   1.08        21.6          tower input, statistics, threshold
+                                                       unit and file, sequencer
+pair E, channel 0            22.68       43.52         towers 0 to 7, over groups 0 and 1
+gap                          66.20       29.92         lane and group-sum logic, crossings
+pair O, channel 1            96.12       43.52         towers 8 to 15, over groups 2 and 3
+east part                    139.64      46.55         APB registers and crossings (north),
+                                                       result unit (east edge)
+===========================  ==========  ============  ===================================
+
+A pair is macro A, a channel of 10.08 um and macro B (16.72 + 10.08 + 16.72 um). The lane band
+runs under the pairs along the whole south part, 41.28 um tall to the macros' halo, with group
+``m`` under the half of pair ``m/2`` that feeds it, and the result unit sits north of the keep-out
+at the east edge.
+
+::
+
+                      north: scan pins                          APB, pclk, presetn
+    +-------+----------------+---------+----------------+-------------------+
+    | tower | A0 | ch 0 | B0 |         | A1 | ch 1 | B1 |  APB registers    |
+    | input,|    |      |    |  gap    |    |      |    |  and crossings    |
+    | stats,|    |      |    |         |    |      |    |          result   |
+    | thres-+----------------+---------+----------------+          unit     |
+    | holds |  group 0  |  group 1  |  group 2  |  group 3  |               |
+    |       |  thresholds and group sums move east ->       +---------------+
+    |       |                                               |   keep-out    |
+    +-------+-----------------------------------------------+---------------+
+    west: clk_core, core_reset_n, towers                      east: result
+
+Each channel has 267 signal pins on each of its two inner edges, on M4 at a 0.288 um pitch over
+77 um. It holds about 330 flops (the 128-bit write word, two 8-bit addresses, the enables, the
+104-bit read register and the 52-bit skew register) and 104 read multiplexers, about 150 um² of
+cells in 665 um² of rows. The macros block M1 to M4 only. The write word arrives from the west
+strip over M6 above macro A, and the read words and controls leave the channel southward on M5 and
+M7, about 120 wires in a channel that holds 210 M5 and 157 M7 tracks less the supply straps. Rows
+stop 1.08 um short of every macro edge, and every row piece in a channel starts and ends with a
+tap.
+
+Utilization is measured by the floorplan report from the first synthesis and stated in the run
+record. The cells and the macro area are nearly release 1.2's, so it will be close to 62%.
+
+Power grid and clock
+--------------------
+
+The grid is release 1.2's: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7 straps at
+10.88 um as the supply pins, with nothing above M7. Over each macro, M5 straps at a 2.7 um pitch
+cross its M4 supply bars and join the core's M6 straps, which run on over the
+macros. The M7 straps run over the macros as well, so the feed points of the chip's M8 straps
+(section Power grid) are the same. Each macro draws about 4 mW from its Liberty view plus the
+6 mW of the ``macro_mw`` limit, about 40 mW for the four against 56 mW for release 1.2's eight.
+Each macro is fed through 84 um of height, twice as many straps, so the drop near the macros is
+expected to be at most release 1.2's. It is judged by the sign-off command's IR analysis at the
+derivative's own feed points, which ``make sram128-feed-points`` writes from its grid.
+
+The clock pin of ``fakeram_256x128`` is at the top of its pin edge, 83.6 um above the macro's
+lower edge, so each macro's clock enters at the north end of its channel. The macro clock pins
+stay sinks of the register tree, balanced with the flops, as in release 1.2. The read register
+sits in the lower part of the channel beside the read outputs.
+
+Timing
+------
+
+The constraints are release 1.4's. The SRAM's view is typical only and gives the same 218 ps from
+clock to read data and the same 50 ps setup and hold as the 256x64 macro, so its delays are
+derated by the corner ratios as in section Clock tree and timing budgets: 334 ps late at SS and
+149 ps early at FF. The read register's budget is again 320 ps. The skew register is a
+flop-to-flop stage of a few microns. The macro inputs need 50 ps of hold at every corner, so the
+channel keeps room for hold buffers on the write word and the address. ``make sram128-sram-paths``
+lists every macro path of the derivative at SS, TT and FF.
+
+Scan
+----
+
+The eight chains and their pins are release 1.2's. Chains 0 to 6 each cover a seventh of the
+core's width, as stitched by location after a first global placement, and chain 7 holds the pclk
+flops. The extra flops join the chains of their location. The shift simulation runs through every
+chain with four macros, whose chip enables must stay low.
+
+Checks of the derivative
+------------------------
+
+Besides the sign-off command's checks on ``signoff/noise_cut_met_sram128.toml``, two own checks
+hold the derivative to release 1.2. The first compares the pins and the outline of its abstract
+with release 1.2's: each pin's name, direction, layer and shape, the die size and the keep-out. The
+second runs the bench's cases on release 1.2's RTL and on the derivative's and requires the two
+result streams to be equal word for word.
+
+
 Verification
 ============
 
