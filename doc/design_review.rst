@@ -505,3 +505,101 @@ the clock-pin slew at TT (41.6 ps of 60), the port rule (17.8 ps of 33.7 at SS),
      - low
      - A refused swap stops the stage.
      - run 21
+
+Rows M1 to M9 come from a review of release 1.6's plan (specification, section Release 1.6: the
+tower buffer in four 256x128 SRAMs) before its RTL was written. The review was kept apart from the
+drafting of the plan and worked cases through it from release 1.2's RTL and routed layout: the
+read of rows ``a`` and ``a+1`` for each group cycle by cycle, back-to-back passes, the writes of
+the event after next, a dropped event and reset, the pins of release 1.2 against the new macro
+places, the tracks out of a channel, the SRAM derate at the corner ratios, the current into each
+macro and the scan chains. The read schedule (every group loads row ``a`` in cycle ``6 + m + a``,
+as before), the latency (298 cycles), the event boundaries (the next write into a buffer comes
+255 cycles after its last read), the pins (each clear of the macros, on the M4 grid) and the
+channel's tracks (about 125 wires south against some 340 free M5 and M7 tracks, and 490 free M6
+tracks for the write word) showed no fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The lane band under the pairs cannot hold the lanes.
+     - The band has 5,913 um² of rows east of the west strip and 898 um² under each half-pair.
+       Release 1.2's lanes and group sums take 7,272 um² of placed cells, about 10,400 um² of rows
+       at 70% density.
+     - high
+     - The plan gives an area budget by region: groups 1 and 2 also take the gap, group 3 the east
+       part, and the statistics and threshold file move up the west strip.
+     - the first global placement's density map and unit picture, and global route's congestion
+       map (run record Release 1.6)
+   * - M2
+     - Release 1.4's SRAM derate and the SRAM clock checks name ``fakeram_256x64``.
+     - With the 256x64 Liberty still loaded, the derate matches a cell with no instance: read
+       data at SS would be timed at 229 ps, not 334, and hold at FF at 207 ps, not 149. The clock
+       tree's SRAM check and the clock report would select no pin.
+     - high
+     - The derivative's copy names ``fakeram_256x128`` wherever the tree names the 256x64 macro,
+       and loads only its Liberty.
+     - ``make sram128-sram-paths`` (334 ps and 149 ps) and the clock report's four SRAM pins
+   * - M3
+     - Many flow, check and bench files assume eight 256x64 macros.
+     - The macro grid, the floorplan check, the SRAM path table, the GDS merge, the views, the
+       bench probes and the scan shift bench all name the 256x64 macro or count eight.
+     - medium
+     - The rename above, a committed outline with the four places, and the patches for the
+       counts.
+     - CI's run of the derivative's flow and checks
+   * - M4
+     - The plan named no simulation model for the new macro, and the platform's model ORs a write
+       into the old word.
+     - Event 1 writes 0x0F0 to a tower and event 3 writes 0x00F to the same word: the macro then
+       holds 0x0FF, and results are wrong from the third event on.
+     - medium
+     - ``tb/models/fakeram_256x128.sv`` replaces the word on a write and drives X without a chip
+       enable. The sign-off configuration names it.
+     - the result stream check, over many events
+   * - M5
+     - The plan departed from the block's first architecture without saying where.
+     - Sections Two-pass event flow and Power grid still say a buffer is four macros and that each
+       of eight SRAMs counts 3 mW.
+     - medium
+     - The plan names the sections that it replaces for release 1.6 and the derivative's limits
+       (6 mW for each of four SRAMs).
+     - specification, section Release 1.6
+   * - M6
+     - The plan listed no check for the targets that the sign-off command does not measure, and
+       compared result words only.
+     - A group fed a cycle late gives the same words, and the latency would still meet its bound
+       (296 measured against 304).
+     - medium
+     - Every own check is listed, and the stream check compares each word with its cycle.
+     - the stream check, seen failing with the skew register bypassed
+   * - M7
+     - The skew register's clock enable was not given.
+     - Gated by the read register's enable, row 255 of an event that no pass follows gives
+       groups 1 and 3 row 254's towers.
+     - low
+     - The skew register's gate takes the read enable delayed by one cycle, reset with the other
+       read controls.
+     - the bench's isolated events (the probes and the stream check)
+   * - M8
+     - Some figures of the plan were wrong.
+     - A macro's 267 pins span 83.5 um in three groups, not 77 um. A channel has 309 flops, not
+       330, and the block gains 58, not 100. Chains are of equal length by x, not sevenths of the
+       width.
+     - low
+     - Corrected in the plan.
+     - specification, section Release 1.6
+   * - M9
+     - The plan's reason for a lower IR drop was wrong.
+     - Only the M6 straps over a macro double. Each macro draws 14.5 mA against 10.2 mA.
+     - low
+     - The plan gives the current per area (14.5 to 10.3 uA/um²) and the north overhang's
+       current (20 mA against 56 mA), and names the north end of a channel as the worst point.
+     - the sign-off command's ir check on release 1.6

@@ -746,9 +746,19 @@ the chip's top level take the derivative with no change. The derivative has 16 l
 its top refuses any other ``LANES``.
 
 Its RTL and bench changes stand in ``derivative/sram128.patch`` and its flow and constraint
-changes in ``derivative/sram128_flow.patch``. The build applies release 1.2's patch, release 1.4's
-SRAM derate and then these two to a copy of the tree in ``build/sram128/tree``, so the frozen
-sources of releases 1.1 to 1.5 stay as they are.
+changes in ``derivative/sram128_flow.patch``. The build copies the tree to ``build/sram128/tree``
+and applies release 1.2's patch and release 1.4's SRAM derate. It then names ``fakeram_256x128``
+wherever the copy's flow, constraints, scripts, tool settings and bench name ``fakeram_256x64``,
+so the SRAM derate, the libraries, the macro grid and the SRAM clock checks of the tree's scripts
+take the new macro and none is left matching a cell without an instance. The two patches follow.
+They hold what a new name cannot change: the RTL, the macro's simulation model, the bench's probe
+counts, the outline, the pin table and the checks that count macros. The frozen sources of
+releases 1.1 to 1.5 stay as they are.
+
+This section replaces, for release 1.6 only, what sections Two-pass event flow (a buffer of four
+macros, four towers to a word), Floorplan, Power grid (3 mW for each of eight SRAMs) and Clock
+tree and timing budgets say of the macros. The derivative's limits give each SRAM 6 mW on top of
+its Liberty power, all four active, which is the same 24 mW in all.
 
 Tower buffer
 ------------
@@ -784,7 +794,9 @@ pipeline table (section Pass-2 pipeline and latency), ``m`` cycles behind group 
 read with group 0's command and channel 1 with group 2's. Each channel's read register takes all
 eight towers. The first four (towers 0 to 3, or 8 to 11) go straight to group 0 (or 2). The other
 four pass one more register, the skew register, and reach group 1 (or 3) a cycle later, as the
-chain of commands expects. For row ``a``, counted as in the pipeline table:
+chain of commands expects. The skew register's clock gate takes the read register's enable
+delayed by one cycle, reset with the other read controls. Gated by the read register's own enable,
+it would miss row 255 of an event that no pass follows, and group 1 would take row 254's towers. For row ``a``, counted as in the pipeline table:
 
 ==========================================  ===============  ===============
 step                                        channel 0        channel 1
@@ -813,9 +825,11 @@ accessed until a beat arrives. The macros, the write word and the read and skew 
 reset. A pass only starts for an event whose 512 beats were written, so no word from before the
 reset reaches a lane.
 
-The derivative has about 100 flops more than release 1.2: 104 skew flops and 208 read flops
-against 208, but half as many address and enable registers and eight clock gates against twelve.
-At the first synthesis we expect about 56,200 cells against 56,141.
+A channel has 309 flops: the 128-bit write word, two 8-bit addresses, the enables and read
+controls, the 104-bit read register and the 52-bit skew register. The derivative has 58 flops more
+than release 1.2 (the skew flops, less half of the address and enable registers) and eight clock
+gates in its channels against twelve. At the first synthesis we expect about 56,200 cells against
+56,141.
 
 Floorplan
 ---------
@@ -848,6 +862,16 @@ runs under the pairs along the whole south part, 41.28 um tall to the macros' ha
 ``m`` under the half of pair ``m/2`` that feeds it, and the result unit sits north of the keep-out
 at the east edge.
 
+The band alone cannot hold the lanes. It has about 5,900 um² of rows east of the west strip, while
+release 1.2's lanes and group sums take about 7,300 um² of placed cells, some 1,800 um² a group,
+which at 70% density needs about 10,400 um². The groups therefore also take the rows above the
+band: groups 1 and 2 the gap between the pairs (about 2,400 um²), group 3 the east part below the
+APB logic (about 3,000 um²), and group 0 the band under pair E, with the statistics and threshold
+file moved up the west strip to leave it room. The placer is not fenced, so this budget is judged
+at the first global placement by its density map and by a picture of the placement by unit, and at
+global route by its congestion map. A read word then runs at most about 60 um, from the channel's
+read register to a lane input register a whole cycle later.
+
 ::
 
                       north: scan pins                          APB, pclk, presetn
@@ -862,10 +886,9 @@ at the east edge.
     +-------+-----------------------------------------------+---------------+
     west: clk_core, core_reset_n, towers                      east: result
 
-Each channel has 267 signal pins on each of its two inner edges, on M4 at a 0.288 um pitch over
-77 um. It holds about 330 flops (the 128-bit write word, two 8-bit addresses, the enables, the
-104-bit read register and the 52-bit skew register) and 104 read multiplexers, about 150 um² of
-cells in 665 um² of rows. The macros block M1 to M4 only. The write word arrives from the west
+Each channel has 267 signal pins on each of its two inner edges, on M4 at a 0.288 um pitch, in
+three groups over 83.5 um. It holds the 309 flops and 104 read multiplexers, with its taps and
+240 to 440 hold buffers about 175 to 195 um² of cells in 665 um² of rows. The macros block M1 to M4 only. The write word arrives from the west
 strip over M6 above macro A, and the read words and controls leave the channel southward on M5 and
 M7, about 120 wires in a channel that holds 210 M5 and 157 M7 tracks less the supply straps. Rows
 stop 1.08 um short of every macro edge, and every row piece in a channel starts and ends with a
@@ -880,12 +903,16 @@ Power grid and clock
 The grid is release 1.2's: M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7 straps at
 10.88 um as the supply pins, with nothing above M7. Over each macro, M5 straps at a 2.7 um pitch
 cross its M4 supply bars and join the core's M6 straps, which run on over the
-macros. The M7 straps run over the macros as well, so the feed points of the chip's M8 straps
-(section Power grid) are the same. Each macro draws about 4 mW from its Liberty view plus the
-6 mW of the ``macro_mw`` limit, about 40 mW for the four against 56 mW for release 1.2's eight.
-Each macro is fed through 84 um of height, twice as many straps, so the drop near the macros is
-expected to be at most release 1.2's. It is judged by the sign-off command's IR analysis at the
-derivative's own feed points, which ``make sram128-feed-points`` writes from its grid.
+macros. The M7 straps run over the macros as well. The feed points, where the chip's M8 straps (section
+Power grid) cross the block's M7 straps, are written from the derivative's own grid by ``make
+sram128-feed-points``, since the straps that pdngen keeps over the macros may differ from release
+1.2's. Each macro draws about 4 mW from its Liberty view plus the 6 mW of the ``macro_mw`` limit,
+about 40 mW for the four against 56 mW for release 1.2's eight, so each macro takes 14.5 mA
+against 10.2 mA before. Only the M6 straps over a macro double, since the M5 and M7 straps that
+cross it are set by its width. The drop should still fall: the current per area of macro falls
+from 14.5 to 10.3 uA/um², and the north overhang beyond the last feed row carries about 20 mA
+instead of 56 mA. The worst point is expected at the north end of a channel. The drop is judged by
+the sign-off command's IR analysis at those feed points.
 
 The clock pin of ``fakeram_256x128`` is at the top of its pin edge, 83.6 um above the macro's
 lower edge, so each macro's clock enters at the north end of its channel. The macro clock pins
@@ -906,19 +933,32 @@ lists every macro path of the derivative at SS, TT and FF.
 Scan
 ----
 
-The eight chains and their pins are release 1.2's. Chains 0 to 6 each cover a seventh of the
-core's width, as stitched by location after a first global placement, and chain 7 holds the pclk
-flops. The extra flops join the chains of their location. The shift simulation runs through every
+The eight chains and their pins are release 1.2's. The clk_core flops are split into chains 0 to
+6 of equal length in order of their x position, as stitched after a first global placement, and
+chain 7 holds the pclk flops. The extra flops join the chains of their location. The shift simulation runs through every
 chain with four macros, whose chip enables must stay low.
 
 Checks of the derivative
 ------------------------
 
-Besides the sign-off command's checks on ``signoff/noise_cut_met_sram128.toml``, two own checks
-hold the derivative to release 1.2. The first compares the pins and the outline of its abstract
-with release 1.2's: each pin's name, direction, layer and shape, the die size and the keep-out. The
-second runs the bench's cases on release 1.2's RTL and on the derivative's and requires the two
-result streams to be equal word for word.
+The sign-off command checks the derivative on ``signoff/noise_cut_met_sram128.toml``. Our own
+checks are release 1.2's, run in the derivative's tree: the bench with its probes (four macros,
+each written exactly as the beats require), the probe faults, the scan shift through every chain,
+the reset X check, the power ratios and the share of gated flops, the clock report (four SRAM
+clock pins), the SLVT share, the floorplan check against the committed outline, the SRAM path
+table at SS, TT and FF, and the hand-off views with their check. The derivative is sixteen-lane
+only, so the L = 8 bench does not apply. CI runs its flow through detailed routing with the
+router and slack checks, the early check of its placement, equivalence and its functional
+sign-off checks.
+
+Two own checks hold the derivative to release 1.2. The first compares the pins and the outline of
+its abstract with release 1.2's: each pin's name, direction, layer and shape, the die size and the
+keep-out. The second runs the bench's cases on release 1.2's RTL and on the derivative's and
+requires the two result streams to be equal word for word and cycle for cycle, so a group fed a
+cycle late fails it even where the latency bound would still hold. It must be seen to fail with
+the skew register bypassed. The bench's behavioural model of ``fakeram_256x128`` replaces the
+addressed word on a write and drives X without a chip enable, since the platform's own model ORs
+a write into the old word and would corrupt the third event's towers.
 
 
 Verification
