@@ -1045,3 +1045,67 @@ $(CELL_MARGINS_DIR)/%.figures.tsv: flow/cell_margins.tcl FORCE
 # folder of a passing run
 cell-margins-fault:
 	$(call cell_margins_env,SS_func) CHECK_RUN='$(CHECK_RUN)' tests/cell_margins_faults.sh $(CELL_MARGINS_DIR)
+
+# Release 1.6: the sixteen-lane block with its tower buffer in four fakeram_256x128 macros
+# (specification, section Release 1.6). The copy takes release 1.2's patch and release 1.4's SRAM
+# derate, then names the 256x128 macro wherever its flow, constraints, scripts and tool settings
+# name the 256x64 one, and then takes the derivative's RTL and bench patch and its flow patch.
+SRAM128_PATCH := derivative/sram128.patch
+SRAM128_FLOW_PATCH := derivative/sram128_flow.patch
+SRAM128_TREE := build/sram128/tree
+SRAM128_BUILD := $(SRAM128_TREE)/$(BUILD)
+SRAM128_CONFIG := signoff/$(DESIGN)_sram128.toml
+SRAM128_MAKE = $(MAKE) --no-print-directory -C $(SRAM128_TREE) SOURCE_ROOT=$(CURDIR)
+SRAM128_RENAMED := flow constraints scripts tools
+SRAM128_STREAM_DIR := build/sram128/stream
+
+.PHONY: sram128-tree sram128-bench-probes sram128-bench-probes-fault sram128-stream sram128-stream-fault
+sram128-tree: $(SRAM128_TREE)/tree.stamp
+
+# The copy is made again only when a tracked file or a patch changes in content.
+$(SRAM128_TREE)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH) $(TIMING_PATCH) $(SRAM128_PATCH) \
+	    $(wildcard $(SRAM128_FLOW_PATCH)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  find $(SRAM128_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
+	  git ls-files -z | xargs -0 cp --parents -t $(SRAM128_TREE); \
+	  patch -p1 -s -d $(SRAM128_TREE) --no-backup-if-mismatch < $(ECO_PATCH); \
+	  patch -p1 -s -d $(SRAM128_TREE) --no-backup-if-mismatch < $(TIMING_PATCH); \
+	  grep -rlZ fakeram_256x64 $(addprefix $(SRAM128_TREE)/,$(SRAM128_RENAMED)) \
+	    | xargs -0 sed -i 's/fakeram_256x64/fakeram_256x128/g'; \
+	  for patch in $(SRAM128_PATCH) $(wildcard $(SRAM128_FLOW_PATCH)); do \
+	    patch -p1 -s -d $(SRAM128_TREE) --no-backup-if-mismatch < $$patch; \
+	  done; \
+	  mv $@.new $@; echo "sram128: $(SRAM128_TREE) patched and renamed"; fi
+
+# The bench with its probes, and the faults that only the probes can see
+sram128-bench-probes: sram128-tree
+	$(SRAM128_MAKE) bench-probes
+
+sram128-bench-probes-fault: sram128-tree
+	$(SRAM128_MAKE) bench-probes-fault
+
+# Result streams
+# The bench's runs on release 1.2's RTL and on the derivative's, each with every result word and
+# its clk_core cycle logged. Every run of release 1.2 must pass its bench, and the two logs of
+# each run must hold the same words in the same cycles.
+sram128-stream: eco-tree sram128-tree
+	$(call STREAM_LOGS,$(ECO_TREE),$(SRAM128_STREAM_DIR)/release_1.2,$(STREAM_RUNS))
+	$(call STREAM_LOGS,$(SRAM128_TREE),$(SRAM128_STREAM_DIR)/release_1.6,$(STREAM_RUNS))
+	@failed=0; \
+	for run in $(STREAM_RUNS); do \
+	  if [ "$$(tail -n 1 $(SRAM128_STREAM_DIR)/release_1.2/$$run.log)" != "BENCH PASS" ]; then \
+	    echo "stream $$run: release 1.2's run failed its bench ($(SRAM128_STREAM_DIR)/release_1.2/$$run.log)"; failed=1; \
+	  fi; \
+	  python3 scripts/compare_result_streams.py $(SRAM128_STREAM_DIR)/release_1.2/$$run.stream \
+	      $(SRAM128_STREAM_DIR)/release_1.6/$$run.stream --run $$run --names "release 1.2" "release 1.6" || failed=1; \
+	done; \
+	exit $$failed
+
+# Damaged copies of release 1.2's sustained log, which the comparison must refuse
+sram128-stream-fault: eco-tree
+	$(call STREAM_LOGS,$(ECO_TREE),$(SRAM128_STREAM_DIR)/fault,sustained)
+	tests/stream_faults.sh $(SRAM128_STREAM_DIR)/fault/sustained.stream $(SRAM128_STREAM_DIR)/fault/damaged
+
+include tools/stream.mk

@@ -810,7 +810,7 @@ lane input registers of the second group    7 + a (group 1)  9 + a (group 3)
 ==========================================  ===============  ===============
 
 Every group therefore sees its towers in the same cycle as in release 1.2, and the latency stays
-at 298 cycles against the bound of 304. A pass still takes 256 cycles, and the throughput stays one
+release 1.2's, planned at 298 cycles against the bound of 304. A pass still takes 256 cycles, and the throughput stays one
 result per 666-cycle slot.
 
 At an event boundary a pass on the other buffer can follow the last row with no gap, because the
