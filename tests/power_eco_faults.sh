@@ -56,4 +56,20 @@ RESULTS_DIR=$work/results FUNC_SDC=$work/fast_clock.sdc expect_refusal fast_cloc
     "misses a margin in the func slow scene before any change" "$work/fast_clock.log" "$@" || failed=1
 [ -e "$work/results/eco.rpt" ] && { echo "power eco fault fast_clock: FAIL, the stage wrote a report before refusing"; failed=1; }
 
+# The stage, on a start whose extraction is scaled to 85%: the start meets its margins with some
+# room, the data cells take RVT and the large flops a smaller drive against that room, and the
+# extraction after routing must find the paths that then miss. A stronger scale breaks the start's
+# hold margin at FF, and a run of Vt swaps alone leaves nothing for the router, so the drive class
+# goes with the data class. This case runs a whole stage, about 14 minutes on four threads.
+mkdir -p "$work/optimistic"
+for file in route.odb route_drc.rpt; do ln -sfn "$(realpath "$RESULTS_DIR/$file")" "$work/optimistic/$file"; done
+awk '/^\*D_NET/ { $3 = $3 * 0.85 }
+     /^\*(CAP|RES)$/ { scale = 1; print; next }
+     /^\*(CONN|END)$/ { scale = 0 }
+     scale && NF >= 3 { $NF = $NF * 0.85 }
+     { print }' "$RESULTS_DIR/route.spef" > "$work/optimistic/route.spef"
+cmp -s "$RESULTS_DIR/route.spef" "$work/optimistic/route.spef" && { echo "power eco fault: scaling the extraction changed nothing"; exit 1; }
+RESULTS_DIR=$work/optimistic POWER_CLASSES="data_vt flop_drive" THREADS=4 expect_refusal optimistic_start \
+    "power eco: after routing," "$work/optimistic.log" "$@" || failed=1
+
 exit $failed
