@@ -1048,25 +1048,31 @@ cell-margins-fault:
 
 # Release 1.6: the sixteen-lane block with its tower buffer in four fakeram_256x128 macros
 # (specification, section Release 1.6). The copy takes release 1.2's patch and release 1.4's SRAM
-# derate, then names the 256x128 macro wherever its flow, constraints, scripts and tool settings
-# name the 256x64 one, and then takes the derivative's RTL and bench patch and its flow patch.
+# derate, then names the 256x128 macro wherever its flow, constraints, scripts, tool settings and
+# Makefile name the 256x64 one, and then takes the derivative's RTL and bench patch and its flow
+# patch. The usual targets run there at L = 16 in a build folder of their own, on the four threads
+# that the flow patch sets.
 SRAM128_PATCH := derivative/sram128.patch
 SRAM128_FLOW_PATCH := derivative/sram128_flow.patch
 SRAM128_TREE := build/sram128/tree
 SRAM128_BUILD := $(SRAM128_TREE)/$(BUILD)
 SRAM128_CONFIG := signoff/$(DESIGN)_sram128.toml
 SRAM128_MAKE = $(MAKE) --no-print-directory -C $(SRAM128_TREE) SOURCE_ROOT=$(CURDIR)
-SRAM128_RENAMED := flow constraints scripts tools
+SRAM128_RENAMED := flow constraints scripts tools Makefile
+SRAM128_PIN_TABLE := flow/outlines/$(DESIGN)_sram128_pins.csv
 SRAM128_STREAM_DIR := build/sram128/stream
 
-.PHONY: sram128-tree sram128-bench-probes sram128-bench-probes-fault sram128-stream sram128-stream-fault
+.PHONY: sram128-tree sram128-bench-probes sram128-bench-probes-fault sram128-stream sram128-stream-fault \
+    sram128-synth sram128-place sram128-route sram128-final sram128-signoff sram128-handoff sram128-check-views \
+    sram128-feed-points sram128-sram-paths sram128-early sram128-timing sram128-floorplan sram128-pins \
+    sram128-pins-fault sram128-pin-table sram128-abstract sram128-abstract-fault
 sram128-tree: $(SRAM128_TREE)/tree.stamp
 
 # The copy is made again only when a tracked file or a patch changes in content.
 $(SRAM128_TREE)/tree.stamp: FORCE
 	@mkdir -p $(@D)
 	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH) $(TIMING_PATCH) $(SRAM128_PATCH) \
-	    $(wildcard $(SRAM128_FLOW_PATCH)); } > $@.new
+	    $(SRAM128_FLOW_PATCH); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
 	  find $(SRAM128_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
 	  git ls-files -z | xargs -0 cp --parents -t $(SRAM128_TREE); \
@@ -1074,10 +1080,120 @@ $(SRAM128_TREE)/tree.stamp: FORCE
 	  patch -p1 -s -d $(SRAM128_TREE) --no-backup-if-mismatch < $(TIMING_PATCH); \
 	  grep -rlZ fakeram_256x64 $(addprefix $(SRAM128_TREE)/,$(SRAM128_RENAMED)) \
 	    | xargs -0 sed -i 's/fakeram_256x64/fakeram_256x128/g'; \
-	  for patch in $(SRAM128_PATCH) $(wildcard $(SRAM128_FLOW_PATCH)); do \
+	  for patch in $(SRAM128_PATCH) $(SRAM128_FLOW_PATCH); do \
 	    patch -p1 -s -d $(SRAM128_TREE) --no-backup-if-mismatch < $$patch; \
 	  done; \
 	  mv $@.new $@; echo "sram128: $(SRAM128_TREE) patched and renamed"; fi
+
+sram128-synth: sram128-tree
+	$(SRAM128_MAKE) synth
+
+sram128-place: sram128-tree
+	$(SRAM128_MAKE) place
+
+sram128-route: sram128-tree
+	$(SRAM128_MAKE) route
+
+sram128-final: sram128-tree
+	$(SRAM128_MAKE) final views
+
+# The sign-off command on the derivative's configuration, then our own checks: those of release
+# 1.2 in the derivative's tree, its pins against the committed table, its boundary against
+# release 1.2's abstract, and its result stream against release 1.2's. The derivative has sixteen
+# lanes only, so the bench at L = 8 is left out.
+SRAM128_OWN_CHECKS := bench-probes scan-shift xcheck power-ratios clock-report check-views
+
+sram128-signoff: sram128-final
+	@failed=0; \
+	signoff run $(SRAM128_CONFIG) --out build/signoff/$(DESIGN)_sram128 -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(SRAM128_MAKE) own-checks OWN_CHECKS="$(SRAM128_OWN_CHECKS)" || failed=1; \
+	$(MAKE) --no-print-directory sram128-pins || failed=1; \
+	$(MAKE) --no-print-directory sram128-abstract || failed=1; \
+	$(MAKE) --no-print-directory sram128-stream || failed=1; \
+	exit $$failed
+
+# The derivative's boundary against release 1.2's: the abstract's size and pins, the die area and
+# the keep-out's blockages
+sram128-abstract: eco-final sram128-final
+	python3 scripts/compare_abstracts.py $(ECO_BUILD)/views/$(DESIGN).lef $(SRAM128_BUILD)/views/$(DESIGN).lef \
+	    --reference-def $(ECO_BUILD)/final.def --derivative-def $(SRAM128_BUILD)/final.def \
+	    --names "release 1.2" "release 1.6"
+
+# Damaged copies of release 1.2's abstract and final DEF, each of which the comparison must refuse
+sram128-abstract-fault: eco-final
+	tests/abstract_faults.sh $(ECO_BUILD)/views/$(DESIGN).lef $(ECO_BUILD)/final.def build/check/abstract_faults
+
+# While the layout is worked on: the early run on the placed layout, and the timing groups on the
+# routed one
+sram128-early: sram128-place
+	signoff run $(SRAM128_CONFIG) --early $(SRAM128_BUILD)/place.def --out build/signoff/sram128_early
+
+sram128-timing: sram128-final
+	signoff run $(SRAM128_CONFIG) --only lock,corners,parasitics,slack,electrical,clocks \
+	    --out build/signoff/sram128_timing -j $(SIGNOFF_JOBS)
+
+sram128-handoff: sram128-final
+	$(SRAM128_MAKE) handoff RUN=$(RUN)
+
+sram128-check-views: sram128-final
+	$(SRAM128_MAKE) check-views RUN=$(RUN)
+
+# The floorplan check on the placed and final layouts, with its damaged layouts
+sram128-floorplan: sram128-final
+	$(SRAM128_MAKE) ci-floorplan
+
+# IR feed points of the derivative's grid, at the same 30 um M8 pitch
+sram128-feed-points: sram128-tree
+	$(SRAM128_MAKE) $(BUILD)/pdn.odb
+	python3 scripts/feed_points.py $(SRAM128_BUILD)/pdn.def --pitch 30 --output signoff/feed_points_sram128.toml
+
+# SRAM paths of the derivative at SS, TT and FF, with the parasitics of its sign-off run
+SRAM128_PARASITICS ?= build/signoff/$(DESIGN)_sram128/parasitics
+
+sram128-sram-paths: sram128-final
+	$(SRAM128_MAKE) sram-paths SRAM_PATHS_FROM=$(abspath $(SRAM128_BUILD)) \
+	    SRAM_PATHS_PARASITICS=$(abspath $(SRAM128_PARASITICS)) SRAM_PATHS_CONSTRAINTS=constraints \
+	    SRAM_PATHS_REPORT=build/sram_paths/sram_paths.csv
+
+# Pin table
+# Every pin of release 1.2's final layout with its direction, layer and shape, the die and the
+# keep-out's blockages. The floorplan of the derivative places its pins from it, and the table is
+# committed. SRAM128_PINS_FROM names release 1.2's final DEF, which make eco-final builds.
+SRAM128_PINS_FROM ?= $(ECO_BUILD)/final.def
+
+sram128-pin-table:
+	python3 scripts/pin_table.py write $(SRAM128_PINS_FROM) --output $(SRAM128_PIN_TABLE) \
+	    --source "release 1.2's final DEF (make sram128-pin-table)"
+
+# The derivative's final DEF and abstract against the table
+sram128-pins: sram128-final
+	python3 scripts/pin_table.py check $(SRAM128_BUILD)/final.def --table $(SRAM128_PIN_TABLE)
+	python3 scripts/pin_table.py check $(SRAM128_BUILD)/views/$(DESIGN).lef --table $(SRAM128_PIN_TABLE)
+
+# Damaged copies of the final DEF and abstract, each of which the pin check must refuse
+sram128-pins-fault: sram128-final
+	tests/pin_table_faults.sh $(SRAM128_BUILD)/final.def $(SRAM128_BUILD)/views/$(DESIGN).lef $(SRAM128_PIN_TABLE) \
+	    build/check/pin_table_faults
+
+# Pictures of the derivative for its run record: the routed layout, the placement by unit and the
+# global routes' congestion after the clock tree
+SRAM128_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+runs/sram128_layout.png: sram128-tree
+	$(SRAM128_MAKE) $(BUILD)/final.png
+	magick $(SRAM128_BUILD)/final.png -resize 800x -colors 16 PNG8:$@
+
+runs/sram128_placement_units.png: sram128-tree
+	$(SRAM128_MAKE) $(BUILD)/place.odb
+	DEF=$(SRAM128_BUILD)/place.def IMAGE=$(abspath $(SRAM128_BUILD))/placement_units.png \
+	    $(SRAM128_PICTURE) $(SRAM128_TREE)/flow/unit_picture.tcl > $(SRAM128_BUILD)/picture_units.log
+	magick $(SRAM128_BUILD)/placement_units.png -colors 16 PNG8:$@
+
+runs/sram128_congestion.png: sram128-tree
+	$(SRAM128_MAKE) $(BUILD)/cts.odb
+	DEF=$(SRAM128_BUILD)/cts.def IMAGE=$(abspath $(SRAM128_BUILD))/congestion.png \
+	    $(SRAM128_PICTURE) -threads 4 $(SRAM128_TREE)/flow/congestion_picture.tcl > $(SRAM128_BUILD)/picture_congestion.log
+	magick $(SRAM128_BUILD)/congestion.png -colors 16 PNG8:$@
 
 # The bench with its probes, and the faults that only the probes can see
 sram128-bench-probes: sram128-tree
