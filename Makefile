@@ -399,18 +399,23 @@ include tools/xcheck.mk
 # netlist with the RTL, and the reset X check.
 SIGNOFF_CONFIG := signoff/noise_cut_met.toml
 
-.PHONY: ci ci-releases ci-model ci-function ci-flow ci-early ci-floorplan ci-eco ci-lanes8 ci-timing-eco
+.PHONY: ci ci-releases ci-model ci-function ci-flow ci-early ci-floorplan ci-eco ci-lanes8 ci-timing-eco ci-sram128
 
 CI_LOGS := build/ci_logs
 
-# The derivative's checks run beside those of releases 1.1 and 1.2, with a log of their own.
+# The derivatives' checks run beside those of releases 1.1 and 1.2, each with a log of its own.
+# The patched copies are made first, since the halves share release 1.2's.
 ci:
 	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory eco-tree lanes8-tree sram128-tree
 	@failed=0; \
 	$(MAKE) --no-print-directory ci-lanes8 > $(CI_LOGS)/lanes8.log 2>&1 & lanes8=$$!; \
+	$(MAKE) --no-print-directory ci-sram128 > $(CI_LOGS)/sram128.log 2>&1 & sram128=$$!; \
 	$(MAKE) --no-print-directory ci-releases || failed=1; \
 	wait $$lanes8 || failed=1; \
+	wait $$sram128 || failed=1; \
 	echo "== release 1.3, eight-lane derivative"; cat $(CI_LOGS)/lanes8.log; \
+	echo "== release 1.6, four 256x128 SRAMs"; cat $(CI_LOGS)/sram128.log; \
 	exit $$failed
 
 ci-releases: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift \
@@ -484,6 +489,20 @@ ci-lanes8: lanes8-tree
 	signoff run $(LANES8_CONFIG) --early $(LANES8_BUILD)/place.def --out build/signoff/ci_lanes8_early
 	$(LANES8_MAKE) ci-floorplan
 
+# Release 1.6: the sign-off command's functional checks of the derivative, its probes and their
+# faults, its result stream against release 1.2's with the damaged logs, its flow at full size
+# through detailed routing with the router and slack checks, the early check of its placed layout,
+# its floorplan check, its pins against the table, and equivalence of its routed netlist
+ci-sram128: sram128-tree
+	signoff run $(SRAM128_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_sram128_function
+	$(MAKE) --no-print-directory sram128-bench-probes-fault
+	$(MAKE) --no-print-directory sram128-stream sram128-stream-fault SRAM128_STREAM_TREES=
+	$(SRAM128_MAKE) ci-flow
+	signoff run $(SRAM128_CONFIG) --early $(SRAM128_BUILD)/place.def --out build/signoff/ci_sram128_early
+	$(SRAM128_MAKE) ci-floorplan
+	python3 scripts/pin_table.py check $(SRAM128_BUILD)/final.def --table $(SRAM128_PIN_TABLE)
+	$(SRAM128_MAKE) equiv
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
 
@@ -497,12 +516,13 @@ ci-floorplan: final
 # functional ECO on its final database (section ECO below), the eight-lane derivative of release
 # 1.3, laid out from its own RTL (section Release 1.3 below), and release 1.4, release 1.2's layout
 # re-timed under the corrected SRAM derate (section Release 1.4 below), and release 1.5, the power
-# recovery on release 1.4's layout (section Release 1.5 below). The derivative's half starts at
-# once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once the
-# frozen layout exists, that of release 1.4 once release 1.2's final files exist and the
-# derivative's half has ended, and that of release 1.5 once the halves of releases 1.2 and 1.4
-# have ended, so that at most three sign-off runs share the memory. Each half
-# has its log. Each runs the sign-off command and then our own checks of the targets that the
+# recovery on release 1.4's layout (section Release 1.5 below), and release 1.6, the sixteen-lane
+# block with four 256x128 SRAMs (section Release 1.6 below). The eight-lane derivative's half
+# starts at once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once
+# the frozen layout exists, that of release 1.4 once release 1.2's final files exist and the
+# eight-lane derivative's half has ended, and those of releases 1.5 and 1.6 side by side once the
+# halves of releases 1.2 and 1.4 have ended, so that at most three sign-off runs share the memory.
+# Each half has its log. Each runs the sign-off command and then our own checks of the targets that the
 # command does not measure. Every check runs, and the target fails if any of them failed. The
 # command runs a fixed four jobs at a time and writes its figures to runs/signoff.csv.
 OWN_CHECKS := bench-probes bench-lanes8 scan-shift xcheck power-ratios clock-report check-views
@@ -521,11 +541,14 @@ signoff:
 	    wait $$lanes8 || failed=1; lanes8=; \
 	    $(MAKE) --no-print-directory timing-eco-signoff-on-final > $(SIGNOFF_LOGS)/timing_eco.log 2>&1 || failed=1; \
 	    wait $$eco || failed=1; \
+	    $(MAKE) --no-print-directory sram128-signoff-on-final > $(SIGNOFF_LOGS)/sram128.log 2>&1 & sram128=$$!; \
 	    $(MAKE) --no-print-directory power-eco-signoff-on-final > $(SIGNOFF_LOGS)/power_eco.log 2>&1 || failed=1; \
+	    wait $$sram128 || failed=1; \
 	  else \
 	    failed=1; echo "release 1.2: the ECO failed ($(SIGNOFF_LOGS)/eco_final.log)" > $(SIGNOFF_LOGS)/eco.log; \
 	    echo "release 1.4: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
 	    echo "release 1.5: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
+	    echo "release 1.6: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
 	  fi; \
 	  wait $$frozen || failed=1; \
 	else \
@@ -533,6 +556,7 @@ signoff:
 	  echo "release 1.2: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/eco.log; \
 	  echo "release 1.4: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
 	  echo "release 1.5: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
+	  echo "release 1.6: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
 	fi; \
 	if [ -n "$$lanes8" ]; then wait $$lanes8 || failed=1; fi; \
 	echo "== release 1.1, frozen sources"; cat $(SIGNOFF_LOGS)/frozen.log; \
@@ -540,6 +564,7 @@ signoff:
 	echo "== release 1.3, eight-lane derivative"; cat $(SIGNOFF_LOGS)/lanes8.log; \
 	echo "== release 1.4, re-timed with the SRAM at its corner ratios"; cat $(SIGNOFF_LOGS)/timing_eco.log; \
 	echo "== release 1.5, power recovery on release 1.4's layout"; cat $(SIGNOFF_LOGS)/power_eco.log; \
+	echo "== release 1.6, four 256x128 SRAMs"; cat $(SIGNOFF_LOGS)/sram128.log; \
 	exit $$failed
 
 # Release 1.2's final files, made by its ECO on release 1.1's
@@ -1061,11 +1086,14 @@ SRAM128_MAKE = $(MAKE) --no-print-directory -C $(SRAM128_TREE) SOURCE_ROOT=$(CUR
 SRAM128_RENAMED := flow constraints scripts tools Makefile
 SRAM128_PIN_TABLE := flow/outlines/$(DESIGN)_sram128_pins.csv
 SRAM128_STREAM_DIR := build/sram128/stream
+# CI makes the patched copies before its halves start, and names none here, so that no two halves
+# check the same copy at once.
+SRAM128_STREAM_TREES ?= eco-tree sram128-tree
 
 .PHONY: sram128-tree sram128-bench-probes sram128-bench-probes-fault sram128-stream sram128-stream-fault \
     sram128-synth sram128-place sram128-route sram128-final sram128-signoff sram128-handoff sram128-check-views \
     sram128-feed-points sram128-sram-paths sram128-early sram128-timing sram128-floorplan sram128-pins \
-    sram128-pins-fault sram128-pin-table sram128-abstract sram128-abstract-fault
+    sram128-pins-fault sram128-pin-table sram128-abstract sram128-abstract-fault sram128-signoff-on-final
 sram128-tree: $(SRAM128_TREE)/tree.stamp
 
 # The copy is made again only when a tracked file or a patch changes in content.
@@ -1102,19 +1130,30 @@ sram128-final: sram128-tree
 # release 1.2's abstract, and its result stream against release 1.2's. The derivative has sixteen
 # lanes only, so the bench at L = 8 is left out.
 SRAM128_OWN_CHECKS := bench-probes scan-shift xcheck power-ratios clock-report check-views
+SRAM128_RELEASE_1_2 ?= eco-final
 
-sram128-signoff: sram128-final
+define SRAM128_SIGNOFF
 	@failed=0; \
 	signoff run $(SRAM128_CONFIG) --out build/signoff/$(DESIGN)_sram128 -j $(SIGNOFF_JOBS) --record || failed=1; \
-	$(SRAM128_MAKE) own-checks OWN_CHECKS="$(SRAM128_OWN_CHECKS)" || failed=1; \
+	$(SRAM128_MAKE) own-checks OWN_CHECKS="$(SRAM128_OWN_CHECKS)" XCHECK_LANES=16 || failed=1; \
 	$(MAKE) --no-print-directory sram128-pins || failed=1; \
-	$(MAKE) --no-print-directory sram128-abstract || failed=1; \
-	$(MAKE) --no-print-directory sram128-stream || failed=1; \
+	$(MAKE) --no-print-directory sram128-abstract $(1) || failed=1; \
+	$(MAKE) --no-print-directory sram128-stream $(1) || failed=1; \
 	exit $$failed
+endef
+
+sram128-signoff: sram128-final $(SRAM128_RELEASE_1_2)
+	$(call SRAM128_SIGNOFF)
+
+# Within make signoff, which has built release 1.2's final files and views already and is checking
+# its copy at the same time, so that no target here names it
+sram128-signoff-on-final: sram128-tree
+	$(SRAM128_MAKE) final views
+	$(call SRAM128_SIGNOFF,SRAM128_STREAM_TREES= SRAM128_RELEASE_1_2=)
 
 # The derivative's boundary against release 1.2's: the abstract's size and pins, the die area and
 # the keep-out's blockages
-sram128-abstract: eco-final sram128-final
+sram128-abstract: $(SRAM128_RELEASE_1_2) sram128-final
 	python3 scripts/compare_abstracts.py $(ECO_BUILD)/views/$(DESIGN).lef $(SRAM128_BUILD)/views/$(DESIGN).lef \
 	    --reference-def $(ECO_BUILD)/final.def --derivative-def $(SRAM128_BUILD)/final.def \
 	    --names "release 1.2" "release 1.6"
@@ -1206,7 +1245,7 @@ sram128-bench-probes-fault: sram128-tree
 # The bench's runs on release 1.2's RTL and on the derivative's, each with every result word and
 # its clk_core cycle logged. Every run of release 1.2 must pass its bench, and the two logs of
 # each run must hold the same words in the same cycles.
-sram128-stream: eco-tree sram128-tree
+sram128-stream: $(SRAM128_STREAM_TREES)
 	$(call STREAM_LOGS,$(ECO_TREE),$(SRAM128_STREAM_DIR)/release_1.2,$(STREAM_RUNS))
 	$(call STREAM_LOGS,$(SRAM128_TREE),$(SRAM128_STREAM_DIR)/release_1.6,$(STREAM_RUNS))
 	@failed=0; \
@@ -1220,7 +1259,7 @@ sram128-stream: eco-tree sram128-tree
 	exit $$failed
 
 # Damaged copies of release 1.2's sustained log, which the comparison must refuse
-sram128-stream-fault: eco-tree
+sram128-stream-fault: $(SRAM128_STREAM_TREES)
 	$(call STREAM_LOGS,$(ECO_TREE),$(SRAM128_STREAM_DIR)/fault,sustained)
 	tests/stream_faults.sh $(SRAM128_STREAM_DIR)/fault/sustained.stream $(SRAM128_STREAM_DIR)/fault/damaged
 
