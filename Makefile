@@ -266,9 +266,11 @@ $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_func_ff_unmargined.lib
 HANDOFF := $(BUILD)/handoff
 RUN ?= unlabelled
 
-# The checkout whose commit the manifest names; an ECO build runs in a copy of it
+# The checkout whose commit the manifest names; an ECO build runs in a copy of it. A derivative
+# names the patches of its copy in HANDOFF_PATCHES, and the manifest gives their hashes.
 SOURCE_ROOT ?= .
 HANDOFF_EXTRA ?= power-handoff
+HANDOFF_PATCHES ?=
 
 # File, corner, mode and source of each entry
 HANDOFF_TABLE := \
@@ -309,6 +311,7 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
 	  echo "start_database_sha256 = \"$$(sha256sum < $(RETIME_FROM)/final.odb | cut -d' ' -f1)\""; )\
 	  $(if $(POWER_FROM),echo "constraints_patch_sha256 = \"$$(sha256sum < $(TIMING_PATCH) | cut -d' ' -f1)\""; \
 	  echo "start_database_sha256 = \"$$(sha256sum < $(POWER_FROM)/final.odb | cut -d' ' -f1)\""; )\
+	  $(foreach patch,$(HANDOFF_PATCHES),echo "patch_sha256.\"$(patch)\" = \"$$(sha256sum < $(patch) | cut -d' ' -f1)\""; )\
 	  for entry in $(HANDOFF_TABLE); do \
 	    IFS=, read -r name corner mode source <<< "$$entry"; \
 	    printf '\n[[file]]\nname = "%s"\ncorner = "%s"\nmode = "%s"\nsource = "%s"\nsha256 = "%s"\n' \
@@ -1082,7 +1085,8 @@ SRAM128_FLOW_PATCH := derivative/sram128_flow.patch
 SRAM128_TREE := build/sram128/tree
 SRAM128_BUILD := $(SRAM128_TREE)/$(BUILD)
 SRAM128_CONFIG := signoff/$(DESIGN)_sram128.toml
-SRAM128_MAKE = $(MAKE) --no-print-directory -C $(SRAM128_TREE) SOURCE_ROOT=$(CURDIR)
+SRAM128_MAKE = $(MAKE) --no-print-directory -C $(SRAM128_TREE) SOURCE_ROOT=$(CURDIR) \
+    HANDOFF_PATCHES="$(ECO_PATCH) $(TIMING_PATCH) $(SRAM128_PATCH) $(SRAM128_FLOW_PATCH)"
 SRAM128_RENAMED := flow constraints scripts tools Makefile
 SRAM128_PIN_TABLE := flow/outlines/$(DESIGN)_sram128_pins.csv
 SRAM128_STREAM_DIR := build/sram128/stream

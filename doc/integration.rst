@@ -188,6 +188,40 @@ handoff/``, with the same files as release 1.4's, and its manifest adds the hash
 constraint patch and of release 1.4's final database. ``make power-eco-check-views`` checks its
 views.
 
+Release 1.6
+===========
+
+Release 1.6 is release 1.2's sixteen-lane block with its tower buffer in four ``fakeram_256x128``
+macros. Nothing changes at the boundary: the die, the keep-out, the ports, the register map with
+its ID and every pin of the abstract are release 1.2's, supply straps included. ``make
+sram128-abstract`` compares the abstract's size and 323 pins in 355 shapes, the die area and the
+keep-out's five blockages with release 1.2's and finds them equal. Inside, the four macros stand
+in two pairs along the north edge, from 22.68 to 66.20 um and from 96.12 to 139.64 um, from 43.44
+um up to the core's top edge. Every figure here is from run 24 (run record Release 1.6).
+
+- **Clock.** The mean arrival of ``clk_core`` at the registers is 385.8 ps at SS, 279.2 ps at TT
+  and 219.8 ps at FF (362.3, 262.4 and 206.0 ps in release 1.2), with the four SRAM clock pins
+  within 11.8 ps of it. The sign-off command's clocks check gives a skew of 18.0 ps (22.5) and a
+  port skew of 7.7 ps (12.0). A chip that balances its clock to the block's views gets the new
+  latency from them.
+- **Power.** Full-load standard-cell power at TT is 20.33 mW by our method (20.06 in release 1.2),
+  partial load 9.43 mW and idle 0.35 mW. The sign-off command's power check gives 60.73 mW in all
+  (77.01), of which 40.57 mW are the four SRAMs (57.11 for the eight), an estimate from the
+  typical-only view and the limits' 6 mW a macro.
+- **IR drop.** The static drop is 1.58% on VDD (11.1 mV) and 1.27% on VSS (8.9 mV), against 2.25%
+  and 1.67% in release 1.2. The worst points lie at the north end of channel 0, at (40.9, 126.6) um
+  on VDD and (48.2, 126.4) um on VSS. Release 1.2's lay in the channel of its second pair, at
+  (63.1, 127.2) um. The feed points are release 1.2's.
+- **Port timing.** The view check passes. In flat timing the tower inputs keep 32.8 ps of setup at
+  SS and 27.1 ps of hold at FF (32.0 and 22.1 in release 1.2), the result outputs 108.7 ps of setup
+  at SS (121.3), APB hold at FF 16.1 ps (11.5) and the scan ports' hold at FF 17.7 ps (15.0). The
+  largest pessimism of any bit is 14.2 ps (APB hold at SS).
+- **Timing inside.** Setup at SS is +22.9 ps and hold at FF +8.8 ps.
+
+The hand-off comes from ``make sram128-handoff`` in ``build/sram128/tree/build/noise_cut_met/
+handoff/``, with release 1.2's files, and its manifest adds the hashes of the four patches of the
+copy. ``make sram128-check-views`` checks its views.
+
 Views
 =====
 

@@ -76,6 +76,25 @@ noise_cut_met_power_eco,setup_slack_ns,0.002452
 noise_cut_met_power_eco,synth_cells,55907
 noise_cut_met_power_eco,timed_endpoints,48884
 noise_cut_met_power_eco,wire_length_um,284834
+noise_cut_met_sram128,bench_lanes,16
+noise_cut_met_sram128,bench_latency_cycles,296
+noise_cut_met_sram128,bench_load_from_ns,1056.8
+noise_cut_met_sram128,bench_load_to_ns,5096.1
+noise_cut_met_sram128,bench_results_per_slot,1
+noise_cut_met_sram128,cell_area_um2,10093.5
+noise_cut_met_sram128,core_area_um2,23390.8
+noise_cut_met_sram128,die_area_um2,24068.2
+noise_cut_met_sram128,excepted_endpoints,696
+noise_cut_met_sram128,exceptions,18
+noise_cut_met_sram128,hold_slack_ns,0.008807
+noise_cut_met_sram128,latency_over_bound_cycles,-8
+noise_cut_met_sram128,max_delays_ns,0.674
+noise_cut_met_sram128,period_ns,0.674
+noise_cut_met_sram128,power_mw,60.7333
+noise_cut_met_sram128,setup_slack_ns,0.022928
+noise_cut_met_sram128,synth_cells,56335
+noise_cut_met_sram128,timed_endpoints,49002
+noise_cut_met_sram128,wire_length_um,299745
 noise_cut_met_timing_eco,bench_lanes,16
 noise_cut_met_timing_eco,bench_latency_cycles,296
 noise_cut_met_timing_eco,bench_load_from_ns,1056.8
