@@ -748,11 +748,11 @@ its top refuses any other ``LANES``.
 Its RTL and bench changes stand in ``derivative/sram128.patch`` and its flow and constraint
 changes in ``derivative/sram128_flow.patch``. The build copies the tree to ``build/sram128/tree``
 and applies release 1.2's patch and release 1.4's SRAM derate. It then names ``fakeram_256x128``
-wherever the copy's flow, constraints, scripts, tool settings and bench name ``fakeram_256x64``,
-so the SRAM derate, the libraries, the macro grid and the SRAM clock checks of the tree's scripts
-take the new macro and none is left matching a cell without an instance. The two patches follow.
-They hold what a new name cannot change: the RTL, the macro's simulation model, the bench's probe
-counts, the outline, the pin table and the checks that count macros. The frozen sources of
+wherever the copy's flow, constraints, scripts, tool settings and Makefile name
+``fakeram_256x64``, so the SRAM derate, the libraries, the macro grid and the SRAM clock checks of
+the tree's scripts take the new macro and none is left matching a cell without an instance. The
+two patches follow. They hold what a new name cannot change: the RTL, the macro's simulation
+model, the bench's probes, the outline, the pin placement and the checks that count macros. The frozen sources of
 releases 1.1 to 1.5 stay as they are.
 
 This section replaces, for release 1.6 only, what sections Two-pass event flow (a buffer of four

@@ -31,6 +31,9 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 20     release 1.5, third attempt     n/a          n/a      -1.2 ps    n/a       0            n/a         patched     `Release 1.5`_
 21     release 1.5, whole sign-off    +2.5 ps      0        +1.7 ps    n/a       0            9,900 um²   patched     `Release 1.5`_
 22     release 1.5, release run       +2.5 ps      0        +1.7 ps    n/a       0            9,900 um²   patched     `Release 1.5`_
+23     make signoff, five releases    +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.5.1`_
+24     release 1.6, whole sign-off    +22.9 ps     0        +8.8 ps    0         0            10,094 um²  256x128     `Release 1.6`_
+25     release 1.6, release run       +22.9 ps     0        +8.8 ps    0         0            10,094 um²  256x128     `Release 1.6`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -58,7 +61,10 @@ stage changed nothing. Runs 18 and 19 are release 1.4.1's sign-off run and relea
 build, with the frozen check against release 1.1's layout. Run 20 is the sign-off run of release
 1.5's third attempt, stopped when its hold at FF failed at an SRAM's write data; its row gives that
 hold. Runs 21 and 22 are release 1.5's sign-off run and release run, on the power recovery stage's
-layout of release 1.4.
+layout of release 1.4. Run 23 is ``make signoff`` from a clean clone, which built and signed off
+the five releases 1.1 to 1.5; its row gives release 1.1. Runs 24 and 25 are release 1.6's sign-off
+run and release run, on the layout with four 256x128 SRAMs, and the placement figures of that
+layout are in its record.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
@@ -70,3 +76,5 @@ layout of release 1.4.
 .. _Release 1.3 eight-lane derivative: release_1_3_derivative.rst
 .. _Release 1.4: release_1_4_retiming.rst
 .. _Release 1.5: release_1_5_power.rst
+.. _Release 1.5.1: release_1_5_1_signoff.rst
+.. _Release 1.6: release_1_6_sram128.rst
