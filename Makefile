@@ -468,18 +468,33 @@ ci-timing-eco: ci-eco timing-eco-tree power-eco-tree
 	exit $$failed
 
 # Release 1.5: the power recovery stage on release 1.4's final files, with the router and slack
-# checks of its report. Its GDS, views and sign-off run are left to make signoff.
+# checks of its report. The faults that need only the start (a faster clock, and a start whose
+# extraction is optimistic, which runs a whole stage) run beside the stage, and those of the
+# exception writer after it. Its GDS, views and sign-off run are left to make signoff.
 .PHONY: ci-power-eco
 ci-power-eco:
-	$(POWER_ECO_MAKE) synth $(BUILD)/final.def
-	python3 scripts/check_flow_result.py $(POWER_ECO_BUILD)/eco.rpt
-	$(POWER_ECO_MAKE) power-eco-fault
+	$(POWER_ECO_MAKE) synth $(BUILD)/route.def
+	@mkdir -p $(CI_LOGS)
+	@failed=0; \
+	$(POWER_ECO_MAKE) power-eco-fault POWER_ECO_FAULTS=stage > $(CI_LOGS)/power_eco_faults.log 2>&1 & faults=$$!; \
+	$(POWER_ECO_MAKE) $(BUILD)/final.def || failed=1; \
+	python3 scripts/check_flow_result.py $(POWER_ECO_BUILD)/eco.rpt || failed=1; \
+	$(POWER_ECO_MAKE) power-eco-fault POWER_ECO_FAULTS=writer || failed=1; \
+	wait $$faults || failed=1; \
+	cat $(CI_LOGS)/power_eco_faults.log; \
+	exit $$failed
 
-# Damaged inputs that the exception writer and the stage must refuse (tests/power_eco_faults.sh)
+# Damaged inputs that the exception writer and the stage must refuse (tests/power_eco_faults.sh).
+# POWER_ECO_FAULTS picks the cases: all, writer (which need the stage's list of changes) or stage
+# (which read only the start). The stage's cases name no target, since CI runs them beside the
+# stage once the start is made, and a missing start fails them.
+POWER_ECO_FAULTS ?= all
+POWER_ECO_FAULT_NEEDS := $(if $(filter stage,$(POWER_ECO_FAULTS)),,$(BUILD)/final.def)
+
 .PHONY: power-eco-fault
-power-eco-fault: $(BUILD)/final.def
-	THREADS=1 tests/power_eco_faults.sh $(BUILD)/power_eco_changes.tsv signoff/$(DESIGN)_power_eco.toml \
-	    $(BUILD)/power_eco_faults $(CHECK_RUN) flow/power_eco.tcl
+power-eco-fault: $(POWER_ECO_FAULT_NEEDS)
+	THREADS=1 tests/power_eco_faults.sh $(POWER_ECO_FAULTS) $(BUILD)/power_eco_changes.tsv \
+	    signoff/$(DESIGN)_power_eco.toml $(BUILD)/power_eco_faults_$(POWER_ECO_FAULTS) $(CHECK_RUN) flow/power_eco.tcl
 
 # Release 1.3: the sign-off command's functional checks of the derivative, the faults that its
 # probes must refuse, its flow at full size
