@@ -2,6 +2,112 @@
 Noise-cut MET unit: release notes
 =================================
 
+Release 1.6
+===========
+
+Release 1.6 is the sixteen-lane block of release 1.2 built from four ``fakeram_256x128`` macros in
+place of eight ``fakeram_256x64``. It keeps release 1.2's function, result stream, latency, ports,
+register map with its ID, die, keep-out and every pin, so a chip can take it in release 1.2's place
+with no change at the boundary. It has SIGNOFF PASS (run 24) and its release run passes (run 25),
+with every own check passing.
+
+What changed and why
+--------------------
+
+- **Plan and review.** The specification's section Release 1.6 gives the word and address map,
+  the read schedule with a skew register in each channel, the event boundary and reset, the
+  floorplan, the grid, the clock feed and the derivative's checks. A review of the plan before any
+  RTL found nine faults (design review, rows M1 to M9), among them a lane band too small for the
+  lanes, and release 1.4's SRAM derate and clock checks still naming the old macro. The plan was
+  corrected before the RTL was written.
+- **RTL and bench.** ``derivative/sram128.patch`` changes the buffer channel (whole 128-bit beats,
+  a read register of eight towers and a skew register whose gate follows the read register's by
+  one cycle), the top (two channels, read with the commands of groups 0 and 2, sixteen lanes only),
+  the tower input and the SRAM wrapper. The bench part adds the macro's behavioural model, which
+  replaces a word on a write (the platform's model ORs it in), and counts the probes' writes over
+  four macros. The bench is otherwise the locked one.
+- **Flow.** ``derivative/sram128_flow.patch`` gives the outline of two face-to-face pairs along
+  the north edge, places every pin from a table of release 1.2's final DEF
+  (``flow/outlines/noise_cut_met_sram128_pins.csv``, written by ``scripts/pin_table.py``), and
+  adapts the floorplan check, the SRAM path table and the unit picture to four macros. The copy in
+  ``build/sram128/tree`` names the new macro wherever the tree names the old one, so release 1.4's
+  derate, the libraries, the macro grid and the SRAM clock checks follow it.
+- **Own checks.** ``make sram128-stream`` runs eleven bench runs on release 1.2's RTL and the
+  derivative's and compares every result word with its cycle. ``make sram128-abstract`` compares
+  the abstract's size and pins, the die area and the keep-out with release 1.2's, and ``make
+  sram128-pins`` the final DEF and abstract with the pin table. Each is seen to fail on damaged
+  inputs (``make sram128-stream-fault``, ``sram128-abstract-fault``, ``sram128-pins-fault``), and
+  the stream check also on the derivative with its skew register bypassed.
+- **Make and CI.** ``make sram128-final``, ``-signoff``, ``-handoff``, ``-check-views``,
+  ``-sram-paths`` and the rest. ``make signoff`` builds six releases and runs release 1.6's half
+  beside release 1.5's. ``make ci`` runs ``ci-sram128`` beside the other halves: the functional
+  sign-off checks, the probes and their faults, the stream check and its faults, the flow through
+  detailed routing with its report checks, the early check, the floorplan check, the pins and
+  equivalence.
+
+Targets
+-------
+
+From run 24, ``make sram128-signoff`` at commit 5071133, against release 1.2 from run 23. Run 25,
+the release run, passed with 29 checks and the record check at 21 of 21. The hand-off at commit
+c847942 (``make sram128-check-views RUN=run24``) holds release 1.2's files and a manifest with the
+hashes of the copy's four patches, and its view check passed.
+
+==========================================  ===============  ==================  ==================
+target                                      limit            release 1.2         release 1.6
+==========================================  ===============  ==================  ==================
+setup slack at SS, 674 ps, 5% OCV           at least 0       +11.1 ps            +22.9 ps
+hold slack at FF (TT, SS)                   at least 0       +6.8 ps             +8.8 ps (+16.2, +27.1)
+static IR drop, VDD and VSS                 at most 3%       2.25%, 1.67%        1.58%, 1.27%
+idle, share of full load                    at most 15%      1.63%               1.74%
+partial load, share of full load            at most 50%      46.35%              46.39%
+flops behind clock gates                    at least 92%     99.7%               99.7%
+last beat to result                         at most 304      296                 296
+results per slot                            at least 1.0     1.0                 1.0
+synthesized cells                           at most 112,282  55,907              56,335
+die area                                    at most 24,070   24,068 um²          24,068 um²
+macro area                                  at least 5,600   5,618 um²           5,618 um²
+SLVT cells                                  at most 35%      0%                  0%
+mutants caught, all and control             26 and 14        28 of 30, 19 of 20  28 of 30, 18 of 20
+line and branch coverage                    at least 90%     99.1%, 98.2%        99.1%, 98.2%
+==========================================  ===============  ==================  ==================
+
+Open points
+-----------
+
+- Mutants 12, 16, 93 and 111 survive the mutant check (run record Release 1.6).
+- Release 1.6's half of ``make signoff`` ran on its own (run 24), not in one run of all six.
+- Every SRAM figure is an estimate from the macro's typical-only view and the limits' 6 mW.
+
+Release 1.5.1
+=============
+
+Release 1.5.1 changes no layout. It brings the five releases through one ``make signoff`` from a
+clean clone of one commit, and shows release 1.5's post-route check failing.
+
+- **Lock.** The lock now holds the derivative's limits, ``signoff/noise_cut_met_sram128.limits.toml``,
+  copied into ``signoff/``. ``signoff lock`` passes with 35 files.
+- **Run 23.** ``make signoff`` from a clean clone of commit 3cf15ae with an empty build folder
+  built and signed off releases 1.1, 1.2, 1.3.1, 1.4.1 and 1.5 in 245 minutes (run record Release
+  1.5.1). Release 1.1's ``final.def`` came out byte for byte again (1e437ee7…). Releases 1.1, 1.2,
+  1.3.1 and 1.4.1 have SIGNOFF PASS, release 1.5 is SIGNOFF OPEN on its power goal alone (28 passed; open: goals), and every own check
+  of the five passed. Every figure of the README and of
+  ``runs/signoff.csv`` equals the run's, and the file did not change, apart from its six-digit
+  rounding.
+- **README.** Release 1.5's IR drop now gives both rails.
+- **Post-route check.** ``tests/power_eco_faults.sh`` has a seventh case: a start whose extraction
+  is scaled to 85%. It meets the stage's margins, the data and flop classes spend the false room,
+  and after routing the stage's own extraction finds func slow at -33.3 ps of setup, so the stage
+  fails with its post-route message. The case runs a whole stage (the script took 14 minutes), so
+  CI runs it and the faster-clock case beside the stage, and the exception writer's cases after
+  it (``tests/power_eco_faults.sh`` now takes the part to run).
+- **A weakness found by that case.** A stage run whose only changes were Vt swaps stopped at
+  extraction with 27,663 open nets (RCX-0577), so the wires at the swapped cells were not kept, and
+  the stage routes in detail only when a drive changed. Release 1.5's run changed drives, its
+  router left no violation, and the sign-off command's routing and lvs checks passed, so its layout
+  is not affected. The fault case therefore takes the flop class with the data class, and the
+  weakness stays open.
+
 Release 1.5
 ===========
 
