@@ -1029,8 +1029,8 @@ rounds until two trials have read a word from it, failing if none of twelve does
 count the edges of each lane's operand, multiplier and accumulator gates, which may pass at most
 4096/L edges in each pass, and its probe fault run adds a widened enable to each of these gates.
 
-Sign-off is ``make signoff`` from a clean checkout, which signs off release 1.1, release 1.2 and the
-derivative side by side, each with its own configuration. Besides the sign-off command it runs, for each, our
+Sign-off is ``make signoff`` from a clean checkout, which signs off every release side by side,
+each with its own configuration. Besides the sign-off command it runs, for each, our
 own scripts for a scan shift simulation through every chain, a short four-state simulation in which no
 control output is unknown after reset, and the targets that the command does not measure, the
 power ratios among them. Measured figures are recorded in ``runs/``. This document states none, and
