@@ -43,7 +43,7 @@ What changed and why
   beside release 1.5's. ``make ci`` runs ``ci-sram128`` beside the other halves: the functional
   sign-off checks, the probes and their faults, the stream check and its faults, the flow through
   detailed routing with its report checks, the early check, the floorplan check, the pins and
-  equivalence.
+  equivalence. A trial of ``.ci/run`` from a clean clone of commit b4af41a passed in 30.7 minutes.
 
 Targets
 -------
