@@ -53,7 +53,8 @@ The router's first global routes overflowed on 3,347 tracks and cleared them, an
 routing left no violation. The fullest spot is over macro B of pair 0 beside its address and upper
 write-data pins, at 91% of capacity. The post-route repair changed nothing. Every stage converged
 on its first run, and the flow took about 4 minutes to the GDS on four threads, with the views
-another 19.
+another 19. The final DEF (sha256 a3673c07…) came out the same in two builds of
+the flow and in the clean clone of a CI trial at commit b4af41a.
 
 .. image:: sram128_layout.png
    :width: 480
