@@ -955,6 +955,30 @@ sram-paths:
 	  > $(SRAM_PATHS_REPORT)
 	python3 scripts/sram_paths_table.py $(SRAM_PATHS_REPORT)
 
+# Setup paths by group
+# Every clk_core endpoint under PATH_GROUPS_CUT_PS of setup slack at SS, with its worst path's
+# startpoint, logic depth and group (flow/path_groups.tcl), and the groups summed up. By default
+# the layout is release 1.4's, timed under the constraints of its tree with its sign-off run's
+# SS parasitics, as the plan of release 1.7 starts from it.
+PATH_GROUPS_FROM ?= $(TIMING_BUILD)
+PATH_GROUPS_PARASITICS ?= build/signoff/$(DESIGN)_timing_eco/parasitics
+PATH_GROUPS_CONSTRAINTS ?= $(TIMING_TREE)/constraints
+PATH_GROUPS_CUT_PS ?= 51
+PATH_GROUPS_OUT ?= build/path_groups/release_1_4
+
+.PHONY: path-groups
+path-groups: override THREADS := 4
+path-groups:
+	@mkdir -p $(dir $(PATH_GROUPS_OUT))
+	GROUPS_CORNER=SS GROUPS_CUT_PS=$(PATH_GROUPS_CUT_PS) GROUPS_OUT=$(PATH_GROUPS_OUT) \
+	    GROUPS_DATABASE=$(PATH_GROUPS_FROM)/final.odb GROUPS_SPEF=$(PATH_GROUPS_PARASITICS)/SS.spef \
+	    GROUPS_SDC=$(PATH_GROUPS_CONSTRAINTS)/func.sdc $(CHECK_RUN) flow/path_groups.tcl > $(PATH_GROUPS_OUT).log 2>&1 \
+	    || { tail -n 5 $(PATH_GROUPS_OUT).log; exit 1; }
+	@{ echo "# written by make path-groups (flow/path_groups.tcl) from $(PATH_GROUPS_FROM)/final.odb,"; \
+	  echo "# $(PATH_GROUPS_PARASITICS)/SS.spef and $(PATH_GROUPS_CONSTRAINTS)/func.sdc"; \
+	  cat $(PATH_GROUPS_OUT).summary.txt; } > $(PATH_GROUPS_OUT).txt
+	@cat $(PATH_GROUPS_OUT).txt
+
 # Power of each cell
 # The full-load run's standard-cell power, cell by cell, measured as the power method does on
 # release 1.4's layout, constraints, parasitics and dump, with each cell's connections. The totals

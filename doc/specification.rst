@@ -961,6 +961,184 @@ addressed word on a write and drives X without a chip enable, since the platform
 a write into the old word and would corrupt the third event's towers.
 
 
+Release 1.7: the faster speed grade at 623 ps
+=============================================
+
+Release 1.7 is release 1.2's sixteen-lane block at 40 times the 40.079 MHz bunch clock, 1,603.2 MHz
+(623.8 ps), signed off with ``clk_core`` at 623 ps. The function, the result stream, the latency
+in cycles, the register map with its ID, the ports, the die, the keep-out and every pin are
+release 1.2's, so the chip's top level takes it with no change. The port budgets stay at 270 ps in
+and 340 ps out, since the requirements give them in picoseconds for the neighbouring logic, and
+the bench keeps its 666-cycle slot. Its layout also carries spare cells for later metal-only
+fixes, placed before the design's cells.
+
+The build copies the tree to ``build/fast/tree`` and applies release 1.2's patch and release 1.4's
+SRAM derate, then ``derivative/fast_flow.patch``. That patch holds the 623 ps constraints, the
+threshold flavors, the spare-cell stage, the outline with the pin table, and the checks that
+follow. No RTL change is planned, so there is no RTL patch: one is added only where a timing
+report of this release shows the need, with that report (see RTL below). The frozen sources of
+releases 1.1 to 1.6 stay as they are. The speed grade is signed off on
+``signoff/noise_cut_met_fast.toml``, whose limits give each SRAM 3.25 mW on top of its Liberty
+power (the 3 mW scaled by 674/623), exactly 16 lanes and a die of at most 24,070 um².
+
+Timing budget
+-------------
+
+The start is release 1.4's final layout at SS with the SRAM derated by the corner ratios, at
+674 ps. ``make path-groups`` lists every ``clk_core`` endpoint below a cut of setup slack, with
+its worst path's startpoint, logic depth and group (``runs/path_groups_release_1_4.txt``). With
+the cut at 51 ps, the time that 623 ps takes away, it finds 994 endpoints that would fail with no
+change. For the same clock on both ends the capture edge moves by 51 ps, and so does a port path
+under a fixed budget, since the budget stays and the period shrinks.
+
+==================================  =========  ============  ======  ================================
+group (start to end)                endpoints  worst slack   levels  gain needed at 623 ps, with
+                                    < 51 ps    at 674 ps     (max)   10 ps kept in hand
+==================================  =========  ============  ======  ================================
+lane to lane (multiply, accumulate) 703        +11.7 ps      20      49 ps
+lane to group sum                   160        +11.1 ps      16      50 ps
+group sum to lane                   24         +30.1 ps      19      31 ps
+group sum to group sum              6          +40.5 ps      15      21 ps
+result unit (square root, MET)      38         +16.6 ps      20      44 ps
+statistics (S1, S2 sums)            45         +26.0 ps      16      35 ps
+tower input to statistics           9          +33.4 ps      17      28 ps
+threshold unit (radicand)           7          +29.6 ps      16      31 ps
+tower input ports (270 ps budget)   2          +34.2 ps      9       27 ps
+==================================  =========  ============  ======  ================================
+
+The other groups that bound a faster clock have room already. With the cut at 150 ps (``make
+path-groups PATH_GROUPS_CUT_PS=150``) the clock-gate enables from the tower compare start at
++65.4 ps and those from the reset and sequencer at +96.2 ps, so they keep +14 ps or more at 623 ps
+without a change; they limited release 1.5 only after its power recovery took their cells to RVT.
+The result output ports (340 ps budget) start at +74.1 ps and keep +23 ps. No SRAM read or write
+path and no path from the threshold file to the lanes is below 150 ps. The crossings of the two
+APB handshakes and the reset pins are bounded by one core period, which falls to 623 ps with the
+clock; they start above +450 ps.
+
+Each group gains its time as follows:
+
+- SLVT cells. At SS a two-input NAND of the kit is 18% faster in LVT than in RVT and another 14%
+  faster in SLVT (25.1, 20.5 and 17.6 ps at a middle slew and load). Release 1.4 is 57% RVT by
+  count (synthesis maps with RVT first). The cones of the groups above, which are 9 to 20 levels,
+  need 3% to 8% of their delay back, which RVT to LVT or LVT to SLVT on their critical cells gives.
+  This is the main lever for every group in the table.
+- Synthesis at 623 ps. The netlist is mapped for the new period, so the adders and multipliers
+  get faster structures where the clock asks for them, before any placement.
+- Sizing and placement. Timing-driven placement and repair at 623 ps, as for release 1.2 at
+  674 ps, with the repair's margin kept at 20 ps.
+- Clock skew: none planned. The tree keeps release 1.2's settings (LVT buffers, 25 ps skew bound),
+  since the port budgets count from the mean clock arrival and a skewed tree would move them.
+- RTL: none planned. Section Clock tree and timing budgets sized the stages for 12 to 15 levels of
+  simple gates at 674 ps and split the lane multipliers in two; the deepest cones are 16 to 20
+  levels of mostly simple cells, and the table needs under 8% of their delay. An RTL change is
+  made only if a group still misses after the placement repair of the first run with SLVT, and
+  only in the group that a timing report names.
+
+SLVT share
+----------
+
+At most 35% of the standard cells may be SLVT, measured by ``scripts/check_vt_share.tcl`` on the
+placed, clock-tree and final layouts. Taps, fill and the macros are not counted; the spare cells
+are, as RVT cells, since they stand in the layout like any other. Synthesis maps with RVT and LVT
+only, as for release 1.2. From placement on, timing repair may also use SLVT, except
+``repair_design`` (slew, capacitance and long wires), so that SLVT goes only to cells on paths
+that need it. Flops and clock gates stay RVT or LVT and the clock tree LVT. The failing cones of
+the table hold a few thousand cells; we expect 10% to 20% SLVT. If the placed layout is over 35%,
+the cells of that layout with SLVT and more than 30 ps of setup slack go back to LVT before the
+tree.
+
+RTL
+---
+
+The RTL is release 1.2's. A change would be a patch applied to a copy of release 1.2's RTL in the
+tree, with the timing report that asks for it. The result stream must stay equal to release 1.2's
+word for word; an added stage would shift it by one cycle, and the latency must stay within 304
+cycles (release 1.2 has 296) with a throughput of one result per slot. The register map and ID do
+not change.
+
+Floorplan
+---------
+
+Die, core, rows and keep-out are release 1.2's, and every pin is placed from the committed pin
+table of release 1.2's final DEF (``flow/outlines/noise_cut_met_sram128_pins.csv``, written by
+``scripts/pin_table.py``), as in release 1.6. The eight macros stay where release 1.2 has them,
+four face-to-face pairs along the north edge with their read outputs facing the lane band: no SRAM
+path is near its limit, and the failing groups are the lanes and group sums, which the pairs feed
+from above, and the west strip's statistics and threshold unit, next to the tower pins. Release
+1.2 was 62.0% utilized; with faster cells of the same size and some upsizing we expect 63% to 65%,
+stated from the floorplan and final reports in the run record.
+
+Spare cells
+-----------
+
+Spare cells are placed as islands in a grid over the standard-cell area, before scan stitching and
+global placement, and fixed there, so that the design's cells are placed around them. The islands
+stand in the lane band at three heights and about 40 um apart across the width, in each macro
+pair's channel and in the east strip above the keep-out, so that every standard cell is within
+30 um of an island (half the diagonal of a 40 x 28 um cell of the grid is 24 um). Each island
+holds:
+
+=========================  ========  ================================================
+kind                       count     cell
+=========================  ========  ================================================
+inverter                   2         ``INVx2``
+buffer                     2         ``BUFx2``
+NAND2, NOR2                2 each    ``NAND2x1``, ``NOR2x1``
+AND2, OR2                  2 each    ``AND2x2``, ``OR2x2``
+AOI21, OAI21               2 each    ``AOI21x1``, ``OAI21x1``
+XOR2                       2         ``XOR2x1``
+2:1 multiplexer            2         ``AO22x1`` (the kit has no MUX2; with a spare inverter for
+                                     the select it makes one)
+flop                       2         ``DFFHQNx1``, the design's flop before scan; the design's
+                                     resets are synchronous, so no reset pin is needed
+clock gate                 1         ``ICGx1``, the design's gate
+tie cells                  2 or more ``TIELOx1``
+=========================  ========  ================================================
+
+all RVT, about 25 cells an island and 1% to 2% of the cells in all. Every spare is named
+``spare_<island>_<kind><n>``, so ``get_cells spare_*`` finds them, and its island's place is in
+the name. Every input, a flop's clock and a gate's clock, enable and test enable included, is tied
+low through the island's own tie cells, none driving more than 16 pins, and every output is left
+unconnected. The spares are created after scan insertion, which therefore leaves their flops
+without a scan twin and their gate's test enable tied, and the chains are stitched from the scan
+flops only, so no spare joins a chain. Their clock pins are on tie nets, so none is a sink of the
+clock tree. Spares and their tie nets are ``dont_touch`` so that no repair buffers or resizes them.
+
+If the sign-off command's structure check lists their constant outputs, those are listed in the
+configuration's ``[[allow]]`` with the reason. If a check refuses them, the reason is read first;
+a ``tool:`` row is written only where the command itself is wrong.
+
+Power, IR and hold
+------------------
+
+Dynamic power scales with the clock, 674/623 = 1.082. Release 1.4's full-load standard-cell
+power of 20.06 mW (``make power-ratios``) gives about 21.7 mW, and some upsizing and the added
+hold buffers about 22 to 23 mW. SLVT leaks about ten times LVT at TT (10.1 against 1.0 nW for a
+NAND2x1), so 10,000 to 20,000 SLVT cells add 0.1 to 0.3 mW. Partial load should stay near
+release 1.4's 46% and idle rise from 1.6% to about 2% to 3%, far below 15%. At least 92% of flops
+stay gated, as the gates are the RTL's.
+
+The IR drop scales with the total: release 1.2's 77.0 mW gives 2.25% on VDD, and about 84 mW
+(cells, the SRAMs' Liberty power at the faster clock and 8 x 3.25 mW) about 2.45%, within 3%. The
+grid and its feed points are release 1.2's.
+
+Hold is repaired at FF as before. SLVT cells shorten short paths too, so hold buffers rise, most
+at the SRAM inputs, which need 50 ps of hold at every corner. Repair keeps its 20 ps of setup in
+hand and its hold margin; the hold buffers are not SLVT.
+
+Checks of the speed grade
+-------------------------
+
+The sign-off command judges it with every check at 623 ps. Our own checks are release 1.2's, run
+in the speed grade's tree (bench with probes, scan shift through every chain, reset X check,
+power ratios and gated flops, clock report, view check, flow result, floorplan), and four more:
+the SLVT share; pins and outline against release 1.2's (its abstract, final DEF and the pin
+table); the result stream against release 1.2's, word and cycle; and the spare cells (count and
+kinds of each island, spread, tie-offs, no spare in a chain or on a clock net). Each is seen to
+fail on a bad input. ``make fast-power-ratios``, ``fast-power-cells`` and ``fast-sram-paths`` give
+the measurements beside release 1.4's.
+
+
 Verification
 ============
 
