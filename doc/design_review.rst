@@ -603,3 +603,98 @@ tracks for the write word) showed no fault.
      - The plan gives the current per area (14.5 to 10.3 uA/um²) and the north overhang's
        current (20 mA against 56 mA), and names the north end of a channel as the worst point.
      - the sign-off command's ir check on release 1.6
+
+Rows N1 to N6 come from a review of release 1.7's plan (specification, section Release 1.7: the
+faster speed grade at 623 ps). The review was kept apart from the drafting of the plan. It worked
+cases through the plan on release 1.4's routed layout with the sign-off command's SS and FF
+parasitics. For the four worst endpoints of each path group, it swapped the cells of the worst
+path to LVT and then to SLVT and timed the endpoint again. It took every cell whose output has
+less than 61 ps of setup slack at 674 ps (10 ps in hand at 623 ps) to SLVT and timed setup at SS,
+hold at FF and leakage at TT. It added a tied spare flop, clock gate and NAND2 to the database and
+ran check_setup, and it read the sign-off command's audit, structure and equivalence checks. It
+also worked the island grid against release 1.2's rows, keep-out and channels, and grepped the
+tree and the derivative's patch for 674, 0.674 and 337. Several cases showed no fault. Hold at FF
+went from +6.9 to +5.2 ps with the 13,785 setup-critical cells in SLVT, and the SRAM inputs did
+not move (64 pins under 20 ps, the worst at +8.6 ps). Their leakage at TT rose by 0.10 mW. The IR
+drop comes to 2.45% at 84 mW. The result ports keep +23 ps. The sign-off command's audit skips
+clock pins tied to a constant, so the spares need no entry. Its structure check judges constant
+outputs at ports only, and TIELOx1 has no max_capacitance in Liberty. Release 1.2's gated share
+(11,571 of 11,605 flops) stays above 99% with the spare flops counted. The patch moves the
+period, the crossing and reset bounds, the view scripts, design.json and the power period to
+623 ps. The 337 ps scan-port delays that are left are stricter than half of 623 ps. The
+crossing run stays at 674 ps through its own plusarg, because the bench's replay allows no other
+period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - The worst tower-input endpoint cannot be closed with the plan's levers.
+     - It is ``u_input.u_input_gate.u_cell/ENA``, four cells from ``tower_valid`` and not nine
+       levels. The gate's clock arrives at 215 ps at SS, 177 ps ahead of the 391.6 ps mean arrival
+       that the 270 ps budget counts from, and the RVT ICGx1 needs 63.5 ps of setup. With the
+       port buffer and all three cells in SLVT, the slack goes from +34.2 to +49.2 ps at 674 ps,
+       which is -1.8 ps at 623 ps. The dont-use list bars ICGx1 in LVT and SLVT, so "clock gates
+       stay RVT or LVT" is not open to the flow.
+     - The speed grade frees ICGx1 in LVT in its dont-use list (+63.3 ps at 674 ps, +12.3 ps at
+       623 ps for this gate), and the flow takes every clock gate whose enable misses its margin
+       after setup repair to LVT. The plan's table gives the real depth.
+     - ``make fast-path-groups`` after placement, and the sign-off command's setup check at SS
+   * - N2
+     - Spare flops that are ``dont_touch`` stop the clock tree builder.
+     - The plan makes every spare ``dont_touch``. That is 38 flops in 19 islands. The sign-off
+       command's notes on this kit record ODB-0370 from the tree builder for a ``dont_touch``
+       spare flop, so the first run would stop at the tree stage. This was not rerun here.
+     - Only the gates, the clock gate and the tie nets are ``dont_touch``. The spare flops are
+       left free. The spare check holds every spare to its master, its island and a fixed place.
+     - the tree stage of the first run, and ``make fast-spares``
+   * - N3
+     - The floorplan check fails on the spare flops.
+     - ``scripts/check_floorplan.tcl`` counts as a register every core cell with a CLK pin that
+       is not an ICG. Its targets ``scan-flops`` and ``scan-coverage`` want each such cell to be
+       a scan flop in a chain, so the 38 DFFHQNx1 spares fail both. The patch does not change
+       ``is_register``.
+     - The check leaves cells named ``spare_*`` out of its registers. The spare check shows that
+       no spare is a scan flop or on a chain or scan-enable net.
+     - ``make fast-floorplan``, and ``tests/spare_faults.sh``, whose spare flop swapped to its scan
+       twin on ``scan_en`` the spare check refuses
+   * - N4
+     - The grid gives fewer than 1% spare cells.
+     - The plan's grid has 19 islands: 15 in the lane band less the one in the keep-out, 4 in the
+       channels and 1 in the east strip. An island ties 51 input pins, so at 16 pins a tie it
+       needs 4 TIELOx1, not 2, and holds 27 cells. That is 513 cells, 0.81% of release 1.4's
+       63,588 placed cells (0.91% of 56,106 synthesized). With the plan's 25 cells an island it
+       is 475 cells, 0.75%.
+     - A finer grid (six columns and four heights in the lane band, 28 islands in all) and three
+       of each gate kind with five tie cells, 38 cells an island. That is 1,064 spares, 1.86% of
+       the standard cells at the floorplan and about 1.6% of a routed layout's. The share counts
+       the layout's standard cells, spares included.
+     - ``make fast-spares``, which counts against the placed cells
+   * - N5
+     - The plan's figures for the SLVT lever are off.
+     - 13,785 cells have less than 61 ps of slack at 674 ps. 12,437 of them are LVT already and
+       1,348 RVT, so RVT to LVT is hardly open. With all of them in SLVT, every ``clk_core``
+       endpoint but N1's is at +63.4 ps or more at 674 ps, with 21.7% SLVT, not 10% to 20%.
+       1,263 endpoints need work, not 994. Release 1.4 is 54.1% RVT (34,384 of 63,588), not 57%.
+       The worst lane endpoint (``sine_low_p6[20]``) gains 34.5 ps, not 49, from its own path's
+       16 cells in SLVT. Its side paths must go too.
+     - The plan puts the lever as LVT to SLVT on about 14,000 cells (about 22%, with 8,500 cells
+       below the 35% ceiling) and counts the endpoints at the 61 ps cut.
+     - ``scripts/check_vt_share.tcl`` on the placed layout, and ``make fast-path-groups``
+   * - N6
+     - The spread figure ignores the keep-out and the routed distance.
+     - A 40 x 28 um grid cell leaves 34 um of wire (20 + 14) from its middle to the island. With
+       the columns spread evenly (37 um) and the keep-out's island dropped, the corner at
+       (157.1, 1.2) um is 29.8 um from the nearest island in a straight line and 40 um along the
+       wires.
+     - The stage and the spare check measure the distance along the wires (x plus y), which is
+       what a metal fix runs. The grid point in the keep-out is dropped, and with the finer grid
+       the keep-out's west corner is 25.0 um from the nearest island.
+     - the spare stage's report and ``make fast-spares``

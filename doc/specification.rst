@@ -988,7 +988,7 @@ The start is release 1.4's final layout at SS with the SRAM derated by the corne
 674 ps. ``make path-groups`` lists every ``clk_core`` endpoint below a cut of setup slack, with
 its worst path's startpoint, logic depth and group (``runs/path_groups_release_1_4.txt``). With
 the cut at 51 ps, the time that 623 ps takes away, it finds 994 endpoints that would fail with no
-change. For the same clock on both ends the capture edge moves by 51 ps, and so does a port path
+change, and with 10 ps kept in hand (a cut of 61 ps) 1,263 endpoints need work. For the same clock on both ends the capture edge moves by 51 ps, and so does a port path
 under a fixed budget, since the budget stays and the period shrinks.
 
 ==================================  =========  ============  ======  ================================
@@ -1003,7 +1003,7 @@ result unit (square root, MET)      38         +16.6 ps      20      44 ps
 statistics (S1, S2 sums)            45         +26.0 ps      16      35 ps
 tower input to statistics           9          +33.4 ps      17      28 ps
 threshold unit (radicand)           7          +29.6 ps      16      31 ps
-tower input ports (270 ps budget)   2          +34.2 ps      9       27 ps
+tower input ports (270 ps budget)   2          +34.2 ps      4       27 ps
 ==================================  =========  ============  ======  ================================
 
 The other groups that bound a faster clock have room already. With the cut at 150 ps (``make
@@ -1018,10 +1018,19 @@ clock; they start above +450 ps.
 Each group gains its time as follows:
 
 - SLVT cells. At SS a two-input NAND of the kit is 18% faster in LVT than in RVT and another 14%
-  faster in SLVT (25.1, 20.5 and 17.6 ps at a middle slew and load). Release 1.4 is 57% RVT by
-  count (synthesis maps with RVT first). The cones of the groups above, which are 9 to 20 levels,
-  need 3% to 8% of their delay back, which RVT to LVT or LVT to SLVT on their critical cells gives.
-  This is the main lever for every group in the table.
+  faster in SLVT (25.1, 20.5 and 17.6 ps at a middle slew and load). Release 1.4 is 54.1% RVT by
+  count (34,384 of 63,588 placed cells), but its 13,785 cells with less than 61 ps of setup slack
+  are 90% LVT already, so the lever is LVT to SLVT on those cells. With all of them in SLVT, every
+  ``clk_core`` endpoint but the tower-input gate below reaches +63.4 ps at 674 ps, with 21.7% of
+  the cells SLVT (design review, row N5). The worst lane path gains only 34.5 ps from its own 16
+  cells in SLVT, so its side paths must go too. This is the main lever for every group in the
+  table.
+- The tower-input group's worst endpoint is the enable of the tower input's clock gate, four cells
+  from ``tower_valid``. The gate sits at the root of the datapath clock, so its clock arrives
+  177 ps ahead of the mean arrival that the 270 ps budget counts from, and the RVT ICGx1 needs
+  63.5 ps of setup. All its path in SLVT still leaves -1.8 ps at 623 ps. The speed grade therefore
+  frees ICGx1 in LVT, which gives +12.3 ps (row N1), and the flow takes every clock gate whose
+  enable misses its margin after setup repair to LVT.
 - Synthesis at 623 ps. The netlist is mapped for the new period, so the adders and multipliers
   get faster structures where the clock asks for them, before any placement.
 - Sizing and placement. Timing-driven placement and repair at 623 ps, as for release 1.2 at
@@ -1040,12 +1049,11 @@ SLVT share
 At most 35% of the standard cells may be SLVT, measured by ``scripts/check_vt_share.tcl`` on the
 placed, clock-tree and final layouts. Taps, fill and the macros are not counted; the spare cells
 are, as RVT cells, since they stand in the layout like any other. Synthesis maps with RVT and LVT
-only, as for release 1.2. From placement on, timing repair may also use SLVT, except
-``repair_design`` (slew, capacitance and long wires), so that SLVT goes only to cells on paths
-that need it. Flops and clock gates stay RVT or LVT and the clock tree LVT. The failing cones of
-the table hold a few thousand cells; we expect 10% to 20% SLVT. If the placed layout is over 35%,
-the cells of that layout with SLVT and more than 30 ps of setup slack go back to LVT before the
-tree.
+only, as for release 1.2. From placement on, setup repair may also use SLVT, while slew, load and
+hold repair may not, so that SLVT goes only to cells on paths that need it. Flops and clock gates
+stay RVT or LVT (SLVT flops and gates are barred) and the clock tree LVT. We expect about 22% SLVT,
+which leaves about 8,500 cells below the ceiling. If the placed layout is over 35%, the cells of
+that layout with SLVT and more than 30 ps of setup slack go back to LVT before the tree.
 
 RTL
 ---
@@ -1072,37 +1080,43 @@ Spare cells
 -----------
 
 Spare cells are placed as islands in a grid over the standard-cell area, before scan stitching and
-global placement, and fixed there, so that the design's cells are placed around them. The islands
-stand in the lane band at three heights and about 40 um apart across the width, in each macro
-pair's channel and in the east strip above the keep-out, so that every standard cell is within
-30 um of an island (half the diagonal of a 40 x 28 um cell of the grid is 24 um). Each island
-holds:
+global placement, and fixed there, so that the design's cells are placed around them. The stage
+(``flow/spares.tcl``) derives the places from the rows, macros, halos and blockages. The lane band
+gets a grid of six columns and four heights (30.9 x 21.1 um), less the point in the keep-out, and
+each macro pair's channel and the east strip above the keep-out get one island, 28 in all. Every
+standard cell must be within 30 um of an island along the wires, that is in x plus y, which is
+what a metal fix runs (row N6). The farthest site is 25.0 um from one, at the keep-out's west
+corner. Each island holds:
 
 =========================  ========  ================================================
 kind                       count     cell
 =========================  ========  ================================================
-inverter                   2         ``INVx2``
-buffer                     2         ``BUFx2``
-NAND2, NOR2                2 each    ``NAND2x1``, ``NOR2x1``
-AND2, OR2                  2 each    ``AND2x2``, ``OR2x2``
-AOI21, OAI21               2 each    ``AOI21x1``, ``OAI21x1``
-XOR2                       2         ``XOR2x1``
-2:1 multiplexer            2         ``AO22x1`` (the kit has no MUX2; with a spare inverter for
+inverter                   3         ``INVx2``
+buffer                     3         ``BUFx2``
+NAND2, NOR2                3 each    ``NAND2x1``, ``NOR2x1``
+AND2, OR2                  3 each    ``AND2x2``, ``OR2x2``
+AOI21, OAI21               3 each    ``AOI21x1``, ``OAI21x1``
+XOR2                       3         ``XOR2x1``
+2:1 multiplexer            3         ``AO22x1`` (the kit has no MUX2; with a spare inverter for
                                      the select it makes one)
 flop                       2         ``DFFHQNx1``, the design's flop before scan; the design's
                                      resets are synchronous, so no reset pin is needed
 clock gate                 1         ``ICGx1``, the design's gate
-tie cells                  2 or more ``TIELOx1``
+tie cells                  5         ``TIELOx1``, each driving at most 16 pins
 =========================  ========  ================================================
 
-all RVT, about 25 cells an island and 1% to 2% of the cells in all. Every spare is named
-``spare_<island>_<kind><n>``, so ``get_cells spare_*`` finds them, and its island's place is in
-the name. Every input, a flop's clock and a gate's clock, enable and test enable included, is tied
-low through the island's own tie cells, none driving more than 16 pins, and every output is left
-unconnected. The spares are created after scan insertion, which therefore leaves their flops
-without a scan twin and their gate's test enable tied, and the chains are stitched from the scan
-flops only, so no spare joins a chain. Their clock pins are on tie nets, so none is a sink of the
-clock tree. Spares and their tie nets are ``dont_touch`` so that no repair buffers or resizes them.
+all RVT, 38 cells an island and 1,064 in all, which is 1.86% of the standard cells at the floorplan
+and about 1.6% once repair and the clock tree have added theirs (row N4). Every spare is named
+``spare_<island>_<kind>_<n>`` (``spare_b11_nand2_1``), so ``get_cells spare_*`` finds them, and its
+island's place is in the name. Every input, a flop's clock and a gate's clock, enable and test
+enable included, is tied low through the island's own tie cells, none driving more than 16 pins, and
+every output is left unconnected. The spares are created after scan insertion, which therefore
+leaves their flops without a scan twin and their gate's test enable tied, and the chains are
+stitched from the scan flops only, so no spare joins a chain. Their clock pins are on tie nets, so
+none is a sink of the clock tree. The spare gates, the spare clock gate and the tie nets are
+``dont_touch``, so that no repair buffers or resizes them. The spare flops are not, since the tree
+builder stops at a ``dont_touch`` flop (row N2). The floorplan check leaves the spares out of its
+registers, whose chains it checks, and the spare check shows that they are in none (row N3).
 
 If the sign-off command's structure check lists their constant outputs, those are listed in the
 configuration's ``[[allow]]`` with the reason. If a check refuses them, the reason is read first;
