@@ -402,7 +402,7 @@ include tools/xcheck.mk
 # netlist with the RTL, and the reset X check.
 SIGNOFF_CONFIG := signoff/noise_cut_met.toml
 
-.PHONY: ci ci-releases ci-model ci-function ci-flow ci-early ci-floorplan ci-eco ci-lanes8 ci-timing-eco ci-sram128
+.PHONY: ci ci-releases ci-model ci-function ci-flow ci-early ci-floorplan ci-eco ci-lanes8 ci-timing-eco ci-sram128 ci-fast
 
 CI_LOGS := build/ci_logs
 
@@ -410,15 +410,18 @@ CI_LOGS := build/ci_logs
 # The patched copies are made first, since the halves share release 1.2's.
 ci:
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory eco-tree lanes8-tree sram128-tree
+	@$(MAKE) --no-print-directory eco-tree lanes8-tree sram128-tree fast-tree
 	@failed=0; \
 	$(MAKE) --no-print-directory ci-lanes8 > $(CI_LOGS)/lanes8.log 2>&1 & lanes8=$$!; \
 	$(MAKE) --no-print-directory ci-sram128 > $(CI_LOGS)/sram128.log 2>&1 & sram128=$$!; \
+	$(MAKE) --no-print-directory ci-fast > $(CI_LOGS)/fast.log 2>&1 & fast=$$!; \
 	$(MAKE) --no-print-directory ci-releases || failed=1; \
 	wait $$lanes8 || failed=1; \
 	wait $$sram128 || failed=1; \
+	wait $$fast || failed=1; \
 	echo "== release 1.3, eight-lane derivative"; cat $(CI_LOGS)/lanes8.log; \
 	echo "== release 1.6, four 256x128 SRAMs"; cat $(CI_LOGS)/sram128.log; \
+	echo "== release 1.7, speed grade at 623 ps"; cat $(CI_LOGS)/fast.log; \
 	exit $$failed
 
 ci-releases: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift \
@@ -521,6 +524,21 @@ ci-sram128: sram128-tree
 	python3 scripts/pin_table.py check $(SRAM128_BUILD)/final.def --table $(SRAM128_PIN_TABLE)
 	$(SRAM128_MAKE) equiv
 
+# Release 1.7: the sign-off command's functional checks at 623 ps, the result stream against
+# release 1.2's, its flow at full size through detailed routing with the router, slack and SLVT
+# checks, the early check of its placed layout, its floorplan check, its pins against the table,
+# the spare cells with the damaged layouts that their check refuses, and equivalence
+ci-fast: fast-tree
+	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast_function
+	$(MAKE) --no-print-directory fast-stream FAST_STREAM_TREES=
+	$(FAST_MAKE) ci-flow
+	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place.def --out build/signoff/ci_fast_early
+	$(FAST_MAKE) ci-floorplan
+	python3 scripts/pin_table.py check $(FAST_BUILD)/final.def --table $(SRAM128_PIN_TABLE)
+	LAYOUT=$(FAST_BUILD)/final.odb $(CHECK_RUN) scripts/check_spares.tcl
+	CHECK_RUN='$(CHECK_RUN)' tests/spare_faults.sh $(FAST_BUILD)/final.odb
+	$(FAST_MAKE) equiv
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
 
@@ -552,6 +570,7 @@ signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory lanes8-signoff > $(SIGNOFF_LOGS)/lanes8.log 2>&1 & lanes8=$$!; \
+	$(MAKE) --no-print-directory fast-final > $(SIGNOFF_LOGS)/fast_final.log 2>&1 & fast=$$!; \
 	if $(MAKE) --no-print-directory final > $(SIGNOFF_LOGS)/final.log 2>&1; then \
 	  $(MAKE) --no-print-directory signoff-frozen > $(SIGNOFF_LOGS)/frozen.log 2>&1 & frozen=$$!; \
 	  if $(MAKE) --no-print-directory eco-final-files > $(SIGNOFF_LOGS)/eco_final.log 2>&1; then \
@@ -561,12 +580,15 @@ signoff:
 	    wait $$eco || failed=1; \
 	    $(MAKE) --no-print-directory sram128-signoff-on-final > $(SIGNOFF_LOGS)/sram128.log 2>&1 & sram128=$$!; \
 	    $(MAKE) --no-print-directory power-eco-signoff-on-final > $(SIGNOFF_LOGS)/power_eco.log 2>&1 || failed=1; \
+	    wait $$fast || failed=1; fast=; \
+	    $(MAKE) --no-print-directory fast-signoff-on-final > $(SIGNOFF_LOGS)/fast.log 2>&1 || failed=1; \
 	    wait $$sram128 || failed=1; \
 	  else \
 	    failed=1; echo "release 1.2: the ECO failed ($(SIGNOFF_LOGS)/eco_final.log)" > $(SIGNOFF_LOGS)/eco.log; \
 	    echo "release 1.4: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
 	    echo "release 1.5: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
 	    echo "release 1.6: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
+	    echo "release 1.7: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/fast.log; \
 	  fi; \
 	  wait $$frozen || failed=1; \
 	else \
@@ -575,14 +597,17 @@ signoff:
 	  echo "release 1.4: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
 	  echo "release 1.5: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
 	  echo "release 1.6: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
+	  echo "release 1.7: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/fast.log; \
 	fi; \
 	if [ -n "$$lanes8" ]; then wait $$lanes8 || failed=1; fi; \
+	if [ -n "$$fast" ]; then wait $$fast || failed=1; fi; \
 	echo "== release 1.1, frozen sources"; cat $(SIGNOFF_LOGS)/frozen.log; \
 	echo "== release 1.2, functional ECO"; cat $(SIGNOFF_LOGS)/eco.log; \
 	echo "== release 1.3, eight-lane derivative"; cat $(SIGNOFF_LOGS)/lanes8.log; \
 	echo "== release 1.4, re-timed with the SRAM at its corner ratios"; cat $(SIGNOFF_LOGS)/timing_eco.log; \
 	echo "== release 1.5, power recovery on release 1.4's layout"; cat $(SIGNOFF_LOGS)/power_eco.log; \
 	echo "== release 1.6, four 256x128 SRAMs"; cat $(SIGNOFF_LOGS)/sram128.log; \
+	echo "== release 1.7, speed grade at 623 ps"; cat $(SIGNOFF_LOGS)/fast_final.log $(SIGNOFF_LOGS)/fast.log; \
 	exit $$failed
 
 # Release 1.2's final files, made by its ECO on release 1.1's
@@ -1307,3 +1332,175 @@ sram128-stream-fault: $(SRAM128_STREAM_TREES)
 	tests/stream_faults.sh $(SRAM128_STREAM_DIR)/fault/sustained.stream $(SRAM128_STREAM_DIR)/fault/damaged
 
 include tools/stream.mk
+
+# Release 1.7: the speed grade at 623 ps
+# Release 1.2's sixteen-lane block laid out from its RTL at 623 ps, in release 1.2's die and pins,
+# with spare cells. The copy takes release 1.2's patch and release 1.4's SRAM derate, then the
+# flow patch, which holds the 623 ps constraints, SLVT for setup repair, the spare-cell stage and
+# the pin table. The bench and power runs of the copy take the faster clock.
+FAST_TREE := build/fast/tree
+FAST_BUILD := $(FAST_TREE)/$(BUILD)
+FAST_CONFIG := signoff/$(DESIGN)_fast.toml
+FAST_FLOW_PATCH := derivative/fast_flow.patch
+FAST_PERIOD_NS := 0.623
+FAST_MAKE = $(MAKE) --no-print-directory -C $(FAST_TREE) SOURCE_ROOT=$(CURDIR) POWER_PERIOD_NS=$(FAST_PERIOD_NS) \
+    HANDOFF_PATCHES="$(ECO_PATCH) $(TIMING_PATCH) $(FAST_FLOW_PATCH)"
+FAST_STREAM_DIR := build/fast/stream
+FAST_STREAM_TREES ?= eco-tree fast-tree
+FAST_RELEASE_1_2 ?= eco-final
+
+.PHONY: fast-tree fast-synth fast-place fast-route fast-final fast-signoff fast-signoff-on-final fast-early \
+    fast-timing fast-handoff fast-check-views fast-floorplan fast-pins fast-pins-fault fast-abstract \
+    fast-stream fast-sram-paths fast-power-ratios fast-power-cells fast-path-groups fast-spares \
+    fast-spares-fault fast-vt-share
+fast-tree: $(FAST_TREE)/tree.stamp
+
+# The copy is made again only when a tracked file or a patch changes in content.
+$(FAST_TREE)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH) $(TIMING_PATCH) $(FAST_FLOW_PATCH); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  find $(FAST_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
+	  git ls-files -z | xargs -0 cp --parents -t $(FAST_TREE); \
+	  for patch in $(ECO_PATCH) $(TIMING_PATCH) $(FAST_FLOW_PATCH); do \
+	    patch -p1 -s -d $(FAST_TREE) --no-backup-if-mismatch < $$patch; \
+	  done; \
+	  mv $@.new $@; echo "fast: $(FAST_TREE) patched"; fi
+
+fast-synth: fast-tree
+	$(FAST_MAKE) synth
+
+fast-place: fast-tree
+	$(FAST_MAKE) place
+
+fast-route: fast-tree
+	$(FAST_MAKE) route
+
+fast-final: fast-tree
+	$(FAST_MAKE) final views
+
+# The sign-off command on the speed grade's configuration, then our own checks: those of release
+# 1.2 in the copy (the copy's own-checks add the SLVT share and the spare cells), its pins against
+# the committed table, its boundary against release 1.2's abstract, and its result stream against
+# release 1.2's. The speed grade has sixteen lanes only, so the bench at L = 8 is left out.
+FAST_OWN_CHECKS := bench-probes scan-shift xcheck power-ratios clock-report check-views
+
+define FAST_SIGNOFF
+	@failed=0; \
+	signoff run $(FAST_CONFIG) --out build/signoff/$(DESIGN)_fast -j $(SIGNOFF_JOBS) --record || failed=1; \
+	$(FAST_MAKE) own-checks OWN_CHECKS="$(FAST_OWN_CHECKS)" XCHECK_LANES=16 || failed=1; \
+	$(MAKE) --no-print-directory fast-pins || failed=1; \
+	$(MAKE) --no-print-directory fast-abstract $(1) || failed=1; \
+	$(MAKE) --no-print-directory fast-stream $(1) || failed=1; \
+	exit $$failed
+endef
+
+fast-signoff: fast-final $(FAST_RELEASE_1_2)
+	$(call FAST_SIGNOFF)
+
+# Within make signoff, which has built release 1.2's final files and views already and is checking
+# its copy at the same time, so that no target here names it
+fast-signoff-on-final: fast-tree
+	$(FAST_MAKE) final views
+	$(call FAST_SIGNOFF,FAST_STREAM_TREES= FAST_RELEASE_1_2=)
+
+# While the layout is worked on: the early run on the placed layout, and the timing groups on the
+# routed one
+fast-early: fast-place
+	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place.def --out build/signoff/fast_early
+
+fast-timing: fast-final
+	signoff run $(FAST_CONFIG) --only lock,corners,parasitics,slack,electrical,clocks \
+	    --out build/signoff/fast_timing -j $(SIGNOFF_JOBS)
+
+fast-handoff: fast-final
+	$(FAST_MAKE) handoff RUN=$(RUN)
+
+fast-check-views: fast-final
+	$(FAST_MAKE) check-views RUN=$(RUN)
+
+# The floorplan check on the placed and final layouts, with its damaged layouts
+fast-floorplan: fast-final
+	$(FAST_MAKE) ci-floorplan
+
+# Pins, outline and keep-out against release 1.2's: the final DEF and abstract against the pin
+# table, and the abstract and DEF against release 1.2's own
+fast-pins: fast-final
+	python3 scripts/pin_table.py check $(FAST_BUILD)/final.def --table $(SRAM128_PIN_TABLE)
+	python3 scripts/pin_table.py check $(FAST_BUILD)/views/$(DESIGN).lef --table $(SRAM128_PIN_TABLE)
+
+fast-pins-fault: fast-final
+	tests/pin_table_faults.sh $(FAST_BUILD)/final.def $(FAST_BUILD)/views/$(DESIGN).lef $(SRAM128_PIN_TABLE) \
+	    build/check/fast_pin_table_faults
+
+fast-abstract: $(FAST_RELEASE_1_2) fast-final
+	python3 scripts/compare_abstracts.py $(ECO_BUILD)/views/$(DESIGN).lef $(FAST_BUILD)/views/$(DESIGN).lef \
+	    --reference-def $(ECO_BUILD)/final.def --derivative-def $(FAST_BUILD)/final.def \
+	    --names "release 1.2" "release 1.7"
+
+# Result streams of the bench's runs on release 1.2's RTL and on the speed grade's, word for word
+# and cycle for cycle
+fast-stream: $(FAST_STREAM_TREES)
+	$(call STREAM_LOGS,$(ECO_TREE),$(FAST_STREAM_DIR)/release_1.2,$(STREAM_RUNS))
+	$(call STREAM_LOGS,$(FAST_TREE),$(FAST_STREAM_DIR)/release_1.7,$(STREAM_RUNS))
+	@failed=0; \
+	for run in $(STREAM_RUNS); do \
+	  if [ "$$(tail -n 1 $(FAST_STREAM_DIR)/release_1.2/$$run.log)" != "BENCH PASS" ]; then \
+	    echo "stream $$run: release 1.2's run failed its bench ($(FAST_STREAM_DIR)/release_1.2/$$run.log)"; failed=1; \
+	  fi; \
+	  python3 scripts/compare_result_streams.py $(FAST_STREAM_DIR)/release_1.2/$$run.stream \
+	      $(FAST_STREAM_DIR)/release_1.7/$$run.stream --run $$run --names "release 1.2" "release 1.7" || failed=1; \
+	done; \
+	exit $$failed
+
+# Measurements beside release 1.4's, with the speed grade's sign-off parasitics
+FAST_PARASITICS ?= build/signoff/$(DESIGN)_fast/parasitics
+
+fast-sram-paths: fast-final
+	$(FAST_MAKE) sram-paths SRAM_PATHS_FROM=$(abspath $(FAST_BUILD)) \
+	    SRAM_PATHS_PARASITICS=$(abspath $(FAST_PARASITICS)) SRAM_PATHS_CONSTRAINTS=constraints \
+	    SRAM_PATHS_REPORT=build/sram_paths/sram_paths.csv
+
+fast-power-ratios: fast-final
+	$(FAST_MAKE) power-ratios
+
+fast-power-cells: fast-final
+	$(FAST_MAKE) power-cells POWER_CELLS_TREE=. POWER_CELLS_DIR=build/power_cells
+
+fast-path-groups: fast-final
+	$(MAKE) --no-print-directory path-groups PATH_GROUPS_FROM=$(FAST_BUILD) PATH_GROUPS_PARASITICS=$(FAST_PARASITICS) \
+	    PATH_GROUPS_CONSTRAINTS=$(FAST_TREE)/constraints PATH_GROUPS_CUT_PS=$(or $(FAST_GROUPS_CUT_PS),30) \
+	    PATH_GROUPS_OUT=build/path_groups/release_1_7 VT_FLAVORS="R L SL"
+
+# SLVT share of the placed, clock-tree and final layouts
+fast-vt-share: fast-tree
+	for stage in place cts final; do \
+	  if [ -e $(FAST_BUILD)/$$stage.odb ]; then echo "$$stage:"; LAYOUT=$(FAST_BUILD)/$$stage.odb $(CHECK_RUN) scripts/check_vt_share.tcl | tail -n 2; fi; \
+	done
+
+# Spare cells of the final layout, with their table, and the damaged layouts that the check refuses
+fast-spares: fast-final
+	LAYOUT=$(FAST_BUILD)/final.odb SPARE_TABLE=$(FAST_BUILD)/spares.csv $(CHECK_RUN) scripts/check_spares.tcl
+
+fast-spares-fault: fast-final
+	CHECK_RUN='$(CHECK_RUN)' tests/spare_faults.sh $(FAST_BUILD)/final.odb
+
+# Pictures of the speed grade for its run record: the routed layout, the cells by threshold
+# flavor and the spare cells
+FAST_PICTURE = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash
+
+runs/fast_layout.png: fast-tree
+	$(FAST_MAKE) $(BUILD)/final.png
+	magick $(FAST_BUILD)/final.png -resize 800x -colors 16 PNG8:$@
+
+runs/fast_vt.png: fast-tree
+	$(FAST_MAKE) $(BUILD)/final.def
+	DEF=$(FAST_BUILD)/final.def IMAGE=$(abspath $(FAST_BUILD))/vt.png $(FAST_PICTURE) flow/vt_picture.tcl \
+	    > $(FAST_BUILD)/picture_vt.log
+	magick $(FAST_BUILD)/vt.png -colors 16 PNG8:$@
+
+runs/fast_spares.png: fast-tree
+	$(FAST_MAKE) $(BUILD)/final.def
+	DEF=$(FAST_BUILD)/final.def IMAGE=$(abspath $(FAST_BUILD))/spares.png $(FAST_PICTURE) flow/spare_picture.tcl \
+	    > $(FAST_BUILD)/picture_spares.log
+	magick $(FAST_BUILD)/spares.png -colors 16 PNG8:$@
