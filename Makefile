@@ -530,7 +530,7 @@ ci-sram128: sram128-tree
 # the spare cells with the damaged layouts that their check refuses, and equivalence
 ci-fast: fast-tree
 	signoff run $(FAST_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_fast_function
-	$(MAKE) --no-print-directory fast-stream FAST_STREAM_TREES=
+	$(MAKE) --no-print-directory fast-stream-fault FAST_STREAM_TREES=
 	$(FAST_MAKE) ci-flow
 	signoff run $(FAST_CONFIG) --early $(FAST_BUILD)/place.def --out build/signoff/ci_fast_early
 	$(FAST_MAKE) ci-floorplan
@@ -1351,7 +1351,7 @@ FAST_RELEASE_1_2 ?= eco-final
 
 .PHONY: fast-tree fast-synth fast-place fast-route fast-final fast-signoff fast-signoff-on-final fast-early \
     fast-timing fast-handoff fast-check-views fast-floorplan fast-pins fast-pins-fault fast-abstract \
-    fast-stream fast-sram-paths fast-power-ratios fast-power-cells fast-path-groups fast-spares \
+    fast-stream fast-stream-fault fast-sram-paths fast-power-ratios fast-power-cells fast-path-groups fast-spares \
     fast-spares-fault fast-vt-share
 fast-tree: $(FAST_TREE)/tree.stamp
 
@@ -1452,6 +1452,10 @@ fast-stream: $(FAST_STREAM_TREES)
 	      $(FAST_STREAM_DIR)/release_1.7/$$run.stream --run $$run --names "release 1.2" "release 1.7" || failed=1; \
 	done; \
 	exit $$failed
+
+# Damaged copies of the speed grade's sustained log, which the comparison must refuse
+fast-stream-fault: fast-stream
+	tests/stream_faults.sh $(FAST_STREAM_DIR)/release_1.7/sustained.stream $(FAST_STREAM_DIR)/damaged
 
 # Measurements beside release 1.4's, with the speed grade's sign-off parasitics
 FAST_PARASITICS ?= build/signoff/$(DESIGN)_fast/parasitics
