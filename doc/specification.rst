@@ -1120,7 +1120,9 @@ registers, whose chains it checks, and the spare check shows that they are in no
 
 If the sign-off command's structure check lists their constant outputs, those are listed in the
 configuration's ``[[allow]]`` with the reason. If a check refuses them, the reason is read first;
-a ``tool:`` row is written only where the command itself is wrong.
+a ``tool:`` row is written only where the command itself is wrong. The structure check judges
+constant outputs at ports only, and it passes with the spares, so no entry names them. The hand-off
+carries the spare table (name, master, place and island) that the spare check writes.
 
 Power, IR and hold
 ------------------
@@ -1149,7 +1151,14 @@ power ratios and gated flops, clock report, view check, flow result, floorplan),
 the SLVT share; pins and outline against release 1.2's (its abstract, final DEF and the pin
 table); the result stream against release 1.2's, word and cycle; and the spare cells (count and
 kinds of each island, spread, tie-offs, no spare in a chain or on a clock net). Each is seen to
-fail on a bad input. ``make fast-power-ratios``, ``fast-power-cells`` and ``fast-sram-paths`` give
+fail on a bad input.
+
+The bench runs at 623 ps under the sign-off command, except the crossing run, whose
+write-1-to-clear replay is recorded at 674 ps and which the bench refuses at any other period, so
+the crossing and write-1-to-clear cases are not run at the faster clock. Our own bench and result
+stream runs keep the bench's default of 674 ps for the same reason, and the stream of each run is
+compared with release 1.2's at the same period, since the crossings' timing in cycles follows the
+ratio of the clocks. ``make fast-power-ratios``, ``fast-power-cells`` and ``fast-sram-paths`` give
 the measurements beside release 1.4's.
 
 

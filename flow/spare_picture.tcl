@@ -38,12 +38,10 @@ proc draw_spares {} {
     }
     foreach {island box} [array get ::island_box] {
         lassign $box x1 y1 x2 y2
-        gui::add_label [expr {($x1 + $x2) / 2.0 / $::dbu}] [expr {$y2 / double($::dbu) + 0.6}] $island bottom white 9
+        gui::add_label [expr {($x1 + $x2) / 2.0 / $::dbu}] [expr {$y2 / double($::dbu) + 0.6}] $island "bottom center" white 9
     }
     gui::set_display_controls "*" visible false
-    gui::set_display_controls "Instances/StdCells" visible true
     gui::set_display_controls "Instances/Macro" visible true
-    gui::set_display_controls "Blockages/Placement" visible true
     gui::set_display_controls "Misc/Scale bar" visible true
     gui::fit
     save_image -width 1600 $::env(IMAGE)

@@ -33,6 +33,12 @@ modes = ["func"]
 input_pct = [0, 50]
 output_pct = [0, 50]
 
+# The bench runs at the design's 623 ps, except the crossing run (derivative/fast_design.json): its
+# write-1-to-clear replay is recorded at 674 ps, and the bench refuses any other period for it.
+
+# The spare cells have constant outputs that nothing reads. The structure check judges constant
+# outputs at ports only and passes with the spares, so no [[allow]] entry names them.
+
 # Power from the sustained run's steady state, which the bench marks with two figures. The bench
 # runs of release 1.7 name their case folder, and the sign-off command names each run by its
 # plusargs without the folder.
