@@ -37,6 +37,25 @@ noise_cut_met_eco,setup_slack_ns,0.01109
 noise_cut_met_eco,synth_cells,55907
 noise_cut_met_eco,timed_endpoints,48884
 noise_cut_met_eco,wire_length_um,284670
+noise_cut_met_fast,bench_lanes,16
+noise_cut_met_fast,bench_latency_cycles,296
+noise_cut_met_fast,bench_load_from_ns,993.4
+noise_cut_met_fast,bench_load_to_ns,4733
+noise_cut_met_fast,bench_results_per_slot,1
+noise_cut_met_fast,cell_area_um2,10143.7
+noise_cut_met_fast,core_area_um2,23390.8
+noise_cut_met_fast,die_area_um2,24068.2
+noise_cut_met_fast,excepted_endpoints,696
+noise_cut_met_fast,exceptions,18
+noise_cut_met_fast,hold_slack_ns,0.004876
+noise_cut_met_fast,latency_over_bound_cycles,-8
+noise_cut_met_fast,max_delays_ns,0.623
+noise_cut_met_fast,period_ns,0.623
+noise_cut_met_fast,power_mw,83.2997
+noise_cut_met_fast,setup_slack_ns,0.004382
+noise_cut_met_fast,synth_cells,58802
+noise_cut_met_fast,timed_endpoints,48884
+noise_cut_met_fast,wire_length_um,285683
 noise_cut_met_lanes8,bench_lanes,8
 noise_cut_met_lanes8,bench_latency_cycles,550
 noise_cut_met_lanes8,bench_load_from_ns,1056.8
