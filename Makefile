@@ -553,11 +553,13 @@ ci-floorplan: final
 # 1.3, laid out from its own RTL (section Release 1.3 below), and release 1.4, release 1.2's layout
 # re-timed under the corrected SRAM derate (section Release 1.4 below), and release 1.5, the power
 # recovery on release 1.4's layout (section Release 1.5 below), and release 1.6, the sixteen-lane
-# block with four 256x128 SRAMs (section Release 1.6 below). The eight-lane derivative's half
-# starts at once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once
+# block with four 256x128 SRAMs (section Release 1.6 below), and release 1.7, the speed grade at
+# 623 ps (section Release 1.7 below). The eight-lane derivative's half and release 1.7's flow
+# start at once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once
 # the frozen layout exists, that of release 1.4 once release 1.2's final files exist and the
 # eight-lane derivative's half has ended, and those of releases 1.5 and 1.6 side by side once the
-# halves of releases 1.2 and 1.4 have ended, so that at most three sign-off runs share the memory.
+# halves of releases 1.2 and 1.4 have ended. Release 1.7's half follows release 1.5's, beside
+# release 1.6's, so that at most three sign-off runs share the memory.
 # Each half has its log. Each runs the sign-off command and then our own checks of the targets that the
 # command does not measure. Every check runs, and the target fails if any of them failed. The
 # command runs a fixed four jobs at a time and writes its figures to runs/signoff.csv.

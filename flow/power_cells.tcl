@@ -285,8 +285,9 @@ foreach {driver kind} $drivers {
     } else {
         set source [list port [plain $driver] ""]
     }
+    # An open output, as on a spare cell, has no net; this reader gives it as NULL.
     set net [get_nets -quiet -of_objects $driver]
-    if {$net eq ""} {
+    if {$net eq "" || $net eq "NULL"} {
         puts $channel [join [concat [list ""] $source [list "" "" ""]] \t]
         continue
     }

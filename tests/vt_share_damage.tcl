@@ -7,6 +7,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     set name [[$inst getMaster] getName]
     if {![regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL twin]} continue
     set master [[ord::get_db] findMaster $twin]
+    # Spare cells are dont_touch, which bars a new master.
+    $inst setDoNotTouch 0
     if {$master eq "NULL" || ![$inst swapMaster $master]} { error "no SLVT twin for $name" }
     incr swapped
 }
