@@ -673,9 +673,9 @@ period.
        63,588 placed cells (0.91% of 56,106 synthesized). With the plan's 25 cells an island it
        is 475 cells, 0.75%.
      - A finer grid (six columns and four heights in the lane band, 28 islands in all) and three
-       of each gate kind with five tie cells, 38 cells an island. That is 1,064 spares, 1.86% of
-       the standard cells at the floorplan and about 1.6% of a routed layout's. The share counts
-       the layout's standard cells, spares included.
+       of each gate kind with five tie cells, 38 cells an island. That is 1,064 spares, 1.78% of
+       the standard cells at the floorplan and 1.62% of the routed layout's (run 26). The share
+       counts the layout's standard cells, spares included.
      - ``make fast-spares``, which counts against the placed cells
    * - N5
      - The plan's figures for the SLVT lever are off.

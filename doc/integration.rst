@@ -222,6 +222,45 @@ The hand-off comes from ``make sram128-handoff`` in ``build/sram128/tree/build/n
 handoff/``, with release 1.2's files, and its manifest adds the hashes of the four patches of the
 copy. ``make sram128-check-views`` checks its views.
 
+Release 1.7
+===========
+
+Release 1.7 is release 1.2's sixteen-lane block at 623 ps (1.603 GHz, 40 times the bunch clock), a
+faster speed grade in release 1.2's place. The die, the keep-out, the ports, the register map with
+its ID and every pin of the abstract are release 1.2's, supply straps included, and ``make
+fast-abstract`` finds the abstract's size and 323 pins in 355 shapes, the die area and the
+keep-out's five blockages equal to release 1.2's. The eight macros stand where release 1.2 has
+them. Every figure here is from run 26 (run record Release 1.7).
+
+- **Clock.** ``clk_core`` runs at 623 ps. The port budgets stay 270 ps in and 340 ps out, counted
+  from the mean clock arrival at the port registers, as for release 1.2. The sign-off command gives
+  a mean arrival of ``clk_core`` of 304.7 ps at SS, 223.3 ps at TT and 177.9 ps at FF (362.3, 262.4
+  and 206.0 ps in release 1.2), shorter because setup repair took most clock gates to LVT. The eight
+  SRAM clock pins lie within 13.2 ps of the registers' mean in our clock report. The sign-off
+  command's clocks check gives a skew of 24.3 ps and a port skew of 12.2 ps. A chip that balances
+  its clock to the block's views gets the new latency from them.
+- **Port timing.** The view check passes. In flat timing at 623 ps the tower inputs keep 36.2 ps
+  of setup at SS and 31.1 ps of hold at FF, the result outputs 76.0 ps of setup at SS and 49.6 ps
+  of hold at FF, APB hold at FF 11.7 ps, and the scan ports 3.4 ps of setup at SS in the
+  functional mode (half a period) and 7.8 ps of hold at FF. The largest pessimism of any bit is
+  16.6 ps (APB hold at SS).
+- **Power.** Full-load standard-cell power at TT is 21.80 mW by our method (20.06 in release 1.4),
+  partial load 10.16 mW and idle 0.40 mW, with 0.105 mW of leakage (0.042). The sign-off command's
+  power check gives 83.30 mW in all (77.01), of which 61.68 mW are the eight SRAMs, an estimate from
+  the typical-only view and the limits' 3.25 mW a macro.
+- **IR drop.** The static drop is 2.50% on VDD (17.5 mV) and 1.74% on VSS (12.2 mV), against 2.25%
+  and 1.67% in release 1.2, at the same place, a leaf clock buffer in the channel of the second
+  pair at (63.1, 127.2) um. The feed points are release 1.2's.
+- **Spare cells.** 1,064 spare cells stand in 28 islands, named ``spare_<island>_<kind>_<n>``, with
+  inputs tied low and outputs open. The hand-off's ``noise_cut_met_spares.csv`` gives each one's
+  name, master, place and island. They draw no dynamic power and are in no chain and on no clock.
+- **Timing inside.** Setup at SS is +4.4 ps at 623 ps and hold at FF +4.9 ps (TT +15.2, SS +22.1).
+  10.5% of the cells are SLVT.
+
+The hand-off comes from ``make fast-handoff`` in ``build/fast/tree/build/noise_cut_met/handoff/``,
+with the files of release 1.2's hand-off and the spare table, and its manifest adds the hashes of
+the copy's three patches. ``make fast-check-views`` checks its views.
+
 Views
 =====
 

@@ -2,6 +2,88 @@
 Noise-cut MET unit: release notes
 =================================
 
+Release 1.7
+===========
+
+Release 1.7 is a faster speed grade of release 1.2's sixteen-lane block, signed off with
+``clk_core`` at 623 ps, 40 times the bunch clock (1.603 GHz). It keeps release 1.2's RTL,
+function, result stream, latency, ports, register map with its ID, die, keep-out and every pin, so
+a chip can take it in release 1.2's place, and it carries 28 islands of spare cells for later
+metal-only fixes. It has SIGNOFF PASS (run 26) and its release run passes (run 27), with every own
+check passing.
+
+What changed and why
+--------------------
+
+- **Plan and review.** The specification's section Release 1.7 starts from release 1.4's paths at
+  SS, grouped by ``make path-groups``: 994 endpoints would fail at 623 ps with no change, most of
+  them in the lanes and group sums. It plans SLVT for setup repair only, under the 35% ceiling, no
+  RTL change, release 1.2's floorplan and spare islands. A review before any flow run found six
+  faults (design review, rows N1 to N6), among them a tower-input clock gate that only an LVT gate
+  could close and spare flops that would stop the clock tree builder as ``dont_touch``. The plan
+  was corrected before the flow ran.
+- **Flow.** ``derivative/fast_flow.patch`` sets the period and the crossing and reset bounds to
+  623 ps, lets setup repair take SLVT (slew, load and hold repair may not), frees the LVT ICGx1
+  and bars SLVT flops and gates, adds the spare-cell stage (``flow/spares.tcl``) between scan
+  insertion and chain stitching, places every pin from the table of release 1.2's pins, leaves the
+  spares out of the floorplan check's registers, and adds the spare table to the hand-off. The copy
+  in ``build/fast/tree`` takes release 1.2's patch and release 1.4's SRAM derate first. The RTL is
+  release 1.2's.
+- **Own checks.** ``scripts/check_spares.tcl`` checks each island's kinds and counts, the share,
+  every cell's distance to an island along the wires, the tie-offs, and that no spare is a scan
+  flop or on a chain, scan-enable or clock net. ``tests/spare_faults.sh`` shows it refusing nine
+  damaged layouts. The SLVT share, the pins against the table, the boundary against release 1.2's
+  abstract and the result stream against release 1.2's are the checks of earlier releases, run on
+  the speed grade, and each was seen to fail on damaged inputs (``make fast-stream-fault`` on
+  release 1.7's own log).
+- **Make and CI.** ``make fast-final``, ``-signoff``, ``-handoff``, ``-check-views``,
+  ``-sram-paths``, ``-power-cells``, ``-path-groups`` and the rest. ``make signoff`` builds seven
+  releases: release 1.7's flow starts beside the frozen flow, and its sign-off half runs once
+  release 1.5's has ended. ``make ci`` runs ``ci-fast`` beside the other halves.
+
+Targets
+-------
+
+From run 26, ``make fast-signoff`` at commit 1a7fa40, against release 1.4 from run 23 and its
+measurement. Run 27, the release run, passed with 29 checks and the record check at 21 of 21. The
+hand-off at commit a50dd3b (``make fast-check-views RUN=run26``) holds the files of release 1.2's
+hand-off and the spare table, with a manifest that gives the hashes of the copy's three patches, and
+its view check passed.
+
+==========================================  ===============  ==================  ======================
+target                                      limit            release 1.4         release 1.7
+==========================================  ===============  ==================  ======================
+clock period of ``clk_core``                                 674 ps              623 ps
+setup slack at SS, 5% OCV                   at least 0       +11.1 ps            +4.4 ps
+hold slack at FF (TT, SS)                   at least 0       +6.8 ps             +4.9 ps (+15.2, +22.1)
+SLVT cells                                  at most 35%      0%                  10.5%
+static IR drop, VDD and VSS                 at most 3%       2.25%, 1.67%        2.50%, 1.74%
+full load at TT, our method                                  20.06 mW            21.80 mW
+idle, share of full load                    at most 15%      1.63%               1.85%
+partial load, share of full load            at most 50%      46.35%              46.63%
+flops behind clock gates                    at least 92%     99.7%               99.2%
+last beat to result                         at most 304      296                 296
+results per slot                            at least 1.0     1.0                 1.0
+synthesized cells                           at most 112,282  55,907              58,802
+die area                                    at most 24,070   24,068 um²          24,068 um²
+macro area                                  at least 5,600   5,618 um²           5,618 um²
+mutants caught, all and control             26 and 14        28 of 30, 19 of 20  27 of 30, 19 of 20
+line and branch coverage                    at least 90%     99.1%, 98.2%        99.1%, 98.2%
+spare cells                                 1% to 2%                             1,064, 1.62%, 28 islands
+==========================================  ===============  ==================  ======================
+
+Open points
+-----------
+
+- Mutants 12, 15, 18 and 93 survive the mutant check (run record Release 1.7).
+- The bench's crossing run, with its write-1-to-clear replay, runs at 674 ps, since the locked
+  bench refuses any other period for it, and our own bench and stream runs keep 674 ps.
+- Release 1.7's half of ``make signoff`` ran on its own (run 26), not in one run of all seven.
+- Every SRAM figure is an estimate from the macro's typical-only view and the limits' 3.25 mW.
+- Carried over: the view check skips the reset pins and does not read the GDS, SPEF or SDC files,
+  DRC runs on a sample of windows and the kit has no LVS deck, and the rtl check leaves some of its
+  compare points to random cycles.
+
 Release 1.6
 ===========
 

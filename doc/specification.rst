@@ -1105,8 +1105,8 @@ clock gate                 1         ``ICGx1``, the design's gate
 tie cells                  5         ``TIELOx1``, each driving at most 16 pins
 =========================  ========  ================================================
 
-all RVT, 38 cells an island and 1,064 in all, which is 1.86% of the standard cells at the floorplan
-and about 1.6% once repair and the clock tree have added theirs (row N4). Every spare is named
+all RVT, 38 cells an island and 1,064 in all, which is 1.78% of the standard cells at the floorplan
+and 1.62% once repair and the clock tree have added theirs (row N4, run 26). Every spare is named
 ``spare_<island>_<kind>_<n>`` (``spare_b11_nand2_1``), so ``get_cells spare_*`` finds them, and its
 island's place is in the name. Every input, a flop's clock and a gate's clock, enable and test
 enable included, is tied low through the island's own tie cells, none driving more than 16 pins, and

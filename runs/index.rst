@@ -34,6 +34,8 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 23     make signoff, five releases    +11.1 ps     0        +7.4 ps    0         0            9,925 um²   frozen      `Release 1.5.1`_
 24     release 1.6, whole sign-off    +22.9 ps     0        +8.8 ps    0         0            10,094 um²  256x128     `Release 1.6`_
 25     release 1.6, release run       +22.9 ps     0        +8.8 ps    0         0            10,094 um²  256x128     `Release 1.6`_
+26     release 1.7, whole sign-off    +4.4 ps      0        +4.9 ps    0         0            10,144 um²  623 ps      `Release 1.7`_
+27     release 1.7, release run       +4.4 ps      0        +4.9 ps    0         0            10,144 um²  623 ps      `Release 1.7`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -64,7 +66,9 @@ hold. Runs 21 and 22 are release 1.5's sign-off run and release run, on the powe
 layout of release 1.4. Run 23 is ``make signoff`` from a clean clone, which built and signed off
 the five releases 1.1 to 1.5; its row gives release 1.1. Runs 24 and 25 are release 1.6's sign-off
 run and release run, on the layout with four 256x128 SRAMs, and the placement figures of that
-layout are in its record.
+layout are in its record. Runs 26 and 27 are release 1.7's sign-off run and release run, on the
+speed grade's layout, timed at 623 ps; their RTL column names the period, since the RTL is release
+1.2's.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
@@ -78,3 +82,4 @@ layout are in its record.
 .. _Release 1.5: release_1_5_power.rst
 .. _Release 1.5.1: release_1_5_1_signoff.rst
 .. _Release 1.6: release_1_6_sram128.rst
+.. _Release 1.7: release_1_7_fast.rst
