@@ -128,16 +128,16 @@ mW of registers, 7.431 mW of logic and 0.105 mW of leakage (release 1.4: 5.574, 
 switching, and 0.067 mW of leakage, and 3,046 hold buffers 0.152 mW. The spares draw 0.0001 mW of
 leakage and nothing else.
 
-``make fast-sram-paths`` with run 26's parasitics gives every SRAM path a positive slack in both
-modes and from ``scan_en`` at SS, TT and FF. The read setup at SS is +153.0 ps (release 1.4:
-+208.7), the 51 ps that the period takes away, and the worst input hold +4.9 ps, on write data at
-FF (release 1.4: +8.6).
+``make fast-sram-paths`` with run 26's parasitics (``runs/sram_paths_release_1_7.csv``) gives every
+SRAM path a positive slack in both modes and from ``scan_en`` at SS, TT and FF. The read setup at SS
+is +153.0 ps (release 1.4: +208.7), the 51 ps that the period takes away, and the worst input hold
++4.9 ps, on write data at FF (release 1.4: +8.6).
 
-``make fast-path-groups`` lists 213 endpoints under 30 ps of setup slack at SS, against 4,813
-under 150 ps of the 674 ps layout's: the lanes (181, worst +12.3 ps), the result unit (14, +22.2),
-the threshold unit (4, +14.4) and a few more. The worst endpoint of all, +3.3 ps, is a scan input
-in the functional mode (half a period from ``scan_in[4]`` to the first flop of chain 4); the tower
-input gate of row N1 is no longer among them, as its gate is LVT.
+``make fast-path-groups`` (``runs/path_groups_release_1_7.txt``) lists 213 endpoints under 30 ps of
+setup slack at SS, against 4,813 under 150 ps of the 674 ps layout's: the lanes (181, worst +12.3
+ps), the result unit (14, +22.2), the threshold unit (4, +14.4) and a few more. The worst endpoint
+of all, +3.3 ps, is a scan input in the functional mode (half a period from ``scan_in[4]`` to the
+first flop of chain 4); the tower input gate of row N1 is no longer among them, as its gate is LVT.
 
 Own checks
 ==========
