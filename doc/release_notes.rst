@@ -39,7 +39,10 @@ What changed and why
 - **Make and CI.** ``make fast-final``, ``-signoff``, ``-handoff``, ``-check-views``,
   ``-sram-paths``, ``-power-cells``, ``-path-groups`` and the rest. ``make signoff`` builds seven
   releases: release 1.7's flow starts beside the frozen flow, and its sign-off half runs once
-  release 1.5's has ended. ``make ci`` runs ``ci-fast`` beside the other halves.
+  release 1.5's has ended. ``make ci`` runs ``ci-fast`` beside the other halves. A trial of
+  ``.ci/run`` from a clean clone of commit 448368e passed in 37.9 minutes, with release 1.7's part
+  done after 23, and rebuilt release 1.7's final DEF (sha256 4ec8a584…) and release 1.1's byte for
+  byte.
 
 Targets
 -------

@@ -55,7 +55,8 @@ One attempt failed before this run. The first placement stopped at once, because
 make's exported ``VT_FLAVORS`` (RVT and LVT) overrode the copy's: the floorplan took release 1.2's
 pin regions instead of the table, and ``flow/slvt.tcl`` stopped the placement when it found no
 SLVT cell to allow. The copy's Makefile now overrides the flavors, and the flow ran again from the
-floorplan. After that every stage converged on its first run.
+floorplan. After that every stage converged on its first run. The final DEF (sha256 4ec8a584…)
+came out the same in the clean clone of a CI trial at commit 448368e.
 
 .. image:: fast_vt.png
    :width: 480
