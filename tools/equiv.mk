@@ -6,6 +6,11 @@ EQUIV_DIR := build/equiv
 EQUIV_NETLIST ?= $(BUILD)/$(if $(wildcard flow/route.tcl),final,place).v
 EQUIV_NAME = $(notdir $(EQUIV_NETLIST))
 
+# A metal-only ECO's flops are spare cells by name. EQUIV_REGISTER_NAMES names a table of each
+# one's register in the RTL, and the copy under check takes those names, so that the registers
+# pair up as they do after synthesis.
+EQUIV_REGISTER_NAMES ?=
+
 EQUIV_THREADS ?= 4
 EQUIV_WALL_S ?= 600
 EQUIV_MEMORY_GB ?= 12
@@ -64,6 +69,8 @@ equiv-inputs: $(EQUIV_NETLIST) $(BUILD)/synth.v
 	    > $(EQUIV_DIR)/ref/reference.log 2>&1
 	cp -r $(BUILD)/synth_stages $(EQUIV_DIR)/stages
 	tclsh tools/remove_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/netlist/$(EQUIV_NAME) $(DESIGN) $(EQUIV_SCAN_OUTPUTS)
+	$(if $(EQUIV_REGISTER_NAMES),python3 scripts/rename_cells.py $(EQUIV_DIR)/netlist/$(EQUIV_NAME) \
+	    $(EQUIV_DIR)/netlist/$(EQUIV_NAME) $(EQUIV_REGISTER_NAMES))
 
 # Check; only exit 0 passes, and 2 (no answer) fails like 1
 equiv: equiv-inputs
