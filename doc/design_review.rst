@@ -698,3 +698,102 @@ period.
        what a metal fix runs. The grid point in the keep-out is dropped, and with the finer grid
        the keep-out's west corner is 25.0 um from the nearest island.
      - the spare stage's report and ``make fast-spares``
+
+Rows P1 to P7 come from a review of release 1.8's plan (specification, section Release 1.8: cut
+bypass by a metal-only ECO), kept apart from the drafting of the plan. The review traced the nets
+of the connection table in release 1.7's layout netlist and in a trial of the ECO stage. It ran a
+gate-level bench of its own on both netlists (ID and CONTROL reads, events with the bit at 0 and
+1, a pclk reset and a core reset in the middle of an event), traced the scan chains of the trial
+netlist with ``scripts/scan_chains.py`` and simulated a shift of chain 2, and timed both layouts at
+SS, TT and FF in both modes. Several cases showed no fault. The context copies load on the same
+gated edges as K (buffer 0 on ``k_factors[0]``'s gate, buffer 1 on ``k_factors[8]``'s), and the
+context select has the K select's polarity, so a write that meets a start goes to that event or
+the next, as K does. A pclk reset in the middle of an event leaves the event bypassed and the core
+copy at 1 until the first round after the reset; a core reset drops the event, and the next one
+still takes the core copy, as for K. ``control_bypass`` loads 0 while ``apb_reset`` is high (the
+keep term is the AND of ``~CONTROL write`` and ``~apb_reset``, the load term has the reset in it).
+All eight clocks match their RTL enables, the read-back has the read strobe in it, and the forcing
+has the right polarity on QN. Events with the bit at 0 gave release 1.7's results and latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 17 31 7 24 17
+
+   * - row
+     - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - Five links of scan chain 2 pass through the forcing gates.
+     - The table moved every load of a threshold register's QN but its scan input. For bits 6
+       and 8 the next flop's scan input follows a hold buffer on QN, and for bits 1, 4 and 7 an
+       inverter of the file's tree, so those loads went through the forcing too. The chain trace
+       stopped at bit 8, and a shift of chain 2 with the threshold copy at 1 gave 101 mismatches.
+     - high
+     - The hold buffers stay on QN (``keep`` rows), and the scan-only inverters after bits 1, 4
+       and 7 are driven from QN by a spare inverter each, with the chain's polarity unchanged.
+       The stage refuses a scan input whose buffer path meets a used spare other than an
+       inverter, and was seen to refuse the table without the ``keep`` row.
+     - ``make scan-shift`` in the copy (chain lengths, inverters and parities equal to release
+       1.7's), and the stage's own check
+   * - P2
+     - The model and bench have no case with the bit set.
+     - The patches of the model and bench were empty when the plan was read, so the bench still
+       expected ID 0x4E434D02 and CONTROL bit 1 reading 0, and no run set the bit.
+     - high
+     - The bench and model patches add the bypass cases, the ID, the read-back, the reset and
+       the writes that meet a start, written from the interface document.
+     - the sign-off command's bench, gatesim, coverage and mutants checks
+   * - P3
+     - The plan's layers did not match the trial.
+     - M1 changes wherever a rerouted net lands on a pin, also on the design's own cells, and the
+       frozen check with M1 fails on 93 nets. 38 nets reach M6 and 11 reach M7, not six and one.
+       31 input pins of the design's cells (the file's tree, ``_093429_``, ``_063488_``) move to
+       new nets, which any inserted gate needs.
+     - medium
+     - The plan states the layers that change (M1 to M7 and V1 to V6) and those that do not (V0,
+       V7, M8, V8, M9, V9, Pad), which the frozen check holds. It reads "only spare cells change
+       connections" as no existing cell taking another master, place or cell, with the inserted
+       gates' loads moving by wire.
+     - the frozen check and the change list
+   * - P4
+     - The stage's timing covered SS and FF in the functional mode only.
+     - No TT hold and no shift mode, and its figures (+2.3 ps setup, +7.4 ps hold) are the
+       flow's extraction, not the sign-off command's. The shortest new paths are the context
+       copies (+12.1 and +13.6 ps at FF), from about 27 ps of skew between the configuration gate
+       and the K gates, not the two buffered hops.
+     - low
+     - The stage times both modes at SS, TT and FF and says that its extraction is the flow's.
+       The plan names the context copies as the shortest paths.
+     - the sign-off command's slack check in both modes and every corner
+   * - P5
+     - Long wires and weaker drivers.
+     - Island c3 is 40 um from buffer 1's contexts. The context copy's QN (a DFFHQNx1) drives
+       42 um with a 101 ps slew, the capture copy's inverter 61 um and the core copy's 45 um.
+       Bits 7 and 8 were upsized to SDFHx2 for their loads, which now hang on an AO22x1 and a
+       NAND2x1, with 162 ps of slew. The two smallest clock nets moved their sinks by +6.6 and
+       +4.5 ps.
+     - low
+     - Kept, since every path has room: the write data keep +59.6 ps at SS in the flow's timing
+       and every slew is within the Liberty limits. The clock nets' shifts are listed by ``make
+       metal-eco-clock-leaves``.
+     - the sign-off command's electrical and clocks checks, ``make metal-eco-clock-leaves``
+   * - P6
+     - The new flops are not controllable by scan.
+     - In a capture cycle the threshold copy is unknown, so ``OR(QN, X)`` hides about half the
+       stuck-at faults on the 15 write-data nets and their trees (some 60 cells before 720 file
+       entries), beyond the new flops and gates themselves.
+     - medium
+     - Listed as a loss of scan coverage, with the eight flops as unscanned in the hand-off and
+       the reason. Not measured, since the project has no fault simulator of its own.
+     - the hand-off's list of unscanned flops; open
+   * - P7
+     - Documents and counts.
+     - The interface document still gave the old ID and CONTROL, and the plan's counts of the
+       threshold stages' gates (5, not 4), the forcing (18, not 17) and the signal nets that take
+       a spare input (11, not 14) were off.
+     - low
+     - Corrected.
+     - reading

@@ -129,9 +129,11 @@ erroring access with ``apb_ready`` high. Unused bits read 0 and writes to them a
 ======  ============  ==========  ==============  ================================================
 offset  name          access      reset           contents
 ======  ============  ==========  ==============  ================================================
-0x000   ID            RO          0x4E434D02      block identifier and version (0x4E434D01 in release 1.1)
+0x000   ID            RO          0x4E434D03      block identifier and version (0x4E434D02 in releases 1.2
+                                                  to 1.7, 0x4E434D01 in release 1.1)
 0x004   PARAMS        RO          L               lane count in [4:0] (0x10, or 0x08 in release 1.3)
-0x008   CONTROL       RW          0 (presetn)     enable in [0]
+0x008   CONTROL       RW          0 (presetn)     enable in [0], cut_bypass in [1] (release 1.8;
+                                                  reads 0 before)
 0x00C   K_FACTOR      RW          0 (presetn)     K in [7:0], unsigned 3.5 format
 0x010   STATUS        RO, W1C     0               see below
 0x014   EVENT_COUNT   RO, mirror  0 (core reset)  accepted starts since core reset, 32 bits,
@@ -187,6 +189,14 @@ read           EVENT_COUNT, RESULT_COUNT, LAST_RESULT0, LAST_RESULT1, LAST_RESUL
 A failed write changes nothing, and a failed read returns 0. A write to STATUS is always legal, it
 clears the flags whose bits are 1 in [11:8] ([10:8] in release 1.1) and ignores the other bits.
 
+CONTROL.cut_bypass is for commissioning and noise studies. An event that starts while the core's
+copy of the bit is 1 takes every region's tower threshold as 0. The compare is the usual one, so
+every unmasked tower survives and masked towers still drop, and the statistics, Ex, Ey, MET, the
+scalar sum, the tag and SATURATED follow from the survivors as for any event. For example, with
+the bit set, an event whose unmasked towers all hold 1 GeV sums every one of them, where a
+threshold of a few GeV would have cut them all. With the bit at 0 the block behaves exactly as
+release 1.7.
+
 
 Crossing delays
 ===============
@@ -198,7 +208,7 @@ that follow from them are derived estimates until they are measured:
 delay                                                                       estimate
 ==========================================================================  ======================
 one handshake round                                                         at most 7 pclk periods
-CONTROL or K_FACTOR write until the core uses the new value                 at most 75 ns
+CONTROL (enable or cut_bypass) or K_FACTOR write until the core uses it      at most 75 ns
 age of a mirrored value when it is read                                     at most 100 ns
 error in the core, or ``result_valid``, until the registers show it         at most 112 ns
 saturated result's ``result_valid`` until SATURATED reads 1 (release 1.2)    at most 112 ns
@@ -218,9 +228,9 @@ Either reset can be applied alone, at any time, and the other domain keeps worki
 is in reset no port of it accepts a transfer.
 
 A pclk reset returns CONTROL and K_FACTOR to 0, clears the flags, invalidates the mirror and holds
-``apb_ready`` at 0. The core keeps its configuration until the next round brings enable 0 and
-K = 0. Until then it may still accept starts, and events already accepted complete with their
-results.
+``apb_ready`` at 0. The core keeps its configuration until the next round brings enable 0,
+cut_bypass 0 and K = 0. Until then it may still accept starts, and events already accepted complete
+with their results, each with the K and cut_bypass that it took at its start.
 
 A core reset drops every event in the core without a result or flag, clears EVENT_COUNT,
 RESULT_COUNT, the tag counter and ``result_data``, discards errors not yet carried to the pclk side
@@ -280,6 +290,11 @@ Where two requests meet on one register, flag or buffer, the outcome is:
    * - CONTROL write during an event
      - the event completes with its result, because the enable is checked at starts only. A start
        within the crossing delay after the write may see either value.
+   * - cut_bypass write during an event
+     - the event keeps the cut_bypass that it took at its accepted start, with its K. Later starts
+       use the new value once it has reached the core, and a start within the crossing delay after
+       the write may use either. Enable, K and cut_bypass cross in one word, so every start takes
+       all three from the same round.
    * - start while an event is open
      - as listed in Tower stream (SHORT_EVENT, or no flag for an ignored or dropped event)
    * - start in the cycle after an event's 512th beat

@@ -1162,6 +1162,191 @@ ratio of the clocks. ``make fast-power-ratios``, ``fast-power-cells`` and ``fast
 the measurements beside release 1.4's.
 
 
+Release 1.8: cut bypass by a metal-only ECO
+===========================================
+
+Release 1.8 adds one function to release 1.7, CONTROL bit 1 ``cut_bypass``, and makes it from
+release 1.7's spare cells. Release 1.7's base layers are taken as made: every cell, its master and
+its place, fill included, stay as they are, and only wires and vias change. The die, the pins, the
+clock and the port timing are release 1.7's, so the chip's top level sees no change but the
+register map.
+
+Function
+--------
+
+An event that runs with ``cut_bypass`` set takes every region's tower threshold as 0. The tower
+compare is unchanged, so every unmasked tower survives, masked towers still drop, and the
+statistics, Ex, Ey, MET, the scalar sum, the tag and SATURATED follow from the survivors as usual.
+The bit is RW, reset to 0 by presetn, and reads back beside ``enable`` in CONTROL bit 0. The ID
+becomes 0x4E434D03. The bit crosses to the core in the configuration word with ``enable`` and K,
+in the same rounds and with the same delays, and an event takes it where it takes its K, at its
+start, into its buffer's event context. One event therefore sees one value throughout, whatever is
+written meanwhile, and a write that meets a start is taken by that event or the next, as for K
+(interface document, section Crossing delays). A pclk reset clears the pclk register, and the core
+keeps the value of its last round until a round delivers the cleared word, again as for K. With
+the bit at 0 the result stream is release 1.7's, word for word and cycle for cycle.
+
+Where the threshold is forced
+-----------------------------
+
+The threshold unit's last stage registers each region's threshold, and the threshold file writes
+it into the event buffer's bank. We force the value after that register, on the file's write
+data, and not at its input. At release 1.7's layout the register's inputs have 39 to 166 ps of
+setup slack at SS, the shallowest 39 ps, and a spare gate 11 um away and back would cost 35 to
+50 ps. Its outputs have 146 to 288 ps of slack to the file's entries. The register's QN output is
+the inverted value, so an OR with the bypass bit writes 0. Every QN also feeds the next flop of a
+scan chain, directly or through a buffer or an inverter of the file's tree, and every such path
+must stay off the forcing (design review, row P1).
+
+RTL patch
+---------
+
+``metal_eco/cut_bypass.patch`` applies to a copy on release 1.2's RTL, as release 1.7's tree takes
+it. It adds eight registers, each the spare flop that the ECO connects, and the ECO must match them
+register for register for the equivalence check:
+
+==================================================  =============================================
+register                                            clock and load
+==================================================  =============================================
+``u_registers.control_bypass``                      pclk; reset by ``apb_reset``, loaded by a CONTROL write
+``u_registers.u_config_crossing.hold_bypass``       pclk, at a round start, with ``hold_k_factor``
+``u_registers.u_config_crossing.core_bypass``       ``clk_core``, at capture, with ``core_k_factor``
+``u_context.bypasses[0]``, ``[1]``                  datapath clock, at an event's start, with that buffer's K
+``u_threshold.capture_bypass``                      the threshold unit's capture clock, with ``capture_k``
+``u_threshold.root_bypass``                         its root-context clock, with ``root_k``
+``u_threshold.threshold_bypass``                    its threshold clock, with ``threshold_value``
+==================================================  =============================================
+
+The event context selects the bypass of the region's buffer as it selects K. The file's write data
+are ``threshold_bypass ? 0 : threshold_value``. CONTROL reads ``cut_bypass`` in bit 1, and the ID
+changes in bit 0 only. The patch counts 8 flops and these gates, in the kit's spare kinds:
+
+=========================  =====  ===========================================================
+part                       gates  cells
+=========================  =====  ===========================================================
+CONTROL register           4      AO22 (load or keep), AND2 (keep and not reset), INV (Q from
+                                  QN), BUF (hold margin)
+read-back of bit 1         3      OR2, OR2, AND2 on the inverted read data of bit 1
+ID bit 0                   1      AND2 on the inverted read data of bit 0
+crossing and context       2      INV after the held copy and after the core copy
+context select             2      OR2 and OAI21, the K select's own structure
+threshold unit stages      5      INV after the capture copy, a NOR2 with joined inputs as the
+                                  inverter after the root copy, BUF (hold margin), and two INV
+                                  after the threshold copy, one for each side
+forced write data          18     15 OR functions: six OR2, six AO22 with both pairs joined, and
+                                  three NOR2 with an INV or a NAND2 with joined inputs after it
+scan paths                 3      INV from the register's QN to the scan-only inverter of bits
+                                  1, 4 and 7
+=========================  =====  ===========================================================
+
+46 spares in all: 8 flops and 38 gates. The ECO's decode of CONTROL and ID uses nets of release
+1.7's read logic, found by simulating it: the read strobe (``~read``), the address match of
+CONTROL (``~(address == 0x008)``), the read of ID (``~(read and address == 0x000)``) and the
+CONTROL write (``write and address == 0x008``, with the reset in it).
+
+Cells and islands
+-----------------
+
+Only spare cells take new inputs and outputs, and their tie cells lose pins. No cell is added,
+removed, moved, resized or given another master. A gate put into a path drives the loads that the
+path had, so those loads move to the gate's output by wire: 31 inputs of the design's own cells,
+the file's buffers and inverters after the threshold register and the two read-data inverters
+(design review, row P3). The table ``metal_eco/connections.csv`` gives every connection, with the
+part of the function that it serves; the ECO stage applies it and writes the table of the spares
+used.
+
+======  =====================================  ======================================
+island  parts                                  spares
+======  =====================================  ======================================
+e0      CONTROL register, read-back, ID,       2 DFF, 3 AND2, 2 OR2, 1 AO22, 1 INV,
+        holding register                       1 BUF
+c3      core copy, context of buffer 1         2 DFF, 2 INV
+c2      context of buffer 0, context select,   2 DFF, 1 OR2, 1 OAI21, 1 INV
+        capture stage
+b32     root and threshold stages, 7 bits of   2 DFF, 3 OR2, 3 AO22, 2 NOR2, 1 NAND2,
+        forced write data, scan path of bit 7  3 INV, 1 BUF
+b31     8 bits of forced write data, scan      3 OR2, 3 AO22, 2 NOR2, 1 NAND2, 3 INV
+        paths of bits 1 and 4
+======  =====================================  ======================================
+
+Each island is the one nearest the logic that its part joins: e0 is 17 to 20 um from the APB
+logic at the east end of the north edge, c3 and c2 are 14 to 17 um below the crossing and the
+context of buffer 0, c3 is 40 um from that of buffer 1 since c2's two flops are taken, c2 sits
+beside the capture stage, and b32 and b31 are 11 and 18 um east and west of the threshold
+register. The bits that go to b32 are those with the least slack and with loads to the east.
+After the fix 1,018 spares are free: 48 DFF, 28 ICG, 74 INV, 82 BUF, 82 NAND2, 80 NOR2, 81 AND2,
+75 OR2, 84 AOI21, 83 OAI21, 84 XOR2 and 77 AO22, and the 140 tie cells.
+
+The spare flops have no reset pin, and neither has any flop of the design, whose resets are
+synchronous. ``control_bypass`` is cleared as ``control_enable`` is: while ``apb_reset`` is high,
+each pclk edge loads 0, so presetn clears it within the reset synchronizer's two cycles and holds
+it while low. The other seven copies have no reset, like the K copies beside them, and every one is
+loaded before an event can use it. The bench reads CONTROL after presetn, and its X check starts
+from unknown flops. Each spare flop's clock is a leaf or gated net of its own domain, that of the
+register it sits beside in the RTL, so each copy loads on the same enable as its K: the CONTROL
+register on ``control_enable``'s pclk leaf, the held copy on ``hold_k_factor``'s gate, the core
+copy on ``core_k_factor``'s gate, the contexts on the two buffers' K gates, and the three stages on
+the threshold unit's capture, root-context and threshold gates.
+
+The eight new flops stay out of scan. Spare flops have no scan twin, and each would need a spare
+mux, a cut in a chain and a new chain length, which the test program would then take. They are
+listed as unscanned in the hand-off. The chains keep release 1.7's flops, order, inverters and
+parities: where a register's next scan input hangs on a buffer or inverter of the file's tree
+(bits 1, 4, 6, 7 and 8), that load stays on the register's QN or takes a spare inverter of its own
+(row P1). In a capture cycle the threshold copy is unknown to the tester, so the forcing hides
+about half the stuck-at faults of the 15 write-data nets and their trees, as well as those of
+the new flops and gates (row P6).
+
+Routing and layers
+------------------
+
+The nets whose pins change lose their wires and are routed again by an incremental global and
+detailed route, on the flow's signal layers M2 to M7; the router moves only the neighbours that it
+must, and ends with 0 violations. A net that gains a pin is rebuilt whole, because a trial that
+kept the old wire of such a net left it open (hundreds of opens after 12 minutes). The nets that
+change run on every signal layer (in the trial, 38 reach M6 and 11 reach M7), and every new or
+rebuilt connection lands on a cell's M1 pin through a V1 via, whose M1 enclosure is drawn on M1.
+So the fix changes M1 to M7 and V1 to V6, 13 masks, and leaves V0 inside the cells, the chip's
+grid layers V7, M8, V8, M9 and V9, and Pad as release 1.7 drew them. Only the spares' own pins
+could have kept M1, and even they need new vias. The ECO's change list gives each changed net
+with its layers; the layers that it names are the mask count of the fix.
+
+Timing
+------
+
+The fix must keep setup at SS at 623 ps with OCV, and hold at FF, TT and SS, at 0 or more, from
+release 1.7's +4.4 ps and +4.9 ps. The new loads are a spare flop on each of eight clock nets
+(one each, 2 to 21 sinks before) and a spare input on 11 signal nets, none on a path under
+100 ps of setup slack, besides the 15 threshold registers' outputs. The file's write data lose
+about 80 ps of their slack (138 ps to 60 ps at SS in the flow's timing of a trial), which is why
+the threshold copy's QN drives only two local inverters. The shortest new paths are the
+register-to-register hops on the new flops: the context copies take the core copy with about
+27 ps of clock skew between the configuration gate and the K gates, and keep +12 to +14 ps at
+FF. The hops into the CONTROL register and into the threshold copy get a spare buffer for hold.
+Hold fixes use spare buffers only, and no repair runs. The stage times both modes at SS, TT and FF
+with the flow's own extraction; the sign-off command's figures are those that count.
+
+Crossing
+--------
+
+The configuration crossing's entry takes the held copy (``spare_e0_dff_2``) and the core copy
+(``spare_c3_dff_1``), clocked by the gates of ``hold_k_factor`` and ``core_k_factor``. The
+constraints of the crossing are by clock, so they cover the new path with no change.
+
+Checks of release 1.8
+---------------------
+
+The sign-off command judges release 1.8 with every check of release 1.7 and a frozen check: base
+layers, pins and outline against release 1.7's final DEF, V7 to M9 unchanged, and no cell added,
+removed, moved or resized. Equivalence compares the layout with the patched RTL's synthesis at
+623 ps. Our own checks are release 1.7's (bench with probes, scan shift, reset X check, power
+ratios, clock report, view check, SLVT share, pins and boundary) and three more, each seen to fail
+on a bad input: the table of spares used against the layout, the change list, and the result
+stream with the bit at 0 against release 1.7's. ``make metal-eco-power-ratios`` and the clock
+report give the measurements beside release 1.7's, and ``make metal-eco-clock-leaves`` the clock
+nets that took a spare flop, with their skew before and after.
+
+
 Verification
 ============
 
