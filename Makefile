@@ -179,7 +179,29 @@ endif
 # ECO_CHANGES may name a Tcl file of edits, which the stage sources before it repairs.
 # With no change and nothing to repair, the final files are the routed ones. A power recovery
 # runs its own stage instead, on four threads.
-ifneq ($(POWER_FROM),)
+# A metal-only ECO (METAL_ECO_FROM, section Release 1.8) connects spare cells of the final layout
+# that METAL_ECO_FROM names, as its table says, and routes the nets that it changes. Its change
+# list compares the two final DEFs net by net and layer by layer.
+METAL_ECO_TABLE ?= metal_eco/connections.csv
+METAL_ECO_LAYERS ?= M2-M7
+METAL_ECO_STACK := V0 M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 V9 Pad
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+ifneq ($(METAL_ECO_FROM),)
+EQUIV_REGISTER_NAMES := metal_eco/spare_flops.csv
+
+$(BUILD)/metal_eco.stamp: $(METAL_ECO_FROM)/final.odb $(METAL_ECO_FROM)/final.spef $(METAL_ECO_FROM)/final.def \
+    $(METAL_ECO_TABLE) flow/metal_eco.tcl scripts/metal_eco_changes.py $(FUNC_SDC) constraints/shift.sdc
+
+$(BUILD)/final.def: $(BUILD)/metal_eco.stamp
+	METAL_ECO_START=$(METAL_ECO_FROM)/final.odb METAL_ECO_START_SPEF=$(METAL_ECO_FROM)/final.spef \
+	    METAL_ECO_TABLE=$(METAL_ECO_TABLE) METAL_ECO_LAYERS=$(METAL_ECO_LAYERS) SHIFT_SDC=constraints/shift.sdc \
+	    $(call PNR_STAGE,metal_eco) > /dev/null
+	python3 scripts/metal_eco_changes.py $(METAL_ECO_FROM)/final.def $@ --lef $(TECH_LEF) --layers $(METAL_ECO_STACK) \
+	    --nets $(BUILD)/metal_eco_nets.csv --summary $(BUILD)/metal_eco_layers.txt > /dev/null
+
+$(BUILD)/metal_eco.rpt $(BUILD)/spares_used.csv $(BUILD)/metal_eco_nets.csv $(BUILD)/metal_eco_layers.txt: $(BUILD)/final.def
+else ifneq ($(POWER_FROM),)
 $(BUILD)/power_eco.stamp: $(BUILD)/route.odb $(BUILD)/route.spef $(BUILD)/route_drc.rpt flow/power_eco.tcl \
     $(FUNC_SDC) constraints/shift.sdc
 
@@ -292,6 +314,17 @@ HANDOFF_TABLE := \
 
 COMMA := ,
 handoff_field = $(word $(2),$(subst $(COMMA), ,$(1)))
+
+# A metal-only ECO hands off its change list and the layers that it changed. Its spare table
+# marks each spare used or free.
+ifneq ($(METAL_ECO_FROM),)
+HANDOFF_TABLE += $(DESIGN)_metal_eco_nets.csv,all,all,$(BUILD)/metal_eco_nets.csv \
+    $(DESIGN)_metal_eco_layers.txt,all,all,$(BUILD)/metal_eco_layers.txt \
+    $(DESIGN)_spares_used.csv,all,all,$(BUILD)/spares_used.csv \
+    $(DESIGN)_unscanned.csv,all,all,metal_eco/spare_flops.csv
+export SPARES_USED := $(BUILD)/spares_used.csv
+$(BUILD)/spares.csv: $(BUILD)/spares_used.csv
+endif
 HANDOFF_FILES := $(foreach entry,$(HANDOFF_TABLE),$(HANDOFF)/$(call handoff_field,$(entry),1))
 $(foreach entry,$(HANDOFF_TABLE),$(eval $(HANDOFF)/$(call handoff_field,$(entry),1): $(call handoff_field,$(entry),4)))
 
@@ -410,18 +443,22 @@ CI_LOGS := build/ci_logs
 # The patched copies are made first, since the halves share release 1.2's.
 ci:
 	@mkdir -p $(CI_LOGS)
-	@$(MAKE) --no-print-directory eco-tree lanes8-tree sram128-tree fast-tree
+	@$(MAKE) --no-print-directory eco-tree lanes8-tree sram128-tree fast-tree metal-eco-tree
 	@failed=0; \
 	$(MAKE) --no-print-directory ci-lanes8 > $(CI_LOGS)/lanes8.log 2>&1 & lanes8=$$!; \
 	$(MAKE) --no-print-directory ci-sram128 > $(CI_LOGS)/sram128.log 2>&1 & sram128=$$!; \
-	$(MAKE) --no-print-directory ci-fast > $(CI_LOGS)/fast.log 2>&1 & fast=$$!; \
+	{ status=0; $(MAKE) --no-print-directory ci-fast > $(CI_LOGS)/fast.log 2>&1 || status=1; \
+	  $(MAKE) --no-print-directory ci-metal-eco > $(CI_LOGS)/metal_eco.log 2>&1 || status=1; exit $$status; } & fast=$$!; \
+	$(MAKE) --no-print-directory ci-metal-eco-function > $(CI_LOGS)/metal_eco_function.log 2>&1 & metal=$$!; \
 	$(MAKE) --no-print-directory ci-releases || failed=1; \
 	wait $$lanes8 || failed=1; \
 	wait $$sram128 || failed=1; \
 	wait $$fast || failed=1; \
+	wait $$metal || failed=1; \
 	echo "== release 1.3, eight-lane derivative"; cat $(CI_LOGS)/lanes8.log; \
 	echo "== release 1.6, four 256x128 SRAMs"; cat $(CI_LOGS)/sram128.log; \
 	echo "== release 1.7, speed grade at 623 ps"; cat $(CI_LOGS)/fast.log; \
+	echo "== release 1.8, cut bypass by a metal-only ECO"; cat $(CI_LOGS)/metal_eco_function.log $(CI_LOGS)/metal_eco.log; \
 	exit $$failed
 
 ci-releases: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift \
@@ -539,6 +576,28 @@ ci-fast: fast-tree
 	CHECK_RUN='$(CHECK_RUN)' tests/spare_faults.sh $(FAST_BUILD)/final.odb
 	$(FAST_MAKE) equiv
 
+# Release 1.8: the sign-off command's functional checks with the patched RTL and bench, from the
+# start; then, on release 1.7's routed layout, the ECO stage with its change list, the spares
+# against the ECO's table, the damaged tables, layouts and DEFs that those checks refuse, the
+# frozen check, equivalence with the patched RTL, pins against the table, and the result stream
+# with the bit at 0 against release 1.7's
+ci-metal-eco-function: metal-eco-tree
+	$(METAL_MAKE) ci-model
+	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_metal_eco_function
+
+ci-metal-eco: metal-eco-tree
+	$(METAL_MAKE) synth $(BUILD)/final.def $(BUILD)/final.gds
+	cat $(METAL_BUILD)/metal_eco_layers.txt
+	LAYOUT=$(METAL_BUILD)/final.odb SPARES_USED=$(METAL_BUILD)/spares_used.csv $(CHECK_RUN) scripts/check_spares.tcl
+	CHECK_RUN='$(CHECK_RUN)' tests/spares_used_faults.sh $(METAL_BUILD)/final.odb $(METAL_BUILD)/spares_used.csv \
+	    build/check/metal_eco_spares_faults
+	tests/metal_eco_changes_faults.sh $(FAST_BUILD)/final.def $(METAL_BUILD)/final.def $(TECH_LEF) \
+	    build/check/metal_eco_changes_faults
+	signoff run $(METAL_CONFIG) --only lock,frozen --out build/signoff/ci_metal_eco_frozen
+	python3 scripts/pin_table.py check $(METAL_BUILD)/final.def --table $(SRAM128_PIN_TABLE)
+	$(MAKE) --no-print-directory metal-eco-stream-fault METAL_STREAM_TREES=
+	$(METAL_MAKE) equiv
+
 ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff/ci_early
 
@@ -554,12 +613,14 @@ ci-floorplan: final
 # re-timed under the corrected SRAM derate (section Release 1.4 below), and release 1.5, the power
 # recovery on release 1.4's layout (section Release 1.5 below), and release 1.6, the sixteen-lane
 # block with four 256x128 SRAMs (section Release 1.6 below), and release 1.7, the speed grade at
-# 623 ps (section Release 1.7 below). The eight-lane derivative's half and release 1.7's flow
+# 623 ps (section Release 1.7 below), and release 1.8, the metal-only ECO on release 1.7's layout
+# (section Release 1.8 below). The eight-lane derivative's half and release 1.7's flow
 # start at once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once
 # the frozen layout exists, that of release 1.4 once release 1.2's final files exist and the
 # eight-lane derivative's half has ended, and those of releases 1.5 and 1.6 side by side once the
 # halves of releases 1.2 and 1.4 have ended. Release 1.7's half follows release 1.5's, beside
-# release 1.6's, so that at most three sign-off runs share the memory.
+# release 1.6's, so that at most three sign-off runs share the memory. Release 1.8's ECO, GDS
+# and views are made beside release 1.7's half, and its own half follows that one.
 # Each half has its log. Each runs the sign-off command and then our own checks of the targets that the
 # command does not measure. Every check runs, and the target fails if any of them failed. The
 # command runs a fixed four jobs at a time and writes its figures to runs/signoff.csv.
@@ -583,7 +644,13 @@ signoff:
 	    $(MAKE) --no-print-directory sram128-signoff-on-final > $(SIGNOFF_LOGS)/sram128.log 2>&1 & sram128=$$!; \
 	    $(MAKE) --no-print-directory power-eco-signoff-on-final > $(SIGNOFF_LOGS)/power_eco.log 2>&1 || failed=1; \
 	    wait $$fast || failed=1; fast=; \
+	    $(MAKE) --no-print-directory metal-eco-final-files > $(SIGNOFF_LOGS)/metal_eco_final.log 2>&1 & metal=$$!; \
 	    $(MAKE) --no-print-directory fast-signoff-on-final > $(SIGNOFF_LOGS)/fast.log 2>&1 || failed=1; \
+	    if wait $$metal; then \
+	      $(MAKE) --no-print-directory metal-eco-signoff-on-final > $(SIGNOFF_LOGS)/metal_eco.log 2>&1 || failed=1; \
+	    else \
+	      failed=1; echo "release 1.8: the ECO failed ($(SIGNOFF_LOGS)/metal_eco_final.log)" > $(SIGNOFF_LOGS)/metal_eco.log; \
+	    fi; \
 	    wait $$sram128 || failed=1; \
 	  else \
 	    failed=1; echo "release 1.2: the ECO failed ($(SIGNOFF_LOGS)/eco_final.log)" > $(SIGNOFF_LOGS)/eco.log; \
@@ -591,6 +658,7 @@ signoff:
 	    echo "release 1.5: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
 	    echo "release 1.6: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
 	    echo "release 1.7: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/fast.log; \
+	    echo "release 1.8: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/metal_eco.log; \
 	  fi; \
 	  wait $$frozen || failed=1; \
 	else \
@@ -600,6 +668,7 @@ signoff:
 	  echo "release 1.5: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
 	  echo "release 1.6: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
 	  echo "release 1.7: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/fast.log; \
+	  echo "release 1.8: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/metal_eco.log; \
 	fi; \
 	if [ -n "$$lanes8" ]; then wait $$lanes8 || failed=1; fi; \
 	if [ -n "$$fast" ]; then wait $$fast || failed=1; fi; \
@@ -610,6 +679,7 @@ signoff:
 	echo "== release 1.5, power recovery on release 1.4's layout"; cat $(SIGNOFF_LOGS)/power_eco.log; \
 	echo "== release 1.6, four 256x128 SRAMs"; cat $(SIGNOFF_LOGS)/sram128.log; \
 	echo "== release 1.7, speed grade at 623 ps"; cat $(SIGNOFF_LOGS)/fast_final.log $(SIGNOFF_LOGS)/fast.log; \
+	echo "== release 1.8, cut bypass by a metal-only ECO"; cat $(SIGNOFF_LOGS)/metal_eco.log; \
 	exit $$failed
 
 # Release 1.2's final files, made by its ECO on release 1.1's
@@ -1510,3 +1580,160 @@ runs/fast_spares.png: fast-tree
 	DEF=$(FAST_BUILD)/final.def IMAGE=$(abspath $(FAST_BUILD))/spares.png $(FAST_PICTURE) flow/spare_picture.tcl \
 	    > $(FAST_BUILD)/picture_spares.log
 	magick $(FAST_BUILD)/spares.png -colors 16 PNG8:$@
+
+# Release 1.8
+# Release 1.7's layout with CONTROL.cut_bypass, made from its spare cells by a metal-only ECO
+# (section Release 1.8). The copy takes release 1.7's patches and then the fix's patches of the
+# RTL, the model and the bench. Its synthesis gives the netlist that equivalence compares with,
+# and its final files come from the ECO stage on release 1.7's final database, followed by the
+# usual GDS and views.
+METAL_TREE := build/metal_eco/tree
+METAL_BUILD := $(METAL_TREE)/$(BUILD)
+METAL_CONFIG := signoff/$(DESIGN)_metal_eco.toml
+METAL_PATCHES := metal_eco/cut_bypass.patch metal_eco/model.patch metal_eco/bench.patch
+METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_TREE) SOURCE_ROOT=$(CURDIR) POWER_PERIOD_NS=$(FAST_PERIOD_NS) \
+    METAL_ECO_FROM=$(abspath $(FAST_BUILD)) HANDOFF_PATCHES="$(ECO_PATCH) $(TIMING_PATCH) $(FAST_FLOW_PATCH) $(METAL_PATCHES)"
+METAL_STREAM_DIR := build/metal_eco/stream
+METAL_STREAM_TREES ?= fast-tree
+
+.PHONY: metal-eco-tree metal-eco-synth metal-eco-final metal-eco-final-files metal-eco-signoff metal-eco-signoff-on-final metal-eco-timing \
+    metal-eco-handoff metal-eco-check-views metal-eco-spares metal-eco-spares-fault metal-eco-changes-fault \
+    metal-eco-pins metal-eco-abstract metal-eco-stream metal-eco-stream-fault metal-eco-power-ratios metal-eco-clock-leaves
+metal-eco-tree: $(METAL_TREE)/tree.stamp
+
+# The copy is made again only when a tracked file or a patch changes in content.
+$(METAL_TREE)/tree.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ git ls-files -z | xargs -0 sha256sum; sha256sum $(ECO_PATCH) $(TIMING_PATCH) $(FAST_FLOW_PATCH) $(METAL_PATCHES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  find $(METAL_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
+	  git ls-files -z | xargs -0 cp --parents -t $(METAL_TREE); \
+	  for patch in $(ECO_PATCH) $(TIMING_PATCH) $(FAST_FLOW_PATCH) $(METAL_PATCHES); do \
+	    patch -p1 -s -d $(METAL_TREE) --no-backup-if-mismatch < $$patch; \
+	  done; \
+	  mv $@.new $@; echo "metal eco: $(METAL_TREE) patched"; fi
+
+metal-eco-synth: metal-eco-tree
+	$(METAL_MAKE) synth
+
+# The ECO stage needs release 1.7's final files only, so within make signoff and CI it follows
+# release 1.7's flow.
+metal-eco-final: fast-final metal-eco-tree
+	$(METAL_MAKE) synth final views $(BUILD)/spares.csv
+
+# The sign-off command on release 1.8's configuration, then our own checks: the bench with its
+# probes, the scan shift, the reset check, the power ratios, the clock report and the views in
+# the copy, the SLVT share, the spares against the ECO's table, the change list, the pins and
+# boundary against release 1.7's, and the result stream with the bit at 0 against release 1.7's.
+METAL_OWN_CHECKS := bench-probes scan-shift xcheck power-ratios clock-report check-views
+
+define METAL_SIGNOFF
+	@failed=0; \
+	signoff run $(METAL_CONFIG) --out build/signoff/$(DESIGN)_metal_eco -j $(SIGNOFF_JOBS) --record || failed=1; \
+	for check in $(METAL_OWN_CHECKS); do $(METAL_MAKE) $$check XCHECK_LANES=16 || failed=1; done; \
+	LAYOUT=$(METAL_BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl || failed=1; \
+	$(MAKE) --no-print-directory metal-eco-spares || failed=1; \
+	$(MAKE) --no-print-directory metal-eco-pins || failed=1; \
+	$(MAKE) --no-print-directory metal-eco-abstract || failed=1; \
+	$(MAKE) --no-print-directory metal-eco-stream $(1) || failed=1; \
+	exit $$failed
+endef
+
+metal-eco-signoff: metal-eco-final
+	$(call METAL_SIGNOFF)
+
+# Within make signoff, which has built release 1.7's final files and views already, so that no
+# target here names them
+metal-eco-final-files: metal-eco-tree
+	$(METAL_MAKE) synth final views $(BUILD)/spares.csv
+
+metal-eco-signoff-on-final: metal-eco-final-files
+	$(call METAL_SIGNOFF,METAL_STREAM_TREES=)
+
+metal-eco-timing: metal-eco-final
+	signoff run $(METAL_CONFIG) --only lock,corners,parasitics,slack,electrical,clocks,frozen \
+	    --out build/signoff/metal_eco_timing -j $(SIGNOFF_JOBS)
+
+metal-eco-handoff: metal-eco-final
+	$(METAL_MAKE) handoff RUN=$(RUN)
+
+metal-eco-check-views: metal-eco-final
+	$(METAL_MAKE) check-views RUN=$(RUN)
+
+# Spares against the ECO's table of those it used, and the damaged tables that the check refuses
+metal-eco-spares: metal-eco-final
+	LAYOUT=$(METAL_BUILD)/final.odb SPARES_USED=$(METAL_BUILD)/spares_used.csv $(CHECK_RUN) scripts/check_spares.tcl
+
+metal-eco-spares-fault: metal-eco-final
+	CHECK_RUN='$(CHECK_RUN)' tests/spares_used_faults.sh $(METAL_BUILD)/final.odb $(METAL_BUILD)/spares_used.csv \
+	    build/check/metal_eco_spares_faults
+
+# The change list, again from the two final DEFs, and damaged DEFs that it must refuse or count
+metal-eco-changes-fault: metal-eco-final
+	tests/metal_eco_changes_faults.sh $(FAST_BUILD)/final.def $(METAL_BUILD)/final.def $(TECH_LEF) \
+	    build/check/metal_eco_changes_faults
+
+# Pins and boundary against release 1.7's: the final DEF and abstract against the pin table, and
+# the abstract and DEF against release 1.7's own
+metal-eco-pins: metal-eco-final
+	python3 scripts/pin_table.py check $(METAL_BUILD)/final.def --table $(SRAM128_PIN_TABLE)
+	python3 scripts/pin_table.py check $(METAL_BUILD)/views/$(DESIGN).lef --table $(SRAM128_PIN_TABLE)
+
+metal-eco-abstract: metal-eco-final
+	python3 scripts/compare_abstracts.py $(FAST_BUILD)/views/$(DESIGN).lef $(METAL_BUILD)/views/$(DESIGN).lef \
+	    --reference-def $(FAST_BUILD)/final.def --derivative-def $(METAL_BUILD)/final.def \
+	    --names "release 1.7" "release 1.8"
+
+metal-eco-power-ratios: metal-eco-final
+	$(METAL_MAKE) power-ratios
+
+# Clock leaf nets that took a spare flop, with their skew in release 1.7 and release 1.8
+# Both layouts with their own extraction of the flow, at SS and FF
+LEAVES_DIR := build/metal_eco/clock_leaves
+
+metal-eco-clock-leaves: metal-eco-final
+	@mkdir -p $(LEAVES_DIR)
+	for corner in ss ff; do \
+	  for side in before after; do \
+	    build=$$([ $$side = before ] && echo $(FAST_BUILD) || echo $(METAL_BUILD)); \
+	    LEAVES_CORNER=$$corner LEAVES_DATABASE=$$build/final.odb LEAVES_SPEF=$$build/final.spef \
+	        LEAVES_TABLE=$(METAL_BUILD)/spares_used.csv LEAVES_OUT=$(LEAVES_DIR)/$${side}_$$corner.csv \
+	        VT_FLAVORS="R L SL" FUNC_SDC=$(FAST_TREE)/constraints/func.sdc \
+	        $(CHECK_RUN) flow/clock_leaves.tcl > $(LEAVES_DIR)/$${side}_$$corner.log 2>&1 \
+	        || { tail -n 3 $(LEAVES_DIR)/$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 scripts/clock_leaves.py SS $(LEAVES_DIR)/before_ss.csv $(LEAVES_DIR)/after_ss.csv \
+	    FF $(LEAVES_DIR)/before_ff.csv $(LEAVES_DIR)/after_ff.csv | tee $(LEAVES_DIR)/clock_leaves.txt
+
+# Result streams of release 1.7's RTL and bench and of release 1.8's, word for word and cycle for
+# cycle, on the bench's eight runs that keep cut_bypass at 0 throughout. The review, apb and
+# crossing runs set it during events, and the bench checks them against the model instead.
+METAL_STREAM_RUNS ?= sustained partial random,seed=1 random,seed=2 malformed resets gate overrun
+
+metal-eco-stream: $(METAL_STREAM_TREES) metal-eco-tree
+	$(call STREAM_LOGS,$(FAST_TREE),$(METAL_STREAM_DIR)/release_1.7,$(METAL_STREAM_RUNS))
+	$(call STREAM_LOGS,$(METAL_TREE),$(METAL_STREAM_DIR)/release_1.8,$(METAL_STREAM_RUNS))
+	@failed=0; \
+	for run in $(METAL_STREAM_RUNS); do \
+	  for release in 1.7 1.8; do \
+	    if [ "$$(tail -n 1 $(METAL_STREAM_DIR)/release_$$release/$$run.log)" != "BENCH PASS" ]; then \
+	      echo "stream $$run: release $$release's run failed its bench ($(METAL_STREAM_DIR)/release_$$release/$$run.log)"; failed=1; \
+	    fi; \
+	  done; \
+	  python3 scripts/compare_result_streams.py $(METAL_STREAM_DIR)/release_1.7/$$run.stream \
+	      $(METAL_STREAM_DIR)/release_1.8/$$run.stream --run $$run --names "release 1.7" "release 1.8" || failed=1; \
+	done; \
+	exit $$failed
+
+# Damaged copies of release 1.8's sustained log, which the comparison must refuse
+metal-eco-stream-fault: metal-eco-stream
+	tests/stream_faults.sh $(METAL_STREAM_DIR)/release_1.8/sustained.stream $(METAL_STREAM_DIR)/damaged
+
+# Picture of release 1.8 for its run record: the changed nets and the used spares over the macros
+runs/metal_eco_changes.png: metal-eco-tree
+	$(METAL_MAKE) $(BUILD)/final.def
+	DEF=$(METAL_BUILD)/final.def CHANGES=$(METAL_BUILD)/metal_eco_nets.csv SPARES_USED=$(METAL_BUILD)/spares_used.csv \
+	    IMAGE=$(abspath $(METAL_BUILD))/metal_eco_changes.png $(FAST_PICTURE) flow/metal_eco_picture.tcl \
+	    > $(METAL_BUILD)/picture_metal_eco.log
+	magick $(METAL_BUILD)/metal_eco_changes.png -colors 16 PNG8:$@

@@ -204,6 +204,68 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Spares that a metal-only ECO used
+# SPARES_USED names the ECO's table of them. Each must hold exactly the connections that the table
+# gives, with every output driving a load, and every spare that it leaves out must still be tied
+# and open as placed.
+set used [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set stream [open $::env(SPARES_USED)]
+    if {[gets $stream header] < 0 || $header ne "name,island,master,function,drives,inputs"} {
+        fail "$::env(SPARES_USED): header is not name,island,master,function,drives,inputs"
+    }
+    while {[gets $stream line] >= 0} {
+        set fields [split $line ,]
+        if {[llength $fields] != 6} {
+            fail "$::env(SPARES_USED): line not understood: $line"
+            continue
+        }
+        lassign $fields name island master function drives inputs
+        if {[dict exists $used $name]} { fail "$::env(SPARES_USED): $name is listed twice" }
+        dict set used $name [list $island $master $function [concat $drives $inputs]]
+    }
+    close $stream
+    if {![dict size $used]} { fail "$::env(SPARES_USED) lists no spare" }
+}
+dict for {name entry} $used {
+    lassign $entry island master function pins
+    if {![dict exists $spares $name]} {
+        fail "used spare $name is not a spare cell of the layout"
+        continue
+    }
+    set inst [lindex [dict get $spares $name] 0]
+    if {$island ne [lindex [dict get $spares $name] 1]} { fail "used spare $name is listed in island $island" }
+    if {$master ne [[$inst getMaster] getName]} { fail "used spare $name is listed as $master, not [[$inst getMaster] getName]" }
+    set listed [dict create]
+    foreach pin $pins {
+        if {![regexp {^([A-Za-z0-9]+)=(.+)$} $pin -> pin_name net_name]} {
+            fail "used spare $name: pin entry $pin not understood"
+            continue
+        }
+        dict set listed $pin_name $net_name
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+        set pin_name [[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        set actual [expr {$net eq "NULL" ? "open" : [$net getName]}]
+        if {![dict exists $listed $pin_name]} {
+            fail "used spare $name/$pin_name is on $actual, which the table does not list"
+            continue
+        }
+        if {$actual ne [dict get $listed $pin_name]} {
+            fail "used spare $name/$pin_name is on $actual, not [dict get $listed $pin_name] as the table says"
+        }
+        dict unset listed $pin_name
+        if {$net eq "NULL"} continue
+        if {[string match spare_*_low_* $actual]} { fail "used spare $name/$pin_name is still on the tie net $actual" }
+        if {[$iterm isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            fail "used spare $name drives $actual, which has no load"
+        }
+    }
+    foreach pin_name [dict keys $listed] { fail "used spare $name has no pin $pin_name, which the table lists" }
+}
+
 # Pins of each spare
 set tie_loads [dict create]
 dict for {name entry} $spares {
@@ -215,6 +277,7 @@ dict for {name entry} $spares {
     if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
         fail "spare $name is [$inst getPlacementStatus], not FIXED"
     }
+    if {[dict exists $used $name]} continue
     # The flops stay free, since the clock tree builder stops at a dont_touch flop.
     if {$kind ne "dff" && ![$inst isDoNotTouch]} { fail "spare $name is not dont_touch" }
 
@@ -274,12 +337,13 @@ dict for {name load} $tie_loads {
 # Table
 if {[info exists ::env(SPARE_TABLE)] && $::env(SPARE_TABLE) ne ""} {
     set table [open $::env(SPARE_TABLE) w]
-    puts $table "name,master,x_um,y_um,island"
+    puts $table "name,master,x_um,y_um,island[expr {[dict size $used] ? ",use" : ""}]"
     foreach name [lsort [dict keys $spares]] {
         lassign [dict get $spares $name] inst island
         lassign [$inst getLocation] x y
-        puts $table [format "%s,%s,%.3f,%.3f,%s" $name [[$inst getMaster] getName] \
-            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $island]
+        set use [expr {![dict size $used] ? "" : [dict exists $used $name] ? ",used: [lindex [dict get $used $name] 2]" : ",free"}]
+        puts $table [format "%s,%s,%.3f,%.3f,%s%s" $name [[$inst getMaster] getName] \
+            [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $island $use]
     }
     close $table
 }
@@ -289,6 +353,14 @@ puts [format "%d islands, %d spare cells, %.2f %% of %d standard cells (spares c
     [dict size $islands] $spare_count $share $standard_cells]
 puts "worst distance of a standard cell to an island: $worst_text"
 puts "most pins on a tie cell: $most_tie_pins (limit $max_tie_pins)"
+if {[dict size $used]} {
+    set free [dict create]
+    dict for {name entry} $spares {
+        if {![dict exists $used $name]} { dict incr free [lindex $entry 2] }
+    }
+    puts "used by the metal-only ECO: [dict size $used] spares, as its table lists them; free by kind:\
+        [join [lmap kind [lsort [dict keys $free]] { string cat $kind " " [dict get $free $kind] }] {, }]"
+}
 if {$failures} {
     puts "check_spares: $failures faults"
     exit 1
