@@ -75,6 +75,25 @@ noise_cut_met_lanes8,setup_slack_ns,0.015862
 noise_cut_met_lanes8,synth_cells,35165
 noise_cut_met_lanes8,timed_endpoints,33684
 noise_cut_met_lanes8,wire_length_um,206553
+noise_cut_met_metal_eco,bench_lanes,16
+noise_cut_met_metal_eco,bench_latency_cycles,296
+noise_cut_met_metal_eco,bench_load_from_ns,993.4
+noise_cut_met_metal_eco,bench_load_to_ns,4733
+noise_cut_met_metal_eco,bench_results_per_slot,1
+noise_cut_met_metal_eco,cell_area_um2,10143.7
+noise_cut_met_metal_eco,core_area_um2,23390.8
+noise_cut_met_metal_eco,die_area_um2,24068.2
+noise_cut_met_metal_eco,excepted_endpoints,700
+noise_cut_met_metal_eco,exceptions,18
+noise_cut_met_metal_eco,hold_slack_ns,0.004855
+noise_cut_met_metal_eco,latency_over_bound_cycles,-8
+noise_cut_met_metal_eco,max_delays_ns,0.623
+noise_cut_met_metal_eco,period_ns,0.623
+noise_cut_met_metal_eco,power_mw,83.3022
+noise_cut_met_metal_eco,setup_slack_ns,0.002708
+noise_cut_met_metal_eco,synth_cells,57903
+noise_cut_met_metal_eco,timed_endpoints,48900
+noise_cut_met_metal_eco,wire_length_um,286747
 noise_cut_met_power_eco,bench_lanes,16
 noise_cut_met_power_eco,bench_latency_cycles,296
 noise_cut_met_power_eco,bench_load_from_ns,1056.8
