@@ -344,6 +344,8 @@ handoff: $(HANDOFF_FILES) $(HANDOFF_EXTRA)
 	  echo "start_database_sha256 = \"$$(sha256sum < $(RETIME_FROM)/final.odb | cut -d' ' -f1)\""; )\
 	  $(if $(POWER_FROM),echo "constraints_patch_sha256 = \"$$(sha256sum < $(TIMING_PATCH) | cut -d' ' -f1)\""; \
 	  echo "start_database_sha256 = \"$$(sha256sum < $(POWER_FROM)/final.odb | cut -d' ' -f1)\""; )\
+	  $(if $(METAL_ECO_FROM),echo "start_database_sha256 = \"$$(sha256sum < $(METAL_ECO_FROM)/final.odb | cut -d' ' -f1)\""; \
+	  echo "connections_sha256 = \"$$(sha256sum < $(METAL_ECO_TABLE) | cut -d' ' -f1)\""; )\
 	  $(foreach patch,$(HANDOFF_PATCHES),echo "patch_sha256.\"$(patch)\" = \"$$(sha256sum < $(patch) | cut -d' ' -f1)\""; )\
 	  for entry in $(HANDOFF_TABLE); do \
 	    IFS=, read -r name corner mode source <<< "$$entry"; \

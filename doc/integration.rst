@@ -261,6 +261,42 @@ The hand-off comes from ``make fast-handoff`` in ``build/fast/tree/build/noise_c
 with the files of release 1.2's hand-off and the spare table, and its manifest adds the hashes of
 the copy's three patches. ``make fast-check-views`` checks its views.
 
+Release 1.8
+===========
+
+Release 1.8 is release 1.7 with CONTROL bit 1, ``cut_bypass``, made by a metal-only ECO on
+release 1.7's routed layout. Its cells, their places and masters, the die, the keep-out, the ports
+and every pin are release 1.7's, and ``make metal-eco-abstract`` finds the abstract's size and 323
+pins in 355 shapes, the die area and the keep-out's five blockages equal to release 1.7's. The
+boundary, the clock and the port timing do not change. The register map gains CONTROL bit 1 and
+the ID 0x4E434D03 (interface document, section Registers). Every figure here is from run 28 (run
+record Release 1.8).
+
+- **Masks.** The fix redraws M1 to M7 and V1 to V6 and leaves V0, V7, M8, V8, M9, V9 and Pad as
+  release 1.7 drew them, which the sign-off command's frozen check holds. The hand-off's
+  ``noise_cut_met_metal_eco_nets.csv`` lists the 101 changed nets with their layers, and
+  ``noise_cut_met_metal_eco_layers.txt`` the layers.
+- **Clock.** Eight spare flops joined eight clock nets, and their other sinks arrive 0.4 to 6.7 ps
+  later at SS (``make metal-eco-clock-leaves``). The sign-off command gives the same mean arrival
+  of ``clk_core`` as release 1.7 at SS, 304.7 ps, and a port skew of 12.3 ps.
+- **Port timing.** Setup at SS is +2.7 ps at 623 ps, on the same scan input in the functional mode
+  as release 1.7's +4.4 ps, and hold at FF +4.9 ps (TT +15.2, SS +22.1).
+- **Power and IR drop.** With the bit at 0 the full load is 21.80 mW at TT by our method and the
+  power check's total 83.30 mW, as in release 1.7, and the static drop is 2.50% on VDD and 1.74% on
+  VSS.
+- **Spare cells.** 46 spares are used and 1,018 left. The hand-off's ``noise_cut_met_spares.csv``
+  marks each one used, with its part of the function, or free, and
+  ``noise_cut_met_spares_used.csv`` gives each used spare's nets.
+- **Scan.** The chains are release 1.7's. The eight new flops are in no chain, and the hand-off's
+  ``noise_cut_met_unscanned.csv`` lists them with the reason. In a capture cycle the threshold
+  copy is not controlled, so a test program loses about half the stuck-at faults of the fifteen
+  write-data nets of the threshold file and their trees (design review, row P6).
+
+The hand-off comes from ``make metal-eco-handoff`` in
+``build/metal_eco/tree/build/noise_cut_met/handoff/``, with release 1.7's files, the change list,
+the spare tables and the list of unscanned flops, and its manifest adds the hashes of the copy's
+six patches. ``make metal-eco-check-views`` checks its views.
+
 Views
 =====
 

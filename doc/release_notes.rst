@@ -2,6 +2,93 @@
 Noise-cut MET unit: release notes
 =================================
 
+Release 1.8
+===========
+
+Release 1.8 adds CONTROL bit 1, ``cut_bypass``, to release 1.7. An event that starts with it set
+takes every region's tower threshold as 0, so every unmasked tower survives. The bit crosses to
+the core with ``enable`` and K, an event takes it at its start, and the ID becomes 0x4E434D03.
+It is made from release 1.7's spare cells by a metal-only ECO on release 1.7's routed layout:
+every cell, its master and its place stay, and the die, pins, clock and port timing are release
+1.7's. It has SIGNOFF PASS (run 28) and its release run passes (run 29), with every own check
+passing.
+
+What changed and why
+--------------------
+
+- **Plan and review.** The specification's section Release 1.8 forces the threshold after the
+  threshold register, on the file's write data, which have 146 to 288 ps of setup slack at SS
+  where the register's inputs have 39 ps. The patched RTL has eight new registers, each the spare
+  flop that the ECO connects on the clock of the register beside it, so each loads on K's enable.
+  A review before the release's layout found five links of scan chain 2 running through the
+  forcing gates, a bench without the new bit, and wrong layer and timing statements (design
+  review, rows P1 to P7). The plan was corrected before the layout was made.
+- **RTL, model and bench.** ``metal_eco/cut_bypass.patch`` (the registers, the forced write data,
+  the read-back and the ID), ``metal_eco/model.patch`` (the model's bypass and a case of eight
+  events that pairs each event with and without the bit, with a K change while it is set) and
+  ``metal_eco/bench.patch`` (the ID, CONTROL read-back, presetn and core reset, 14 writes that meet
+  a start in the crossing run, and the bypass case in the review run), in the copy
+  ``build/metal_eco/tree`` after release 1.7's patches. ``tb/`` and ``tests/cases/`` stay as they
+  are.
+- **ECO stage.** ``flow/metal_eco.tcl`` applies ``metal_eco/connections.csv`` to release 1.7's
+  final database, routes the 101 changed nets again on M2 to M7 with 0 router violations, refuses
+  a scan input driven through a used spare and writes the table of spares used.
+  ``scripts/metal_eco_changes.py`` writes the change list and the layers changed: M1 to M7 and V1
+  to V6, 13 masks.
+- **Own checks.** The spare check takes the ECO's table and judges each used spare's nets against
+  it (``tests/spares_used_faults.sh``, nine damaged tables and layouts); the change list is seen to
+  count a wire on M8 and to refuse a moved cell (``tests/metal_eco_changes_faults.sh``); the
+  result stream with the bit at 0 equals release 1.7's in the eight runs that keep it at 0; our
+  equivalence run proves the layout equal to the patched RTL, with the spare flops under their RTL
+  names.
+- **Make and CI.** ``make metal-eco-final``, ``-signoff``, ``-handoff``, ``-check-views``,
+  ``-clock-leaves`` and the rest. ``make signoff`` builds eight releases: release 1.8's ECO and
+  views follow release 1.7's flow, and its sign-off half follows release 1.7's. ``make ci`` runs
+  the new release's functional checks from the start and its ECO stage and checks after release
+  1.7's flow.
+
+Targets
+-------
+
+From run 28, ``make metal-eco-signoff`` at commit 977300f, against release 1.7 from run 26. Run
+29 is the release run on the same files.
+
+==========================================  ===============  ======================  ======================
+target                                      limit            release 1.7             release 1.8
+==========================================  ===============  ======================  ======================
+setup slack at SS, 5% OCV, 623 ps           at least 0       +4.4 ps                 +2.7 ps
+hold slack at FF (TT, SS)                   at least 0       +4.9 ps (+15.2, +22.1)  +4.9 ps (+15.2, +22.1)
+SLVT cells                                  at most 35%      10.5%                   10.5%
+static IR drop, VDD and VSS                 at most 3%       2.50%, 1.74%            2.50%, 1.74%
+idle, share of full load                    at most 15%      1.85%                   1.85%
+partial load, share of full load            at most 50%      46.63%                  46.63%
+flops behind clock gates                    at least 92%     99.2%                   99.3%
+last beat to result                         at most 304      296                     296
+results per slot                            at least 1.0     1.0                     1.0
+die area                                    at most 24,070   24,068 um²              24,068 um²
+macro area                                  at least 5,600   5,618 um²               5,618 um²
+cells added, removed, moved, resized        at most 0                                0, 0, 0, 0
+mutants caught, all and control             26 and 14        27 of 30, 19 of 20      27 of 30, 19 of 20
+line and branch coverage                    at least 90%     99.1%, 98.2%            99.1%, 98.2%
+layers redrawn                                                                       M1 to M7, V1 to V6
+spares used                                                                          46 of 1,064
+==========================================  ===============  ======================  ======================
+
+Open points
+-----------
+
+- The eight new flops are in no scan chain, and in a capture cycle the threshold copy is not
+  controlled, so about half the stuck-at faults of the write data and their trees are lost to a
+  test program (design review, row P6). Not measured.
+- The bench shows that the bit reaches the core within the bounds of ``enable``, not that it rides
+  the same round. The equivalence checks hold the layout to the RTL, where it does.
+- The crossing run, and with it the sweep of writes that meet a start, runs at 674 ps only.
+- Mutants 11, 15, 18 and 93 of release 1.8's draw survive, as release 1.7's four did.
+- Setup keeps +2.7 ps and hold +4.9 ps.
+- The halves of releases 1.6, 1.7 and 1.8 ran on their own (runs 24, 26 and 28), not in one
+  ``make signoff`` of all eight.
+- Release 1.5's power goal and the other points of release 1.7 stay open as listed there.
+
 Release 1.7
 ===========
 

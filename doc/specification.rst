@@ -1415,6 +1415,18 @@ rounds until two trials have read a word from it, failing if none of twelve does
 count the edges of each lane's operand, multiplier and accumulator gates, which may pass at most
 4096/L edges in each pass, and its probe fault run adds a widened enable to each of these gates.
 
+Release 1.8's bench keeps the twelve runs and adds the bypass to three of them. The model takes
+the bit per event, and the case ``bypass`` pairs eight events, each pair with the same beats and K
+and the bit set in one, with K changed once while the bit stays set and once together with it.
+``+test=review`` runs that case after its own events, with the bit and K written 40 cycles after
+each start. ``+test=apb`` checks the read-back of both CONTROL bits, that the bit survives K,
+STATUS and erroring writes and a core reset, that an event after a core reset is still bypassed,
+and that presetn clears the pclk register, also in the middle of a bypassed event, which still
+completes with its bypassed result. ``+test=crossing`` writes the bit in 14 trials from 100 ns
+before a start to 35 ns after it: a start less than one pclk and two core periods after the write
+must take the old value, one more than 75 ns after it the new one, and one between them either,
+as one whole word. The reset X check reads CONTROL and K_FACTOR as 0 after every reset.
+
 Sign-off is ``make signoff`` from a clean checkout, which signs off every release side by side,
 each with its own configuration. Besides the sign-off command it runs, for each, our
 own scripts for a scan shift simulation through every chain, a short four-state simulation in which no

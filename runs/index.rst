@@ -36,6 +36,8 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 25     release 1.6, release run       +22.9 ps     0        +8.8 ps    0         0            10,094 um²  256x128     `Release 1.6`_
 26     release 1.7, whole sign-off    +4.4 ps      0        +4.9 ps    0         0            10,144 um²  623 ps      `Release 1.7`_
 27     release 1.7, release run       +4.4 ps      0        +4.9 ps    0         0            10,144 um²  623 ps      `Release 1.7`_
+28     release 1.8, whole sign-off    +2.7 ps      0        +4.9 ps    n/a       0            10,144 um²  cut bypass  `Release 1.8`_
+29     release 1.8, release run       +2.7 ps      0        +4.9 ps    n/a       0            10,144 um²  cut bypass  `Release 1.8`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -68,7 +70,9 @@ the five releases 1.1 to 1.5; its row gives release 1.1. Runs 24 and 25 are rele
 run and release run, on the layout with four 256x128 SRAMs, and the placement figures of that
 layout are in its record. Runs 26 and 27 are release 1.7's sign-off run and release run, on the
 speed grade's layout, timed at 623 ps; their RTL column names the period, since the RTL is release
-1.2's.
+1.2's. Runs 28 and 29 are release 1.8's sign-off run and release run, on the metal-only ECO of
+release 1.7's layout with the patched RTL; the ECO's incremental global route reports no overflow
+figure.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
@@ -83,3 +87,4 @@ speed grade's layout, timed at 623 ps; their RTL column names the period, since 
 .. _Release 1.5.1: release_1_5_1_signoff.rst
 .. _Release 1.6: release_1_6_sram128.rst
 .. _Release 1.7: release_1_7_fast.rst
+.. _Release 1.8: release_1_8_metal_eco.rst
