@@ -51,7 +51,12 @@ Targets
 -------
 
 From run 28, ``make metal-eco-signoff`` at commit 977300f, against release 1.7 from run 26. Run
-29 is the release run on the same files.
+29, the release run on the same files, passed with 30 checks and the record check at 21 of 21.
+The hand-off at commit 2a7a0fc (``make metal-eco-check-views RUN=run28``) holds release 1.7's
+files, the change list, the spare tables and the list of unscanned flops, with a manifest of the
+six patches, the start database and the connection table, and its view check passed. A trial of
+``.ci/run`` from a clean clone of 977300f passed in 37.8 minutes and rebuilt release 1.8's final
+DEF byte for byte.
 
 ==========================================  ===============  ======================  ======================
 target                                      limit            release 1.7             release 1.8

@@ -145,8 +145,15 @@ mutants, line and branch          27/30, 19/20, 99.1%, 98.2%  27/30, 19/20, 99.1
 The bit is 0 in the power runs, so power does not change; the seven gated spare flops add to the
 gated count. The forcing gates see the threshold register's data at every threshold write.
 
-Run 29 is the release run on the same files (``signoff run signoff/noise_cut_met_metal_eco.toml
---release``).
+Run 29 is the release run on the same files:
+
+::
+
+    signoff run signoff/noise_cut_met_metal_eco.toml --release --out build/signoff/metal_eco_release -j 4
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS noise_cut_met_metal_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 51 minutes, beside a CI trial for its first half.
 
 Measurements
 ============
@@ -193,6 +200,24 @@ All pass in run 28:
 - equivalence of the layout with the patched RTL in the copy (``make equiv``), proved in 29 s;
 - the change list (``tests/metal_eco_changes_faults.sh``: the intact DEFs, a DEF with itself, a
   moved filler, a wire on M8 and an unknown via).
+
+Hand-off and CI
+===============
+
+``make metal-eco-check-views RUN=run28`` at commit 2a7a0fc, on a clean tree, wrote the hand-off
+in ``build/metal_eco/tree/build/noise_cut_met/handoff/``: release 1.7's files (GDS, abstract, the
+timing views of both modes at SS and FF with their margins, netlist, parasitics, constraints and
+the power dumps), the change list (``noise_cut_met_metal_eco_nets.csv``,
+``noise_cut_met_metal_eco_layers.txt``), the spare table with each spare marked used or free, the
+table of spares used and the list of unscanned flops. The manifest gives the hashes of the copy's
+six patches, of release 1.7's final database and of the connection table. Its view check passed,
+the largest pessimism of any port bit 16.7 ps (APB hold at SS; release 1.7: 16.6).
+
+A trial of ``.ci/run`` from a clean clone of commit 977300f passed in 37.8 minutes (2,266 s).
+Release 1.8's functional checks ended after 11 minutes, release 1.7's part after 21 and release
+1.8's ECO stage and its checks after 29. The clone rebuilt release 1.8's final DEF (sha256
+bc286229…) and release 1.7's (4ec8a584…) byte for byte. The later commits change documents, run
+records and the hand-off manifest only.
 
 Open
 ====

@@ -84,7 +84,8 @@ A blank cell means that the target does not apply to that release.
   check passing), and its release run passed (run 27, 29 passed, record check 21 of 21). Its hand-off at a50dd3b passed the
   view check.
 - Release 1.8 has SIGNOFF PASS in run 28 (`make metal-eco-signoff` at 977300f, 29 passed, every own
-  check passing). Its release run is run 29 (run record Release 1.8).
+  check passing), and its release run passed (run 29, 30 passed, record check 21 of 21). Its
+  hand-off at 2a7a0fc passed the view check.
 
 Still open (release notes, Release 1.8, unless another record is named):
 
