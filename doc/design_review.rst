@@ -513,7 +513,7 @@ read of rows ``a`` and ``a+1`` for each group cycle by cycle, back-to-back passe
 the event after next, a dropped event and reset, the pins of release 1.2 against the new macro
 places, the tracks out of a channel, the SRAM derate at the corner ratios, the current into each
 macro and the scan chains. The read schedule (every group loads row ``a`` in cycle ``6 + m + a``,
-as before), the latency (298 cycles), the event boundaries (the next write into a buffer comes
+as before), the latency (296 cycles), the event boundaries (the next write into a buffer comes
 255 cycles after its last read), the pins (each clear of the macros, on the M4 grid) and the
 channel's tracks (about 125 wires south against some 340 free M5 and M7 tracks, and 490 free M6
 tracks for the write word) showed no fault.
@@ -627,12 +627,11 @@ period.
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 17 31 7 24 17
+   :widths: 4 18 34 26 18
 
    * - row
      - finding
      - failing case
-     - severity
      - fix
      - covered by
    * - N1

@@ -92,7 +92,8 @@ completes and produces exactly one result. The other cases are:
      - event ignored, not counted, no tag. Its beats belong to its frame.
      - none
 
-OVERRUN can only occur at L = 8 when events follow each other with no gaps. Since every accepted
+OVERRUN occurs at L = 8 when at most one idle cycle in all lies between the last beat of event N
+and the start of event N+2. Since every accepted
 start takes a tag, a dropped accepted event shows as a gap in the tags of the results.
 
 
@@ -151,13 +152,16 @@ STATUS has these fields:
 bit  field            access      meaning
 ===  ===============  ==========  =====================================================================
 0    ``core_ready``   RO, mirror  the core has received a configuration word since its last reset
-1    ``busy``         RO, mirror  an accepted event is open, a pass is pending or running, or a
-                                  result is on its way
+1    ``busy``         RO, mirror  an accepted event is open (one dropped for OVERRUN included, until
+                                  its frame ends), a pass is pending or running, or a result is on its
+                                  way
 8    SHORT_EVENT      W1C         sticky, see Tower stream
 9    STRAY_BEAT       W1C         sticky
 10   OVERRUN          W1C         sticky
 11   SATURATED        W1C         sticky: a result has left the block with Ex or Ey clamped or the
-                                  scalar sum saturated (release 1.2; reads 0 in release 1.1)
+                                  scalar sum saturated (release 1.2; reads 0 in release 1.1), set
+                                  when a clamp changed a value: a sum above 1,048,575, or a rounded
+                                  ex or ey outside -524,288 to 524,287
 ===  ===============  ==========  =====================================================================
 
 The mirror registers show the last status word received from the core. A mirror-valid bit in the
@@ -202,10 +206,10 @@ Crossing delays
 ===============
 
 Configuration and status pass between the clocks in free-running handshake rounds. The delays
-that follow from them are derived estimates until they are measured:
+that follow from them are upper bounds:
 
 ==========================================================================  ======================
-delay                                                                       estimate
+delay                                                                       bound
 ==========================================================================  ======================
 one handshake round                                                         at most 7 pclk periods
 CONTROL (enable or cut_bypass) or K_FACTOR write until the core uses it      at most 75 ns

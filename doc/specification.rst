@@ -137,8 +137,8 @@ at least 513 cycles after the last beat of event N, because the 512 beats of eve
 between. Event N's pass issues its last read 2 + 4096/L cycles after that beat, which is cycle 514
 at L = 8 and cycle 258 at L = 16. At L = 16 the buffer is therefore free 255 cycles before the
 earliest start that could use it. At L = 8 a start at cycle 513 or 514 finds it busy, so OVERRUN
-occurs when event N+1 follows event N with no gap and at most one idle cycle lies between its beats
-and the start of event N+2.
+occurs at L = 8 when at most one idle cycle in all lies between the last beat of event N and the
+start of event N+2.
 
 Framing is tracked for every start, accepted or not. A start opens a frame of 512 beats, and beats
 without a start belong to the open frame. The error flags follow from the frames:
@@ -226,13 +226,13 @@ step                                                             L = 16  L = 8
 last read address of pass 2 (3 + 4096/L - 1)                     258     514
 group 0 accumulates the last row (+8)                            266     522
 last group accumulates (+L/4 - 1)                                269     523
-group-sum chain, one cycle per group (+L/4)                      273     525
-rounding 1, squares 3, 40-bit root 20, output register 1 (+25)   298     550
+its lane totals, then the west group's sum (+2)                  271     525
+rounding 1, squares 3, 40-bit root 20, output register 1 (+25)   296     550
 bound 4096/L + 48                                                304     560
-margin                                                           6       10
+margin                                                           8       10
 ===============================================================  ======  =====
 
-In general the count is ``4096/L + 34 + L/2``, which leaves ``14 - L/2`` cycles. Any stage added to
+In general the count is ``4096/L + 36 + L/4``, which leaves ``12 - L/4`` cycles. Any stage added to
 the pass-2 path or the result unit must be taken from this margin. The L = 8 column follows the
 lane plan drawn for the derivative (section Floorplan at L = 8): two groups of four lanes, each
 between its two channels, with one register per group in every chain and no stage added for
@@ -810,7 +810,7 @@ lane input registers of the second group    7 + a (group 1)  9 + a (group 3)
 ==========================================  ===============  ===============
 
 Every group therefore sees its towers in the same cycle as in release 1.2, and the latency stays
-release 1.2's, planned at 298 cycles against the bound of 304. A pass still takes 256 cycles, and the throughput stays one
+release 1.2's, 296 cycles against the bound of 304. A pass still takes 256 cycles, and the throughput stays one
 result per 666-cycle slot.
 
 At an event boundary a pass on the other buffer can follow the last row with no gap, because the
@@ -991,20 +991,20 @@ the cut at 51 ps, the time that 623 ps takes away, it finds 994 endpoints that w
 change, and with 10 ps kept in hand (a cut of 61 ps) 1,263 endpoints need work. For the same clock on both ends the capture edge moves by 51 ps, and so does a port path
 under a fixed budget, since the budget stays and the period shrinks.
 
-==================================  =========  ============  ======  ================================
-group (start to end)                endpoints  worst slack   levels  gain needed at 623 ps, with
-                                    < 51 ps    at 674 ps     (max)   10 ps kept in hand
-==================================  =========  ============  ======  ================================
-lane to lane (multiply, accumulate) 703        +11.7 ps      20      49 ps
-lane to group sum                   160        +11.1 ps      16      50 ps
-group sum to lane                   24         +30.1 ps      19      31 ps
-group sum to group sum              6          +40.5 ps      15      21 ps
-result unit (square root, MET)      38         +16.6 ps      20      44 ps
-statistics (S1, S2 sums)            45         +26.0 ps      16      35 ps
-tower input to statistics           9          +33.4 ps      17      28 ps
-threshold unit (radicand)           7          +29.6 ps      16      31 ps
-tower input ports (270 ps budget)   2          +34.2 ps      4       27 ps
-==================================  =========  ============  ======  ================================
+===================================  =========  ============  ======  ================================
+group (start to end)                 endpoints  worst slack   levels  gain needed at 623 ps, with
+                                     < 51 ps    at 674 ps     (max)   10 ps kept in hand
+===================================  =========  ============  ======  ================================
+lane to lane (multiply, accumulate)  703        +11.7 ps      20      49 ps
+lane to group sum                    160        +11.1 ps      16      50 ps
+group sum to lane                    24         +30.1 ps      19      31 ps
+group sum to group sum               6          +40.5 ps      15      21 ps
+result unit (square root, MET)       38         +16.6 ps      20      44 ps
+statistics (S1, S2 sums)             45         +26.0 ps      16      35 ps
+tower input to statistics            9          +33.4 ps      17      28 ps
+threshold unit (radicand)            7          +29.6 ps      16      31 ps
+tower input ports (270 ps budget)    2          +34.2 ps      4       27 ps
+===================================  =========  ============  ======  ================================
 
 The other groups that bound a faster clock have room already. With the cut at 150 ps (``make
 path-groups PATH_GROUPS_CUT_PS=150``) the clock-gate enables from the tower compare start at
