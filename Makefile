@@ -33,6 +33,12 @@ ECO_TREE := build/eco/tree
 ECO_BUILD := $(ECO_TREE)/$(BUILD)
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
+# The configuration crossing's sender held idle through a core reset (specification, section
+# Clocks and resets), in releases 1.3.2, 1.6.1 and 1.8.1: the RTL, and the same change made to
+# release 1.8's RTL, which the cut bypass has changed beside it
+CROSSING_PATCH := crossing_fix/sender_reset.patch
+CROSSING_METAL_PATCH := crossing_fix/sender_reset_metal.patch
+
 # Release 1.5's copy of the tree and its build folder (section Release 1.5)
 POWER_ECO_TREE := build/power_eco/tree
 POWER_ECO_BUILD := $(POWER_ECO_TREE)/$(BUILD)
@@ -793,11 +799,12 @@ eco-check-views: eco-final
 # derivative's patch, applied after release 1.2's, sets the top's default lane count to 8. Both
 # patches go into a copy of the tree, where the usual targets run with LANES = 8 in a build folder
 # of their own, so that the builds of releases 1.1 and 1.2 stay as they are.
-LANES8_PATCH := derivative/lanes8.patch
+LANES8_PATCH := derivative/lanes8.patch $(CROSSING_PATCH)
 LANES8_TREE := build/lanes8/tree
 LANES8_BUILD := $(LANES8_TREE)/$(BUILD)
 LANES8_CONFIG := signoff/$(DESIGN)_lanes8.toml
-LANES8_MAKE = $(MAKE) --no-print-directory -C $(LANES8_TREE) LANES=8 SOURCE_ROOT=$(CURDIR)
+LANES8_MAKE = $(MAKE) --no-print-directory -C $(LANES8_TREE) LANES=8 SOURCE_ROOT=$(CURDIR) \
+    HANDOFF_PATCHES="$(ECO_PATCH) $(LANES8_PATCH)"
 
 .PHONY: lanes8-tree lanes8-synth lanes8-place lanes8-route lanes8-final lanes8-signoff lanes8-handoff \
     lanes8-check-views lanes8-feed-points lanes8-outline
@@ -811,8 +818,10 @@ $(LANES8_TREE)/tree.stamp: FORCE
 	  find $(LANES8_TREE) -mindepth 1 -maxdepth 1 ! -name build ! -name tree.stamp.new -exec rm -rf {} +; \
 	  git ls-files -z | xargs -0 cp --parents -t $(LANES8_TREE); \
 	  patch -p1 -s -d $(LANES8_TREE) --no-backup-if-mismatch < $(ECO_PATCH); \
-	  patch -p1 -s -d $(LANES8_TREE) --no-backup-if-mismatch < $(LANES8_PATCH); \
-	  mv $@.new $@; echo "lanes8: $(LANES8_TREE) patched with $(ECO_PATCH) and $(LANES8_PATCH)"; fi
+	  for patch in $(LANES8_PATCH); do \
+	    patch -p1 -s -d $(LANES8_TREE) --no-backup-if-mismatch < $$patch; \
+	  done; \
+	  mv $@.new $@; echo "lanes8: $(LANES8_TREE) patched with $(ECO_PATCH) $(LANES8_PATCH)"; fi
 
 lanes8-synth: lanes8-tree
 	$(LANES8_MAKE) synth
@@ -1219,7 +1228,7 @@ cell-margins-fault:
 # patch. The usual targets run there at L = 16 in a build folder of their own, on the four threads
 # that the flow patch sets.
 SRAM128_PATCH := derivative/sram128.patch
-SRAM128_FLOW_PATCH := derivative/sram128_flow.patch
+SRAM128_FLOW_PATCH := derivative/sram128_flow.patch $(CROSSING_PATCH)
 SRAM128_TREE := build/sram128/tree
 SRAM128_BUILD := $(SRAM128_TREE)/$(BUILD)
 SRAM128_CONFIG := signoff/$(DESIGN)_sram128.toml
@@ -1592,7 +1601,7 @@ runs/fast_spares.png: fast-tree
 METAL_TREE := build/metal_eco/tree
 METAL_BUILD := $(METAL_TREE)/$(BUILD)
 METAL_CONFIG := signoff/$(DESIGN)_metal_eco.toml
-METAL_PATCHES := metal_eco/cut_bypass.patch metal_eco/model.patch metal_eco/bench.patch
+METAL_PATCHES := metal_eco/cut_bypass.patch metal_eco/model.patch metal_eco/bench.patch $(CROSSING_METAL_PATCH)
 METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_TREE) SOURCE_ROOT=$(CURDIR) POWER_PERIOD_NS=$(FAST_PERIOD_NS) \
     METAL_ECO_FROM=$(abspath $(FAST_BUILD)) HANDOFF_PATCHES="$(ECO_PATCH) $(TIMING_PATCH) $(FAST_FLOW_PATCH) $(METAL_PATCHES)"
 METAL_STREAM_DIR := build/metal_eco/stream
