@@ -493,6 +493,7 @@ ci-eco: final eco-tree
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_eco_function
 	$(ECO_MAKE) final
 	python3 scripts/check_flow_result.py $(ECO_BUILD)/eco.rpt
+	$(ECO_MAKE) floorplan-final
 	$(MAKE) --no-print-directory eco-fault
 
 # Release 1.4: the ECO stage on release 1.2's final files under the corrected constraints, the
@@ -504,6 +505,7 @@ ci-eco: final eco-tree
 ci-timing-eco: ci-eco timing-eco-tree power-eco-tree
 	$(TIMING_MAKE) synth final
 	python3 scripts/check_flow_result.py $(TIMING_BUILD)/eco.rpt
+	$(TIMING_MAKE) floorplan-final
 	@mkdir -p $(CI_LOGS)
 	@failed=0; \
 	$(MAKE) --no-print-directory ci-power-eco > $(CI_LOGS)/power_eco.log 2>&1 & power=$$!; \
@@ -527,6 +529,7 @@ ci-power-eco:
 	$(POWER_ECO_MAKE) power-eco-fault POWER_ECO_FAULTS=stage > $(CI_LOGS)/power_eco_faults.log 2>&1 & faults=$$!; \
 	$(POWER_ECO_MAKE) $(BUILD)/final.def || failed=1; \
 	python3 scripts/check_flow_result.py $(POWER_ECO_BUILD)/eco.rpt || failed=1; \
+	$(POWER_ECO_MAKE) floorplan-final || failed=1; \
 	$(POWER_ECO_MAKE) power-eco-fault POWER_ECO_FAULTS=writer || failed=1; \
 	wait $$faults || failed=1; \
 	cat $(CI_LOGS)/power_eco_faults.log; \
@@ -602,6 +605,7 @@ ci-metal-eco: metal-eco-tree
 	tests/metal_eco_changes_faults.sh $(FAST_BUILD)/final.def $(METAL_BUILD)/final.def $(TECH_LEF) \
 	    build/check/metal_eco_changes_faults
 	signoff run $(METAL_CONFIG) --only lock,frozen --out build/signoff/ci_metal_eco_frozen
+	$(METAL_MAKE) floorplan-final FLOORPLAN_NETLIST=$(abspath $(FAST_BUILD))/synth.v
 	python3 scripts/pin_table.py check $(METAL_BUILD)/final.def --table $(SRAM128_PIN_TABLE)
 	$(MAKE) --no-print-directory metal-eco-stream-fault METAL_STREAM_TREES=
 	$(METAL_MAKE) equiv
@@ -613,6 +617,14 @@ ci-floorplan: final
 	LAYOUT=$(BUILD)/place.odb NETLIST=$(BUILD)/synth.v $(CHECK_RUN) scripts/check_floorplan.tcl
 	LAYOUT=$(BUILD)/final.odb NETLIST=$(BUILD)/synth.v $(CHECK_RUN) scripts/check_floorplan.tcl
 	CHECK_RUN='$(CHECK_RUN)' tests/floorplan_faults.sh $(BUILD)
+
+# The floorplan check on the final layout as it stands, with no stage run before it, for a release
+# whose final files come from a stage on another release's database
+FLOORPLAN_NETLIST ?= $(BUILD)/synth.v
+
+.PHONY: floorplan-final
+floorplan-final:
+	LAYOUT=$(BUILD)/final.odb NETLIST=$(FLOORPLAN_NETLIST) $(CHECK_RUN) scripts/check_floorplan.tcl
 
 # Sign-off
 # Release 1.1 is rebuilt from the frozen sources and signed off, and so is release 1.2, the
@@ -1395,17 +1407,20 @@ sram128-bench-probes-fault: sram128-tree
 # Result streams
 # The bench's runs on release 1.2's RTL and on the derivative's, each with every result word and
 # its clk_core cycle logged. Every run of release 1.2 must pass its bench, and the two logs of
-# each run must hold the same words in the same cycles.
+# each run must hold the same words in the same cycles. The resets run is left out, since release
+# 1.6.1's bench adds writes during a core reset to it, and checks their results itself.
+SRAM128_STREAM_RUNS = $(filter-out resets,$(STREAM_RUNS))
+
 sram128-stream: $(SRAM128_STREAM_TREES)
-	$(call STREAM_LOGS,$(ECO_TREE),$(SRAM128_STREAM_DIR)/release_1.2,$(STREAM_RUNS))
-	$(call STREAM_LOGS,$(SRAM128_TREE),$(SRAM128_STREAM_DIR)/release_1.6,$(STREAM_RUNS))
+	$(call STREAM_LOGS,$(ECO_TREE),$(SRAM128_STREAM_DIR)/release_1.2,$(SRAM128_STREAM_RUNS))
+	$(call STREAM_LOGS,$(SRAM128_TREE),$(SRAM128_STREAM_DIR)/release_1.6.1,$(SRAM128_STREAM_RUNS))
 	@failed=0; \
-	for run in $(STREAM_RUNS); do \
+	for run in $(SRAM128_STREAM_RUNS); do \
 	  if [ "$$(tail -n 1 $(SRAM128_STREAM_DIR)/release_1.2/$$run.log)" != "BENCH PASS" ]; then \
 	    echo "stream $$run: release 1.2's run failed its bench ($(SRAM128_STREAM_DIR)/release_1.2/$$run.log)"; failed=1; \
 	  fi; \
 	  python3 scripts/compare_result_streams.py $(SRAM128_STREAM_DIR)/release_1.2/$$run.stream \
-	      $(SRAM128_STREAM_DIR)/release_1.6/$$run.stream --run $$run --names "release 1.2" "release 1.6" || failed=1; \
+	      $(SRAM128_STREAM_DIR)/release_1.6.1/$$run.stream --run $$run --names "release 1.2" "release 1.6.1" || failed=1; \
 	done; \
 	exit $$failed
 
@@ -1643,6 +1658,7 @@ define METAL_SIGNOFF
 	signoff run $(METAL_CONFIG) --out build/signoff/$(DESIGN)_metal_eco -j $(SIGNOFF_JOBS) --record || failed=1; \
 	for check in $(METAL_OWN_CHECKS); do $(METAL_MAKE) $$check XCHECK_LANES=16 || failed=1; done; \
 	LAYOUT=$(METAL_BUILD)/final.odb $(CHECK_RUN) scripts/check_vt_share.tcl || failed=1; \
+	$(METAL_MAKE) floorplan-final FLOORPLAN_NETLIST=$(abspath $(FAST_BUILD))/synth.v || failed=1; \
 	$(MAKE) --no-print-directory metal-eco-spares || failed=1; \
 	$(MAKE) --no-print-directory metal-eco-pins || failed=1; \
 	$(MAKE) --no-print-directory metal-eco-abstract || failed=1; \
@@ -1717,29 +1733,30 @@ metal-eco-clock-leaves: metal-eco-final
 	python3 scripts/clock_leaves.py SS $(LEAVES_DIR)/before_ss.csv $(LEAVES_DIR)/after_ss.csv \
 	    FF $(LEAVES_DIR)/before_ff.csv $(LEAVES_DIR)/after_ff.csv | tee $(LEAVES_DIR)/clock_leaves.txt
 
-# Result streams of release 1.7's RTL and bench and of release 1.8's, word for word and cycle for
-# cycle, on the bench's eight runs that keep cut_bypass at 0 throughout. The review, apb and
-# crossing runs set it during events, and the bench checks them against the model instead.
-METAL_STREAM_RUNS ?= sustained partial random,seed=1 random,seed=2 malformed resets gate overrun
+# Result streams of release 1.7's RTL and bench and of release 1.8.1's, word for word and cycle for
+# cycle, on the bench's seven runs that keep cut_bypass at 0 throughout and make no write during a
+# core reset. The review, apb and crossing runs set the bit during events, and the resets run writes
+# during a core reset, so the bench checks them against the model instead.
+METAL_STREAM_RUNS ?= sustained partial random,seed=1 random,seed=2 malformed gate overrun
 
 metal-eco-stream: $(METAL_STREAM_TREES) metal-eco-tree
 	$(call STREAM_LOGS,$(FAST_TREE),$(METAL_STREAM_DIR)/release_1.7,$(METAL_STREAM_RUNS))
-	$(call STREAM_LOGS,$(METAL_TREE),$(METAL_STREAM_DIR)/release_1.8,$(METAL_STREAM_RUNS))
+	$(call STREAM_LOGS,$(METAL_TREE),$(METAL_STREAM_DIR)/release_1.8.1,$(METAL_STREAM_RUNS))
 	@failed=0; \
 	for run in $(METAL_STREAM_RUNS); do \
-	  for release in 1.7 1.8; do \
+	  for release in 1.7 1.8.1; do \
 	    if [ "$$(tail -n 1 $(METAL_STREAM_DIR)/release_$$release/$$run.log)" != "BENCH PASS" ]; then \
 	      echo "stream $$run: release $$release's run failed its bench ($(METAL_STREAM_DIR)/release_$$release/$$run.log)"; failed=1; \
 	    fi; \
 	  done; \
 	  python3 scripts/compare_result_streams.py $(METAL_STREAM_DIR)/release_1.7/$$run.stream \
-	      $(METAL_STREAM_DIR)/release_1.8/$$run.stream --run $$run --names "release 1.7" "release 1.8" || failed=1; \
+	      $(METAL_STREAM_DIR)/release_1.8.1/$$run.stream --run $$run --names "release 1.7" "release 1.8.1" || failed=1; \
 	done; \
 	exit $$failed
 
-# Damaged copies of release 1.8's sustained log, which the comparison must refuse
+# Damaged copies of release 1.8.1's sustained log, which the comparison must refuse
 metal-eco-stream-fault: metal-eco-stream
-	tests/stream_faults.sh $(METAL_STREAM_DIR)/release_1.8/sustained.stream $(METAL_STREAM_DIR)/damaged
+	tests/stream_faults.sh $(METAL_STREAM_DIR)/release_1.8.1/sustained.stream $(METAL_STREAM_DIR)/damaged
 
 # Picture of release 1.8 for its run record: the changed nets and the used spares over the macros
 runs/metal_eco_changes.png: metal-eco-tree
