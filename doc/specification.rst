@@ -304,9 +304,10 @@ Each direction runs a free-running four-phase handshake. The sender loads the wh
 holding register and raises req, the receiver captures the word when it sees req high and answers
 with ack, and each of req and ack passes a ``bit_synchronizer``. A round takes about six pclk
 periods, mostly in the four synchronizer passes. Each half resets to idle with its own domain's
-reset only, and the pclk receiver of the status word is also held idle while a core reset is seen.
-Both sides recover from either reset because an idle half either answers the other's pending req or
-lets it start a new round.
+reset, and both pclk halves are also held idle while a core reset is seen: the receiver of the
+status word, and in releases 1.3.2, 1.6.1 and 1.8.1 the sender of the configuration word (section
+Configuration after a core reset). Both sides recover from either reset
+because an idle half either answers the other's pending req or lets it start a new round.
 
 A holding register has no reset and changes only when its sender starts a round. When a reset
 drops req, the receiver can still see req high for two of its cycles and capture the word, so a
@@ -1345,6 +1346,44 @@ on a bad input: the table of spares used against the layout, the change list, an
 stream with the bit at 0 against release 1.7's. ``make metal-eco-power-ratios`` and the clock
 report give the measurements beside release 1.7's, and ``make metal-eco-clock-leaves`` the clock
 nets that took a spare flop, with their skew before and after.
+
+
+Configuration after a core reset
+================================
+
+Releases 1.3.2, 1.6.1 and 1.8.1 hold the configuration sender idle while the pclk side sees a core
+reset. Its request stays low and no round starts, so the first round after the reset loads CONTROL
+and K_FACTOR as they are when the pclk side sees the reset end. A write that completes during the
+reset is therefore in the first word that the core takes, and the core stays not ready until that
+word arrives. Earlier releases keep the sender running through a core reset. The core then takes
+the word of a round that was loaded before the reset or during it, and a write made during the
+reset reaches the core one round later.
+
+A round that was open when the reset began must be dropped before the core leaves its reset, or
+the core would still capture it. The pclk copy of the core reset is set at most 20 ns after the pin
+falls (the first or second pclk edge samples it, and the second flop follows one edge later). The
+request falls at the next edge, within 30 ns, and the core sees it low two or three ``clk_core``
+edges later, within 32 ns. The core leaves its reset two or three edges after the pin rises, at
+least 41 ns after the fall, so the 40 ns minimum leaves about 9 ns.
+
+The core becomes ready one round start after the pclk side sees the reset end, about 30 ns after
+the pin rises. The status round that brings ``core_ready`` back takes longer, so STATUS shows it
+75.3 ns after the pin rises in the bench's gate run, as in release 1.2, against the bound of
+150 ns. With no core reset the sender
+runs as before, so the 75 ns from a write to its use holds. With a pclk reset alone, the sender
+behaves as before, and with both resets together no round starts until both have ended, whichever
+ends first.
+
+The change is one more term in the sender's idle condition (``sender_idle``, the OR of the pclk
+reset and the pclk copy of the core reset), in ``crossing_fix/sender_reset.patch`` for the copies
+of releases 1.3.2 and 1.6.1, laid out by new runs of their flows, and in
+``crossing_fix/sender_reset_metal.patch`` for release 1.8.1. Release 1.8.1 is made by release 1.8's
+metal-only ECO on release 1.7's layout with one more spare cell: ``spare_c3_and2_1`` ANDs the
+inverted pclk reset and the inverted pclk copy of the core reset, and drives the two inputs that
+took the inverted pclk reset alone in the sender (the request's next value and the holding
+register's clock-gate enable). The other loads of the inverted pclk reset stay on it. The bench's
+resets run of each of the three releases adds writes of K_FACTOR, and in another trial of CONTROL
+= 0, during a core reset, with starts 20 to 60 ns after the pin rises.
 
 
 Verification

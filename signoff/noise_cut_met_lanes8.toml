@@ -1,5 +1,5 @@
-# Sign-off configuration of release 1.3: the eight-lane derivative, release 1.2's function laid out
-# in an outline of its own
+# Sign-off configuration of release 1.3.2: the eight-lane derivative, release 1.2's function with the
+# configuration sender held idle through a core reset, laid out in an outline of its own
 include = ["signoff/noise_cut_met_lanes8.limits.toml", "signoff/feed_points_lanes8.toml"]
 name = "noise_cut_met_lanes8"
 design = "derivative/design.json"

@@ -1,6 +1,7 @@
-# Sign-off configuration of release 1.8: release 1.7's layout with CONTROL.cut_bypass, made from its
-# spare cells by a metal-only ECO. files.synth is the patched RTL synthesized at 623 ps, for the
-# equivalence check; the layout is the ECO's.
+# Sign-off configuration of release 1.8.1: release 1.7's layout with CONTROL.cut_bypass and the
+# configuration sender held idle through a core reset, made from its spare cells by a metal-only ECO.
+# files.synth is the patched RTL synthesized at 623 ps, for the equivalence check; the layout is the
+# ECO's.
 include = ["signoff/noise_cut_met_fast.limits.toml", "signoff/feed_points.toml"]
 name = "noise_cut_met_metal_eco"
 design = "metal_eco/design.json"
@@ -96,7 +97,7 @@ reason = "configuration word held stable while its request is high; captured whe
 start = "build/fast/tree/build/noise_cut_met/final.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["V0", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.8 connects release 1.7's spare cells and routes only the nets that change, on M2 to M7 with V1 vias onto the cells' M1 pins; V0 inside the cells, V7 to M9 and V9 of the chip's grid, and Pad are not drawn again"
+reason = "release 1.8.1 connects release 1.7's spare cells and routes only the nets that change, on M2 to M7 with V1 vias onto the cells' M1 pins; V0 inside the cells, V7 to M9 and V9 of the chip's grid, and Pad are not drawn again"
 
 [[goal]]
 figure = "cells_added"

@@ -1,5 +1,6 @@
-# Sign-off configuration of release 1.6: release 1.2's sixteen-lane block with the tower buffer in
-# four 256x128 SRAMs, laid out from its RTL in release 1.2's die and pins
+# Sign-off configuration of release 1.6.1: release 1.2's sixteen-lane block with the tower buffer in
+# four 256x128 SRAMs and the configuration sender held idle through a core reset, laid out from its
+# RTL in release 1.2's die and pins
 include = ["signoff/noise_cut_met_sram128.limits.toml", "signoff/feed_points_sram128.toml"]
 name = "noise_cut_met_sram128"
 design = "derivative/sram128_design.json"
@@ -35,7 +36,7 @@ input_pct = [0, 50]
 output_pct = [0, 50]
 
 # Power from the sustained run's steady state, which the bench marks with two figures. The bench
-# runs of release 1.6 name their case folder, and the sign-off command names each run by its
+# runs of release 1.6.1 name their case folder, and the sign-off command names each run by its
 # plusargs without the folder.
 [power]
 workload = "test=sustained,cases=cases"
