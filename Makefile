@@ -34,8 +34,9 @@ ECO_BUILD := $(ECO_TREE)/$(BUILD)
 ECO_CONFIG := signoff/$(DESIGN)_eco.toml
 
 # The configuration crossing's sender held idle through a core reset (specification, section
-# Clocks and resets), in releases 1.3.2, 1.6.1 and 1.8.1: the RTL, and the same change made to
-# release 1.8's RTL, which the cut bypass has changed beside it
+# Configuration after a core reset), in releases 1.3.2, 1.6.1 and 1.8.1: the RTL, and the same
+# change made to release 1.8's RTL, which the cut bypass has changed beside it. Each release's copy
+# also takes the bench's trials of writes during a core reset, in a patch of its own bench.
 CROSSING_PATCH := crossing_fix/sender_reset.patch
 CROSSING_METAL_PATCH := crossing_fix/sender_reset_metal.patch
 
@@ -811,7 +812,7 @@ eco-check-views: eco-final
 # derivative's patch, applied after release 1.2's, sets the top's default lane count to 8. Both
 # patches go into a copy of the tree, where the usual targets run with LANES = 8 in a build folder
 # of their own, so that the builds of releases 1.1 and 1.2 stay as they are.
-LANES8_PATCH := derivative/lanes8.patch $(CROSSING_PATCH)
+LANES8_PATCH := derivative/lanes8.patch $(CROSSING_PATCH) crossing_fix/bench_lanes8.patch
 LANES8_TREE := build/lanes8/tree
 LANES8_BUILD := $(LANES8_TREE)/$(BUILD)
 LANES8_CONFIG := signoff/$(DESIGN)_lanes8.toml
@@ -1240,7 +1241,7 @@ cell-margins-fault:
 # patch. The usual targets run there at L = 16 in a build folder of their own, on the four threads
 # that the flow patch sets.
 SRAM128_PATCH := derivative/sram128.patch
-SRAM128_FLOW_PATCH := derivative/sram128_flow.patch $(CROSSING_PATCH)
+SRAM128_FLOW_PATCH := derivative/sram128_flow.patch $(CROSSING_PATCH) crossing_fix/bench_sram128.patch
 SRAM128_TREE := build/sram128/tree
 SRAM128_BUILD := $(SRAM128_TREE)/$(BUILD)
 SRAM128_CONFIG := signoff/$(DESIGN)_sram128.toml
@@ -1616,7 +1617,8 @@ runs/fast_spares.png: fast-tree
 METAL_TREE := build/metal_eco/tree
 METAL_BUILD := $(METAL_TREE)/$(BUILD)
 METAL_CONFIG := signoff/$(DESIGN)_metal_eco.toml
-METAL_PATCHES := metal_eco/cut_bypass.patch metal_eco/model.patch metal_eco/bench.patch $(CROSSING_METAL_PATCH)
+METAL_PATCHES := metal_eco/cut_bypass.patch metal_eco/model.patch metal_eco/bench.patch $(CROSSING_METAL_PATCH) \
+    crossing_fix/bench_metal.patch
 METAL_MAKE = $(MAKE) --no-print-directory -C $(METAL_TREE) SOURCE_ROOT=$(CURDIR) POWER_PERIOD_NS=$(FAST_PERIOD_NS) \
     METAL_ECO_FROM=$(abspath $(FAST_BUILD)) HANDOFF_PATCHES="$(ECO_PATCH) $(TIMING_PATCH) $(FAST_FLOW_PATCH) $(METAL_PATCHES)"
 METAL_STREAM_DIR := build/metal_eco/stream
