@@ -464,10 +464,10 @@ ci:
 	wait $$sram128 || failed=1; \
 	wait $$fast || failed=1; \
 	wait $$metal || failed=1; \
-	echo "== release 1.3, eight-lane derivative"; cat $(CI_LOGS)/lanes8.log; \
-	echo "== release 1.6, four 256x128 SRAMs"; cat $(CI_LOGS)/sram128.log; \
+	echo "== release 1.3.2, eight-lane derivative"; cat $(CI_LOGS)/lanes8.log; \
+	echo "== release 1.6.1, four 256x128 SRAMs"; cat $(CI_LOGS)/sram128.log; \
 	echo "== release 1.7, speed grade at 623 ps"; cat $(CI_LOGS)/fast.log; \
-	echo "== release 1.8, cut bypass by a metal-only ECO"; cat $(CI_LOGS)/metal_eco_function.log $(CI_LOGS)/metal_eco.log; \
+	echo "== release 1.8.1, cut bypass by a metal-only ECO"; cat $(CI_LOGS)/metal_eco_function.log $(CI_LOGS)/metal_eco.log; \
 	exit $$failed
 
 ci-releases: ci-model ci-function bench-probes bench-probes-fault bench-lanes8 ci-flow ci-early ci-floorplan equiv scan-shift \
@@ -548,7 +548,7 @@ power-eco-fault: $(POWER_ECO_FAULT_NEEDS)
 	THREADS=1 tests/power_eco_faults.sh $(POWER_ECO_FAULTS) $(BUILD)/power_eco_changes.tsv \
 	    signoff/$(DESIGN)_power_eco.toml $(BUILD)/power_eco_faults_$(POWER_ECO_FAULTS) $(CHECK_RUN) flow/power_eco.tcl
 
-# Release 1.3: the sign-off command's functional checks of the derivative, the faults that its
+# Release 1.3.2: the sign-off command's functional checks of the derivative, the faults that its
 # probes must refuse, its flow at full size
 # through detailed routing with the router and slack checks, the early check of its placed
 # layout, and its floorplan and scan targets
@@ -559,7 +559,7 @@ ci-lanes8: lanes8-tree
 	signoff run $(LANES8_CONFIG) --early $(LANES8_BUILD)/place.def --out build/signoff/ci_lanes8_early
 	$(LANES8_MAKE) ci-floorplan
 
-# Release 1.6: the sign-off command's functional checks of the derivative, its probes and their
+# Release 1.6.1: the sign-off command's functional checks of the derivative, its probes and their
 # faults, its result stream against release 1.2's with the damaged logs, its flow at full size
 # through detailed routing with the router and slack checks, the early check of its placed layout,
 # its floorplan check, its pins against the table, and equivalence of its routed netlist
@@ -588,11 +588,11 @@ ci-fast: fast-tree
 	CHECK_RUN='$(CHECK_RUN)' tests/spare_faults.sh $(FAST_BUILD)/final.odb
 	$(FAST_MAKE) equiv
 
-# Release 1.8: the sign-off command's functional checks with the patched RTL and bench, from the
+# Release 1.8.1: the sign-off command's functional checks with the patched RTL and bench, from the
 # start; then, on release 1.7's routed layout, the ECO stage with its change list, the spares
 # against the ECO's table, the damaged tables, layouts and DEFs that those checks refuse, the
-# frozen check, equivalence with the patched RTL, pins against the table, and the result stream
-# with the bit at 0 against release 1.7's
+# frozen check, the floorplan check, equivalence with the patched RTL, pins against the table, and
+# the result stream with the bit at 0 against release 1.7's
 ci-metal-eco-function: metal-eco-tree
 	$(METAL_MAKE) ci-model
 	signoff run $(METAL_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_metal_eco_function
@@ -630,17 +630,17 @@ floorplan-final:
 # Sign-off
 # Release 1.1 is rebuilt from the frozen sources and signed off, and so is release 1.2, the
 # functional ECO on its final database (section ECO below), the eight-lane derivative of release
-# 1.3, laid out from its own RTL (section Release 1.3 below), and release 1.4, release 1.2's layout
+# 1.3.2, laid out from its own RTL (section Release 1.3 below), and release 1.4, release 1.2's layout
 # re-timed under the corrected SRAM derate (section Release 1.4 below), and release 1.5, the power
-# recovery on release 1.4's layout (section Release 1.5 below), and release 1.6, the sixteen-lane
+# recovery on release 1.4's layout (section Release 1.5 below), and release 1.6.1, the sixteen-lane
 # block with four 256x128 SRAMs (section Release 1.6 below), and release 1.7, the speed grade at
-# 623 ps (section Release 1.7 below), and release 1.8, the metal-only ECO on release 1.7's layout
+# 623 ps (section Release 1.7 below), and release 1.8.1, the metal-only ECO on release 1.7's layout
 # (section Release 1.8 below). The eight-lane derivative's half and release 1.7's flow
 # start at once, beside the frozen flow. The halves of releases 1.1 and 1.2 run side by side once
 # the frozen layout exists, that of release 1.4 once release 1.2's final files exist and the
 # eight-lane derivative's half has ended, and those of releases 1.5 and 1.6 side by side once the
 # halves of releases 1.2 and 1.4 have ended. Release 1.7's half follows release 1.5's, beside
-# release 1.6's, so that at most three sign-off runs share the memory. Release 1.8's ECO, GDS
+# release 1.6.1's, so that at most three sign-off runs share the memory. Release 1.8.1's ECO, GDS
 # and views are made beside release 1.7's half, and its own half follows that one.
 # Each half has its log. Each runs the sign-off command and then our own checks of the targets that the
 # command does not measure. Every check runs, and the target fails if any of them failed. The
@@ -670,16 +670,16 @@ signoff:
 	    if wait $$metal; then \
 	      $(MAKE) --no-print-directory metal-eco-signoff-on-final > $(SIGNOFF_LOGS)/metal_eco.log 2>&1 || failed=1; \
 	    else \
-	      failed=1; echo "release 1.8: the ECO failed ($(SIGNOFF_LOGS)/metal_eco_final.log)" > $(SIGNOFF_LOGS)/metal_eco.log; \
+	      failed=1; echo "release 1.8.1: the ECO failed ($(SIGNOFF_LOGS)/metal_eco_final.log)" > $(SIGNOFF_LOGS)/metal_eco.log; \
 	    fi; \
 	    wait $$sram128 || failed=1; \
 	  else \
 	    failed=1; echo "release 1.2: the ECO failed ($(SIGNOFF_LOGS)/eco_final.log)" > $(SIGNOFF_LOGS)/eco.log; \
 	    echo "release 1.4: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
 	    echo "release 1.5: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
-	    echo "release 1.6: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
+	    echo "release 1.6.1: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
 	    echo "release 1.7: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/fast.log; \
-	    echo "release 1.8: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/metal_eco.log; \
+	    echo "release 1.8.1: not run, since release 1.2's layout failed" > $(SIGNOFF_LOGS)/metal_eco.log; \
 	  fi; \
 	  wait $$frozen || failed=1; \
 	else \
@@ -687,20 +687,20 @@ signoff:
 	  echo "release 1.2: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/eco.log; \
 	  echo "release 1.4: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/timing_eco.log; \
 	  echo "release 1.5: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/power_eco.log; \
-	  echo "release 1.6: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
+	  echo "release 1.6.1: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/sram128.log; \
 	  echo "release 1.7: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/fast.log; \
-	  echo "release 1.8: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/metal_eco.log; \
+	  echo "release 1.8.1: not run, since release 1.1's layout failed" > $(SIGNOFF_LOGS)/metal_eco.log; \
 	fi; \
 	if [ -n "$$lanes8" ]; then wait $$lanes8 || failed=1; fi; \
 	if [ -n "$$fast" ]; then wait $$fast || failed=1; fi; \
 	echo "== release 1.1, frozen sources"; cat $(SIGNOFF_LOGS)/frozen.log; \
 	echo "== release 1.2, functional ECO"; cat $(SIGNOFF_LOGS)/eco.log; \
-	echo "== release 1.3, eight-lane derivative"; cat $(SIGNOFF_LOGS)/lanes8.log; \
+	echo "== release 1.3.2, eight-lane derivative"; cat $(SIGNOFF_LOGS)/lanes8.log; \
 	echo "== release 1.4, re-timed with the SRAM at its corner ratios"; cat $(SIGNOFF_LOGS)/timing_eco.log; \
 	echo "== release 1.5, power recovery on release 1.4's layout"; cat $(SIGNOFF_LOGS)/power_eco.log; \
-	echo "== release 1.6, four 256x128 SRAMs"; cat $(SIGNOFF_LOGS)/sram128.log; \
+	echo "== release 1.6.1, four 256x128 SRAMs"; cat $(SIGNOFF_LOGS)/sram128.log; \
 	echo "== release 1.7, speed grade at 623 ps"; cat $(SIGNOFF_LOGS)/fast_final.log $(SIGNOFF_LOGS)/fast.log; \
-	echo "== release 1.8, cut bypass by a metal-only ECO"; cat $(SIGNOFF_LOGS)/metal_eco.log; \
+	echo "== release 1.8.1, cut bypass by a metal-only ECO"; cat $(SIGNOFF_LOGS)/metal_eco.log; \
 	exit $$failed
 
 # Release 1.2's final files, made by its ECO on release 1.1's
@@ -807,11 +807,12 @@ eco-handoff: eco-final
 eco-check-views: eco-final
 	$(ECO_MAKE) check-views RUN=$(RUN)
 
-# Release 1.3: the eight-lane derivative
+# Release 1.3.2: the eight-lane derivative
 # Release 1.2's sources at L = 8, laid out from their RTL in an outline of their own. The
-# derivative's patch, applied after release 1.2's, sets the top's default lane count to 8. Both
-# patches go into a copy of the tree, where the usual targets run with LANES = 8 in a build folder
-# of their own, so that the builds of releases 1.1 and 1.2 stay as they are.
+# derivative's patch, applied after release 1.2's, sets the top's default lane count to 8, and the
+# crossing's patches follow. The patches go into a copy of the tree, where the usual targets run
+# with LANES = 8 in a build folder of their own, so that the builds of releases 1.1 and 1.2 stay as
+# they are.
 LANES8_PATCH := derivative/lanes8.patch $(CROSSING_PATCH) crossing_fix/bench_lanes8.patch
 LANES8_TREE := build/lanes8/tree
 LANES8_BUILD := $(LANES8_TREE)/$(BUILD)
@@ -1234,11 +1235,11 @@ $(CELL_MARGINS_DIR)/%.figures.tsv: flow/cell_margins.tcl FORCE
 cell-margins-fault:
 	$(call cell_margins_env,SS_func) CHECK_RUN='$(CHECK_RUN)' tests/cell_margins_faults.sh $(CELL_MARGINS_DIR)
 
-# Release 1.6: the sixteen-lane block with its tower buffer in four fakeram_256x128 macros
+# Release 1.6.1: the sixteen-lane block with its tower buffer in four fakeram_256x128 macros
 # (specification, section Release 1.6). The copy takes release 1.2's patch and release 1.4's SRAM
 # derate, then names the 256x128 macro wherever its flow, constraints, scripts, tool settings and
-# Makefile name the 256x64 one, and then takes the derivative's RTL and bench patch and its flow
-# patch. The usual targets run there at L = 16 in a build folder of their own, on the four threads
+# Makefile name the 256x64 one, and then takes the derivative's RTL and bench patch, its flow
+# patch and the crossing's patches. The usual targets run there at L = 16 in a build folder of their own, on the four threads
 # that the flow patch sets.
 SRAM128_PATCH := derivative/sram128.patch
 SRAM128_FLOW_PATCH := derivative/sram128_flow.patch $(CROSSING_PATCH) crossing_fix/bench_sram128.patch
@@ -1608,10 +1609,11 @@ runs/fast_spares.png: fast-tree
 	    > $(FAST_BUILD)/picture_spares.log
 	magick $(FAST_BUILD)/spares.png -colors 16 PNG8:$@
 
-# Release 1.8
-# Release 1.7's layout with CONTROL.cut_bypass, made from its spare cells by a metal-only ECO
-# (section Release 1.8). The copy takes release 1.7's patches and then the fix's patches of the
-# RTL, the model and the bench. Its synthesis gives the netlist that equivalence compares with,
+# Release 1.8.1
+# Release 1.7's layout with CONTROL.cut_bypass and the crossing's sender held idle through a core
+# reset, made from its spare cells by a metal-only ECO (sections Release 1.8 and Configuration after
+# a core reset). The copy takes release 1.7's patches and then the patches of the RTL, the model
+# and the bench. Its synthesis gives the netlist that equivalence compares with,
 # and its final files come from the ECO stage on release 1.7's final database, followed by the
 # usual GDS and views.
 METAL_TREE := build/metal_eco/tree
