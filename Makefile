@@ -558,6 +558,7 @@ ci-lanes8: lanes8-tree
 	$(LANES8_MAKE) ci-flow
 	signoff run $(LANES8_CONFIG) --early $(LANES8_BUILD)/place.def --out build/signoff/ci_lanes8_early
 	$(LANES8_MAKE) ci-floorplan
+	python3 scripts/pin_table.py check $(LANES8_BUILD)/final.def --table $(LANES8_PIN_TABLE)
 
 # Release 1.6.1: the sign-off command's functional checks of the derivative, its probes and their
 # faults, its result stream against release 1.2's with the damaged logs, its flow at full size
@@ -809,11 +810,12 @@ eco-check-views: eco-final
 
 # Release 1.3.2: the eight-lane derivative
 # Release 1.2's sources at L = 8, laid out from their RTL in an outline of their own. The
-# derivative's patch, applied after release 1.2's, sets the top's default lane count to 8, and the
-# crossing's patches follow. The patches go into a copy of the tree, where the usual targets run
+# derivative's patch, applied after release 1.2's, sets the top's default lane count to 8. The pin
+# patch places every pin from the committed table of release 1.3.1's pins, and the crossing's
+# patches follow. The patches go into a copy of the tree, where the usual targets run
 # with LANES = 8 in a build folder of their own, so that the builds of releases 1.1 and 1.2 stay as
 # they are.
-LANES8_PATCH := derivative/lanes8.patch $(CROSSING_PATCH) crossing_fix/bench_lanes8.patch
+LANES8_PATCH := derivative/lanes8.patch derivative/lanes8_pins.patch $(CROSSING_PATCH) crossing_fix/bench_lanes8.patch
 LANES8_TREE := build/lanes8/tree
 LANES8_BUILD := $(LANES8_TREE)/$(BUILD)
 LANES8_CONFIG := signoff/$(DESIGN)_lanes8.toml
@@ -854,6 +856,7 @@ lanes8-signoff: lanes8-final
 	@failed=0; \
 	signoff run $(LANES8_CONFIG) --out build/signoff/$(DESIGN)_lanes8 -j $(SIGNOFF_JOBS) --record || failed=1; \
 	$(LANES8_MAKE) own-checks || failed=1; \
+	$(MAKE) --no-print-directory lanes8-pins || failed=1; \
 	exit $$failed
 
 lanes8-handoff: lanes8-final
@@ -861,6 +864,23 @@ lanes8-handoff: lanes8-final
 
 lanes8-check-views: lanes8-final
 	$(LANES8_MAKE) check-views RUN=$(RUN)
+
+# The derivative's pin table: every pin of release 1.3.1's final layout with its direction, layer
+# and shape, the die and the keep-out's blockages, committed. LANES8_PINS_FROM must name release
+# 1.3.1's final DEF, which make lanes8-final builds in a checkout of commit 40a1b20.
+LANES8_PIN_TABLE := flow/outlines/$(DESIGN)_lanes8_pins.csv
+LANES8_PINS_FROM ?=
+
+.PHONY: lanes8-pin-table lanes8-pins
+lanes8-pin-table:
+	@test -n "$(LANES8_PINS_FROM)" || { echo "lanes8-pin-table: LANES8_PINS_FROM must name release 1.3.1's final DEF"; exit 1; }
+	python3 scripts/pin_table.py write $(LANES8_PINS_FROM) --output $(LANES8_PIN_TABLE) \
+	    --source "release 1.3.1's final DEF (make lanes8-pin-table)"
+
+# The derivative's final DEF and abstract against the table
+lanes8-pins: lanes8-final
+	python3 scripts/pin_table.py check $(LANES8_BUILD)/final.def --table $(LANES8_PIN_TABLE)
+	python3 scripts/pin_table.py check $(LANES8_BUILD)/views/$(DESIGN).lef --table $(LANES8_PIN_TABLE)
 
 # The derivative's outline, written from its first synthesis and committed; the floorplan and its
 # check then read it as they read release 1.1's
