@@ -1341,7 +1341,7 @@ sram128-signoff-on-final: sram128-tree
 sram128-abstract: $(SRAM128_RELEASE_1_2) sram128-final
 	python3 scripts/compare_abstracts.py $(ECO_BUILD)/views/$(DESIGN).lef $(SRAM128_BUILD)/views/$(DESIGN).lef \
 	    --reference-def $(ECO_BUILD)/final.def --derivative-def $(SRAM128_BUILD)/final.def \
-	    --names "release 1.2" "release 1.6"
+	    --names "release 1.2" "release 1.6.1"
 
 # Damaged copies of release 1.2's abstract and final DEF, each of which the comparison must refuse
 sram128-abstract-fault: eco-final
@@ -1733,7 +1733,7 @@ metal-eco-pins: metal-eco-final
 metal-eco-abstract: metal-eco-final
 	python3 scripts/compare_abstracts.py $(FAST_BUILD)/views/$(DESIGN).lef $(METAL_BUILD)/views/$(DESIGN).lef \
 	    --reference-def $(FAST_BUILD)/final.def --derivative-def $(METAL_BUILD)/final.def \
-	    --names "release 1.7" "release 1.8"
+	    --names "release 1.7" "release 1.8.1"
 
 metal-eco-power-ratios: metal-eco-final
 	$(METAL_MAKE) power-ratios
