@@ -42,15 +42,16 @@ timing, and the largest pessimism of any bit is 16.6 ps (APB hold at SS, as in r
 ``scan_en``. The worst slack of each group moves by at most 4.2 ps from release 1.1's (APB setup
 at SS, now 455.6 ps). The release notes give the full table.
 
-Release 1.3, the eight-lane derivative
-======================================
+Release 1.3.2, the eight-lane derivative
+========================================
 
-Release 1.3 is release 1.2's function at L = 8, for a chip that has less room for each unit. It
-keeps one event in each 666-cycle slot, reads PARAMS as 0x08 and ID as 0x4E434D02, and is laid out
+Release 1.3.2 is release 1.2's function at L = 8, for a chip that has less room for each unit,
+with the configuration sender held idle through a core reset (section Resets). It keeps one event in each 666-cycle slot, reads PARAMS as 0x08 and ID as 0x4E434D02, and is laid out
 from its own RTL in an outline of its own (specification, section Floorplan at L = 8). Ports,
 registers, the result word, clocks, resets, modes, port budgets and the keep-out rule are those of
-release 1.2. The figures below are from run 13, whose layout run 14 rebuilt byte for byte, and the
-hand-off comes from ``make lanes8-handoff``,
+release 1.2. Die, macros and pins are release 1.3.1's, which keeps the fault. The figures below are
+from run 32 (run record Configuration after a core reset), and the hand-off comes from ``make
+lanes8-handoff``,
 in ``build/lanes8/tree/build/noise_cut_met/handoff/``, with the same files as release 1.1's. ``make
 lanes8-check-views`` checks its views as ``make check-views`` checks release 1.1's.
 
@@ -68,7 +69,8 @@ pair (channel)           row       A, lower-left corner         B, lower-left co
 3                        south     R180 at 68.440, 1.080 um     MX at 93.160, 1.080 um
 =======================  ========  ===========================  ====================================
 
-Pins of run 13's final layout, measured from the die's south-west corner along the west and east
+Pins of release 1.3.1's final layout, which ``flow/outlines/noise_cut_met_lanes8_pins.csv`` holds
+and ``make lanes8-pins`` checks, measured from the die's south-west corner along the west and east
 edges and from its north-west corner along the north edge:
 
 =====  =====  ===================================================  ==========================================
@@ -88,23 +90,23 @@ The M7 supply straps are those of release 1.1's grid, 16 on each rail from x = 2
 2.064 um (VSS) every 10.88 um. With the chip's M8 straps at the same 30 um pitch and offsets as
 for release 1.1, VDD is fed at 64 points (y = 8.571 um plus multiples of 30 um) and VSS at 48 (y =
 23.571 um plus multiples of 30 um), as ``signoff/feed_points_lanes8.toml`` lists them (``make
-lanes8-feed-points``). Static IR drop of run 13 (sign-off command, typical corner): 1.57% (11.0 mV)
-on VDD and 2.19% (15.3 mV) on VSS. The worst point lies at the north edge over the north macro
+lanes8-feed-points``). Static IR drop of run 32 (sign-off command, typical corner): 1.68% (11.8 mV)
+on VDD and 2.33% (16.3 mV) on VSS. The worst point lies at the north edge over the north macro
 row, 28 um from the last VSS feed row, which is nearly the farthest that any offset of the chip's
 VSS straps can leave it. A copy whose M8 straps fall elsewhere must still be checked with its own
 feed points.
 
-The clock report of run 13 (routed layout, extracted parasitics, late rising arrival, 5% OCV):
+The clock report of run 32 (routed layout, extracted parasitics, late rising arrival, 5% OCV):
 
 ======  ========  ==============  =======  =======  =======  ========  ======================
 corner  clock     sinks           min      mean     max      spread    port register offset
 ======  ========  ==============  =======  =======  =======  ========  ======================
-SS      clk_core  7,596 flops     347.5    361.8    369.9    22.5      14.3
-SS      clk_core  8 SRAMs         360.3    366.0    371.2    11.0      9.4
-SS      pclk      250 flops       264.4    266.4    269.0    4.5       2.0
-FF      clk_core  7,596 flops     197.8    205.6    214.0    16.2      5.0
-FF      clk_core  8 SRAMs         203.3    206.8    211.9    8.6       6.3
-FF      pclk      250 flops       142.9    145.2    149.7    6.8       3.3
+SS      clk_core  7,596 flops     344.0    355.7    363.5    19.5      11.7
+SS      clk_core  8 SRAMs         358.3    360.9    364.1    5.8       8.4
+SS      pclk      250 flops       260.5    263.1    265.6    5.1       2.6
+FF      clk_core  7,596 flops     191.7    201.7    209.0    17.3      5.5
+FF      clk_core  8 SRAMs         204.0    207.3    211.3    7.2       9.6
+FF      pclk      250 flops       140.1    143.0    148.4    8.3       5.3
 ======  ========  ==============  =======  =======  =======  ========  ======================
 
 All figures are in ps, and the shift mode reads the same. The chip balances its registers on the
@@ -113,9 +115,9 @@ hold 1,085 flops each but chain 6 with 1,086, and chain 7 holds the 250 ``pclk``
 derivative's constraints derate the SRAM's typical-only view by 1.46 x 1.05 late and 0.72 x 0.95
 early, where releases 1.1 and 1.2 use 10% (design review, row D3).
 
-The view check of run 13 finds no bit that a view reads better than flat timing by more than
-0.2 ps, within the 2 ps noise. The largest pessimism of any bit is 16.0 ps (APB hold at SS), 4.9
-ps for the result outputs, 5.7 ps for the scan ports and 0.1 ps for the tower inputs and
+The view check of run 32 finds no bit that a view reads better than flat timing by more than
+0.6 ps, within the 2 ps noise. The largest pessimism of any bit is 17.5 ps (APB hold at SS), 5.9
+ps for the result outputs, 6.3 ps for the scan ports and 0.1 ps for the tower inputs and
 ``scan_en``, each within the stated figure of its group (section Timing views and their check).
 
 Release 1.4
@@ -188,39 +190,39 @@ handoff/``, with the same files as release 1.4's, and its manifest adds the hash
 constraint patch and of release 1.4's final database. ``make power-eco-check-views`` checks its
 views.
 
-Release 1.6
-===========
+Release 1.6.1
+=============
 
-Release 1.6 is release 1.2's sixteen-lane block with its tower buffer in four ``fakeram_256x128``
-macros. Nothing changes at the boundary: the die, the keep-out, the ports, the register map with
-its ID and every pin of the abstract are release 1.2's, supply straps included. ``make
+Release 1.6.1 is release 1.2's sixteen-lane block with its tower buffer in four
+``fakeram_256x128`` macros, and with the configuration sender held idle through a core reset
+(section Resets). Nothing changes at the boundary: the die, the keep-out, the ports, the register
+map with its ID and every pin of the abstract are release 1.2's, supply straps included. ``make
 sram128-abstract`` compares the abstract's size and 323 pins in 355 shapes, the die area and the
 keep-out's five blockages with release 1.2's and finds them equal. Inside, the four macros stand
 in two pairs along the north edge, from 22.68 to 66.20 um and from 96.12 to 139.64 um, from 43.44
-um up to the core's top edge. Every figure here is from run 24 (run record Release 1.6).
+um up to the core's top edge. Every figure here is from run 31 (run record Configuration after a
+core reset). Release 1.6, which keeps the fault, had the same boundary.
 
-- **Clock.** The mean arrival of ``clk_core`` at the registers is 385.8 ps at SS, 279.2 ps at TT
-  and 219.8 ps at FF (362.3, 262.4 and 206.0 ps in release 1.2), with the four SRAM clock pins
-  within 11.8 ps of it. The sign-off command's clocks check gives a skew of 18.0 ps (22.5) and a
-  port skew of 7.7 ps (12.0). A chip that balances its clock to the block's views gets the new
-  latency from them.
-- **Power.** Full-load standard-cell power at TT is 20.33 mW by our method (20.06 in release 1.2),
-  partial load 9.43 mW and idle 0.35 mW. The sign-off command's power check gives 60.73 mW in all
-  (77.01), of which 40.57 mW are the four SRAMs (57.11 for the eight), an estimate from the
+- **Clock.** The mean arrival of ``clk_core`` at the registers is 346.3 ps at SS, 249.7 ps at TT
+  and 196.1 ps at FF (362.3, 262.4 and 206.0 ps in release 1.2). The sign-off command's clocks
+  check gives a skew of 19.8 ps (22.5) and a port skew of 11.8 ps (12.0). A chip that balances its
+  clock to the block's views gets the new latency from them.
+- **Power.** Full-load standard-cell power at TT is 20.23 mW by our method (20.06 in release 1.2),
+  partial load 9.44 mW and idle 0.42 mW. The sign-off command's power check gives 60.63 mW in all
+  (77.01), of which 40.58 mW are the four SRAMs (57.11 for the eight), an estimate from the
   typical-only view and the limits' 6 mW a macro.
-- **IR drop.** The static drop is 1.58% on VDD (11.1 mV) and 1.27% on VSS (8.9 mV), against 2.25%
-  and 1.67% in release 1.2. The worst points lie at the north end of channel 0, at (40.9, 126.6) um
-  on VDD and (48.2, 126.4) um on VSS. Release 1.2's lay in the channel of its second pair, at
-  (63.1, 127.2) um. The feed points are release 1.2's.
-- **Port timing.** The view check passes. In flat timing the tower inputs keep 32.8 ps of setup at
-  SS and 27.1 ps of hold at FF (32.0 and 22.1 in release 1.2), the result outputs 108.7 ps of setup
-  at SS (121.3), APB hold at FF 16.1 ps (11.5) and the scan ports' hold at FF 17.7 ps (15.0). The
-  largest pessimism of any bit is 14.2 ps (APB hold at SS).
-- **Timing inside.** Setup at SS is +22.9 ps and hold at FF +8.8 ps.
+- **IR drop.** The static drop is 1.58% on VDD (11.1 mV) and 1.14% on VSS (8.0 mV), against 2.25%
+  and 1.67% in release 1.2. The worst point lies at the north end of channel 0, at a leaf clock
+  buffer at (41.4, 127.2) um. The feed points are release 1.2's.
+- **Port timing.** The view check passes. In flat timing the tower inputs keep 40.5 ps of setup at
+  SS and 24.1 ps of hold at FF (32.0 and 22.1 in release 1.2), the result outputs 81.1 ps of setup
+  at SS (121.3), APB hold at FF 18.3 ps (11.5) and the scan ports' hold at FF 18.0 ps (15.0). The
+  largest pessimism of any bit is 18.9 ps (APB hold at SS).
+- **Timing inside.** Setup at SS is +20.0 ps and hold at FF +8.8 ps.
 
 The hand-off comes from ``make sram128-handoff`` in ``build/sram128/tree/build/noise_cut_met/
-handoff/``, with release 1.2's files, and its manifest adds the hashes of the four patches of the
-copy. ``make sram128-check-views`` checks its views.
+handoff/``, with release 1.2's files, and its manifest adds the hashes of the copy's patches.
+``make sram128-check-views`` checks its views.
 
 Release 1.7
 ===========
@@ -261,20 +263,22 @@ The hand-off comes from ``make fast-handoff`` in ``build/fast/tree/build/noise_c
 with the files of release 1.2's hand-off and the spare table, and its manifest adds the hashes of
 the copy's three patches. ``make fast-check-views`` checks its views.
 
-Release 1.8
-===========
+Release 1.8.1
+=============
 
-Release 1.8 is release 1.7 with CONTROL bit 1, ``cut_bypass``, made by a metal-only ECO on
-release 1.7's routed layout. Its cells, their places and masters, the die, the keep-out, the ports
+Release 1.8.1 is release 1.7 with CONTROL bit 1, ``cut_bypass``, and the configuration sender
+held idle through a core reset (section Resets), made by a metal-only ECO on release 1.7's routed
+layout. Its cells, their places and masters, the die, the keep-out, the ports
 and every pin are release 1.7's, and ``make metal-eco-abstract`` finds the abstract's size and 323
 pins in 355 shapes, the die area and the keep-out's five blockages equal to release 1.7's. The
 boundary, the clock and the port timing do not change. The register map gains CONTROL bit 1 and
-the ID 0x4E434D03 (interface document, section Registers). Every figure here is from run 28 (run
-record Release 1.8).
+the ID 0x4E434D03 (interface document, section Registers). Every figure here is from run 30 (run
+record Configuration after a core reset). Release 1.8, which keeps the fault, differs from it in
+one spare gate and three nets.
 
 - **Masks.** The fix redraws M1 to M7 and V1 to V6 and leaves V0, V7, M8, V8, M9, V9 and Pad as
   release 1.7 drew them, which the sign-off command's frozen check holds. The hand-off's
-  ``noise_cut_met_metal_eco_nets.csv`` lists the 101 changed nets with their layers, and
+  ``noise_cut_met_metal_eco_nets.csv`` lists the 104 changed nets with their layers, and
   ``noise_cut_met_metal_eco_layers.txt`` the layers.
 - **Clock.** Eight spare flops joined eight clock nets, and their other sinks arrive 0.4 to 6.7 ps
   later at SS (``make metal-eco-clock-leaves``). The sign-off command gives the same mean arrival
@@ -284,7 +288,7 @@ record Release 1.8).
 - **Power and IR drop.** With the bit at 0 the full load is 21.80 mW at TT by our method and the
   power check's total 83.30 mW, as in release 1.7, and the static drop is 2.50% on VDD and 1.74% on
   VSS.
-- **Spare cells.** 46 spares are used and 1,018 left. The hand-off's ``noise_cut_met_spares.csv``
+- **Spare cells.** 47 spares are used and 1,017 left. The hand-off's ``noise_cut_met_spares.csv``
   marks each one used, with its part of the function, or free, and
   ``noise_cut_met_spares_used.csv`` gives each used spare's nets.
 - **Scan.** The chains are release 1.7's. The eight new flops are in no chain, and the hand-off's
@@ -295,7 +299,7 @@ record Release 1.8).
 The hand-off comes from ``make metal-eco-handoff`` in
 ``build/metal_eco/tree/build/noise_cut_met/handoff/``, with release 1.7's files, the change list,
 the spare tables and the list of unscanned flops, and its manifest adds the hashes of the copy's
-six patches. ``make metal-eco-check-views`` checks its views.
+eight patches. ``make metal-eco-check-views`` checks its views.
 
 Views
 =====
@@ -498,7 +502,11 @@ The 40 ns come from the ``pclk`` side, whose domain takes four edges to reset, a
 ``clk_core`` with a wide margin. After the pin rises, the domain stays in reset for two or three
 more edges of its own clock. The core becomes ready with the first configuration word it receives
 after its reset, and ``STATUS.core_ready`` shows it once a status word has crossed back. Each
-round of a crossing takes about six ``pclk`` periods.
+round of a crossing takes about six ``pclk`` periods. In releases 1.3.2, 1.6.1 and 1.8.1 that
+first word carries every CONTROL and K_FACTOR write made during the reset. The other releases can
+hand the core an older word first and the written one a round later. With those, software that
+changes the configuration during a core reset writes it again once STATUS shows ``core_ready``,
+and starts no event within 75 ns of that write.
 
 Scan
 ====

@@ -199,7 +199,7 @@ every unmasked tower survives and masked towers still drop, and the statistics, 
 scalar sum, the tag and SATURATED follow from the survivors as for any event. For example, with
 the bit set, an event whose unmasked towers all hold 1 GeV sums every one of them, where a
 threshold of a few GeV would have cut them all. With the bit at 0 the block behaves exactly as
-release 1.7.
+release 1.7, except after a core reset (section Requests that meet).
 
 
 Crossing delays
@@ -280,7 +280,9 @@ Where two requests meet on one register, flag or buffer, the outcome is:
      - no wait state. Once the pclk side sees the reset (up to 3 pclk edges after core_reset_n
        falls) and until a status word after the reset has arrived, STATUS reads core_ready 0 and
        busy 0 and mirror reads fail. Writes to CONTROL and K_FACTOR take effect and reach the core
-       with its first round after the reset.
+       with its first round after the reset, so a start after the reset is either ignored or takes
+       the written word. Releases 1.1, 1.2, 1.3.1, 1.4, 1.5, 1.6, 1.7 and 1.8 can instead hand the
+       core an older word in that round, and the write follows one round later.
    * - start while a pass runs on the other buffer
      - handled as any start
    * - accepted start while its own write buffer is in pass 2 or waiting for it

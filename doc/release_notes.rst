@@ -2,6 +2,78 @@
 Noise-cut MET unit: release notes
 =================================
 
+Releases 1.3.2, 1.6.1 and 1.8.1
+===============================
+
+These releases mend the configuration crossing in the three releases that are handed over for
+use. In earlier releases the pclk sender kept running through a core reset, so the core could come
+out of the reset with a word loaded before a write of CONTROL or K_FACTOR made during it, take a
+start with that word, and get the write one round later. The sender is now held idle while the pclk
+side sees a core reset, and the first round after it carries CONTROL and K_FACTOR as they are then
+(specification, section Configuration after a core reset). Nothing else changes: ports, register
+map, IDs and the result stream with no core reset are those of releases 1.3.1, 1.6 and 1.8.
+Releases 1.1, 1.2, 1.3.1, 1.4, 1.5, 1.6, 1.7 and 1.8 keep the fault. Each of the three has SIGNOFF
+PASS, with every own check passing.
+
+What changed and why
+--------------------
+
+- **RTL.** ``crossing_fix/sender_reset.patch``: the sender's idle condition ``sender_idle`` is the
+  OR of the pclk reset and the pclk copy of the core reset, which clears the request and blocks a
+  round start. ``sender_reset_metal.patch`` is the same change on release 1.8's RTL.
+- **Bench.** The resets run adds fourteen K_FACTOR writes and seven CONTROL = 0 writes made 18 ns
+  into a 60 ns core reset, with starts 20 to 60 ns after the rise at seven phases of the rounds.
+  A start must be ignored or take the written word. The run fails on the RTL of releases 1.3.1,
+  1.6 and 1.8 and passes with the fix.
+- **Release 1.3.2** is a new run of the eight-lane flow. The derivative placed its pins by region,
+  and a first run moved 291 of its 323 pins, so the derivative now places them from a table of
+  release 1.3.1's pins (``derivative/lanes8_pins.patch``), and ``make lanes8-pins`` holds the final
+  DEF and abstract to it.
+- **Release 1.6.1** is a new run of the four-SRAM flow, with the pins of its table.
+- **Release 1.8.1** is release 1.8's metal-only ECO on release 1.7's layout with one more spare,
+  an AND2 in island c3 that drives the sender's two inputs from the pclk reset (five more rows of
+  ``metal_eco/connections.csv``). It changes 104 nets and the same 13 masks.
+- **Floorplan check.** It now runs on release 1.8.1's final layout in CI and ``make signoff``, and
+  in CI on releases 1.2, 1.4 and 1.5 too (``make floorplan-final``), and passes on each.
+- **Result streams.** Those of releases 1.6.1 and 1.8.1 against releases 1.2 and 1.7 leave out the
+  resets run, whose bench now writes during a core reset.
+
+Targets
+-------
+
+From run 30 (``make metal-eco-signoff`` at commit 11e1d83), run 31 (``make sram128-signoff`` at
+11e1d83) and run 32 (``make lanes8-signoff`` at 62c6173), against releases 1.8, 1.6 and 1.3.1 from
+runs 28, 24 and 23.
+
+==========================  ============  ====================  ====================  ====================
+target                      limit         release 1.3.2         release 1.6.1         release 1.8.1
+==========================  ============  ====================  ====================  ====================
+setup slack at SS           at least 0    +19.3 ps (+15.9)      +20.0 ps (+22.9)      +2.7 ps (+2.7)
+hold slack at FF            at least 0    +9.4 ps (+8.6)        +8.8 ps (+8.8)        +4.9 ps (+4.9)
+static IR drop, VDD, VSS    at most 3%    1.68%, 2.33%          1.58%, 1.14%          2.50%, 1.74%
+idle, share of full load    at most 15%   2.03%                 2.09%                 1.85%
+partial load, share         at most 50%   47.88%                46.68%                46.63%
+full load at TT             none          19.34 mW (19.06)      20.23 mW (20.33)      21.80 mW (21.80)
+flops behind clock gates    at least 92%  99.6%                 99.7%                 99.3%
+last beat to result         bound         550 of 560            296 of 304            296 of 304
+synthesized cells           size limit    34,179                55,782                58,146
+mutants, all and control    26 and 14     29 of 30, 17 of 20    28 of 30, 18 of 20    27 of 30, 19 of 20
+line and branch coverage    at least 90%  99.1%, 98.3%          99.1%, 98.2%          99.1%, 98.2%
+pins                        as released   release 1.3.1's       release 1.2's         release 1.7's
+==========================  ============  ====================  ====================  ====================
+
+The figures in parentheses are the release before the fix.
+
+Open points
+-----------
+
+- The release runs and the hand-offs of the three releases have not been run.
+- The bench cannot see the configuration rounds, so its trials rely on the sweep of reset phases.
+- The mutant survivors are those of releases 1.3.1 (12, 93, 94 and 111), 1.6 (12, 16, 93 and 111)
+  and 1.8 (11, 15, 18 and 93).
+- Release 1.8.1's setup margin stays +2.7 ps and its hold margin +4.9 ps.
+- The points of release 1.8 and the earlier releases stay open as listed there.
+
 Release 1.8
 ===========
 
