@@ -38,6 +38,9 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 27     release 1.7, release run       +4.4 ps      0        +4.9 ps    0         0            10,144 um²  623 ps      `Release 1.7`_
 28     release 1.8, whole sign-off    +2.7 ps      0        +4.9 ps    n/a       0            10,144 um²  cut bypass  `Release 1.8`_
 29     release 1.8, release run       +2.7 ps      0        +4.9 ps    n/a       0            10,144 um²  cut bypass  `Release 1.8`_
+30     release 1.8.1, whole sign-off  +2.7 ps      0        +4.9 ps    n/a       0            10,144 um²  core reset  `Configuration after a core reset`_
+31     release 1.6.1, whole sign-off  +20.0 ps     0        +8.8 ps    0         0            9,948 um²   core reset  `Configuration after a core reset`_
+32     release 1.3.2, whole sign-off  +19.3 ps     0        +9.4 ps    0         0            6,371 um²   core reset  `Configuration after a core reset`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -72,7 +75,9 @@ layout are in its record. Runs 26 and 27 are release 1.7's sign-off run and rele
 speed grade's layout, timed at 623 ps; their RTL column names the period, since the RTL is release
 1.2's. Runs 28 and 29 are release 1.8's sign-off run and release run, on the metal-only ECO of
 release 1.7's layout with the patched RTL; the ECO's incremental global route reports no overflow
-figure.
+figure. Runs 30 to 32 are the sign-off runs of releases 1.8.1, 1.6.1 and 1.3.2,
+whose RTL holds the configuration sender idle through a core reset: release 1.8.1 on the metal-only
+ECO of release 1.7's layout, releases 1.6.1 and 1.3.2 on new runs of their flows.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst
@@ -88,3 +93,4 @@ figure.
 .. _Release 1.6: release_1_6_sram128.rst
 .. _Release 1.7: release_1_7_fast.rst
 .. _Release 1.8: release_1_8_metal_eco.rst
+.. _Configuration after a core reset: configuration_after_core_reset.rst

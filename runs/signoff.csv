@@ -61,20 +61,20 @@ noise_cut_met_lanes8,bench_latency_cycles,550
 noise_cut_met_lanes8,bench_load_from_ns,1056.8
 noise_cut_met_lanes8,bench_load_to_ns,5096.1
 noise_cut_met_lanes8,bench_results_per_slot,1
-noise_cut_met_lanes8,cell_area_um2,6422.93
+noise_cut_met_lanes8,cell_area_um2,6371.31
 noise_cut_met_lanes8,core_area_um2,18519.5
 noise_cut_met_lanes8,die_area_um2,19124
 noise_cut_met_lanes8,excepted_endpoints,696
 noise_cut_met_lanes8,exceptions,18
-noise_cut_met_lanes8,hold_slack_ns,0.008621
+noise_cut_met_lanes8,hold_slack_ns,0.009374
 noise_cut_met_lanes8,latency_over_bound_cycles,-10
 noise_cut_met_lanes8,max_delays_ns,0.674
 noise_cut_met_lanes8,period_ns,0.674
-noise_cut_met_lanes8,power_mw,76.0758
-noise_cut_met_lanes8,setup_slack_ns,0.015862
-noise_cut_met_lanes8,synth_cells,35165
+noise_cut_met_lanes8,power_mw,76.3586
+noise_cut_met_lanes8,setup_slack_ns,0.019326
+noise_cut_met_lanes8,synth_cells,34179
 noise_cut_met_lanes8,timed_endpoints,33684
-noise_cut_met_lanes8,wire_length_um,206553
+noise_cut_met_lanes8,wire_length_um,208321
 noise_cut_met_metal_eco,bench_lanes,16
 noise_cut_met_metal_eco,bench_latency_cycles,296
 noise_cut_met_metal_eco,bench_load_from_ns,993.4
@@ -85,15 +85,15 @@ noise_cut_met_metal_eco,core_area_um2,23390.8
 noise_cut_met_metal_eco,die_area_um2,24068.2
 noise_cut_met_metal_eco,excepted_endpoints,700
 noise_cut_met_metal_eco,exceptions,18
-noise_cut_met_metal_eco,hold_slack_ns,0.004855
+noise_cut_met_metal_eco,hold_slack_ns,0.004854
 noise_cut_met_metal_eco,latency_over_bound_cycles,-8
 noise_cut_met_metal_eco,max_delays_ns,0.623
 noise_cut_met_metal_eco,period_ns,0.623
 noise_cut_met_metal_eco,power_mw,83.3022
 noise_cut_met_metal_eco,setup_slack_ns,0.002708
-noise_cut_met_metal_eco,synth_cells,57903
+noise_cut_met_metal_eco,synth_cells,58146
 noise_cut_met_metal_eco,timed_endpoints,48900
-noise_cut_met_metal_eco,wire_length_um,286747
+noise_cut_met_metal_eco,wire_length_um,286816
 noise_cut_met_power_eco,bench_lanes,16
 noise_cut_met_power_eco,bench_latency_cycles,296
 noise_cut_met_power_eco,bench_load_from_ns,1056.8
@@ -119,20 +119,20 @@ noise_cut_met_sram128,bench_latency_cycles,296
 noise_cut_met_sram128,bench_load_from_ns,1056.8
 noise_cut_met_sram128,bench_load_to_ns,5096.1
 noise_cut_met_sram128,bench_results_per_slot,1
-noise_cut_met_sram128,cell_area_um2,10093.5
+noise_cut_met_sram128,cell_area_um2,9947.77
 noise_cut_met_sram128,core_area_um2,23390.8
 noise_cut_met_sram128,die_area_um2,24068.2
 noise_cut_met_sram128,excepted_endpoints,696
 noise_cut_met_sram128,exceptions,18
-noise_cut_met_sram128,hold_slack_ns,0.008807
+noise_cut_met_sram128,hold_slack_ns,0.008791
 noise_cut_met_sram128,latency_over_bound_cycles,-8
 noise_cut_met_sram128,max_delays_ns,0.674
 noise_cut_met_sram128,period_ns,0.674
-noise_cut_met_sram128,power_mw,60.7333
-noise_cut_met_sram128,setup_slack_ns,0.022928
-noise_cut_met_sram128,synth_cells,56335
+noise_cut_met_sram128,power_mw,60.6321
+noise_cut_met_sram128,setup_slack_ns,0.019989
+noise_cut_met_sram128,synth_cells,55782
 noise_cut_met_sram128,timed_endpoints,49002
-noise_cut_met_sram128,wire_length_um,299745
+noise_cut_met_sram128,wire_length_um,301265
 noise_cut_met_timing_eco,bench_lanes,16
 noise_cut_met_timing_eco,bench_latency_cycles,296
 noise_cut_met_timing_eco,bench_load_from_ns,1056.8
