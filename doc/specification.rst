@@ -1382,8 +1382,7 @@ metal-only ECO on release 1.7's layout with one more spare cell: ``spare_c3_and2
 inverted pclk reset and the inverted pclk copy of the core reset, and drives the two inputs that
 took the inverted pclk reset alone in the sender (the request's next value and the holding
 register's clock-gate enable). The other loads of the inverted pclk reset stay on it. The bench's
-resets run of each of the three releases adds writes of K_FACTOR, and in another trial of CONTROL
-= 0, during a core reset, with starts 20 to 60 ns after the pin rises.
+trials are given under Verification.
 
 
 Verification
@@ -1465,6 +1464,14 @@ completes with its bypassed result. ``+test=crossing`` writes the bit in 14 tria
 before a start to 35 ns after it: a start less than one pclk and two core periods after the write
 must take the old value, one more than 75 ns after it the new one, and one between them either,
 as one whole word. The reset X check reads CONTROL and K_FACTOR as 0 after every reset.
+
+The benches of releases 1.3.2, 1.6.1 and 1.8.1 add two sweeps to ``+test=resets``. In each trial a
+write completes 18 ns into a 60 ns core reset and an event starts 20, 30, 40, 50 or 60 ns after the
+pin rises, with the reset moved one pclk period further in each trial over seven phases. After
+K_FACTOR is written (14 trials, event 0 of the case ``kchange``, whose result differs between the
+old and the new K) the bench reads EVENT_COUNT during the event, and a taken start must give the
+new K's result. One more start, 160 ns after the rise, must be taken. After CONTROL = 0 is written
+(7 trials) every start must be ignored.
 
 Sign-off is ``make signoff`` from a clean checkout, which signs off every release side by side,
 each with its own configuration. Besides the sign-off command it runs, for each, our
