@@ -606,7 +606,9 @@ south  none
 
 The outline, the macro places and the pin regions are written by ``scripts/derive_outline.py``
 from the first synthesis at L = 8 and committed in ``flow/outlines/``, so that the floorplan and
-its check read them as they read release 1.1's.
+its check read them as they read release 1.1's. From release 1.3.2 every pin is placed from a
+committed table of release 1.3.1's pins instead of its region, because the pin placer's choice
+within a region follows the netlist, and a new run would otherwise move the pins.
 
 The lane plan keeps the pipeline of section Pass-2 pipeline and latency: two groups of four lanes,
 one register per group in the command, threshold and group-sum chains, and no stage added for
