@@ -46,8 +46,8 @@ derivatives, the speed grade and its metal-only fix. Releases 1.2 and 1.4.1 are 
 notes. Every figure of releases 1.1 and 1.5 comes from run 23, one `make signoff` of five
 releases from a clean clone of commit 3cf15ae (run record Release 1.5.1), every figure of release
 1.7 from run 26, `make fast-signoff` at commit 1a7fa40 (run record Release 1.7), and every figure
-of releases 1.3.2, 1.6.1 and 1.8.1 from runs @R132@, @R161@ and @R181@ (run record Configuration after a
-core reset). A source named as a check is the sign-off command's check.
+of releases 1.3.2, 1.6.1 and 1.8.1 from runs 32, 31 and 30, `make lanes8-signoff`, `make
+sram128-signoff` and `make metal-eco-signoff` (run record Configuration after a core reset). A source named as a check is the sign-off command's check.
 A blank cell means that the target does not apply to that release.
 
 | target | limit | source | release 1.1 | release 1.5 | release 1.3.2 (L = 8) | release 1.6.1 (256x128 SRAMs) | release 1.7 (623 ps) | release 1.8.1 (metal ECO) |
