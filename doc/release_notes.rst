@@ -43,7 +43,11 @@ Targets
 
 From run 30 (``make metal-eco-signoff`` at commit 11e1d83), run 31 (``make sram128-signoff`` at
 11e1d83) and run 32 (``make lanes8-signoff`` at 62c6173), against releases 1.8, 1.6 and 1.3.1 from
-runs 28, 24 and 23.
+runs 28, 24 and 23. Their release runs on the same files, runs 33 to 35, passed with 30, 29 and 29
+checks and the record check at 21 of 21. The hand-offs at commit 8a39a7d (``make
+metal-eco-check-views RUN=run30``, ``sram128-check-views RUN=run31`` and ``lanes8-check-views
+RUN=run32``) passed their view checks. A trial of ``.ci/run`` from a clean clone of commit 62c6173
+passed in 38.3 minutes and rebuilt the three final DEFs byte for byte.
 
 ==========================  ============  ====================  ====================  ====================
 target                      limit         release 1.3.2         release 1.6.1         release 1.8.1
@@ -67,7 +71,6 @@ The figures in parentheses are the release before the fix.
 Open points
 -----------
 
-- The release runs and the hand-offs of the three releases have not been run.
 - The bench cannot see the configuration rounds, so its trials rely on the sweep of reset phases.
 - The mutant survivors are those of releases 1.3.1 (12, 93, 94 and 111), 1.6 (12, 16, 93 and 111)
   and 1.8 (11, 15, 18 and 93).

@@ -133,8 +133,9 @@ logic is on pclk and far from any limit.
 
 Own checks, all passing in the three runs: the bench with its probes (twelve runs, the resets run
 with the new trials), scan shift through every chain, the reset X check, the power ratios, the
-clock report, the view check (largest pessimism 17.5, 18.9 and 16.7 ps, every optimism within
-0.6 ps), the SLVT share and the floorplan check. Release 1.3.2 adds its final DEF and abstract
+clock report, the view check (largest pessimism 17.5, 18.9 and 16.7 ps, the largest optimism
+1.5 ps, on release 1.8.1's scan inputs at SS in the functional mode, inside the check's 2 ps of
+noise), the SLVT share and the floorplan check. Release 1.3.2 adds its final DEF and abstract
 against release 1.3.1's pin table (323 pins). Release 1.6.1 adds its pins against the table, its
 boundary against release 1.2's abstract and DEF (size, 323 pins in 355 shapes, die area, 5
 blockages) and its result stream against release 1.2's in ten runs, word for word and cycle for
@@ -142,6 +143,24 @@ cycle. Release 1.8.1 adds the spares against the ECO's table (47 used, each on i
 still tied), pins and boundary against release 1.7's, and the result stream with ``cut_bypass`` at
 0 against release 1.7's in seven runs. ``make metal-eco-clock-leaves`` gives release 1.8's figures
 again, since no clock net changed.
+
+Release runs and hand-offs
+==========================
+
+Runs 33 to 35 are the release runs on the same files, ``signoff run ... --release -j 4`` for
+releases 1.8.1, 1.6.1 and 1.3.2, the first two side by side:
+
+::
+
+    run 33  PASS  record  21 of 21 items passed    SIGNOFF PASS noise_cut_met_metal_eco: 30 passed
+    run 34  PASS  record  21 of 21 items passed    SIGNOFF PASS noise_cut_met_sram128: 29 passed
+    run 35  PASS  record  21 of 21 items passed    SIGNOFF PASS noise_cut_met_lanes8: 29 passed
+
+They took 47, 47 and 30 minutes. At commit 8a39a7d, on a clean tree, ``make
+metal-eco-check-views RUN=run30``, ``make sram128-check-views RUN=run31`` and ``make
+lanes8-check-views RUN=run32`` wrote the three hand-offs with their manifests (the copies' patches,
+and for release 1.8.1 release 1.7's final database and the connection table), and each view check
+passed, with the same largest pessimism as in the sign-off runs.
 
 CI
 ==
@@ -155,8 +174,6 @@ for byte, and its floorplan check passed on the final layouts of releases 1.1, 1
 Open
 ====
 
-- The release runs of the sign-off command, the hand-offs and their view checks have not been run
-  for the three releases. The view check ran as an own check in each sign-off run.
 - The bench's trials rely on a sweep of seven reset phases, since the bench cannot see the
   configuration rounds. Four or five of the fourteen K trials fell in the failing window on the RTL
   without the fix.

@@ -41,6 +41,9 @@ run    stage reached                  setup WNS    TNS      hold WNS   overflow 
 30     release 1.8.1, whole sign-off  +2.7 ps      0        +4.9 ps    n/a       0            10,144 um²  core reset  `Configuration after a core reset`_
 31     release 1.6.1, whole sign-off  +20.0 ps     0        +8.8 ps    0         0            9,948 um²   core reset  `Configuration after a core reset`_
 32     release 1.3.2, whole sign-off  +19.3 ps     0        +9.4 ps    0         0            6,371 um²   core reset  `Configuration after a core reset`_
+33     release 1.8.1, release run     +2.7 ps      0        +4.9 ps    n/a       0            10,144 um²  core reset  `Configuration after a core reset`_
+34     release 1.6.1, release run     +20.0 ps     0        +8.8 ps    0         0            9,948 um²   core reset  `Configuration after a core reset`_
+35     release 1.3.2, release run     +19.3 ps     0        +9.4 ps    0         0            6,371 um²   core reset  `Configuration after a core reset`_
 =====  =============================  ===========  =======  =========  ========  ===========  ==========  ==========  ==================================
 
 Runs 2 to 4 were clock-tree trials on run 1's placement. They are compared in the record of the
@@ -77,7 +80,8 @@ speed grade's layout, timed at 623 ps; their RTL column names the period, since 
 release 1.7's layout with the patched RTL; the ECO's incremental global route reports no overflow
 figure. Runs 30 to 32 are the sign-off runs of releases 1.8.1, 1.6.1 and 1.3.2,
 whose RTL holds the configuration sender idle through a core reset: release 1.8.1 on the metal-only
-ECO of release 1.7's layout, releases 1.6.1 and 1.3.2 on new runs of their flows.
+ECO of release 1.7's layout, releases 1.6.1 and 1.3.2 on new runs of their flows. Runs 33 to 35 are
+their release runs on the same files.
 
 .. _First synthesis and placement: first_synthesis_and_placement.rst
 .. _Clock tree and routing: clock_tree_and_routing.rst

@@ -96,7 +96,8 @@ A blank cell means that the target does not apply to that release.
 - Release 1.8.1 has SIGNOFF PASS in run 30 (`make metal-eco-signoff` at 11e1d83, 29 passed),
   release 1.6.1 in run 31 (`make sram128-signoff` at 11e1d83, 28 passed) and release 1.3.2 in run
   32 (`make lanes8-signoff` at 62c6173, 28 passed), each with every own check passing. Their
-  release runs and hand-offs have not been run.
+  release runs passed (runs 33, 34 and 35: 30, 29 and 29 passed, record check 21 of 21 each), and
+  their hand-offs at 8a39a7d passed the view check.
 - Releases 1.6 and 1.8, which keep the fault, had SIGNOFF PASS in runs 24 and 28 and passed their
   release runs (25 and 29).
 
@@ -104,7 +105,6 @@ Still open (release notes, Releases 1.3.2, 1.6.1 and 1.8.1, unless another recor
 
 - Release 1.5's power goal (19.0 mW, 5% below release 1.4) is missed at 19.32 mW; setup slack limits it (run record Release 1.5).
 - `make signoff` builds eight releases, but the halves of releases 1.3.2, 1.6.1, 1.7 and 1.8.1 ran on their own (runs 26, 30, 31 and 32), not in one run of all eight.
-- The release runs, hand-offs and view checks of the hand-off of releases 1.3.2, 1.6.1 and 1.8.1 have not been run; the view check ran as an own check of each sign-off run.
 - The bench's trials of writes during a core reset cannot see the configuration rounds, so they rely on a sweep of seven reset phases, of which four or five fell in the failing window on the RTL without the fix.
 - Release 1.8.1's eight flops of `cut_bypass` are in no scan chain, and a capture cycle does not control the threshold copy, so about half the stuck-at faults of the threshold file's write data are lost to a test program (design review, row P6); not measured.
 - Mutants 12, 15 and 93 survive the mutant check of releases 1.1, 1.2, 1.4 and 1.5, 12, 93, 94 and 111 that of release 1.3.2, 12, 16, 93 and 111 that of release 1.6.1, 12, 15, 18 and 93 that of release 1.7, and the same four (11, 15, 18 and 93 in its draw) that of release 1.8.1; only our probe runs catch some of them.
@@ -177,7 +177,7 @@ that results survive a fresh checkout.
 
 ## Tools
 
-The project needs the sign-off command `signoff` (runs 7 to 32 used version 1.6d), which judges
+The project needs the sign-off command `signoff` (runs 7 to 35 used version 1.6d), which judges
 every result, and the tools named in `tools/README.rst`, which run synthesis, placement and
 routing, simulation and equivalence. OpenROAD draws the pictures (ImageMagick's `magick` cuts them
 to 16 colours), KLayout merges the GDS, OpenROAD and OpenSTA time the ports for the views' margins
