@@ -169,7 +169,9 @@ A trial of ``.ci/run`` from a clean clone of commit 62c6173, with an empty HOME,
 minutes, beside the own checks of runs 30 to 32 for its first half. It rebuilt the final DEFs of
 releases 1.3.2 (sha256 61348943…), 1.6.1 (494db69e…), 1.7 (4ec8a584…) and 1.8.1 (a62e0416…) byte
 for byte, and its floorplan check passed on the final layouts of releases 1.1, 1.2, 1.3.2, 1.4,
-1.5, 1.6.1, 1.7 and 1.8.1. The later commits change documents, run records and messages only.
+1.5, 1.6.1, 1.7 and 1.8.1. A second trial, from a clean clone of commit 750879c after the release
+runs and hand-offs, passed in 36.5 minutes with the same four DEFs; the later commits change
+documents and run records only.
 
 Open
 ====
